@@ -1,0 +1,985 @@
+=========================
+Baringo-MTI specification
+=========================
+
+Baringo-MTI intersects rays with displaced micro-meshes for one ray-tracing
+unit of a GPU. The traversal unit beside it loads level-4 subtriangles into 64
+slots and sends pairs of a ray and a slot. Each pair is moved into ray space in
+FP32, converted to 20-bit fixed point with one exponent for the pair, and
+handed to one of twelve identical tiles. The tile walks all 256 micro-triangles
+of the subtriangle, one a cycle, with exact integer edge functions, and keeps
+the closest hit. A merge unit divides out t and the two barycentrics and returns
+one 96-bit result for every pair, in the order the pairs were accepted.
+
+The design is ASAP7 with a compute clock of 1.35 GHz (740.7 ps) at the SS
+corner, 0.63 V and 100 C. It has two sign-off levels: the tile
+``baringo_tile``, hardened once and placed twelve times, and the top
+``baringo``, which holds the ten SRAMs and the shared units. Ports, field
+layouts, registers and the ordering rules at the ports are given in the
+interface specification. This document gives the arithmetic, the units and
+their sizes, the clocking and the floorplan.
+
+Data flow
+=========
+
+A pair goes through the top in the order of the table below. Fills take a
+separate path into the SRAMs and meet pairs only at the slot rules of the
+interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Unit
+     - Level
+     - Work
+   * - Fill writer
+     - top
+     - Takes the ten numbered beats of a fill into one holding register and
+       writes beat k into SRAM k at the slot address
+   * - Request queue
+     - top
+     - Holds accepted pairs in order (4 entries) until the setup unit and the
+       slot rules let them go
+   * - SRAMs
+     - top
+     - Ten single-port 64 x 256 macros (``fakeram7_64x256`` behind
+       ``sram_64x256``), addressed by slot, read data registered
+   * - Setup (``baringo_setup``)
+     - top
+     - Reads SRAMs 0 to 2, moves the three corners into ray space in FP32,
+       finds the pair's exponent and converts to fixed point
+   * - Dispatcher
+     - top
+     - Picks the next enabled tile with a free next-pair register, sends the
+       pair in two beats on the tile bus, then streams the seven displacement
+       words from SRAMs 3 to 9 as the tile returns credits
+   * - Column registers
+     - top
+     - One register stage at the foot of each tile column, on the tile bus
+       and on the three result links of the column
+   * - Tile (``baringo_tile``)
+     - tile
+     - Lattice walk, micro-vertex formation, edge functions, hit test and
+       closest hit
+   * - Merge (``baringo_merge``)
+     - top
+     - One entry per tile, three dividers, rounding, results returned in
+       acceptance order
+   * - Configuration
+     - top, hclk
+     - AHB-Lite slave with zero wait states, CTRL crossing to the compute
+       clock and status copied back
+
+Number formats and arithmetic
+=============================
+
+Everything from the fixed-point conversion on is exact integer arithmetic, and
+the reference model and the RTL agree bit for bit. FP32 appears only in the
+setup unit and in the final t.
+
+Setup in FP32
+-------------
+
+Every FP32 operation of the setup rounds to nearest even, treats denormal
+inputs as zero and flushes denormal results to zero with their sign. Overflow
+gives infinity. There is no fused multiply-add, so a product is rounded before
+it is subtracted. Infinities or NaNs in positions, directions or shears give
+unspecified results and are not tested.
+
+The traversal unit computes the shears and the axis order of the watertight
+ray/triangle test (Woop, Benthin and Wald, 2013) and sends them with the ray:
+``kz`` is the dominant axis of the ray direction, ``Sx = dir[kx]/dir[kz]``,
+``Sy = dir[ky]/dir[kz]`` and ``Sz = 1/dir[kz]``. For each corner c of the
+subtriangle, with base position p and direction q read from SRAM c, the setup
+unit forms:
+
+.. code-block:: text
+
+   a  = p - o                     (three subtractions)
+   ax = a[kx], ay = a[ky], az = a[kz]
+   bx = ax - Sx*az,  by = ay - Sy*az,  bz = Sz*az
+   e  = q permuted the same way
+   dx = ex - Sx*ez,  dy = ey - Sy*ez,  dz = Sz*ez
+
+This gives 18 FP32 values for the pair, the base b and the direction d of each
+of the three corners. The ray now runs along +z from the origin, so a point of
+the subtriangle is hit when its x and y are both zero, and its z is then the
+distance t along the ray.
+
+Shared exponent and fixed point
+-------------------------------
+
+E is the largest biased exponent field among the 18 values, with zeros
+ignored (E is 0 when all are zero). A value v with biased exponent e and 24-bit
+significand sig (hidden one included) becomes the 20-bit signed integer
+
+.. code-block:: text
+
+   q = sign(v) * (sig >> (5 + E - e))
+
+which truncates toward zero. A shift of 24 or more gives 0, and a zero gives 0.
+The largest value lands in [2^18, 2^19), so every q satisfies ``|q| < 2^19``. One
+unit of q is 2^(E-145) in ray space, so a ray-space length L corresponds to
+L * 2^(145-E) before truncation.
+
+As an example, take a pair whose largest value is 10.0 (e = 130), so E = 130
+and one unit is 2^-15. Then 10.0 (significand 0xA00000) becomes 327,680, and
+0.1 (e = 123, significand 0xCCCCCD) becomes 0xCCCCCD >> 12 = 3,276, which
+stands for 0.099976.
+
+The ray interval uses the same scale with four more fraction bits. tmin and
+tmax become 26-bit signed integers
+
+.. code-block:: text
+
+   tq = trunc_toward_zero(t * 2^(149 - E)),  clamped to [-2^25, 2^25 - 1]
+
+computed exactly from the FP32 fields by shifting the significand left by
+(e - 150) + (149 - E), or right when that is negative. Zero and denormal t give
+0, +inf and NaN give 2^25 - 1, and -inf gives -2^25. At E = 130, t = 2.5 gives
+tq = 1,310,720.
+
+Lattice and numbering
+---------------------
+
+A level-4 subtriangle has micro-vertices (i, j) with i, j >= 0 and
+i + j <= 16. Corner 0 is (0, 0), corner 1 is (16, 0) and corner 2 is (0, 16).
+Row j holds 17 - j vertices, 153 in all, and the displacement scalars are
+stored in row order:
+
+.. code-block:: text
+
+   n(i, j) = 17*j - j*(j - 1)/2 + i          (0 .. 152)
+
+Scalar n sits in displacement word w = n div 23 at position p = n mod 23, so
+no scalar spans two words. For example, vertex (3, 2) has n = 36, which is
+word 1, position 13.
+
+Strip j (0 to 15) lies between rows j and j + 1 and holds 31 - 2j
+micro-triangles, at positions k = 0 to 30 - 2j counted from i = 0. The
+micro-triangle index is 32*j - j*j + k (0 to 255). Even positions are up
+triangles and odd positions are down triangles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 26 26
+
+   * - Position
+     - A
+     - B
+     - C
+   * - k even, c = k/2
+     - (c, j)
+     - (c+1, j)
+     - (c, j+1)
+   * - k odd, c = (k-1)/2
+     - (c+1, j)
+     - (c+1, j+1)
+     - (c, j+1)
+
+For example, strip 2 at position 5 is index 65, a down triangle with
+A = (3, 2), B = (3, 3) and C = (2, 3).
+
+Serpentine walk
+---------------
+
+The tile walks the strips in order, even strips with k ascending and odd
+strips with k descending, one micro-triangle a cycle. Every pair takes exactly
+256 walk cycles whatever its data. Strip j starts at walk cycle j*(32 - j), so
+strips begin at cycles 0, 31, 60, 87, 112, 135, 156, 175, 192, 207, 220, 231,
+240, 247, 252 and 255.
+
+Within a strip each triangle shares an edge with the one before it, but a
+strip change shares only a vertex and a new pair shares nothing. Reusing edges
+would therefore need 3 + 2 x 240 + 3 x 15 = 528 edge evaluations for 512 edge
+slots, so the tile forms all three edge functions of every triangle in its own
+cycle instead. The walk order affects only timing. The result depends on t and
+the index alone.
+
+Micro-vertex formation
+----------------------
+
+For vertex (i, j), each component (x, y, z) is formed as:
+
+.. code-block:: text
+
+   B16 = 16*b0 + i*(b1 - b0) + j*(b2 - b0)
+   D16 = 16*d0 + i*(d1 - d0) + j*(d2 - d0)
+   B   = floor((B16 + 8) / 16)                 (20-bit signed)
+   D   = floor((D16 + 8) / 16)                 (20-bit signed)
+   P   = B + floor((s*D + 1024) / 2048)        (21-bit signed)
+
+where s is the vertex's 11-bit scalar (0 to 2047). B16 and D16 are exact and
+are stepped by accumulators, one add a cycle, which is the walk's one-cycle
+accumulate loop. The sum P needs one bit more than its 20-bit inputs.
+
+Edge functions and tie rule
+---------------------------
+
+For a micro-triangle with vertices P_A, P_B and P_C:
+
+.. code-block:: text
+
+   U = Cx*By - Cy*Bx
+   V = Ax*Cy - Ay*Cx
+   W = Bx*Ay - By*Ax
+   det = U + V + W
+
+These are exact and fit 43 bits signed (``|U|``, ``|V|`` and ``|W|`` are at most 2^41). A triangle
+with det = 0 is a miss and never reaches a divider. When det < 0 the triangle
+is back-facing, and U, V, W and det are negated so that det > 0.
+
+A point on an edge must belong to exactly one of the two triangles that share
+it, so zero edge values are decided by the direction of the edge. Each edge
+function has an edge vector (ex, ey), end minus start in x and y of P, taken
+in the normalised orientation: B to C for U, C to A for V and A to B for W,
+and reversed (C to B, A to C, B to A) when the triangle is back-facing.
+
+.. code-block:: text
+
+   accept(e) = e > 0  or  (e == 0  and  (ey > 0  or  (ey == 0  and  ex > 0)))
+   inside    = accept(U) and accept(V) and accept(W)
+
+Two triangles that share an edge traverse it in opposite directions after
+normalisation, so for a ray on the edge exactly one of them accepts.
+
+Range test and closest hit
+--------------------------
+
+The depth numerator is formed with the normalised U, V and W:
+
+.. code-block:: text
+
+   T = U*Az + V*Bz + W*Cz                      (64-bit signed, det 44-bit)
+   in_range = 16*T >= tminq*det  and  16*T <= tmaxq*det
+   hit      = det != 0 and inside and in_range
+
+T and det are never rounded before the division. A hit with T1/det1 beats a
+hit with T2/det2 when T1*det2 < T2*det1. When the two are equal the lower
+micro-triangle index wins. Because the serpentine walk visits odd strips in
+descending index order, every compare uses t first and the index second.
+
+The compare against the running best is a loop through two 64 x 44
+multiplies, which does not fit one cycle. The tile therefore keeps k
+interleaved partial bests, where triangle number m of the walk updates partial
+best m mod k and k is at least the depth of the loop in cycles. After the walk
+the k partial bests are merged by the same t-then-index compare. A hit never
+stalls the walk.
+
+Result division and rounding
+----------------------------
+
+For the winning hit with normalised U, V, W, det and T:
+
+.. code-block:: text
+
+   m   = position of the leading one of det (det > 0)
+   D28 = floor(det * 2^(27 - m))               in [2^27, 2^28)
+   D18 = floor(D28 / 2^10)
+   V18 = floor(V * 2^(17 - m)),  W18 = floor(W * 2^(17 - m))
+   u   = min(65535, floor(V18 * 65536 / D18))
+   v   = min(65535, floor(W18 * 65536 / D18))
+
+When T = 0, t is +0. Otherwise, with n the position of the leading one of
+``|T|`` and ``T28 = floor(|T| * 2^(27 - n))``,
+
+.. code-block:: text
+
+   t = sign(T) * RNE_FP32((T28 / D28) * 2^(n - m + E - 145))
+
+where RNE_FP32 rounds the exact rational to a 24-bit significand, to nearest
+even. A magnitude below 2^-126 gives a zero with the sign of T, and one above
+the largest finite FP32 value gives an infinity with the sign of T. The result
+carries hit, back face, t, index, u and v. A pair without a hit returns only
+its ray ID, with every other field 0.
+
+The tile sends T28 with its sign and a zero flag, the difference n - m, D28,
+V18, W18, the index and the back-face bit. The merge unit adds E - 145 from
+its own copy of E, which it keeps with the ray ID in its dispatch-order queue.
+
+Watertightness and the crack between subtriangles
+-------------------------------------------------
+
+Inside one subtriangle the test is watertight: micro-vertices are computed
+once per lattice point from exact integers, and the tie rule gives every edge
+to exactly one triangle. Two neighbouring subtriangles are watertight too when
+they get the same exponent, provided the traversal unit stores the same FP32
+corner and the same scalars on the shared edge in both slots. The setup of a
+shared corner is then bit-identical, and a vertex on the shared edge is
+computed from the two shared corners alone (on the edge from corner 1 to
+corner 2, B16 = i*b1 + (16 - i)*b2, whichever way the edge is numbered).
+
+When the two exponents differ, the same vertex is quantized at two scales and
+the shared edge can open a crack. This is a known limit of the number format,
+and we bound it here. Let the two subtriangles have exponents E1 < E2 and
+units u1 = 2^(E1 - 145) and u2 = 2^(E2 - 145), so u1 <= u2/2. In ray-space
+units, per coordinate:
+
+1. Truncating a shared corner value moves it toward zero by less than one
+   unit of its own scale. Both moves have the sign of the value, so the two
+   copies differ by less than u2, one unit of the coarser scale.
+2. Interpolating along the edge is exact, so the interpolated truncation
+   errors still differ by less than u2. Rounding B16/16 adds at most half a
+   unit in each subtriangle, less than (u1 + u2)/2 <= 0.75 u2 between them.
+   The two copies of B, and likewise of D, differ by less than 1.75 u2.
+3. The displacement multiplies the D difference by s/2048 < 1, and its
+   rounding adds less than 0.75 u2 between the copies.
+
+A micro-vertex on the shared edge therefore differs between the two
+subtriangles by less than
+
+.. code-block:: text
+
+   1.75 u2 + 1.75 u2 * 2047/2048 + 0.75 u2  <  4.25 * 2^(E2 - 145)
+
+in x and in y, where E2 is the larger exponent. At the two shared corners the
+interpolation rounding is absent and the bound is 2.75 * 2^(E2 - 145). A ray
+can miss both subtriangles only when its ray-space origin lies within that
+distance of the shared edge. Since the largest of the 18 values is at least
+2^(E - 127), the gap is below 4.25 * 2^-18, about 1.6e-5, of the largest
+ray-space coordinate of the coarser pair. A ray that hits both copies is
+harmless, because the traversal unit keeps the closer result.
+
+Tile
+====
+
+Pipeline
+--------
+
+Inside a tile the datapath runs from the south edge, where every pin sits,
+northward. Two vertex lanes, one for each row of the current strip, step the
+B16 and D16 accumulators and form a micro-vertex a cycle each, so a strip
+starts without a bubble. The last two vertices of each lane form the current
+triangle. Three edge units compute U, V and W (six 21 x 21 multiplies a cycle),
+followed by det, the normalisation, the tie rule, T (three 42 x 21 multiplies)
+and the range test (two 44 x 26 multiplies). Fields that are constant for a
+pair (tminq, tmaxq) travel down the pipeline with its triangles, so the next
+pair can enter right behind the last triangle of the previous one.
+
+The tile holds the pair it walks, one next pair, and a buffer of exactly four
+displacement words. It starts a walk when it holds a full pair, its words 0
+and 1, and a free result register. Twelve cycles after the last walk step the
+partial bests are merged into the result register.
+
+Credits and the displacement buffer
+-----------------------------------
+
+Flow control on the tile bus is by credits, so no ready signal crosses the die.
+After reset each tile grants one pair credit (its next-pair register) and four
+displacement credits. ``pair_credit`` pulses when the next pair moves into the
+walk, and ``disp_credit`` pulses for every buffered word that the walk no
+longer needs. The dispatcher sends, per pair, beat 0, beat 1 and then words 0
+to 6 in order, as the credits allow.
+
+The walk needs each word over a fixed range of walk cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Word
+     - Scalars
+     - First needed (walk cycle)
+     - Last needed (walk cycle)
+   * - 0
+     - 0 to 22
+     - 0
+     - 59
+   * - 1
+     - 23 to 45
+     - 11
+     - 84
+   * - 2
+     - 46 to 68
+     - 31
+     - 124
+   * - 3
+     - 69 to 91
+     - 87
+     - 164
+   * - 4
+     - 92 to 114
+     - 135
+     - 204
+   * - 5
+     - 115 to 137
+     - 175
+     - 239
+   * - 6
+     - 138 to 152
+     - 231
+     - 255
+
+With four words, word 4 can be sent once word 0 is free (cycle 60) and is
+needed at cycle 135, word 5 follows word 1 (85 against 175) and word 6 follows
+word 2 (125 against 231). The next pair's words 0 and 1 follow words 3 and 4
+(165 and 205, both before the walk ends at 256), and its words 2 and 3 arrive
+at least 47 cycles before they are needed. The smallest margin is therefore 47
+cycles, against at most twelve cycles of queueing on the bus when every tile
+asks at once. Three words would still work with a smallest margin of 27
+cycles. If a word is missing all the same, the tile stalls the walk, and the
+testbench flags it.
+
+Result link
+-----------
+
+Each tile has its own result link of 68 wires: ``link_valid``, 64 data bits
+and ``link_ack``, plus the two credit pulses. A result goes in two beats on
+consecutive cycles and is registered at the tile, at the column foot and at
+the merge input. A tile sends only with its link credit, which ``link_ack``
+returns when the merge entry for that tile is free again.
+
+Top units
+=========
+
+Fill writer and SRAMs
+---------------------
+
+The fill writer takes one beat at a time into its holding register and writes
+beat k to SRAM k at address ``fill_slot``. The write data reaches all ten SRAMs
+from that one register. A read and a write to the same SRAM in one cycle give
+the read priority, and the write is retried in the next cycle. SRAM contents
+survive every reset. The macro has only a typical Liberty view, so every timing
+figure that rests on it is an estimate.
+
+Request queue and setup
+-----------------------
+
+An accepted pair enters a four-entry in-order queue. The head leaves when the
+setup unit is free and the slot rules allow it, and its three corner words are
+read from SRAMs 0 to 2. The setup unit (``baringo_setup``) takes a pair at most
+every eight cycles and produces the two tile beats, the ray ID, E and the slot
+in a fixed 12 cycles. It has no back-pressure, so the control logic starts a
+pair only when there is room for its result.
+
+.. list-table:: ``baringo_setup`` ports
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - compute clock, synchronous reset
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 1
+     - start of a pair, ready to take one this cycle
+   * - ``in_req``
+     - in
+     - 288
+     - the pair as accepted at ``req_data``
+   * - ``in_corner0`` to ``in_corner2``
+     - in
+     - 192 each
+     - SRAM 0 to 2 words (six FP32 values)
+   * - ``out_valid``
+     - out
+     - 1
+     - one-cycle pulse, 12 cycles after ``in_valid``
+   * - ``out_beat0``, ``out_beat1``
+     - out
+     - 256 each
+     - the pair's tile bus beats
+   * - ``out_ray_id``, ``out_exponent``, ``out_slot``
+     - out
+     - 20, 8, 6
+     - ray ID, E, slot
+
+Dispatcher and tile bus
+-----------------------
+
+The dispatcher hands pairs out in rotation, starting from the tile after the
+last one used, to the next enabled tile with a free next-pair register. The
+tile bus is one 256-bit broadcast bus with a valid bit and a tag (tile number,
+beat kind, word index). A tile takes a beat when the tag carries its own
+``tile_id``. A pair takes nine beats, two for the pair and seven displacement
+words, which the dispatcher reads from SRAMs 3 to 9 as the credits come back.
+The dispatcher pushes the tile number, ray ID and E of every pair into the
+merge unit's dispatch-order queue, and waits while that queue is full.
+
+Clearing a tile's enable stops dispatch to it from its next dispatch on, and
+the tile finishes the work it holds. If CTRL.enable is 0 or every tile enable
+is 0, no new pairs are accepted, and the pairs already accepted still drain on
+the last non-zero tile mask.
+
+Merge
+-----
+
+The merge unit (``baringo_merge``) registers the twelve links at its input and
+holds one entry per tile. It returns results in dispatch order, which is the
+acceptance order: the head of its 32-entry dispatch-order queue names the tile
+whose result goes next. Three dividers work side by side, radix 16 for t and
+radix 4 for u and v, and a result takes at most 12 cycles.
+
+.. list-table:: ``baringo_merge`` ports
+   :header-rows: 1
+   :widths: 30 8 10 52
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - compute clock, synchronous reset
+   * - ``order_push``
+     - in
+     - 1
+     - a pair was dispatched
+   * - ``order_tile``, ``order_ray_id``, ``order_exponent``
+     - in
+     - 4, 20, 8
+     - its tile, ray ID and E
+   * - ``order_full``
+     - out
+     - 1
+     - the dispatch-order queue is full
+   * - ``link_valid``, ``link_data``
+     - in
+     - 12, 768
+     - the tile links from the column registers, tile t at bits 64t+63:64t
+   * - ``link_ack``
+     - out
+     - 12
+     - one-cycle pulse per tile, its entry is free
+   * - ``res_valid``, ``res_data``, ``res_ready``
+     - out, out, in
+     - 1, 96, 1
+     - the result port (registers)
+   * - ``res_done``
+     - out
+     - 1
+     - a result transferred
+
+Configuration
+-------------
+
+The AHB-Lite slave runs on hclk with zero wait states and never waits on the
+compute domain. CTRL (13 bits) crosses to clk as one qualified word on a
+free-running toggle handshake, and the crossing repeats without pause, so the
+compute side picks up the current word again after its own reset. Status
+(idle, pairs in flight, fill in progress, PAIRS and FILLS) crosses back the
+same way into hclk shadow registers. Both handshakes use the ``sync_2ff``
+wrapper.
+
+Latency and throughput
+======================
+
+Latency from a request to its result, without contention, is budgeted as
+follows. Every row is a budget that the RTL meets, and the testbench measures
+the total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycles
+   * - Request register, queue and SRAM read
+     - 3
+   * - Setup
+     - 12
+   * - Dispatch, tile bus and column registers to the first walk step
+     - 6
+   * - Lattice walk
+     - 256
+   * - Tile pipeline after the last walk step, with the partial-best merge
+     - 12
+   * - Result link (two beats, column and merge input registers)
+     - 4
+   * - Merge, rounding and result register
+     - 11
+   * - Total, against the limit of 310
+     - 304
+
+The dispatch row covers the dispatcher's choice, beat 0 and beat 1 through
+the column register, and words 0 and 1 behind them. The merge row is nine
+divider cycles for u and v (seven for t), one for rounding and one for the
+result register.
+
+Walks take 256 cycles back to back, because the next pair and its first words
+arrive long before the current walk ends. With N tiles busy the block
+completes one pair every 256/N cycles, 21.33 cycles at 12 tiles, which is 63.3
+million pairs a second at 1.35 GHz.
+
+Sizes and margins
+=================
+
+Bus, link and merge load
+------------------------
+
+A pair takes nine beats of the tile bus. At one pair every 21.33 cycles the
+bus is busy 9/21.33 = 42% of the time, which leaves room for the bursts that
+follow a stall. Each result takes two beats of its own link per 256 cycles.
+The merge unit needs at most 12 cycles per result against one result every
+21.33 cycles on average, a load of 56%, and holds an entry for every tile, so
+it never drops a result. A tile with an unacknowledged result does not start
+its next walk, so back-pressure at ``res_ready`` reaches the tiles and then
+``req_ready``.
+
+The dispatch-order queue holds 32 entries. That covers a walking pair and a
+next pair on each of the twelve tiles (24) with eight results in return. Under
+heavy back-pressure at the result port it fills, and dispatch then waits.
+Because every walk takes the same time and dispatch goes in rotation, results
+normally complete in dispatch order, so in-order return costs no throughput.
+
+Cell and area estimates
+-----------------------
+
+The tables below estimate each unit from its register bits and multipliers.
+A scan flop (``SDFHx1``) takes 0.3645 um2, and we take 0.12 um2 for an average
+logic cell. These are planning estimates only. The trial synthesis replaces
+them, and the integration notes give its figures.
+
+.. list-table:: Tile estimate
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Part
+     - Flops
+     - Logic cells
+     - Area (um2)
+   * - Next pair and walking pair registers
+     - 820
+     - 400
+     - 350
+   * - Displacement buffer (4 x 253 bits)
+     - 1,010
+     - 700
+     - 450
+   * - Accumulators and vertex lanes (six 11 x 20 multiplies)
+     - 810
+     - 2,300
+     - 570
+   * - Edge units (six 21 x 21 multiplies), det, tie rule
+     - 700
+     - 4,200
+     - 760
+   * - T (three 42 x 21) and range test (two 44 x 26)
+     - 500
+     - 6,400
+     - 950
+   * - Compare loop (two 64 x 44) and three partial bests
+     - 820
+     - 6,800
+     - 1,120
+   * - Result register, link and control
+     - 300
+     - 500
+     - 170
+   * - Total
+     - 4,960
+     - 21,300
+     - 4,370
+
+The exact compare and range test, with their 64 x 44 and 44 x 26 multiplies,
+put the tile near 26,000 cells against the 22,000 of the statement of work. At
+68% utilization a tile of 4,370 um2 of cells needs about 6,400 um2, where
+22,000 cells need about 4,800 um2 (59 x 81 um).
+
+.. list-table:: Top estimate
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Part
+     - Flops
+     - Logic cells
+     - Area (um2)
+   * - Request register and queue
+     - 1,440
+     - 1,500
+     - 700
+   * - Fill holding register and SRAM write source
+     - 530
+     - 300
+     - 230
+   * - SRAM read data registers
+     - 2,560
+     - 600
+     - 1,010
+   * - Setup (FP32 add and multiply, exponent, conversion)
+     - 2,500
+     - 6,500
+     - 1,690
+   * - Dispatcher
+     - 700
+     - 1,500
+     - 440
+   * - Column registers
+     - 1,880
+     - 500
+     - 750
+   * - Merge (inputs, entries, order queue, dividers)
+     - 4,050
+     - 4,900
+     - 2,060
+   * - Configuration and crossings
+     - 200
+     - 340
+     - 110
+   * - Total
+     - 13,860
+     - 16,140
+     - 6,990
+
+The top comes to about 30,000 cells and 7,000 um2, which needs about
+11,300 um2 of placement area at 62%.
+
+The statement of work sets the tile count N from the trial synthesis, so that
+the total comes nearest 296,000 cells. This plan, its floorplan and the
+throughput goal are for N = 12.
+
+Outline packing
+---------------
+
+The outline is packed so that nothing is left over. The die is the sum of the
+tiles, the SRAMs with their halos, the channels, and the top's own placement
+area, which is the top's cell area divided by 0.62. The SRAM column is
+2 x 33.25 um wide with an 8 um pin channel between the two halves, 78.5 um
+with 2 um halos, and 5 x 46.8 um high with halos between the macros, about
+244 um. A 10 um channel separates it from the tiles, and the tile grid adds
+three vertical and three horizontal channels of 10 um (one south of each
+tile row).
+
+With the statement of work's sizes (tiles of 59 x 81 um and 11,300 um2 for the
+top), the width is 78.5 + 10 + 4 x 59 + 3 x 10 = 354.5 um. The height is the
+band plus 3 x 81 + 3 x 10 = 273 um. The top's area is the band, the pin channel
+(about 1,900 um2) and the strip above the SRAM column (78.5 x 29 um), which
+fixes the band at about 20 um. The die is then about 355 x 293 um, an aspect of
+1.21.
+
+The band height is also the crossing for the east-west wires: the tile bus
+(266 wires) and, at the cut between the third and fourth columns, nine result
+links (594 wires) and the credits, about 870 in all. A 20 um band and the
+10 um channel south of the first tile row give about 1,370 horizontal tracks on
+M2 (channel only), M4 and M6, so the cut is about 64% full before the band's
+own logic takes its share of M4. This is the tightest routing margin of the
+plan, and global routing of the top checks it.
+
+If the tile comes out near the estimate above (about 6,400 um2), the die grows
+to about 395 x 330 um at the same aspect. The area left to the top (the band,
+the pin channel and the strip above the SRAM column) then grows to about
+14,800 um2, against the 11,300 um2 it needs at 62%. Narrower channels take back
+part of that but not all, and the band cannot shrink below the height its
+wires need, so a tile of that size puts the top's 62% at risk. The trial
+synthesis settles this, and the outline is frozen from it at RTL freeze.
+
+Port budgets of the tile
+------------------------
+
+The tile's port budgets follow from the longest wire between a column register
+and a tile pin. The column register sits in the band at the foot of the
+column, and the farthest tile (row 2) has its south edge 2 x (81 + 10) = 182 um
+above the band, plus up to 30 um along its edge, about 210 um in all. On M7
+(12.5 ohm/um, 0.147 fF/um) that wire has 2.6 kohm and 31 fF, about 40 ps of
+distributed delay, and with two repeaters the path is about 70 ps. With about
+55 ps of clock to output at SS and 25 ps for vias and the fan-out to three
+tiles, the top needs about 150 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Tile ports
+     - Budget
+     - Use
+   * - ``bus_*``, ``link_ack`` (input delay)
+     - 300 ps
+     - the top's share of the cycle, 150 ps of it used
+   * - ``link_*``, ``pair_credit``, ``disp_credit`` (output delay)
+     - 300 ps
+     - the same wire in the other direction
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``tile_id``
+     - 40% of the period
+     - as the test ports of the top
+   * - every port, scan shift
+     - 1.5 ns
+     - both directions
+
+That leaves the tile 740.7 - 22 - 300 = 418 ps from its clock to its output
+pins, or from its input pins to its first registers, which sit within a few
+micrometres of the south edge. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and
+outputs see 5 fF.
+
+Pins of the tile
+----------------
+
+A tile has 349 signal pins, all on its south edge on M5: 266 bus inputs,
+``link_ack``, 67 outputs of the link and credits, 8 scan ports, ``scan_en``,
+``clk``, ``rst_n`` and the four ``tile_id`` bits. At every third M5 track
+(0.144 um) they take 50 um of the 59 um edge.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 24 24
+
+   * - Clock
+     - Port
+     - Period (func)
+     - Period (shift)
+     - Uncertainty, hold and setup
+   * - compute
+     - ``clk``
+     - 740.7 ps
+     - 5 ns
+     - 8 ps, 22 ps
+   * - fabric
+     - ``hclk``
+     - 2.5 ns
+     - 5 ns
+     - 75 ps, 75 ps
+
+The two clocks are asynchronous. The modes are ``func`` and ``shift`` (scan
+shift at 200 MHz in both domains). Port budgets in ``func`` are 300 ps for
+the pair request, 370 ps for the fill, 330 ps for the result and 1.25 ns for
+AHB-Lite. Test ports are held to 40% of their clock in ``func``, and every
+port has 1.5 ns each way in ``shift``.
+
+Compute reset
+-------------
+
+``rst_n`` enters the ``reset_sync`` wrapper, two ``DFFASRHQNx1`` cells that
+assert asynchronously and release two clk cycles after ``rst_n`` rises, and
+``test_mode`` bypasses them. Two plain clk flops follow, the reset pipeline.
+Its output is the synchronous reset of every compute register, including the
+ready and valid output registers, and drives every tile's ``rst_n`` port. The
+pipeline lets the reset fan out over the die in a full cycle, and it is the
+reason a transfer can still happen in the first three cycles after ``rst_n``
+falls. Such a transfer is dropped with all other work in flight, and no port
+accepts one later while the logic behind it is in reset. The interface
+specification gives the cycle-by-cycle timing.
+
+Every register resets synchronously or not at all, because ASAP7's scan flops
+have no reset pin. The two ``reset_sync`` cells are the only exception.
+Control state is reset, and wide datapath registers are not.
+
+Fabric reset
+------------
+
+``hresetn`` is released synchronously to hclk by the fabric, as AHB-Lite
+requires, so the slave uses it directly as a synchronous reset and it is timed
+as an AHB input. A synchronizer here would hold the slave in reset for the
+first transfer after ``hresetn`` rises and lose a zero-wait write.
+
+Clock gating
+------------
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate`` wrapper,
+with SE on ``scan_en``. The wrapper ORs the synchronous reset into the enable,
+so that a reset reaches every gated register even while its gate is closed.
+Gates sit on each tile's datapath while the tile is idle, and on the pair
+registers, the displacement buffer and the request queue.
+
+Scan
+----
+
+The flops are swapped to ``SDFHx1`` scan flops after the floorplan and
+stitched by location after global placement. The RTL has only the scan ports,
+with ``scan_out`` tied low. A tile has four chains of about 1,000 to 1,250
+flops on its own ``scan_in[3:0]`` and ``scan_out[3:0]``, and no chain crosses a
+tile boundary. The top brings out 64 chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Chain
+     - Flops
+   * - 4t + c
+     - tile t (0 to 11), its chain c (0 to 3)
+   * - 48 to 62
+     - top, clk domain (about 13,900 flops, under 1,000 a chain)
+   * - 63
+     - top, hclk domain
+
+The ``reset_sync`` cells are not on a chain, and no chain ends on the first
+stage of a synchronizer. A load of 1,250 flops takes 6.25 us at 200 MHz.
+``scan_en`` gets its own buffer tree.
+
+Floorplan
+=========
+
+The tiles ``u_tile_0`` to ``u_tile_11`` stand in a grid of four columns and
+three rows. Channels between tiles are plain, at most 10 um wide, and carry
+routing and buffers only, under a placement blockage that admits buffers.
+
+The ten SRAMs stand in a column on the west side, two wide and five high. They
+are mirrored in pairs so that the west-edge M4 pins of both halves face one
+shared pin channel of about 8 um, which holds the registers of the SRAM
+wrappers. SRAMs 0 to 2 sit at the south end, next to the setup unit.
+
+The top's logic runs in a band along the south edge: the AHB slave at the
+south-west corner, the request and fill pins and the setup unit in the west,
+the dispatcher and the column registers under the tile columns, and the merge
+unit and the result pins in the east. The tile bus runs east along the band.
+Each column's trunk climbs on M7 over the tiles and drops into the channel
+south of its tile.
+
+The wide ports (``req_*``, ``fill_*`` and ``res_*``) sit on the south edge in
+the traversal unit's pin order, which the project writes and freezes at RTL
+freeze. AHB-Lite, both clocks, both resets and the scan ports are on the west
+edge, and their wires cross the SRAM column on M5 to M7, which the SRAMs leave
+free. Tiles route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only
+power.
+
+In each tile the pipeline registers of the vertex and edge-function datapath
+are placed in bit slices by the floorplan script, each register word as runs
+of flops in monotonic bit order, and fixed. The remaining logic is placed
+around them, and a check on the routed tile shows that none of them moved by
+more than one site.
+
+Clock tree
+----------
+
+The top's tree drives each tile's clock pin early by the tile's own insertion
+delay, taken from its timing view, so that tile registers and column registers
+see one edge. The SRAM clock pins sit on a branch of their own about 60 ps
+ahead of the registers that drive them. Their input hold of 55 ps (50 ps and
+the 10% derate of a typical-only view) is then met without hold buffers,
+which would otherwise cost about five buffers on each of 2,600 inputs.
+
+Power
+=====
+
+Tiles bring VDD and VSS out as M6 straps. The top places M7 straps over the
+tiles, which join the tiles' M6 pins, and an M8 and M9 mesh above them that
+carries power only. Bumps are 16 um pads, about 50 um apart for each rail, and
+are modelled as source points on the M9 straps under each pad. On a die of
+about 355 x 293 um that is some 42 bumps a rail.
+
+The static drop limit of 2% per rail is shared between the levels, because
+their drops add: 0.4% (2.5 mV) inside a tile and 1.6% (10.1 mV) at the top,
+with 2.5 mW for each SRAM macro. Power density is estimated at 1.3 to
+2.5 W/mm2, of which the clock pins of the flops alone take about 1.2 W/mm2 in
+a tile. At 2.5 W/mm2 a tile draws about 12 mW (19 mA), and the whole block
+about 0.29 W with its SRAMs, some 11 mA a bump. The widths of the M8 and M9
+straps are sized from the trial power estimate, and the IR analysis at both
+levels checks the shares.
+
+Flops and the clock tree use LVT cells, SLVT goes only where timing needs it
+(at most 28% of the cells at each level), and RVT is used elsewhere.
+
+Verification
+============
+
+The C reference model implements this arithmetic and writes each test case as
+files of fills, pairs and expected results, which the self-checking top-level
+testbench reads. The testbench is written from this document and the
+interface specification, and tests the tile where it stands in the top. Its
+runs cover normal traffic, back-pressure on every port, fills racing pairs on
+one slot, each reset alone in mid-traffic, AHB accesses, ties and near-ties in
+t, two neighbouring subtriangles with different exponents, the latency
+without contention and a sustained workload that measures throughput and
+gives the activity for power. Scripts of the project cover the scan shift
+through every chain, a four-state simulation in which no control output is
+unknown after reset, flat timing over both levels, and the floorplan targets
+that sign-off does not measure.
