@@ -68,7 +68,7 @@ Findings
        reset by a two-flop synchronizer, so a zero-wait write was lost.
      - ``hresetn`` is used directly as the synchronous reset that AHB-Lite
        defines, and timed as an AHB input.
-     - ``+test=reset_fabric``, a write in the first ``hclk`` cycle after
+     - ``+test=fabric_reset``, a write in the first ``hclk`` cycle after
        release, read back (planned).
    * - DR-6
      - high
@@ -76,7 +76,7 @@ Findings
        beat 0, and every later fill ran five beats out of step.
      - ``fill_beat`` on the port, beats dropped after a reset until a beat 0,
        and a torn slot must be filled again.
-     - ``+test=reset_compute``, a reset inside a fill, then fills and pairs
+     - ``+test=reset``, a reset inside a fill, then fills and pairs
        checked (planned).
    * - DR-7
      - medium
@@ -98,7 +98,7 @@ Findings
        so valid bits stayed unknown after power-up and queue entries survived
        a reset in mid-traffic.
      - The clock-gate wrapper ORs the synchronous reset into its enable.
-     - Four-state simulation after reset, and ``+test=reset_compute``
+     - Four-state simulation after reset, and ``+test=reset``
        (planned).
    * - DR-10
      - medium
@@ -124,7 +124,7 @@ Findings
      - Superseded by SR-2. A transfer at the first three edges is accepted
        and dropped with the work in flight, and the ready outputs are 0 from
        the third edge on.
-     - ``+test=reset_compute`` with valid held high through the reset
+     - ``+test=reset`` with valid held high through the reset
        (planned).
 
 Lesser points
@@ -151,13 +151,13 @@ Lesser points
      - CTRL crossing bit by bit could give the compute side a mix of old and
        new enables.
      - CTRL crosses as one qualified word.
-     - Clock-domain crossing check in sign-off, and ``+test=ahb`` (planned).
+     - Clock-domain crossing check in sign-off, and ``+test=registers`` (planned).
    * - L-3
      - low
      - With every tile disabled, a new pair could be accepted and never
        dispatched.
      - ``req_ready`` stays low with every tile disabled (extended by SR-4).
-     - ``+test=ahb`` (planned).
+     - ``+test=registers`` (planned).
    * - L-4
      - low
      - A degenerate micro-triangle (det = 0) would reach a divider.
@@ -226,7 +226,7 @@ Second review
        could see a handshake output change between its clock edges.
      - The two-flop reset pipeline resets the output registers
        synchronously. This supersedes the asynchronous forcing of DR-12.
-     - ``+test=reset_compute`` with traffic on every port, and an assertion
+     - ``+test=reset`` with traffic on every port, and an assertion
        that the outputs change only at ``clk`` edges (planned).
    * - SR-3
      - medium
@@ -235,14 +235,14 @@ Second review
        configuration.
      - The CTRL crossing repeats without pause, and ``req_ready`` stays low
        after a compute reset until a word has arrived.
-     - ``+test=reset_compute`` with requests offered from the first cycle
+     - ``+test=reset`` with requests offered from the first cycle
        after release (planned).
    * - SR-4
      - high
      - Disabling every tile stranded the pairs already accepted, and a fill
        ordered behind them on their slot then blocked the fill port.
      - Accepted pairs drain on the last non-zero tile mask.
-     - ``+test=ahb``, every tile disabled in mid-traffic with a fill on a
+     - ``+test=registers``, every tile disabled in mid-traffic with a fill on a
        busy slot (planned).
    * - SR-5
      - medium
