@@ -350,7 +350,7 @@ Pipeline
 Inside a tile the datapath runs from the south edge, where every pin sits,
 northward. Two vertex lanes, one for each row of the current strip, step the
 B16 and D16 accumulators and form a micro-vertex a cycle each, so a strip
-starts without a bubble. The last two vertices of each lane form the current
+starts without a bubble. The newest vertices of the two lanes form the current
 triangle. Three edge units compute U, V and W (six 21 x 21 multiplies a cycle),
 followed by det, the normalisation, the tie rule, T (three 42 x 21 multiplies)
 and the range test (two 44 x 26 multiplies). Fields that are constant for a
@@ -372,7 +372,8 @@ walk, and ``disp_credit`` pulses for every buffered word that the walk no
 longer needs. The dispatcher sends, per pair, beat 0, beat 1 and then words 0
 to 6 in order, as the credits allow.
 
-The walk needs each word over a fixed range of walk cycles:
+The walk needs each word over a fixed range of walk cycles (the cycle of the
+triangle, the vertex lanes read the scalar a few cycles earlier):
 
 .. list-table::
    :header-rows: 1
