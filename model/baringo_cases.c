@@ -674,6 +674,7 @@ static void build_race(test_case *tc)
 typedef struct {
     bm_request request;
     int winner, runner, features, size;
+    bm_wide gap;
     long double relative, q_units;
     int fp32_equal;
 } tie_candidate;
@@ -786,6 +787,73 @@ static int popcount(int value)
     return count;
 }
 
+/* winner and the closest other hit behind it; returns 0 when there is no such pair */
+static int near_measure(const test_case *tc, const bm_request *request, tie_candidate *near)
+{
+    static bm_pair_eval eval, runner_eval;
+    const bm_micro *best;
+    long double smallest = 0;
+    int runner = -1, other;
+
+    evaluate_pair(tc, request, 0, &eval);
+    if (eval.winner < 0)
+        return 0;
+    best = &eval.micro[eval.winner];
+    for (other = 0; other < BM_MICRO; other++) {
+        const bm_micro *m = &eval.micro[other];
+        bm_wide difference;
+        long double relative;
+        if (!m->hit || other == eval.winner)
+            continue;
+        difference = (bm_wide)m->T * best->det - (bm_wide)best->T * m->det;
+        relative = (long double)difference / ((long double)best->T * (long double)m->det);
+        if (difference > 0 && (runner < 0 || relative < smallest)) {
+            runner = other;
+            smallest = relative;
+            near->gap = difference;
+            near->q_units = (long double)difference / ((long double)best->det * (long double)m->det);
+        }
+    }
+    if (runner < 0)
+        return 0;
+    near->request = *request;
+    near->winner = eval.winner;
+    near->runner = runner;
+    near->relative = smallest;
+
+    /* the runner-up's own t, to see whether FP32 t alone could tell them apart */
+    runner_eval = eval;
+    bm_tile_link(&eval.micro[runner], &runner_eval.link);
+    bm_merge(&runner_eval.link, eval.setup.exponent, 0, &runner_eval.result);
+    near->fp32_equal = runner_eval.result.t == eval.result.t;
+    return 1;
+}
+
+/* Moves the ray origin by a few ulps at a time while the same two triangles stay
+ * winner and runner-up, to shrink the gap towards the smallest one the ray can reach. */
+static void near_refine(const test_case *tc, tie_candidate *near)
+{
+    int round, axis, step, improved = 1;
+
+    for (round = 0; round < 300 && improved; round++) {
+        improved = 0;
+        for (axis = 0; axis < 2; axis++)
+            for (step = 1 << 14; step >= 1; step >>= 1) {
+                int sign;
+                for (sign = -1; sign <= 1; sign += 2) {
+                    tie_candidate trial;
+                    bm_request moved = near->request;
+                    moved.origin[axis] = bm_ffrom(bm_fbits(moved.origin[axis]) + (uint32_t)(sign * step));
+                    if (near_measure(tc, &moved, &trial) && trial.winner == near->winner
+                        && trial.runner == near->runner && trial.relative < near->relative) {
+                        *near = trial;
+                        improved = 1;
+                    }
+                }
+            }
+    }
+}
+
 static void build_ties(test_case *tc)
 {
     static bm_pair_eval eval;
@@ -818,39 +886,8 @@ static void build_ties(test_case *tc)
             ties[tie_count].size = eval.tie_count;
             tie_count++;
         }
-        if (slot_number >= tie_slots && near_count < 40000) {
-            const bm_micro *best = &eval.micro[eval.winner];
-            long double smallest = 0;
-            int runner = -1, other;
-            for (other = 0; other < BM_MICRO; other++) {
-                const bm_micro *m = &eval.micro[other];
-                bm_wide difference;
-                long double relative;
-                if (!m->hit || other == eval.winner)
-                    continue;
-                difference = (bm_wide)m->T * best->det - (bm_wide)best->T * m->det;
-                relative = (long double)difference / ((long double)best->T * (long double)m->det);
-                if (difference > 0 && (runner < 0 || relative < smallest)) {
-                    runner = other;
-                    smallest = relative;
-                    nears[near_count].q_units = (long double)difference
-                                                / ((long double)best->det * (long double)m->det);
-                }
-            }
-            if (runner >= 0) {
-                static bm_pair_eval runner_eval;
-                nears[near_count].request = request;
-                nears[near_count].winner = eval.winner;
-                nears[near_count].runner = runner;
-                nears[near_count].relative = smallest;
-                /* the runner-up's own t, to see whether FP32 t alone could tell them apart */
-                runner_eval = eval;
-                bm_tile_link(&eval.micro[runner], &runner_eval.link);
-                bm_merge(&runner_eval.link, eval.setup.exponent, 0, &runner_eval.result);
-                nears[near_count].fp32_equal = runner_eval.result.t == eval.result.t;
-                near_count++;
-            }
-        }
+        if (slot_number >= tie_slots && near_count < 40000 && near_measure(tc, &request, &nears[near_count]))
+            near_count++;
     }
 
     /* exact ties: greedy cover of the features, distinct winners, larger tie sets */
@@ -897,12 +934,14 @@ static void build_ties(test_case *tc)
         }
         if (best < 0)
             break;
+        near_refine(tc, &nears[best]);
         picked_winner[picked] = nears[best].winner;
         picked_slot[picked] = nears[best].request.slot;
         pair = case_add_pair(tc, &nears[best].request, NULL);
         snprintf(tc->note[pair], NOTE_SIZE,
-                 "near-tie: %d beats %d by %.3Lg in t (q units), relative %.3Lg%s", nears[best].winner,
-                 nears[best].runner, nears[best].q_units, nears[best].relative,
+                 "near-tie: %d beats %d, T*det cross difference %" PRId64 ", %.3Lg in t (q units), relative %.3Lg%s",
+                 nears[best].winner, nears[best].runner, (int64_t)nears[best].gap, nears[best].q_units,
+                 nears[best].relative,
                  nears[best].fp32_equal ? ", same FP32 t" : ", FP32 t differs");
         tc->near_ties++;
         nears[best].winner = -1;
