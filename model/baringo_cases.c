@@ -1830,6 +1830,8 @@ static void check_fp32(void)
     check(bm_fbits(bm_fmul(bm_ffrom(0x00000001u), 0x1p100f)) == 0, "fp32", "denormal input not flushed in a product");
     check(bm_fbits(bm_fmul(0x1p-100f, 0x1p-30f)) == 0, "fp32", "tiny product not flushed");
     check(bm_fbits(bm_fsub(0x1.000002p-126f, 0x1p-126f)) == 0, "fp32", "tiny difference not flushed");
+    check(bm_fbits(bm_fmul(bm_ffrom(0x3f7ffffeu), bm_ffrom(0x00800001u))) == 0x00800000u, "fp32",
+          "product that rounds up to 2^-126 was flushed");
 
     for (k = 0; k < 1000000; k++) {
         float a = (float)ldexp(rng_range(-2.0, 2.0), rng_int(100) - 50);
@@ -1844,7 +1846,7 @@ static void check_fp32(void)
         if (fpclassify(difference) == FP_NORMAL || difference == 0.0f)
             check(bm_fbits(bm_fsub(a, b)) == bm_fbits(difference), "fp32", "%a - %a", (double)a, (double)b);
     }
-    printf("(d) FP32 arithmetic: %d flush cases, 1000000 random products and differences\n", count + 4);
+    printf("(d) FP32 arithmetic: %d flush cases, 1000000 random products and differences\n", count + 5);
 }
 
 /* (e) conversions to the shared-exponent formats against exact long double scaling */
