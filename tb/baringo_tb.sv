@@ -1,0 +1,1438 @@
+// Self-checking top-level testbench of baringo, driven by the reference model's case files
+`timescale 1ns/1ps
+
+module baringo_tb;
+
+  // limits
+  localparam int MAX_PAIRS = 4096;
+  localparam int MAX_FILLS = 256;
+  localparam int ERROR_LIMIT = 5;
+  localparam int LATENCY_LIMIT = 310;
+  localparam real THROUGHPUT_LIMIT = 21.34;
+  localparam int TILES = 12;
+  localparam int WALK_CYCLES = 256;
+  localparam int RESULT_TIMEOUT = 4000;
+  localparam int PORT_TIMEOUT = 8000;
+  localparam int SETTLE_CYCLES = 100;
+  localparam int STATUS_READS = 60;
+
+  // A compute reset tears a slot whose fill may not be written yet. A fill counts as written
+  // this many cycles after its beat 9, or the longer time when pairs on the slot were still
+  // reading the old contents at its beat 0, because its writes wait for them.
+  localparam int WRITE_MARGIN = 64;
+  localparam int READER_MARGIN = 1000;
+
+  // register map
+  localparam logic [31:0] ADDR_ID = 32'h00;
+  localparam logic [31:0] ADDR_CTRL = 32'h04;
+  localparam logic [31:0] ADDR_STATUS = 32'h08;
+  localparam logic [31:0] ADDR_PAIRS = 32'h0C;
+  localparam logic [31:0] ADDR_FILLS = 32'h10;
+  localparam logic [31:0] ID_VALUE = 32'h4254_0C01;
+  localparam logic [31:0] CTRL_DEFAULT = 32'h0FFF_0001;
+  localparam logic [31:0] CTRL_BITS = 32'h0FFF_0001;
+  localparam logic [31:0] STATUS_BITS = 32'h0001_3F01;
+  localparam logic [31:0] STATUS_IDLE = 32'h0000_0001;
+  localparam logic [31:0] STATUS_FILLING = 32'h0001_0000;
+
+  // slot contents as the ordering rule gives them
+  localparam int STATE_A = 0;
+  localparam int STATE_B = 1;
+  localparam int STATE_TORN = 2;
+  localparam int STATE_EMPTY = 3;
+  localparam int STATE_SPARE = 4;
+
+  // result ready modes
+  localparam int RES_HIGH = 0;
+  localparam int RES_LOW = 1;
+  localparam int RES_RANDOM = 2;
+
+  // Inputs change shortly after the edge, resets first, so that a valid raised in the cycle
+  // a reset ends is seen at the first edge after it.
+  localparam real RESET_DELAY = 0.02;
+  localparam real DRIVE_DELAY = 0.05;
+  localparam real HRESET_DELAY = 0.05;
+  localparam real AHB_DELAY = 0.1;
+
+  // clocks
+  real clk_period_ns = 0.7407;
+  real hclk_period_ns = 2.5;
+  int clk_high_ps = 370;
+  int clk_low_ps = 371;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    int period_ps;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    period_ps = int'(clk_period_ns * 1000.0);
+    clk_high_ps = period_ps / 2;
+    clk_low_ps = period_ps - clk_high_ps;
+    forever begin
+      #(clk_low_ps * 0.001) clk = 1'b1;
+      #(clk_high_ps * 0.001) clk = 1'b0;
+    end
+  end
+
+  // hclk starts out of phase with clk, the two are asynchronous
+  initial begin
+    #0.3;
+    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+  end
+
+  // design ports
+  logic rst_n = 1'b1;
+  logic req_valid = 1'b0;
+  logic req_ready;
+  logic [287:0] req_data = '0;
+  logic fill_valid = 1'b0;
+  logic fill_ready;
+  logic [5:0] fill_slot = '0;
+  logic [3:0] fill_beat = '0;
+  logic [255:0] fill_data = '0;
+  logic res_valid;
+  logic res_ready = 1'b0;
+  logic [95:0] res_data;
+  logic hresetn = 1'b1;
+  logic hsel = 1'b0;
+  logic [1:0] htrans = 2'b00;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [31:0] haddr = '0;
+  logic [31:0] hwdata = '0;
+  logic hready = 1'b1;
+  logic hreadyout;
+  logic [31:0] hrdata;
+  logic hresp;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [63:0] scan_in = '0;
+  logic [63:0] scan_out;
+
+  baringo dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_slot(fill_slot),
+    .fill_beat(fill_beat),
+    .fill_data(fill_data),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_data(res_data),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .haddr(haddr),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hrdata(hrdata),
+    .hresp(hresp),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // random numbers, independent of the simulator's seed
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random_word() % limit);
+  endfunction
+
+  // run state
+  string test_name = "normal";
+  string case_name = "normal";
+  longint cycle = 0;
+  int errors = 0;
+  bit started = 1'b0;
+
+  function automatic void fail(string text);
+    $display("BENCH FAIL %s, cycle %0d: %s", test_name, cycle, text);
+    $finish;
+  endfunction
+
+  function automatic void report_error(string text);
+    errors++;
+    $display("ERROR %s, cycle %0d: %s", test_name, cycle, text);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL %s: %0d errors, stopped at the limit", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic real fp32_value(logic [31:0] bits);
+    logic [63:0] wide;
+    if (bits[30:23] == 8'h00)
+      return 0.0;
+    wide = {bits[31], bits[30:23] == 8'hFF ? 11'h7FF : 11'(bits[30:23]) + 11'd896, bits[22:0], 29'h0};
+    return $bitstoreal(wide);
+  endfunction
+
+  function automatic string describe(logic [95:0] result);
+    return $sformatf("ray %05h hit %0d back %0d t %08h (%g) index %0d u %04h v %04h reserved %0d",
+                     result[19:0], result[20], result[21], result[53:22], fp32_value(result[53:22]),
+                     result[61:54], result[77:62], result[93:78], result[95:94]);
+  endfunction
+
+  // case files
+  logic [31:0] count_word [0:0];
+  logic [2567:0] fill_table [0:MAX_FILLS-1];
+  logic [479:0] pair_table [0:MAX_PAIRS-1];
+  int fill_count = 0;
+  int pair_count = 0;
+  int slot_fill_a [64];
+  int slot_fill_b [64];
+  int slot_pairs [64];
+
+  task automatic load_case(string name);
+    string base;
+    int slot;
+    base = {"tests/cases/", name};
+    count_word[0] = '1;
+    for (int i = 0; i < MAX_FILLS; i++)
+      fill_table[i] = '1;
+    for (int i = 0; i < MAX_PAIRS; i++)
+      pair_table[i] = '1;
+    for (int s = 0; s < 64; s++) begin
+      slot_fill_a[s] = -1;
+      slot_fill_b[s] = -1;
+      slot_pairs[s] = 0;
+    end
+
+    $readmemh({base, ".count.hex"}, count_word);
+    if (count_word[0] == '1)
+      fail($sformatf("%s.count.hex is missing or empty", base));
+    fill_count = int'(count_word[0][31:16]);
+    pair_count = int'(count_word[0][15:0]);
+    if (fill_count > MAX_FILLS || pair_count > MAX_PAIRS || pair_count == 0)
+      fail($sformatf("%s.count.hex gives %0d fills and %0d pairs, outside what the bench holds", base, fill_count, pair_count));
+    if (fill_count > 0)
+      $readmemh({base, ".fill.hex"}, fill_table);
+    $readmemh({base, ".pair.hex"}, pair_table);
+
+    // every line present and consistent
+    for (int i = 0; i < fill_count; i++) begin
+      slot = int'(fill_table[i][2565:2560]);
+      case (fill_table[i][2567:2566])
+        2'd0: slot_fill_a[slot] = i;
+        2'd1: slot_fill_b[slot] = i;
+        default: fail($sformatf("%s.fill.hex line %0d is missing or has version %0d", base, i, fill_table[i][2567:2566]));
+      endcase
+    end
+    for (int i = 0; i < pair_count; i++) begin
+      slot = int'(pair_table[i][267:262]);
+      if (pair_table[i][383:382] != 2'b00 || pair_table[i][479:478] != 2'b00)
+        fail($sformatf("%s.pair.hex line %0d is missing or sets reserved result bits", base, i));
+      if (pair_table[i][307:288] != pair_table[i][287:268] || pair_table[i][403:384] != pair_table[i][287:268])
+        fail($sformatf("%s.pair.hex line %0d: expected ray ID differs from the request's", base, i));
+      if (slot_fill_a[slot] < 0)
+        fail($sformatf("%s.pair.hex line %0d uses slot %0d, which no version-A fill loads", base, i, slot));
+      if (slot_fill_b[slot] < 0 && pair_table[i][479:384] != pair_table[i][383:288])
+        fail($sformatf("%s.pair.hex line %0d gives a version-B result for slot %0d, which has no version-B fill", base, i, slot));
+      slot_pairs[slot]++;
+    end
+    $display("case %s: %0d fills, %0d pairs", name, fill_count, pair_count);
+  endtask
+
+  // samples of the design's outputs, taken mid-cycle where they are stable
+  logic seen_req_ready = 1'b0;
+  logic seen_fill_ready = 1'b0;
+  logic seen_res_valid = 1'b0;
+  logic [95:0] seen_res_data = '0;
+
+  always @(negedge clk) begin
+    seen_req_ready = req_ready;
+    seen_fill_ready = fill_ready;
+    seen_res_valid = res_valid;
+    seen_res_data = res_data;
+  end
+
+  logic seen_hreadyout = 1'b1;
+  logic seen_hresp = 1'b0;
+  logic [31:0] seen_hrdata = '0;
+
+  always @(negedge hclk) begin
+    seen_hreadyout = hreadyout;
+    seen_hresp = hresp;
+    seen_hrdata = hrdata;
+  end
+
+  // scoreboard
+  typedef struct packed {
+    logic [95:0] expected;
+    logic [31:0] index;
+    logic [63:0] accepted;
+    logic [5:0] slot;
+    logic [2:0] state;
+  } pending_t;
+
+  pending_t pending [$];
+  int slot_state [64];
+  longint slot_beat0_edge [64];
+  longint slot_pair_edge [64];
+  longint slot_written_edge [64];
+  bit slot_old_readers [64];
+  longint result_edges [$];
+  realtime result_times [$];
+
+  bit req_fire = 1'b0;
+  bit fill_fire = 1'b0;
+  bit res_fire = 1'b0;
+  int req_index = -1;
+  int fill_tag = STATE_A;
+
+  int fall_edges = 0;
+  int rise_edges = 1000000;
+  int compute_resets = 0;
+  int fabric_resets = 0;
+  bit fabric_started = 1'b0;
+
+  int writer_next = 0;
+  int writer_slot = 0;
+  longint pairs_accepted = 0;
+  longint pairs_dropped = 0;
+  longint results_total = 0;
+  longint results_since_reset = 0;
+  longint fills_total = 0;
+  longint fills_since_reset = 0;
+  longint beats_dropped = 0;
+  longint max_latency = 0;
+  longint last_accept_edge = 0;
+  longint last_result_edge = 0;
+  int race_offsets [5] = '{0, 0, 0, 0, 0};
+
+  bit expect_req_low = 1'b0;
+  bit unspecified_allowed = 1'b0;
+  longint unspecified_results = 0;
+  bit req_may_wait = 1'b0;
+  bit fill_may_wait = 1'b0;
+  bit res_was_stalled = 1'b0;
+  logic [95:0] res_stalled_data = '0;
+  int result_wait = 0;
+  int req_wait = 0;
+  int fill_wait = 0;
+
+  initial begin
+    for (int s = 0; s < 64; s++) begin
+      slot_state[s] = STATE_EMPTY;
+      slot_beat0_edge[s] = -1000000;
+      slot_pair_edge[s] = -1000000;
+      slot_written_edge[s] = -1000000;
+      slot_old_readers[s] = 1'b0;
+    end
+  end
+
+  function automatic void take_pair();
+    pending_t entry;
+    int slot;
+    int state;
+    longint offset;
+    slot = int'(req_data[267:262]);
+    pairs_accepted++;
+    last_accept_edge = cycle;
+
+    // a pair taken while the reset pipeline fills is dropped without a result
+    if (!rst_n) begin
+      pairs_dropped++;
+      return;
+    end
+
+    state = slot_state[slot];
+    if (state != STATE_A && state != STATE_B && !unspecified_allowed) begin
+      report_error($sformatf("stimulus: pair %0d taken on slot %0d whose contents are unknown (state %0d)", req_index, slot, state));
+      return;
+    end
+    offset = cycle - slot_beat0_edge[slot];
+    if (offset >= 1 && offset <= 2)
+      race_offsets[2 + int'(offset)]++;
+    slot_pair_edge[slot] = cycle;
+
+    entry.expected = state == STATE_B ? pair_table[req_index][479:384] : pair_table[req_index][383:288];
+    entry.expected[19:0] = req_data[287:268];
+    entry.index = req_index;
+    entry.accepted = cycle;
+    entry.slot = slot[5:0];
+    entry.state = state[2:0];
+    pending.push_back(entry);
+  endfunction
+
+  function automatic void take_beat();
+    int slot;
+    int beat;
+    longint offset;
+    slot = int'(fill_slot);
+    beat = int'(fill_beat);
+    if (!rst_n) begin
+      slot_state[slot] = STATE_TORN;
+      writer_next = 0;
+      beats_dropped++;
+      return;
+    end
+
+    // a beat out of sequence is dropped, and the fill it broke leaves a torn slot
+    if (beat != writer_next) begin
+      if (writer_next != 0)
+        slot_state[writer_slot] = STATE_TORN;
+      writer_next = 0;
+      beats_dropped++;
+      return;
+    end
+
+    if (beat == 0) begin
+      offset = cycle - slot_pair_edge[slot];
+      if (offset >= 0 && offset <= 2)
+        race_offsets[2 - int'(offset)]++;
+      slot_state[slot] = fill_tag;
+      slot_beat0_edge[slot] = cycle;
+      slot_written_edge[slot] = 64'h7FFF_FFFF_FFFF_FFFF;
+      slot_old_readers[slot] = 1'b0;
+      foreach (pending[i])
+        if (int'(pending[i].slot) == slot)
+          slot_old_readers[slot] = 1'b1;
+      writer_slot = slot;
+    end else if (slot != writer_slot) begin
+      report_error($sformatf("stimulus: beat %0d of a fill for slot %0d carries slot %0d", beat, writer_slot, slot));
+    end
+    writer_next = beat + 1;
+    if (beat == 9) begin
+      slot_written_edge[slot] = cycle + (slot_old_readers[slot] ? READER_MARGIN : WRITE_MARGIN);
+      writer_next = 0;
+      fills_total++;
+      fills_since_reset++;
+    end
+  endfunction
+
+  function automatic void take_result();
+    pending_t entry;
+    longint latency;
+    results_total++;
+    results_since_reset++;
+    result_edges.push_back(cycle);
+    result_times.push_back($realtime);
+    last_result_edge = cycle;
+    if (pending.size() == 0) begin
+      report_error($sformatf("result with no pair outstanding: %s", describe(seen_res_data)));
+      return;
+    end
+    entry = pending.pop_front();
+    latency = cycle - longint'(entry.accepted);
+    if (latency > max_latency)
+      max_latency = latency;
+    if (entry.state != STATE_A && entry.state != STATE_B) begin
+      // a torn slot gives unspecified contents, but the result still comes in its place
+      unspecified_results++;
+      if (seen_res_data[19:0] !== entry.expected[19:0] || seen_res_data[95:94] !== 2'b00)
+        report_error($sformatf("result for ray %05h, pair %0d on torn slot %0d, out of place: received %024h",
+                               entry.expected[19:0], entry.index, entry.slot, seen_res_data));
+    end else if (seen_res_data !== entry.expected)
+      report_error($sformatf("mismatch on ray %05h, pair %0d of case %s (slot %0d, version %s, accepted at cycle %0d)\n  expected %024h %s\n  received %024h %s",
+                             entry.expected[19:0], entry.index, case_name, entry.slot, entry.state == STATE_B ? "B" : "A", entry.accepted,
+                             entry.expected, describe(entry.expected), seen_res_data, describe(seen_res_data)));
+  endfunction
+
+  // A compute reset drops every pair in flight and leaves slots under a fill torn.
+  function automatic void flush_for_reset();
+    pairs_dropped += pending.size();
+    pending.delete();
+    if (writer_next != 0)
+      slot_state[writer_slot] = STATE_TORN;
+    writer_next = 0;
+    for (int s = 0; s < 64; s++)
+      if ((slot_state[s] == STATE_A || slot_state[s] == STATE_B) && slot_written_edge[s] > cycle - 4)
+        slot_state[s] = STATE_TORN;
+    results_since_reset = 0;
+    fills_since_reset = 0;
+  endfunction
+
+  // transfers, resets and watchdogs at every clk edge
+  always @(posedge clk) begin
+    bit quiet;
+    cycle++;
+    if (rst_n)
+      rise_edges++;
+    else
+      fall_edges++;
+    req_fire = req_valid && seen_req_ready;
+    fill_fire = fill_valid && seen_fill_ready;
+    res_fire = seen_res_valid && res_ready;
+
+    // No port may take a transfer from the fourth edge after rst_n falls until the sixth after it rises.
+    quiet = (!rst_n && fall_edges >= 4) || (rst_n && rise_edges <= 5);
+    if (quiet && (seen_req_ready || seen_fill_ready || seen_res_valid))
+      report_error($sformatf("req_ready %0d fill_ready %0d res_valid %0d while the compute reset is in effect",
+                             seen_req_ready, seen_fill_ready, seen_res_valid));
+    if (!rst_n && fall_edges == 4)
+      flush_for_reset();
+
+    if (started) begin
+      if (res_fire)
+        take_result();
+      else if (res_was_stalled && rst_n && rise_edges > 8 && (!seen_res_valid || seen_res_data !== res_stalled_data))
+        report_error($sformatf("res_valid or res_data changed before the transfer: held %024h, now valid %0d data %024h",
+                               res_stalled_data, seen_res_valid, seen_res_data));
+      if (req_fire)
+        take_pair();
+      if (fill_fire)
+        take_beat();
+      if (expect_req_low && seen_req_ready)
+        report_error("req_ready high while no tile is enabled or CTRL.enable is 0");
+
+      // watchdogs
+      if (pending.size() == 0 || res_fire)
+        result_wait = 0;
+      else if (res_ready && rst_n)
+        result_wait++;
+      if (result_wait > RESULT_TIMEOUT)
+        fail($sformatf("no result for %0d cycles with %0d pairs outstanding, oldest ray %05h (pair %0d, accepted at cycle %0d)",
+                       RESULT_TIMEOUT, pending.size(), pending[0].expected[19:0], pending[0].index, pending[0].accepted));
+      req_wait = req_valid && !req_fire && !req_may_wait && !expect_req_low && rst_n ? req_wait + 1 : 0;
+      if (req_wait > PORT_TIMEOUT)
+        fail($sformatf("req_ready low for %0d cycles with a pair waiting", PORT_TIMEOUT));
+      fill_wait = fill_valid && !fill_fire && !fill_may_wait && rst_n ? fill_wait + 1 : 0;
+      if (fill_wait > PORT_TIMEOUT)
+        fail($sformatf("fill_ready low for %0d cycles with a beat waiting", PORT_TIMEOUT));
+    end
+    res_was_stalled = seen_res_valid && !res_ready;
+    res_stalled_data = seen_res_data;
+  end
+
+  // handshake outputs change only at clk edges, a reset included
+  realtime clk_edge_time = 0.0;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(req_ready or fill_ready or res_valid or res_data) begin
+    if (started && $realtime != clk_edge_time)
+      report_error($sformatf("req_ready %0d fill_ready %0d res_valid %0d or res_data changed at %0.3f ns, between clk edges",
+                             req_ready, fill_ready, res_valid, $realtime));
+  end
+
+  // AHB response is always OKAY with no wait state
+  always @(posedge hclk) begin
+    if (fabric_started && (seen_hreadyout !== 1'b1 || seen_hresp !== 1'b0))
+      report_error($sformatf("hreadyout %0d hresp %0d, expected 1 and 0", seen_hreadyout, seen_hresp));
+  end
+
+  // pair driver
+  typedef struct packed {
+    logic [31:0] index;
+    logic [19:0] ray_id;
+    logic [63:0] not_before;
+  } pair_job_t;
+
+  pair_job_t pair_jobs [$];
+  int req_gap_percent = 0;
+  int req_gap_most = 0;
+  logic [19:0] ray_salt = '0;
+
+  function automatic int pick_gap(int percent, int most);
+    if (most == 0 || random_below(100) >= percent)
+      return 0;
+    return 1 + random_below(most);
+  endfunction
+
+  initial begin
+    pair_job_t job;
+    int gap;
+    gap = 0;
+    forever begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      if (req_valid && req_fire) begin
+        req_valid = 1'b0;
+        req_index = -1;
+        req_data = {9{random_word()}};
+        gap = pick_gap(req_gap_percent, req_gap_most);
+      end
+      if (!req_valid) begin
+        if (gap > 0)
+          gap--;
+        else if (pair_jobs.size() > 0 && cycle + 1 >= longint'(pair_jobs[0].not_before)) begin
+          job = pair_jobs.pop_front();
+          req_data = pair_table[job.index][287:0];
+          req_data[287:268] = job.ray_id;
+          req_index = int'(job.index);
+          req_valid = 1'b1;
+        end
+      end
+    end
+  end
+
+  function automatic void queue_pair(int index, longint not_before = 0);
+    pair_job_t job;
+    job.index = index;
+    job.ray_id = pair_table[index][287:268] ^ ray_salt;
+    job.not_before = not_before;
+    pair_jobs.push_back(job);
+  endfunction
+
+  // fill driver
+  typedef struct packed {
+    logic [31:0] index;
+    logic [5:0] slot;
+    logic [2:0] tag;
+    logic [3:0] first_beat;
+    logic [3:0] skip_beat;
+    logic [3:0] pause_after;
+    logic [63:0] not_before;
+  } fill_job_t;
+
+  fill_job_t fill_jobs [$];
+  int fill_gap_percent = 0;
+  int fill_gap_most = 0;
+  bit fill_hold = 1'b0;
+  bit fill_paused = 1'b0;
+  bit fill_busy = 1'b0;
+
+  initial begin
+    fill_job_t job;
+    int beat;
+    int last_beat;
+    int gap;
+    bit busy;
+    beat = 0;
+    last_beat = -1;
+    gap = 0;
+    busy = 1'b0;
+    job = '0;
+    forever begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      if (fill_valid && fill_fire) begin
+        fill_valid = 1'b0;
+        fill_data = {8{random_word()}};
+        fill_beat = 4'(random_word());
+        fill_slot = 6'(random_word());
+        last_beat = beat;
+        beat++;
+        if (beat == int'(job.skip_beat))
+          beat++;
+        if (beat > 9)
+          busy = 1'b0;
+        gap = pick_gap(fill_gap_percent, fill_gap_most);
+      end
+      fill_paused = busy && fill_hold && last_beat == int'(job.pause_after);
+      if (!fill_valid) begin
+        if (gap > 0) begin
+          gap--;
+        end else if (!busy && fill_jobs.size() > 0 && cycle + 1 >= longint'(fill_jobs[0].not_before)) begin
+          job = fill_jobs.pop_front();
+          busy = 1'b1;
+          beat = int'(job.first_beat);
+          last_beat = -1;
+        end
+        if (busy && gap == 0 && !fill_paused) begin
+          fill_data = fill_table[job.index][beat*256 +: 256];
+          fill_slot = job.slot;
+          fill_beat = 4'(beat);
+          fill_tag = int'(job.tag);
+          fill_valid = 1'b1;
+        end
+      end
+      fill_busy = busy;
+    end
+  end
+
+  function automatic void queue_fill(int index, int slot, int tag, longint not_before = 0, int first_beat = 0,
+                                     int skip_beat = 15, int pause_after = 15);
+    fill_job_t job;
+    job.index = index;
+    job.slot = slot[5:0];
+    job.tag = tag[2:0];
+    job.first_beat = first_beat[3:0];
+    job.skip_beat = skip_beat[3:0];
+    job.pause_after = pause_after[3:0];
+    job.not_before = not_before;
+    fill_jobs.push_back(job);
+  endfunction
+
+  // result ready
+  int res_mode = RES_HIGH;
+
+  initial begin
+    int stretch;
+    stretch = 0;
+    forever begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      case (res_mode)
+        RES_HIGH: res_ready = started;
+        RES_LOW: res_ready = 1'b0;
+        default: begin
+          if (stretch > 0) begin
+            stretch--;
+            res_ready = 1'b0;
+          end else if (random_below(100) < 10) begin
+            stretch = random_below(40);
+            res_ready = 1'b0;
+          end else begin
+            res_ready = 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // AHB-Lite master, one transfer a cycle, address and data phases pipelined
+  typedef struct packed {
+    logic sel;
+    logic [1:0] trans;
+    logic write;
+    logic [2:0] size;
+    logic [31:0] addr;
+    logic [31:0] data;
+  } ahb_command_t;
+
+  ahb_command_t ahb_commands [$];
+  logic [31:0] ahb_read_data [$];
+  int ahb_outstanding = 0;
+
+  initial begin
+    ahb_command_t address_phase;
+    ahb_command_t data_phase;
+    bit address_live;
+    bit data_live;
+    address_live = 1'b0;
+    data_live = 1'b0;
+    address_phase = '0;
+    data_phase = '0;
+    forever begin
+      @(posedge hclk);
+      if (data_live) begin
+        if (data_phase.sel && data_phase.trans[1] && !data_phase.write)
+          ahb_read_data.push_back(seen_hrdata);
+        ahb_outstanding--;
+      end
+      data_phase = address_phase;
+      data_live = address_live;
+      #(AHB_DELAY);
+      hwdata = data_live && data_phase.write ? data_phase.data : random_word();
+      address_live = ahb_commands.size() > 0;
+      if (address_live) begin
+        address_phase = ahb_commands.pop_front();
+        hsel = address_phase.sel;
+        htrans = address_phase.trans;
+        hwrite = address_phase.write;
+        hsize = address_phase.size;
+        haddr = address_phase.addr;
+      end else begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwrite = random_word() % 2 == 1;
+        hsize = 3'd2;
+        haddr = random_word();
+      end
+    end
+  end
+
+  function automatic void ahb_issue(logic sel, logic [1:0] trans, logic write, logic [2:0] size, logic [31:0] addr, logic [31:0] data);
+    ahb_command_t command;
+    command.sel = sel;
+    command.trans = trans;
+    command.write = write;
+    command.size = size;
+    command.addr = addr;
+    command.data = data;
+    ahb_commands.push_back(command);
+    ahb_outstanding++;
+  endfunction
+
+  // The addressed lanes carry the value, the others random data that must not be written.
+  function automatic void ahb_issue_write(logic [31:0] addr, logic [31:0] value, logic [2:0] size = 3'd2);
+    logic [31:0] word;
+    word = random_word();
+    case (size)
+      3'd0: word[8*addr[1:0] +: 8] = value[7:0];
+      3'd1: word[16*addr[1] +: 16] = value[15:0];
+      default: word = value;
+    endcase
+    ahb_issue(1'b1, 2'b10, 1'b1, size, addr, word);
+  endfunction
+
+  function automatic void ahb_issue_read(logic [31:0] addr);
+    ahb_issue(1'b1, 2'b10, 1'b0, 3'd2, addr, 32'h0);
+  endfunction
+
+  task automatic ahb_wait();
+    while (ahb_outstanding > 0)
+      @(posedge hclk);
+  endtask
+
+  task automatic ahb_write(logic [31:0] addr, logic [31:0] value, logic [2:0] size = 3'd2);
+    ahb_issue_write(addr, value, size);
+    ahb_wait();
+  endtask
+
+  task automatic ahb_read(logic [31:0] addr, output logic [31:0] value);
+    ahb_issue_read(addr);
+    ahb_wait();
+    value = ahb_read_data.pop_front();
+  endtask
+
+  function automatic void check_read(string what, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] value;
+    if (ahb_read_data.size() == 0) begin
+      report_error($sformatf("%s: no read data", what));
+      return;
+    end
+    value = ahb_read_data.pop_front();
+    if ((value & mask) !== (expected & mask))
+      report_error($sformatf("%s: read %08h, expected %08h (bits %08h)", what, value, expected, mask));
+  endfunction
+
+  task automatic expect_register(string what, logic [31:0] addr, logic [31:0] expected, logic [31:0] mask = '1);
+    ahb_issue_read(addr);
+    ahb_wait();
+    check_read(what, expected, mask);
+  endtask
+
+  // Status and counters are copies from the compute side, so they are read until the copy arrives.
+  task automatic poll_register(string what, logic [31:0] addr, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] value;
+    for (int i = 0; i < STATUS_READS; i++) begin
+      ahb_read(addr, value);
+      if ((value & mask) === (expected & mask))
+        return;
+      repeat (4) @(posedge hclk);
+    end
+    report_error($sformatf("%s: read %08h, expected %08h (bits %08h) within %0d reads", what, value, expected, mask, STATUS_READS));
+  endtask
+
+  task automatic check_counters(string when);
+    poll_register($sformatf("PAIRS %s", when), ADDR_PAIRS, 32'(results_since_reset));
+    poll_register($sformatf("FILLS %s", when), ADDR_FILLS, 32'(fills_since_reset));
+    poll_register($sformatf("STATUS %s", when), ADDR_STATUS, STATUS_IDLE, STATUS_BITS);
+  endtask
+
+  // waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_pairs_sent();
+    while (pair_jobs.size() > 0 || req_valid)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_fills_sent();
+    while (fill_jobs.size() > 0 || fill_busy)
+      @(posedge clk);
+  endtask
+
+  task automatic drain();
+    while (pair_jobs.size() > 0 || req_valid || pending.size() > 0 || fill_jobs.size() > 0 || fill_busy)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_ready();
+    while (!seen_req_ready)
+      @(posedge clk);
+  endtask
+
+  // resets
+  task automatic compute_reset(int hold);
+    @(posedge clk);
+    #(RESET_DELAY);
+    rst_n = 1'b0;
+    fall_edges = 0;
+    repeat (hold)
+      @(posedge clk);
+    #(RESET_DELAY);
+    rst_n = 1'b1;
+    rise_edges = 0;
+    compute_resets++;
+    ray_salt = 20'(compute_resets * 20'h3A5C7);
+  endtask
+
+  task automatic fabric_reset_start();
+    ahb_wait();
+    @(posedge hclk);
+    #(HRESET_DELAY);
+    hresetn = 1'b0;
+    fabric_resets++;
+  endtask
+
+  // Commands queued right after this go out as the address phase of the first cycle after the release.
+  task automatic fabric_reset_end();
+    @(posedge hclk);
+    #(HRESET_DELAY);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic set_ctrl(logic [31:0] value);
+    ahb_write(ADDR_CTRL, value);
+    wait_cycles(SETTLE_CYCLES);
+  endtask
+
+  task automatic load_fills();
+    for (int s = 0; s < 64; s++)
+      if (slot_fill_a[s] >= 0)
+        queue_fill(slot_fill_a[s], s, STATE_A);
+  endtask
+
+  task automatic queue_all_pairs();
+    for (int i = 0; i < pair_count; i++)
+      queue_pair(i);
+  endtask
+
+  // Both resets at once, with the version-A fills presented from the first cycle after rst_n rises.
+  task automatic start_up();
+    #1;
+    @(posedge hclk);
+    #(HRESET_DELAY);
+    hresetn = 1'b0;
+    @(posedge clk);
+    #(RESET_DELAY);
+    rst_n = 1'b0;
+    fall_edges = 0;
+    repeat (16)
+      @(posedge clk);
+    fabric_reset_end();
+    fabric_started = 1'b1;
+    @(posedge clk);
+    #(RESET_DELAY);
+    rst_n = 1'b1;
+    rise_edges = 0;
+    started = 1'b1;
+    load_fills();
+    wait_fills_sent();
+    wait_ready();
+  endtask
+
+  task automatic finish_run();
+    if (pending.size() > 0)
+      report_error($sformatf("%0d pairs still outstanding at the end", pending.size()));
+    $display("%s: %0d pairs accepted, %0d results (%0d on torn slots), %0d dropped by resets, %0d fills, %0d beats dropped, longest latency %0d cycles",
+             test_name, pairs_accepted, results_total, unspecified_results, pairs_dropped, fills_total, beats_dropped, max_latency);
+    if (errors > 0) begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // normal traffic, ties and neighbours
+  task automatic run_plain();
+    queue_all_pairs();
+    drain();
+    check_counters("after the run");
+  endtask
+
+  // random gaps on every port, with version-A refills streaming beside the pairs
+  task automatic run_backpressure();
+    int refills;
+    int index;
+    req_gap_percent = 30;
+    req_gap_most = 4;
+    fill_gap_percent = 30;
+    fill_gap_most = 4;
+    res_mode = RES_RANDOM;
+    refills = 0;
+    for (int i = 0; i < pair_count; i++) begin
+      queue_pair(i);
+      if (i % 8 == 7) begin
+        index = random_below(fill_count);
+        if (fill_table[index][2567:2566] == 2'd0) begin
+          queue_fill(index, int'(fill_table[index][2565:2560]), STATE_A);
+          refills++;
+        end
+      end
+    end
+    drain();
+    res_mode = RES_HIGH;
+    $display("backpressure: %0d refills beside the pairs", refills);
+    check_counters("after the run");
+  endtask
+
+  // Pairs on one slot race a fill that flips it between versions A and B, beat 0 from two cycles
+  // before to two cycles after the middle pair.
+  task automatic run_race();
+    int slots [$];
+    int picks [$];
+    int slot;
+    int target;
+    int round;
+    int other;
+    longint base;
+    for (int s = 0; s < 64; s++)
+      if (slot_fill_b[s] >= 0)
+        slots.push_back(s);
+    if (slots.size() == 0)
+      fail("the race case has no version-B fill");
+
+    round = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = -2; offset <= 2; offset++) begin
+        foreach (slots[k]) begin
+          slot = slots[k];
+          picks.delete();
+          other = -1;
+          for (int i = 0; i < pair_count; i++) begin
+            if (int'(pair_table[i][267:262]) == slot)
+              picks.push_back(i);
+            else if (other < 0 && (i + round) % 3 == 0)
+              other = i;
+          end
+
+          if (picks.size() == 0)
+            continue;
+
+          // both ports idle and ready, so that the offsets hold
+          wait_pairs_sent();
+          wait_fills_sent();
+          while (!(seen_req_ready && seen_fill_ready))
+            @(posedge clk);
+          #(DRIVE_DELAY / 2);
+          base = cycle + 2;
+          for (int j = 0; j < 5; j++)
+            queue_pair(picks[(round * 5 + j) % picks.size()], base + j);
+          if (other >= 0)
+            queue_pair(other, base + 5);
+          target = slot_state[slot] == STATE_A ? STATE_B : STATE_A;
+          queue_fill(target == STATE_B ? slot_fill_b[slot] : slot_fill_a[slot], slot, target, base + 2 + offset);
+          round++;
+        end
+      end
+    end
+    drain();
+
+    // a random mix with gaps on every port
+    req_gap_percent = 40;
+    req_gap_most = 3;
+    fill_gap_percent = 20;
+    fill_gap_most = 2;
+    res_mode = RES_RANDOM;
+    for (int n = 0; n < 24; n++) begin
+      slot = slots[random_below(slots.size())];
+      if (random_below(2) == 0) begin
+        target = slot_state[slot] == STATE_A ? STATE_B : STATE_A;
+        queue_fill(target == STATE_B ? slot_fill_b[slot] : slot_fill_a[slot], slot, target);
+      end
+      for (int j = 0; j < 2; j++) begin
+        picks.delete();
+        for (int i = 0; i < pair_count; i++)
+          if (int'(pair_table[i][267:262]) == slot)
+            picks.push_back(i);
+        queue_pair(picks[random_below(picks.size())]);
+      end
+      wait_cycles(random_below(6));
+    end
+    drain();
+    res_mode = RES_HIGH;
+
+    $display("race: pairs taken at offsets -2..+2 from a beat 0 on their slot: %0d %0d %0d %0d %0d",
+             race_offsets[0], race_offsets[1], race_offsets[2], race_offsets[3], race_offsets[4]);
+    for (int i = 0; i < 5; i++)
+      if (race_offsets[i] == 0)
+        report_error($sformatf("no pair was taken at offset %0d from a beat 0 on its slot", i - 2));
+    check_counters("after the races");
+  endtask
+
+  // Compute resets alone: in mid-traffic, inside a fill, and a fill broken by a skipped beat.
+  task automatic run_compute_reset();
+    int first_slot;
+    int torn_slot;
+    int broken_slot;
+    int half;
+    first_slot = int'(pair_table[0][267:262]);
+
+    // mid-traffic, the AHB side read while the compute side is held, and a refill offered
+    // from the first cycle after rst_n rises
+    half = pair_count / 2;
+    queue_all_pairs();
+    while (pairs_accepted < longint'(half) && pair_jobs.size() > 0)
+      @(posedge clk);
+    fork
+      begin
+        compute_reset(40);
+        queue_fill(slot_fill_a[first_slot], first_slot, STATE_A, cycle + 1);
+      end
+      begin
+        wait_cycles(6);
+        expect_register("ID during a compute reset", ADDR_ID, ID_VALUE);
+        expect_register("CTRL during a compute reset", ADDR_CTRL, CTRL_DEFAULT);
+      end
+    join
+    drain();
+    check_counters("after a compute reset in mid-traffic");
+
+    // inside a fill: beats 0 to 4 taken, beat 5 offered through the reset, and the rest dropped
+    torn_slot = first_slot;
+    for (int i = 0; i < pair_count && pair_jobs.size() < 40; i++)
+      if (int'(pair_table[i][267:262]) != torn_slot)
+        queue_pair(i);
+    fill_hold = 1'b1;
+    queue_fill(slot_fill_a[torn_slot], torn_slot, STATE_A, 0, 0, 15, 4);
+    while (!fill_paused)
+      @(posedge clk);
+    while (pending.size() < 6 && (pair_jobs.size() > 0 || req_valid))
+      @(posedge clk);
+    fork
+      compute_reset(12);
+      begin
+        wait_cycles(6);
+        fill_hold = 1'b0;
+      end
+    join
+    wait_fills_sent();
+    if (slot_state[torn_slot] != STATE_TORN)
+      report_error($sformatf("bench: slot %0d not marked torn by the reset inside its fill", torn_slot));
+    unspecified_allowed = 1'b1;
+    queue_pair(0);
+    wait_pairs_sent();
+    unspecified_allowed = 1'b0;
+    queue_fill(slot_fill_a[torn_slot], torn_slot, STATE_A);
+    wait_fills_sent();
+    queue_all_pairs();
+    drain();
+    check_counters("after a compute reset inside a fill");
+
+    // a skipped beat breaks the fill, and the slot is loaded again
+    broken_slot = int'(pair_table[pair_count - 1][267:262]);
+    queue_fill(slot_fill_a[broken_slot], broken_slot, STATE_A, 0, 0, 3);
+    wait_fills_sent();
+    if (slot_state[broken_slot] != STATE_TORN)
+      report_error($sformatf("bench: slot %0d not marked torn by the skipped beat", broken_slot));
+    queue_fill(slot_fill_a[broken_slot], broken_slot, STATE_A);
+    wait_fills_sent();
+    for (int i = 0; i < pair_count; i++)
+      if (int'(pair_table[i][267:262]) == broken_slot || i % 4 == 0)
+        queue_pair(i);
+    drain();
+    check_counters("after a fill with a skipped beat");
+  endtask
+
+  // Fabric resets alone with pairs in flight, and AHB transfers in the first hclk cycle after each.
+  task automatic run_fabric_reset();
+    int third;
+    third = pair_count / 3;
+    set_ctrl(32'h03C3_0001);
+    queue_all_pairs();
+
+    while (pairs_accepted < longint'(third) && pair_jobs.size() > 0)
+      @(posedge clk);
+    fabric_reset_start();
+    repeat (4)
+      @(posedge hclk);
+    fabric_reset_end();
+    ahb_issue_write(ADDR_CTRL, 32'h0F0F_0001);
+    ahb_issue_read(ADDR_CTRL);
+    ahb_issue_read(ADDR_ID);
+    ahb_wait();
+    check_read("CTRL written in the first cycle after hresetn", 32'h0F0F_0001);
+    check_read("ID after hresetn", ID_VALUE);
+
+    while (pairs_accepted < longint'(2 * third) && pair_jobs.size() > 0)
+      @(posedge clk);
+    fabric_reset_start();
+    repeat (3)
+      @(posedge hclk);
+    fabric_reset_end();
+    ahb_issue_read(ADDR_CTRL);
+    ahb_issue_write(ADDR_CTRL + 2, 32'h0000_00F0, 3'd1);
+    ahb_issue_read(ADDR_CTRL);
+    ahb_wait();
+    check_read("CTRL read in the first cycle after hresetn", CTRL_DEFAULT);
+    check_read("CTRL after a halfword write", 32'h00F0_0001);
+
+    drain();
+    check_counters("after two fabric resets");
+    set_ctrl(CTRL_DEFAULT);
+  endtask
+
+  // Pairs need at least this many cycles when only some tiles may walk them.
+  task automatic check_tile_limit(string what, int first_pair, int count, int tiles);
+    longint earlier;
+    longint start;
+    longint least;
+    earlier = pairs_accepted;
+    for (int i = 0; i < count; i++)
+      queue_pair((first_pair + i) % pair_count);
+    while (pairs_accepted == earlier)
+      @(posedge clk);
+    start = last_accept_edge;
+    drain();
+    least = longint'((count + tiles - 1) / tiles) * WALK_CYCLES;
+    if (last_result_edge - start < least)
+      report_error($sformatf("%s: %0d pairs took %0d cycles from the first transfer to the last result, under the %0d walks of %0d tiles",
+                             what, count, last_result_edge - start, least, tiles));
+  endtask
+
+  // Every register, byte lanes, tile enables and the drain with every tile disabled.
+  task automatic run_registers();
+    longint accepted;
+    int busy_slot;
+
+    // identity, aliases and unmapped words
+    expect_register("ID", ADDR_ID, ID_VALUE);
+    expect_register("CTRL after reset", ADDR_CTRL, CTRL_DEFAULT);
+    expect_register("ID through upper address bits", 32'hFFFF_FF00, ID_VALUE);
+    expect_register("CTRL through upper address bits", 32'h1234_5604, CTRL_DEFAULT);
+    expect_register("unmapped 0x14", 32'h14, 32'h0);
+    expect_register("unmapped 0x80", 32'h80, 32'h0);
+    expect_register("unmapped 0xFC", 32'hFC, 32'h0);
+    poll_register("FILLS after the first fills", ADDR_FILLS, 32'(fills_since_reset));
+    poll_register("STATUS idle", ADDR_STATUS, STATUS_IDLE, STATUS_BITS);
+    poll_register("PAIRS before traffic", ADDR_PAIRS, 32'h0);
+
+    // read-only words ignore writes
+    ahb_issue_write(ADDR_ID, 32'hFFFF_FFFF);
+    ahb_issue_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    ahb_issue_write(ADDR_PAIRS, 32'h1234_5678);
+    ahb_issue_write(ADDR_FILLS, 32'h8765_4321);
+    ahb_issue_write(32'h20, 32'hFFFF_FFFF);
+    ahb_issue_read(ADDR_ID);
+    ahb_issue_read(32'h20);
+    ahb_issue_read(ADDR_CTRL);
+    ahb_wait();
+    check_read("ID after a write", ID_VALUE);
+    check_read("unmapped 0x20 after a write", 32'h0);
+    check_read("CTRL after writes elsewhere", CTRL_DEFAULT);
+    poll_register("PAIRS after a write", ADDR_PAIRS, 32'h0);
+    poll_register("FILLS after a write", ADDR_FILLS, 32'(fills_since_reset));
+
+    // CTRL words and byte lanes, each read back in the next cycle
+    ahb_issue_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    ahb_issue_read(ADDR_CTRL);
+    ahb_issue_write(ADDR_CTRL, 32'hF000_FFFE);
+    ahb_issue_read(ADDR_CTRL);
+    ahb_issue_write(ADDR_CTRL, 32'h0000_0001, 3'd0);
+    ahb_issue_read(ADDR_CTRL);
+    ahb_issue_write(ADDR_CTRL + 2, 32'h0000_00A5, 3'd0);
+    ahb_issue_read(ADDR_CTRL);
+    ahb_issue_write(ADDR_CTRL + 3, 32'h0000_00FA, 3'd0);
+    ahb_issue_read(ADDR_CTRL);
+    ahb_issue_write(ADDR_CTRL + 1, 32'h0000_00FF, 3'd0);
+    ahb_issue_read(ADDR_CTRL);
+    ahb_issue_write(ADDR_CTRL + 2, 32'h0000_F0F0, 3'd1);
+    ahb_issue_read(ADDR_CTRL);
+    ahb_issue_write(ADDR_CTRL, 32'h0000_FFFE, 3'd1);
+    ahb_issue_read(ADDR_CTRL);
+    ahb_wait();
+    check_read("CTRL after writing ones", 32'h0FFF_0001);
+    check_read("CTRL after writing zeros to its fields", 32'h0000_0000);
+    check_read("CTRL after byte 0", 32'h0000_0001);
+    check_read("CTRL after byte 2", 32'h00A5_0001);
+    check_read("CTRL after byte 3", 32'h0AA5_0001);
+    check_read("CTRL after byte 1", 32'h0AA5_0001);
+    check_read("CTRL after the upper halfword", 32'h00F0_0001);
+    check_read("CTRL after the lower halfword", 32'h00F0_0000);
+
+    // transfers that are not selected or not active change nothing, SEQ does
+    ahb_issue(1'b0, 2'b10, 1'b1, 3'd2, ADDR_CTRL, 32'h0FFF_0001);
+    ahb_issue(1'b1, 2'b00, 1'b1, 3'd2, ADDR_CTRL, 32'h0FFF_0001);
+    ahb_issue(1'b1, 2'b01, 1'b1, 3'd2, ADDR_CTRL, 32'h0FFF_0001);
+    ahb_issue_read(ADDR_CTRL);
+    ahb_issue(1'b1, 2'b11, 1'b1, 3'd2, ADDR_CTRL, 32'h0555_0001);
+    ahb_issue_read(ADDR_CTRL);
+    ahb_wait();
+    check_read("CTRL after unselected, IDLE and BUSY writes", 32'h00F0_0000);
+    check_read("CTRL after a SEQ write", 32'h0555_0001);
+
+    // CTRL.enable 0 holds req_ready low
+    set_ctrl(32'h0FFF_0000);
+    expect_req_low = 1'b1;
+    queue_pair(0);
+    wait_cycles(300);
+    if (pairs_accepted != 0)
+      report_error("a pair was taken while CTRL.enable was 0");
+    expect_req_low = 1'b0;
+
+    // some tiles, then one, must still serve every pair
+    ahb_write(ADDR_CTRL, 32'h0A5A_0001);
+    wait_pairs_sent();
+    drain();
+    wait_cycles(SETTLE_CYCLES);
+    check_tile_limit("six tiles enabled", 1, 24, 6);
+    set_ctrl(32'h0001_0001);
+    check_tile_limit("tile 0 alone", 25, 5, 1);
+    set_ctrl(32'h0800_0001);
+    check_tile_limit("tile 11 alone", 30, 3, 1);
+    set_ctrl(CTRL_DEFAULT);
+
+    // every tile disabled with pairs queued: they drain, req_ready stays low
+    for (int enable = 0; enable < 2; enable++) begin
+      for (int i = 0; i < 60; i++)
+        queue_pair((i * 7 + enable) % pair_count);
+      accepted = pairs_accepted;
+      while (pairs_accepted < accepted + 20 || seen_req_ready) begin
+        if (pair_jobs.size() == 0 && !req_valid)
+          fail("sixty pairs went in without req_ready falling, so no pair could be left queued");
+        @(posedge clk);
+      end
+      req_may_wait = 1'b1;
+      ahb_write(ADDR_CTRL, enable == 0 ? 32'h0000_0001 : 32'h0FFF_0000);
+      wait_cycles(SETTLE_CYCLES);
+      expect_req_low = 1'b1;
+
+      // a fill on the slot of the newest queued pair must wait for it, and still complete
+      busy_slot = int'(pending[pending.size() - 1].slot);
+      queue_fill(slot_fill_a[busy_slot], busy_slot, STATE_A);
+      wait_fills_sent();
+      while (pending.size() > 0)
+        @(posedge clk);
+      wait_cycles(300);
+      if (pair_jobs.size() == 0 && !req_valid)
+        report_error("every pair was taken while no tile was enabled");
+      expect_req_low = 1'b0;
+      req_may_wait = 1'b0;
+      ahb_write(ADDR_CTRL, CTRL_DEFAULT);
+      drain();
+    end
+
+    // STATUS with results held back, then drained
+    res_mode = RES_LOW;
+    for (int i = 0; i < 10; i++)
+      queue_pair(i);
+    wait_pairs_sent();
+    wait_cycles(WALK_CYCLES + 100);
+    poll_register("STATUS with ten pairs held", ADDR_STATUS, 32'h0000_0A00, STATUS_BITS);
+    res_mode = RES_HIGH;
+    drain();
+    poll_register("STATUS drained", ADDR_STATUS, STATUS_IDLE, STATUS_BITS);
+
+    // STATUS during a paused fill
+    fill_hold = 1'b1;
+    queue_fill(slot_fill_a[int'(pair_table[0][267:262])], int'(pair_table[0][267:262]), STATE_A, 0, 0, 15, 4);
+    while (!fill_paused)
+      @(posedge clk);
+    poll_register("STATUS during a fill", ADDR_STATUS, STATUS_FILLING, STATUS_FILLING);
+    fill_hold = 1'b0;
+    wait_fills_sent();
+    check_counters("after the register run");
+  endtask
+
+  // one pair at a time in an idle block
+  task automatic run_latency();
+    longint latency;
+    longint worst;
+    worst = 0;
+    wait_cycles(200);
+    for (int i = 0; i < pair_count; i++) begin
+      queue_pair(i);
+      drain();
+      latency = last_result_edge - last_accept_edge;
+      $display("latency: pair %0d took %0d cycles", i, latency);
+      if (latency > worst)
+        worst = latency;
+      wait_cycles(50);
+    end
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > LATENCY_LIMIT)
+      report_error($sformatf("latency of %0d cycles is over the limit of %0d", worst, LATENCY_LIMIT));
+    check_counters("after the latency run");
+  endtask
+
+  // every port streaming; spare fills go to slots that no pair uses
+  task automatic run_workload();
+    int spare [$];
+    int first;
+    int last;
+    real cycles_per_pair;
+    logic [31:0] value;
+    for (int s = 0; s < 64; s++)
+      if (slot_pairs[s] == 0)
+        spare.push_back(s);
+    if (spare.size() == 0)
+      $display("workload: every slot holds pairs, so no fills stream beside them");
+
+    queue_all_pairs();
+    fork
+      begin
+        int n;
+        n = 0;
+        while (pair_jobs.size() > 0 && spare.size() > 0) begin
+          if (fill_jobs.size() == 0)
+            queue_fill(0, spare[n++ % spare.size()], STATE_SPARE, cycle + 64);
+          @(posedge clk);
+        end
+      end
+      begin
+        while (pair_jobs.size() > 0) begin
+          ahb_read(ADDR_STATUS, value);
+          ahb_read(ADDR_PAIRS, value);
+          repeat (20)
+            @(posedge hclk);
+        end
+      end
+    join
+    drain();
+
+    // steady window: whole rounds of the twelve tiles, past the first two and before the last
+    first = 2 * TILES;
+    last = first + ((result_edges.size() - first - TILES) / TILES) * TILES;
+    if (last - first < 4 * TILES)
+      fail($sformatf("the workload gave %0d results, too few for a steady window", result_edges.size()));
+    cycles_per_pair = real'(result_edges[last] - result_edges[first]) / real'(last - first);
+    $display("workload: results %0d to %0d, cycles %0d to %0d", first, last, result_edges[first], result_edges[last]);
+    $display("FIGURE workload_from_ns %0.3f", result_times[first]);
+    $display("FIGURE workload_to_ns %0.3f", result_times[last]);
+    $display("FIGURE cycles_per_pair %0.4f", cycles_per_pair);
+    if (cycles_per_pair > THROUGHPUT_LIMIT)
+      report_error($sformatf("throughput of %0.4f cycles a pair is over the limit of %0.2f, so walks do not run back to back in 256 cycles on every tile",
+                             cycles_per_pair, THROUGHPUT_LIMIT));
+    check_counters("after the workload");
+  endtask
+
+  // watchdog
+  initial begin
+    longint limit;
+    if (!$value$plusargs("max_cycles=%d", limit))
+      limit = 200000;
+    #1;
+    #(real'(limit) * clk_period_ns);
+    fail($sformatf("watchdog: the run did not end within %0d cycles", limit));
+  end
+
+  // main
+  initial begin
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      random_state = random_state ^ 32'(seed);
+    case (test_name)
+      "normal", "backpressure", "registers", "fabric_reset": case_name = "normal";
+      "reset": case_name = "reset";
+      "race": case_name = "race";
+      "ties": case_name = "ties";
+      "neighbours": case_name = "neighbours";
+      "latency": case_name = "latency";
+      "workload": case_name = "workload";
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    load_case(case_name);
+    start_up();
+    case (test_name)
+      "backpressure": run_backpressure();
+      "race": run_race();
+      "reset": run_compute_reset();
+      "fabric_reset": run_fabric_reset();
+      "registers": run_registers();
+      "latency": run_latency();
+      "workload": run_workload();
+      default: run_plain();
+    endcase
+    finish_run();
+  end
+
+endmodule
