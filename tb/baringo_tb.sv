@@ -314,6 +314,8 @@ module baringo_tb;
   longint fills_total = 0;
   longint fills_since_reset = 0;
   longint beats_dropped = 0;
+  longint beats_taken = 0;
+  longint first_beat_edge = 0;
   longint max_latency = 0;
   longint last_accept_edge = 0;
   longint last_result_edge = 0;
@@ -380,6 +382,7 @@ module baringo_tb;
     longint offset;
     slot = int'(fill_slot);
     beat = int'(fill_beat);
+    beats_taken++;
     if (!rst_n) begin
       slot_state[slot] = STATE_TORN;
       writer_next = 0;
@@ -474,8 +477,9 @@ module baringo_tb;
     fill_fire = fill_valid && seen_fill_ready;
     res_fire = seen_res_valid && res_ready;
 
-    // No port may take a transfer from the fourth edge after rst_n falls until the sixth after it rises.
-    quiet = (!rst_n && fall_edges >= 4) || (rst_n && rise_edges <= 5);
+    // No port may take a transfer from the fourth edge after rst_n falls until the sixth after it
+    // rises, or the fourth in test mode, where the synchronizer is bypassed.
+    quiet = (!rst_n && fall_edges >= 4) || (rst_n && rise_edges <= (test_mode ? 3 : 5));
     if (quiet && (seen_req_ready || seen_fill_ready || seen_res_valid))
       report_error($sformatf("req_ready %0d fill_ready %0d res_valid %0d while the compute reset is in effect",
                              seen_req_ready, seen_fill_ready, seen_res_valid));
@@ -914,7 +918,16 @@ module baringo_tb;
     rise_edges = 0;
     started = 1'b1;
     load_fills();
+    while (beats_taken == 0)
+      @(posedge clk);
+    first_beat_edge = cycle;
     wait_fills_sent();
+
+    // with no pair in flight nothing holds a write back, so beats go one a cycle with at most
+    // one idle cycle between fills
+    if (cycle - first_beat_edge > longint'(11 * fills_total + 2))
+      report_error($sformatf("%0d fills into an idle block took %0d cycles, more than one beat a cycle",
+                             fills_total, cycle - first_beat_edge));
     wait_ready();
   endtask
 
@@ -1249,6 +1262,13 @@ module baringo_tb;
     check_read("CTRL after unselected, IDLE and BUSY writes", 32'h00F0_0000);
     check_read("CTRL after a SEQ write", 32'h0555_0001);
 
+    // a byte or halfword read returns the whole word
+    ahb_issue(1'b1, 2'b10, 1'b0, 3'd0, ADDR_CTRL + 2, 32'h0);
+    ahb_issue(1'b1, 2'b10, 1'b0, 3'd1, ADDR_ID + 2, 32'h0);
+    ahb_wait();
+    check_read("CTRL read as byte 2", 32'h0555_0001);
+    check_read("ID read as the upper halfword", ID_VALUE);
+
     // CTRL.enable 0 holds req_ready low
     set_ctrl(32'h0FFF_0000);
     expect_req_low = 1'b1;
@@ -1316,7 +1336,7 @@ module baringo_tb;
     queue_fill(slot_fill_a[int'(pair_table[0][267:262])], int'(pair_table[0][267:262]), STATE_A, 0, 0, 15, 4);
     while (!fill_paused)
       @(posedge clk);
-    poll_register("STATUS during a fill", ADDR_STATUS, STATUS_FILLING, STATUS_FILLING);
+    poll_register("STATUS during a fill", ADDR_STATUS, STATUS_FILLING, STATUS_BITS);
     fill_hold = 1'b0;
     wait_fills_sent();
     check_counters("after the register run");
@@ -1410,6 +1430,8 @@ module baringo_tb;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ 32'(seed);
+    if ($test$plusargs("test_mode"))
+      test_mode = 1'b1;
     case (test_name)
       "normal", "backpressure", "registers", "fabric_reset": case_name = "normal";
       "reset": case_name = "reset";
