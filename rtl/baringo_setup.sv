@@ -1,0 +1,553 @@
+// Setup unit: moves the three corners of a pair into ray space in FP32, finds the pair's shared
+// exponent and converts every value to 20-bit fixed point for the tile bus. Three adders and three
+// multipliers, each three stages deep, are shared by the corners on a fixed schedule over cycles 0
+// to 7 of a pair, so a new pair can start every eight cycles. Exponents are folded into a running
+// maximum as results arrive, the values are truncated in cycle 11 and the beats are valid in cycle 12.
+module baringo_setup (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [287:0] in_req,
+  input  logic [191:0] in_corner0,
+  input  logic [191:0] in_corner1,
+  input  logic [191:0] in_corner2,
+  output logic         out_valid,
+  output logic [255:0] out_beat0,
+  output logic [255:0] out_beat1,
+  output logic [19:0]  out_ray_id,
+  output logic [7:0]   out_exponent,
+  output logic [5:0]   out_slot
+);
+
+  localparam logic [31:0] SignBit = 32'h8000_0000;
+
+  function automatic logic [31:0] pick_axis(input logic [95:0] vector, input logic [1:0] axis);
+    case (axis)
+      2'd0:    pick_axis = vector[31:0];
+      2'd1:    pick_axis = vector[63:32];
+      default: pick_axis = vector[95:64];
+    endcase
+  endfunction
+
+  // Truncation to the pair scale, sign(v) * (sig >> (5 + E - e)); the five fraction bits below
+  // the 20-bit range are never needed, so the value bank leaves them out
+  function automatic logic [19:0] quantize(input logic [26:0] value, input logic [7:0] exponent);
+    logic [7:0]  distance;
+    logic [18:0] magnitude;
+    distance = exponent - value[25:18];
+    if ((value[25:18] == 8'd0) | (distance >= 8'd19)) begin
+      magnitude = 19'd0;
+    end else begin
+      magnitude = {1'b1, value[17:0]} >> distance[4:0];
+    end
+    quantize = value[26] ? -{1'b0, magnitude} : {1'b0, magnitude};
+  endfunction
+
+  // Ray parameter to 26 bits with four fraction bits, trunc(t * 2^(149 - E)) clamped
+  function automatic logic [25:0] convert_t(input logic [31:0] value, input logic [7:0] exponent);
+    logic [9:0]  right;
+    logic [24:0] magnitude;
+    logic        saturate;
+    right = {2'b00, exponent} + 10'd1 - {2'b00, value[30:23]};
+    saturate = 1'b0;
+    magnitude = 25'd0;
+    if (value[30:23] == 8'hff) begin
+      saturate = 1'b1;
+    end else if (value[30:23] == 8'd0) begin
+      magnitude = 25'd0;
+    end else if (right[9] & (right != 10'h3ff)) begin
+      saturate = 1'b1;
+    end else if (right[9]) begin
+      magnitude = {1'b1, value[22:0], 1'b0};
+    end else if (right >= 10'd24) begin
+      magnitude = 25'd0;
+    end else begin
+      magnitude = {1'b0, 1'b1, value[22:0]} >> right[4:0];
+    end
+    if (saturate) begin
+      if (value[31] & ((value[30:23] != 8'hff) | (value[22:0] == 23'd0))) begin
+        convert_t = 26'h200_0000;
+      end else begin
+        convert_t = 26'h1ff_ffff;
+      end
+    end else begin
+      convert_t = value[31] ? -{1'b0, magnitude} : {1'b0, magnitude};
+    end
+  endfunction
+
+  // Largest of seven exponents: every pair is compared at once, ties go to the lower index
+  function automatic logic [7:0] largest(input logic [55:0] exponents);
+    logic [6:0] wins;
+    largest = 8'd0;
+    for (int i = 0; i < 7; i++) begin
+      wins[i] = 1'b1;
+      for (int j = 0; j < 7; j++) begin
+        if (j < i) begin
+          wins[i] = wins[i] & (exponents[8*i +: 8] > exponents[8*j +: 8]);
+        end else if (j > i) begin
+          wins[i] = wins[i] & (exponents[8*i +: 8] >= exponents[8*j +: 8]);
+        end
+      end
+      largest = largest | (exponents[8*i +: 8] & {8{wins[i]}});
+    end
+  endfunction
+
+  // Pair phase, one bit per cycle of the schedule
+  logic        start;
+  logic [11:1] phase;
+
+  assign start = in_valid & in_ready;
+  assign in_ready = ~|phase[7:1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      phase <= {phase[10:1], start};
+      out_valid <= phase[11];
+    end
+  end
+
+  // Request fields in ray axis order
+  logic [1:0]  axis_x;
+  logic [1:0]  axis_y;
+  logic [1:0]  axis_z;
+  logic [31:0] origin_x;
+  logic [31:0] origin_y;
+  logic [31:0] origin_z;
+  logic [31:0] shear_x;
+  logic [31:0] shear_y;
+  logic [31:0] shear_z;
+
+  assign axis_x = in_req[257:256];
+  assign axis_y = in_req[259:258];
+  assign axis_z = in_req[261:260];
+  assign origin_x = pick_axis(in_req[95:0], axis_x);
+  assign origin_y = pick_axis(in_req[95:0], axis_y);
+  assign origin_z = pick_axis(in_req[95:0], axis_z);
+  assign shear_x = in_req[127:96];
+  assign shear_y = in_req[159:128];
+  assign shear_z = in_req[191:160];
+
+  // Corner fields in ray axis order
+  logic [95:0]  corner_base [3];
+  logic [95:0]  corner_dir [3];
+  logic [31:0]  base_x [3];
+  logic [31:0]  base_y [3];
+  logic [31:0]  base_z [3];
+  logic [31:0]  dir_x [3];
+  logic [31:0]  dir_y [3];
+  logic [31:0]  dir_z [3];
+
+  assign corner_base[0] = in_corner0[95:0];
+  assign corner_base[1] = in_corner1[95:0];
+  assign corner_base[2] = in_corner2[95:0];
+  assign corner_dir[0] = in_corner0[191:96];
+  assign corner_dir[1] = in_corner1[191:96];
+  assign corner_dir[2] = in_corner2[191:96];
+
+  for (genvar c = 0; c < 3; c++) begin : g_permute
+    assign base_x[c] = pick_axis(corner_base[c], axis_x);
+    assign base_y[c] = pick_axis(corner_base[c], axis_y);
+    assign base_z[c] = pick_axis(corner_base[c], axis_z);
+    assign dir_x[c] = pick_axis(corner_dir[c], axis_x);
+    assign dir_y[c] = pick_axis(corner_dir[c], axis_y);
+    assign dir_z[c] = pick_axis(corner_dir[c], axis_z);
+  end
+
+  // Input registers, read in cycles 1 to 8
+  logic [31:0] hold_origin_x;
+  logic [31:0] hold_origin_y;
+  logic [31:0] hold_shear_x;
+  logic [31:0] hold_shear_y;
+  logic [31:0] hold_shear_z;
+  logic [31:0] hold_base_x [3];
+  logic [31:0] hold_base_y [3];
+  logic [31:0] hold_dir_x [3];
+  logic [31:0] hold_dir_y [3];
+  logic [31:0] hold_dir_z [3];
+  logic [31:0] hold_tmin;
+  logic [31:0] hold_tmax;
+  logic [5:0]  hold_slot;
+  logic [19:0] hold_ray_id;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      hold_origin_x <= origin_x;
+      hold_origin_y <= origin_y;
+      hold_shear_x <= shear_x;
+      hold_shear_y <= shear_y;
+      hold_shear_z <= shear_z;
+      hold_base_x <= base_x;
+      hold_base_y <= base_y;
+      hold_dir_x <= dir_x;
+      hold_dir_y <= dir_y;
+      hold_dir_z <= dir_z;
+      hold_tmin <= in_req[223:192];
+      hold_tmax <= in_req[255:224];
+      hold_slot <= in_req[267:262];
+      hold_ray_id <= in_req[287:268];
+    end
+  end
+
+  // Arithmetic units, each three stages deep
+  logic [31:0] add_a [3];
+  logic [31:0] add_b [3];
+  logic [31:0] add_sum [3];
+  logic [31:0] mul_a [3];
+  logic [31:0] mul_b [3];
+  logic [31:0] mul_product [3];
+
+  for (genvar u = 0; u < 3; u++) begin : g_unit
+    fp32_add u_add (
+      .clk (clk),
+      .a   (add_a[u]),
+      .b   (add_b[u] ^ SignBit),
+      .sum (add_sum[u])
+    );
+
+    fp32_mul u_mul (
+      .clk     (clk),
+      .a       (mul_a[u]),
+      .b       (mul_b[u]),
+      .product (mul_product[u])
+    );
+  end
+
+  // Intermediate registers: a = p - o in ray axis order, and the last product of each multiplier
+  logic [31:0] rel_x [3];
+  logic [31:0] rel_y [3];
+  logic [31:0] rel_z [3];
+  logic [31:0] product [3];
+
+  // Schedule by issue cycle; a result leaves its unit two cycles later and is read one cycle after.
+  //   multiplier 0: 0 Sx*ez0, 1 Sx*ez1, 2 Sx*ez2, 3 Sx*az0, 4 Sy*az1, 5 Sz*az0, 6 Sz*az2
+  //   multiplier 1: 0 Sy*ez0, 1 Sy*ez1, 2 Sy*ez2, 3 Sy*az0, 4 Sx*az2, 5 Sz*az1
+  //   multiplier 2:           1 Sz*ez0, 2 Sz*ez1, 3 Sx*az1, 4 Sy*az2, 5 Sz*ez2
+  //   adder 0: 0 az0, 1 ax0, 2 ay1, 3 dx0, 4 dx1, 5 dx2, 6 bx0, 7 by1
+  //   adder 1: 0 az1, 1 ay0, 2 ax2, 3 dy0, 4 dy1, 5 dy2, 6 by0, 7 bx2
+  //   adder 2: 0 az2, 1 ax1, 2 ay2,                     6 bx1, 7 by2
+  // The value bank of this pair is read in cycle 11, which is cycle 3 of a pair started eight
+  // cycles later, so no result may be written into the bank before the end of cycle 3.
+  always_comb begin
+    unique case (1'b1)
+      start:    mul_a[0] = shear_x;
+      phase[1]: mul_a[0] = hold_shear_x;
+      phase[2]: mul_a[0] = hold_shear_x;
+      phase[3]: mul_a[0] = hold_shear_x;
+      phase[4]: mul_a[0] = hold_shear_y;
+      phase[5]: mul_a[0] = hold_shear_z;
+      phase[6]: mul_a[0] = hold_shear_z;
+      default:  mul_a[0] = 32'd0;
+    endcase
+    unique case (1'b1)
+      start:    mul_b[0] = dir_z[0];
+      phase[1]: mul_b[0] = hold_dir_z[1];
+      phase[2]: mul_b[0] = hold_dir_z[2];
+      phase[3]: mul_b[0] = rel_z[0];
+      phase[4]: mul_b[0] = rel_z[1];
+      phase[5]: mul_b[0] = rel_z[0];
+      phase[6]: mul_b[0] = rel_z[2];
+      default:  mul_b[0] = 32'd0;
+    endcase
+  end
+
+  always_comb begin
+    unique case (1'b1)
+      start:    mul_a[1] = shear_y;
+      phase[1]: mul_a[1] = hold_shear_y;
+      phase[2]: mul_a[1] = hold_shear_y;
+      phase[3]: mul_a[1] = hold_shear_y;
+      phase[4]: mul_a[1] = hold_shear_x;
+      phase[5]: mul_a[1] = hold_shear_z;
+      default:  mul_a[1] = 32'd0;
+    endcase
+    unique case (1'b1)
+      start:    mul_b[1] = dir_z[0];
+      phase[1]: mul_b[1] = hold_dir_z[1];
+      phase[2]: mul_b[1] = hold_dir_z[2];
+      phase[3]: mul_b[1] = rel_z[0];
+      phase[4]: mul_b[1] = rel_z[2];
+      phase[5]: mul_b[1] = rel_z[1];
+      default:  mul_b[1] = 32'd0;
+    endcase
+  end
+
+  always_comb begin
+    unique case (1'b1)
+      phase[1]: mul_a[2] = hold_shear_z;
+      phase[2]: mul_a[2] = hold_shear_z;
+      phase[3]: mul_a[2] = hold_shear_x;
+      phase[4]: mul_a[2] = hold_shear_y;
+      phase[5]: mul_a[2] = hold_shear_z;
+      default:  mul_a[2] = 32'd0;
+    endcase
+    unique case (1'b1)
+      phase[1]: mul_b[2] = hold_dir_z[0];
+      phase[2]: mul_b[2] = hold_dir_z[1];
+      phase[3]: mul_b[2] = rel_z[1];
+      phase[4]: mul_b[2] = rel_z[2];
+      phase[5]: mul_b[2] = hold_dir_z[2];
+      default:  mul_b[2] = 32'd0;
+    endcase
+  end
+
+  always_comb begin
+    unique case (1'b1)
+      start: begin
+        add_a[0] = base_z[0];
+        add_b[0] = origin_z;
+      end
+      phase[1]: begin
+        add_a[0] = hold_base_x[0];
+        add_b[0] = hold_origin_x;
+      end
+      phase[2]: begin
+        add_a[0] = hold_base_y[1];
+        add_b[0] = hold_origin_y;
+      end
+      phase[3]: begin
+        add_a[0] = hold_dir_x[0];
+        add_b[0] = product[0];
+      end
+      phase[4]: begin
+        add_a[0] = hold_dir_x[1];
+        add_b[0] = product[0];
+      end
+      phase[5]: begin
+        add_a[0] = hold_dir_x[2];
+        add_b[0] = product[0];
+      end
+      phase[6]: begin
+        add_a[0] = rel_x[0];
+        add_b[0] = product[0];
+      end
+      phase[7]: begin
+        add_a[0] = rel_y[1];
+        add_b[0] = product[0];
+      end
+      default: begin
+        add_a[0] = 32'd0;
+        add_b[0] = 32'd0;
+      end
+    endcase
+  end
+
+  always_comb begin
+    unique case (1'b1)
+      start: begin
+        add_a[1] = base_z[1];
+        add_b[1] = origin_z;
+      end
+      phase[1]: begin
+        add_a[1] = hold_base_y[0];
+        add_b[1] = hold_origin_y;
+      end
+      phase[2]: begin
+        add_a[1] = hold_base_x[2];
+        add_b[1] = hold_origin_x;
+      end
+      phase[3]: begin
+        add_a[1] = hold_dir_y[0];
+        add_b[1] = product[1];
+      end
+      phase[4]: begin
+        add_a[1] = hold_dir_y[1];
+        add_b[1] = product[1];
+      end
+      phase[5]: begin
+        add_a[1] = hold_dir_y[2];
+        add_b[1] = product[1];
+      end
+      phase[6]: begin
+        add_a[1] = rel_y[0];
+        add_b[1] = product[1];
+      end
+      phase[7]: begin
+        add_a[1] = rel_x[2];
+        add_b[1] = product[1];
+      end
+      default: begin
+        add_a[1] = 32'd0;
+        add_b[1] = 32'd0;
+      end
+    endcase
+  end
+
+  always_comb begin
+    unique case (1'b1)
+      start: begin
+        add_a[2] = base_z[2];
+        add_b[2] = origin_z;
+      end
+      phase[1]: begin
+        add_a[2] = hold_base_x[1];
+        add_b[2] = hold_origin_x;
+      end
+      phase[2]: begin
+        add_a[2] = hold_base_y[2];
+        add_b[2] = hold_origin_y;
+      end
+      phase[6]: begin
+        add_a[2] = rel_x[1];
+        add_b[2] = product[2];
+      end
+      phase[7]: begin
+        add_a[2] = rel_y[2];
+        add_b[2] = product[2];
+      end
+      default: begin
+        add_a[2] = 32'd0;
+        add_b[2] = 32'd0;
+      end
+    endcase
+  end
+
+  // Intermediate results
+  always_ff @(posedge clk) begin
+    product <= mul_product;
+    if (phase[2]) begin
+      rel_z <= add_sum;
+    end
+    if (phase[3]) begin
+      rel_x[0] <= add_sum[0];
+      rel_y[0] <= add_sum[1];
+      rel_x[1] <= add_sum[2];
+    end
+    if (phase[4]) begin
+      rel_y[1] <= add_sum[0];
+      rel_x[2] <= add_sum[1];
+      rel_y[2] <= add_sum[2];
+    end
+  end
+
+  // Value bank: base and direction of each corner in ray space
+  logic [26:0] ray_base_x [3];
+  logic [26:0] ray_base_y [3];
+  logic [26:0] ray_base_z [3];
+  logic [26:0] ray_dir_x [3];
+  logic [26:0] ray_dir_y [3];
+  logic [26:0] ray_dir_z [3];
+
+  always_ff @(posedge clk) begin
+    if (phase[3]) begin
+      ray_dir_z[0] <= mul_product[2][31:5];
+    end
+    if (phase[4]) begin
+      ray_dir_z[1] <= mul_product[2][31:5];
+    end
+    if (phase[5]) begin
+      ray_dir_x[0] <= add_sum[0][31:5];
+      ray_dir_y[0] <= add_sum[1][31:5];
+    end
+    if (phase[6]) begin
+      ray_dir_x[1] <= add_sum[0][31:5];
+      ray_dir_y[1] <= add_sum[1][31:5];
+    end
+    if (phase[7]) begin
+      ray_dir_x[2] <= add_sum[0][31:5];
+      ray_dir_y[2] <= add_sum[1][31:5];
+      ray_base_z[0] <= mul_product[0][31:5];
+      ray_base_z[1] <= mul_product[1][31:5];
+      ray_dir_z[2] <= mul_product[2][31:5];
+    end
+    if (phase[8]) begin
+      ray_base_x[0] <= add_sum[0][31:5];
+      ray_base_y[0] <= add_sum[1][31:5];
+      ray_base_x[1] <= add_sum[2][31:5];
+      ray_base_z[2] <= mul_product[0][31:5];
+    end
+    if (phase[9]) begin
+      ray_base_y[1] <= add_sum[0][31:5];
+      ray_base_x[2] <= add_sum[1][31:5];
+      ray_base_y[2] <= add_sum[2][31:5];
+    end
+  end
+
+  // Shared exponent: the exponents of the values written in one cycle are folded in the next
+  logic [7:0] written_add [3];
+  logic [7:0] written_mul [3];
+  logic [2:0] written_add_final;
+  logic [2:0] written_mul_final;
+  logic       first_fold;
+  logic [7:0] shared_exp;
+  logic [55:0] fold_inputs;
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 3; u++) begin
+      written_add[u] <= add_sum[u][30:23];
+      written_mul[u] <= mul_product[u][30:23];
+    end
+    written_add_final[0] <= |phase[9:5];
+    written_add_final[1] <= |phase[9:5];
+    written_add_final[2] <= |phase[9:8];
+    written_mul_final[0] <= |phase[8:7];
+    written_mul_final[1] <= phase[7];
+    written_mul_final[2] <= phase[3] | phase[4] | phase[7];
+    first_fold <= phase[3];
+  end
+
+  always_comb begin
+    fold_inputs[7:0] = first_fold ? 8'd0 : shared_exp;
+    for (int u = 0; u < 3; u++) begin
+      fold_inputs[8 + 8*u +: 8] = written_add[u] & {8{written_add_final[u]}};
+      fold_inputs[32 + 8*u +: 8] = written_mul[u] & {8{written_mul_final[u]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|phase[10:4]) begin
+      shared_exp <= largest(fold_inputs);
+    end
+  end
+
+  // Late copies for the conversion in cycle 11, because the next pair may start in cycle 8
+  logic [31:0] late_tmin;
+  logic [31:0] late_tmax;
+  logic [5:0]  late_slot;
+  logic [19:0] late_ray_id;
+
+  always_ff @(posedge clk) begin
+    if (phase[8]) begin
+      late_tmin <= hold_tmin;
+      late_tmax <= hold_tmax;
+      late_slot <= hold_slot;
+      late_ray_id <= hold_ray_id;
+    end
+  end
+
+  // Truncation and output registers
+  always_ff @(posedge clk) begin
+    if (phase[11]) begin
+      out_beat0[19:0] <= quantize(ray_base_x[0], shared_exp);
+      out_beat0[39:20] <= quantize(ray_base_y[0], shared_exp);
+      out_beat0[59:40] <= quantize(ray_base_z[0], shared_exp);
+      out_beat0[79:60] <= quantize(ray_base_x[1], shared_exp);
+      out_beat0[99:80] <= quantize(ray_base_y[1], shared_exp);
+      out_beat0[119:100] <= quantize(ray_base_z[1], shared_exp);
+      out_beat0[139:120] <= quantize(ray_base_x[2], shared_exp);
+      out_beat0[159:140] <= quantize(ray_base_y[2], shared_exp);
+      out_beat0[179:160] <= quantize(ray_base_z[2], shared_exp);
+      out_beat0[205:180] <= convert_t(late_tmin, shared_exp);
+      out_beat0[231:206] <= convert_t(late_tmax, shared_exp);
+      out_beat1[19:0] <= quantize(ray_dir_x[0], shared_exp);
+      out_beat1[39:20] <= quantize(ray_dir_y[0], shared_exp);
+      out_beat1[59:40] <= quantize(ray_dir_z[0], shared_exp);
+      out_beat1[79:60] <= quantize(ray_dir_x[1], shared_exp);
+      out_beat1[99:80] <= quantize(ray_dir_y[1], shared_exp);
+      out_beat1[119:100] <= quantize(ray_dir_z[1], shared_exp);
+      out_beat1[139:120] <= quantize(ray_dir_x[2], shared_exp);
+      out_beat1[159:140] <= quantize(ray_dir_y[2], shared_exp);
+      out_beat1[179:160] <= quantize(ray_dir_z[2], shared_exp);
+      out_ray_id <= late_ray_id;
+      out_slot <= late_slot;
+      out_exponent <= shared_exp;
+    end
+  end
+
+  assign out_beat0[255:232] = 24'd0;
+  assign out_beat1[255:180] = 76'd0;
+
+endmodule
