@@ -1,0 +1,308 @@
+// Merge unit: collects the two-beat results of the tiles and returns them in dispatch order. Each
+// link has an input register and an entry that keeps beat 0; beat 1 stays in the input register,
+// because a tile sends nothing more until its entry is acknowledged. When the entry of the tile at
+// the head of the dispatch-order queue is complete, it is loaded into three dividers (radix 16 for
+// t, radix 4 for u and v). They form their divisor multiples in the next cycle and iterate for
+// seven cycles; in the ninth cycle after the load t is rounded and the result register is written.
+module baringo_merge (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         order_push,
+  input  logic [3:0]   order_tile,
+  input  logic [19:0]  order_ray_id,
+  input  logic [7:0]   order_exponent,
+  output logic         order_full,
+  input  logic [11:0]  link_valid,
+  input  logic [767:0] link_data,
+  output logic [11:0]  link_ack,
+  output logic         res_valid,
+  input  logic         res_ready,
+  output logic [95:0]  res_data,
+  output logic         res_done
+);
+
+  localparam int Tiles = 12;
+  localparam int QueueDepth = 32;
+
+  // Link input registers
+  logic [Tiles-1:0] beat_valid;
+  logic [63:0]      beat_data [Tiles];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= '0;
+    end else begin
+      beat_valid <= link_valid;
+    end
+  end
+
+  for (genvar t = 0; t < Tiles; t++) begin : g_input
+    always_ff @(posedge clk) begin
+      if (link_valid[t]) begin
+        beat_data[t] <= link_data[64*t +: 64];
+      end
+    end
+  end
+
+  // Dispatch-order queue of (tile, ray ID, exponent)
+  logic [31:0] order_entry [QueueDepth];
+  logic [4:0]  write_pointer;
+  logic [4:0]  read_pointer;
+  logic [5:0]  order_count;
+  logic        push;
+  logic        pop;
+  logic [5:0]  count_next;
+  logic [31:0] head;
+  logic        head_valid;
+  logic [3:0]  head_tile;
+  logic [19:0] head_ray_id;
+  logic [7:0]  head_exponent;
+
+  assign push = order_push & ~order_full;
+  assign count_next = order_count + {5'd0, push} - {5'd0, pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      order_count <= '0;
+      order_full <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 5'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 5'd1;
+      end
+      order_count <= count_next;
+      order_full <= (count_next == 6'(QueueDepth));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      order_entry[write_pointer] <= {order_exponent, order_ray_id, order_tile};
+    end
+  end
+
+  assign head = order_entry[read_pointer];
+  assign head_valid = (order_count != 6'd0);
+  assign head_tile = head[3:0];
+  assign head_ray_id = head[23:4];
+  assign head_exponent = head[31:24];
+
+  // Entries: beat 0 is kept, beat 1 completes the entry and is read from the input register
+  logic [Tiles-1:0] expect_second;
+  logic [Tiles-1:0] entry_full;
+  logic [Tiles-1:0] entry_ready;
+  logic [47:0]      entry_first [Tiles];
+  logic [Tiles-1:0] head_select;
+  logic [Tiles-1:0] take;
+  logic             load;
+
+  for (genvar t = 0; t < Tiles; t++) begin : g_entry
+    assign entry_ready[t] = entry_full[t] | (beat_valid[t] & expect_second[t]);
+    assign head_select[t] = head_valid & (head_tile == 4'(t));
+    assign take[t] = load & head_select[t];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        expect_second[t] <= 1'b0;
+        entry_full[t] <= 1'b0;
+      end else begin
+        if (beat_valid[t]) begin
+          expect_second[t] <= ~expect_second[t];
+        end
+        entry_full[t] <= entry_ready[t] & ~take[t];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (beat_valid[t] & ~expect_second[t]) begin
+        entry_first[t] <= beat_data[t][47:0];
+      end
+    end
+  end
+
+  // Head entry
+  logic [47:0] first;
+  logic [63:0] second;
+
+  always_comb begin
+    first = '0;
+    second = '0;
+    for (int t = 0; t < Tiles; t++) begin
+      first = first | (entry_first[t] & {48{head_select[t]}});
+      second = second | (beat_data[t] & {64{head_select[t]}});
+    end
+  end
+
+  // Divider control: load, one cycle for the multiples, seven advances, then the last cycle
+  logic       busy;
+  logic [3:0] step;
+  logic       finish;
+  logic       result_free;
+  logic       advance;
+
+  assign result_free = ~res_valid | res_ready;
+  assign finish = busy & (step == 4'd8) & result_free;
+  assign load = ~busy & |(entry_ready & head_select);
+  assign pop = load;
+  assign advance = busy & (step != 4'd0) & (step != 4'd8);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      step <= '0;
+      link_ack <= '0;
+    end else begin
+      if (load) begin
+        busy <= 1'b1;
+        step <= '0;
+      end else if (finish) begin
+        busy <= 1'b0;
+      end else if (busy & (step != 4'd8)) begin
+        step <= step + 4'd1;
+      end
+      link_ack <= take;
+    end
+  end
+
+  // Fields kept for the rounding
+  logic        job_hit;
+  logic        job_back;
+  logic [7:0]  job_index;
+  logic        job_negative;
+  logic        job_zero;
+  logic [7:0]  job_shift;
+  logic [7:0]  job_pair_exponent;
+  logic [9:0]  job_exponent;
+  logic [19:0] job_ray_id;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      job_hit <= first[0];
+      job_back <= first[1];
+      job_index <= first[9:2];
+      job_negative <= first[10];
+      job_zero <= first[11];
+      job_shift <= first[47:40];
+      job_pair_exponent <= head_exponent;
+      job_ray_id <= head_ray_id;
+    end
+  end
+
+  // Biased exponent of t when T28 >= D28: (n - m) + (E - 145) + 127
+  always_ff @(posedge clk) begin
+    job_exponent <= {{2{job_shift[7]}}, job_shift} + {2'b00, job_pair_exponent} - 10'd18;
+  end
+
+  // Dividers: t = T28 / D28 to 28 quotient bits (divisor doubled so that T28 is below it),
+  // u and v = V18 and W18 over D18 to 16 bits
+  logic [27:0] t_quotient;
+  logic        t_remainder_nonzero;
+  logic [15:0] u_quotient;
+  logic [15:0] v_quotient;
+
+  divider_radix16 #(
+    .Width         (29),
+    .QuotientWidth (28)
+  ) u_divider_t (
+    .clk               (clk),
+    .load              (load),
+    .advance           (advance),
+    .dividend          ({1'b0, first[39:12]}),
+    .divisor           ({second[27:0], 1'b0}),
+    .quotient          (t_quotient),
+    .remainder_nonzero (t_remainder_nonzero)
+  );
+
+  divider_radix4 #(
+    .Width         (18),
+    .QuotientWidth (16)
+  ) u_divider_u (
+    .clk           (clk),
+    .load          (load),
+    .advance       (advance),
+    .dividend      (second[45:28]),
+    .divisor       (second[27:10]),
+    .quotient_next (u_quotient)
+  );
+
+  divider_radix4 #(
+    .Width         (18),
+    .QuotientWidth (16)
+  ) u_divider_v (
+    .clk           (clk),
+    .load          (load),
+    .advance       (advance),
+    .dividend      (second[63:46]),
+    .divisor       (second[27:10]),
+    .quotient_next (v_quotient)
+  );
+
+  // Rounding of t: quotient bit 27 is the unit bit when T28 >= D28
+  logic [22:0] t_fraction;
+  logic        t_guard;
+  logic        t_sticky;
+  logic [9:0]  t_exp;
+  logic        t_increment;
+  logic        t_carry;
+  logic [22:0] t_rounded;
+  logic [9:0]  t_exp_rounded;
+  logic [31:0] t_value;
+
+  always_comb begin
+    if (t_quotient[27]) begin
+      t_fraction = t_quotient[26:4];
+      t_guard = t_quotient[3];
+      t_sticky = (|t_quotient[2:0]) | t_remainder_nonzero;
+      t_exp = job_exponent;
+    end else begin
+      t_fraction = t_quotient[25:3];
+      t_guard = t_quotient[2];
+      t_sticky = (|t_quotient[1:0]) | t_remainder_nonzero;
+      t_exp = job_exponent - 10'd1;
+    end
+  end
+
+  assign t_increment = t_guard & (t_sticky | t_fraction[0]);
+  assign {t_carry, t_rounded} = {1'b0, t_fraction} + {23'd0, t_increment};
+  assign t_exp_rounded = t_exp + {9'd0, t_carry};
+
+  always_comb begin
+    if (job_zero) begin
+      t_value = 32'd0;
+    end else if (t_exp_rounded[9] | (t_exp_rounded == 10'd0)) begin
+      t_value = {job_negative, 31'd0};
+    end else if (t_exp_rounded >= 10'd255) begin
+      t_value = {job_negative, 8'hff, 23'd0};
+    end else begin
+      t_value = {job_negative, t_exp_rounded[7:0], t_rounded};
+    end
+  end
+
+  // Result register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+    end else if (finish) begin
+      res_valid <= 1'b1;
+    end else if (res_ready) begin
+      res_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      if (job_hit) begin
+        res_data <= {2'b00, v_quotient, u_quotient, job_index, t_value, job_back, 1'b1, job_ray_id};
+      end else begin
+        res_data <= {76'd0, job_ray_id};
+      end
+    end
+  end
+
+  assign res_done = res_valid & res_ready;
+
+endmodule

@@ -1,0 +1,55 @@
+// Radix-16 restoring divider for a dividend below the divisor. The cycle after the load forms the
+// fifteen multiples of the divisor, and each advance after that adds four quotient bits from fifteen
+// parallel compares. After QuotientWidth / 4 advances the quotient register holds
+// floor(dividend * 16^k / divisor), and the remainder flag gives the sticky bit for rounding.
+module divider_radix16 #(
+  parameter int Width = 29,
+  parameter int QuotientWidth = 28
+) (
+  input  logic                     clk,
+  input  logic                     load,
+  input  logic                     advance,
+  input  logic [Width-1:0]         dividend,
+  input  logic [Width-1:0]         divisor,
+  output logic [QuotientWidth-1:0] quotient,
+  output logic                     remainder_nonzero
+);
+
+  localparam int Wide = Width + 4;
+
+  logic [Width-1:0]   remainder;
+  logic [Width-1:0]   held_divisor;
+  logic [15*Wide-1:0] multiples;
+  logic [3:0]         digit;
+  logic [Width-1:0]   remainder_next;
+
+  always_ff @(posedge clk) begin
+    for (int k = 1; k <= 15; k++) begin
+      multiples[(k-1)*Wide +: Wide] <= Wide'(held_divisor) * Wide'(k);
+    end
+  end
+
+  divider_digit #(
+    .Width (Width),
+    .Bits  (4)
+  ) u_digit (
+    .partial   (remainder),
+    .multiples (multiples),
+    .digit     (digit),
+    .remainder (remainder_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      remainder <= dividend;
+      held_divisor <= divisor;
+      quotient <= '0;
+    end else if (advance) begin
+      remainder <= remainder_next;
+      quotient <= {quotient[QuotientWidth-5:0], digit};
+    end
+  end
+
+  assign remainder_nonzero = (remainder != '0);
+
+endmodule

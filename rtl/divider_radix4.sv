@@ -1,0 +1,54 @@
+// Radix-4 restoring divider for a dividend at most the divisor. The cycle after the load forms three
+// times the divisor, and each advance after that adds two quotient bits. The quotient including the
+// digit of the current cycle is given combinationally, so the last digit can go straight into a
+// result register: after QuotientWidth / 2 - 1 advances quotient_next is
+// floor(dividend * 4^k / divisor), saturated to all ones when the dividend equals the divisor.
+module divider_radix4 #(
+  parameter int Width = 18,
+  parameter int QuotientWidth = 16
+) (
+  input  logic                     clk,
+  input  logic                     load,
+  input  logic                     advance,
+  input  logic [Width-1:0]         dividend,
+  input  logic [Width-1:0]         divisor,
+  output logic [QuotientWidth-1:0] quotient_next
+);
+
+  localparam int Wide = Width + 2;
+
+  logic [Width-1:0]         remainder;
+  logic [Width-1:0]         held_divisor;
+  logic [Wide-1:0]          triple;
+  logic [QuotientWidth-3:0] quotient;
+  logic [1:0]               digit;
+  logic [Width-1:0]         remainder_next;
+
+  always_ff @(posedge clk) begin
+    triple <= {2'b00, held_divisor} + {1'b0, held_divisor, 1'b0};
+  end
+
+  divider_digit #(
+    .Width (Width),
+    .Bits  (2)
+  ) u_digit (
+    .partial   (remainder),
+    .multiples ({triple, 1'b0, held_divisor, 1'b0, 2'b00, held_divisor}),
+    .digit     (digit),
+    .remainder (remainder_next)
+  );
+
+  assign quotient_next = {quotient, digit};
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      remainder <= dividend;
+      held_divisor <= divisor;
+      quotient <= '0;
+    end else if (advance) begin
+      remainder <= remainder_next;
+      quotient <= quotient_next[QuotientWidth-3:0];
+    end
+  end
+
+endmodule
