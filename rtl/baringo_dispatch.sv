@@ -1,0 +1,478 @@
+// Dispatcher: keeps setup results in two staging entries, sends each pair to the next enabled tile
+// with a free next-pair register in rotation, and streams the pair's seven displacement words from
+// SRAMs 3 to 9 as the tile frees buffer space. The bus register takes one beat a cycle: beat 0, beat 1
+// in the next cycle, and each word three cycles after its SRAM read is launched. Words 0 and 1 are
+// launched together with the beats when the tile has no words outstanding, and every other word goes
+// through a registered round-robin pick over the tiles with a word due and a buffer credit.
+module baringo_dispatch (
+    input  logic          clk,
+    input  logic          rst_n,
+    input  logic          scan_en,
+
+    // staging allocation at setup start
+    input  logic          setup_start,
+    input  logic [5:0]    setup_start_slot,
+    output logic          setup_room,
+
+    // setup result
+    input  logic          setup_out_valid,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [255:0]  setup_beat0,
+    input  logic [255:0]  setup_beat1,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [19:0]   setup_ray_id,
+    input  logic [7:0]    setup_exponent,
+
+    // tiles that may take new pairs
+    input  logic [11:0]   tile_mask,
+
+    // reads of SRAMs 3 to 9
+    output logic          word_read_valid,
+    output logic [2:0]    word_read_index,
+    output logic [5:0]    word_read_slot,
+    input  logic [255:0]  word_data [7],
+
+    // tile bus register
+    output logic          bus_valid,
+    output logic [3:0]    bus_tile,
+    output logic [1:0]    bus_kind,
+    output logic [2:0]    bus_word,
+    output logic [255:0]  bus_data,
+
+    // credits from the column registers
+    input  logic [11:0]   pair_credit,
+    input  logic [11:0]   disp_credit,
+
+    // dispatch order to the merge unit
+    output logic          order_push,
+    output logic [3:0]    order_tile,
+    output logic [19:0]   order_ray_id,
+    output logic [7:0]    order_exponent,
+    input  logic          order_full,
+
+    // fill ordering
+    input  logic [5:0]    fill_slot,
+    output logic          reader_on_fill_slot
+);
+
+    localparam logic [1:0] FREE = 2'd0;
+    localparam logic [1:0] SETUP = 2'd1;
+    localparam logic [1:0] READY = 2'd2;
+
+    localparam logic [1:0] KIND_BEAT0 = 2'd0;
+    localparam logic [1:0] KIND_BEAT1 = 2'd1;
+    localparam logic [1:0] KIND_WORD = 2'd2;
+
+    function automatic logic [11:0] rotate_pick(input logic [11:0] request, input logic [3:0] last);
+        logic [11:0] after_last;
+        logic [11:0] upper;
+        logic [11:0] pick;
+        for (int t = 0; t < 12; t++) begin
+            after_last[t] = (4'(t) > last);
+        end
+        upper = request & after_last;
+        if (|upper) begin
+            pick = upper & (~upper + 12'd1);
+        end else begin
+            pick = request & (~request + 12'd1);
+        end
+        return pick;
+    endfunction
+
+    function automatic logic [3:0] tile_index(input logic [11:0] onehot);
+        logic [3:0] index;
+        index = 4'd0;
+        for (int t = 0; t < 12; t++) begin
+            if (onehot[t]) begin
+                index = index | 4'(t);
+            end
+        end
+        return index;
+    endfunction
+
+    // staging entries
+    logic [1:0]   entry_state [2];
+    logic [5:0]   entry_slot [2];
+    logic [231:0] entry_beat0 [2];
+    logic [179:0] entry_beat1 [2];
+    logic [19:0]  entry_ray_id [2];
+    logic [7:0]   entry_exponent [2];
+    logic         alloc_ptr;
+    logic         load_ptr;
+    logic         head_ptr;
+
+    // tile rotation
+    logic [11:0]  pair_credit_held;
+    logic [3:0]   last_tile;
+    logic [3:0]   next_tile;
+    logic         next_valid;
+
+    // per-tile word streams
+    logic [11:0]  cur_valid;
+    logic [5:0]   cur_slot [12];
+    logic [2:0]   cur_word [12];
+    logic [11:0]  nxt_valid;
+    logic [5:0]   nxt_slot [12];
+    logic [2:0]   disp_credit_count [12];
+
+    // picked word waiting for launch
+    logic         sel_valid;
+    logic [3:0]   sel_tile;
+    logic [2:0]   sel_word;
+    logic [5:0]   sel_slot;
+    logic [3:0]   last_word_tile;
+
+    // launch pipeline
+    logic         fast_pending;
+    logic [3:0]   fast_tile;
+    logic [5:0]   fast_slot;
+    logic         launch_d1;
+    logic [3:0]   launch_d1_tile;
+    logic [2:0]   launch_d1_word;
+    logic         launch_d2;
+    logic [3:0]   launch_d2_tile;
+    logic [2:0]   launch_d2_word;
+    logic         beat1_phase;
+    logic [3:0]   beat1_tile;
+
+    logic         order_full_held;
+    logic         head_ready;
+    logic         head_bypass;
+    logic         pair_want;
+    logic         slots_free;
+    logic         dispatch;
+    logic         fast;
+    logic         stream_launch;
+    logic [5:0]   new_slot;
+    logic [231:0] new_beat0;
+    logic [11:0]  eligible;
+    logic [11:0]  word_grant;
+    logic         pick;
+    logic [3:0]   pick_tile;
+    logic [2:0]   pick_word;
+    logic [5:0]   pick_slot;
+    logic [3:0]   launch_tile;
+
+    // staging room for the next setup start
+    assign setup_room = (entry_state[alloc_ptr] == FREE);
+
+    // staging data, one clock gate per entry
+    for (genvar i = 0; i < 2; i++) begin : g_stage
+        logic         stage_gclk;
+        logic [231:0] beat0;
+        logic [179:0] beat1;
+        logic [19:0]  ray_id;
+        logic [7:0]   exponent;
+
+        clock_gate u_gate (
+            .clk     (clk),
+            .enable  (setup_out_valid & (load_ptr == 1'(i))),
+            .scan_en (scan_en),
+            .rst_n   (rst_n),
+            .gclk    (stage_gclk)
+        );
+
+        always_ff @(posedge stage_gclk) begin
+            beat0 <= setup_beat0[231:0];
+            beat1 <= setup_beat1[179:0];
+            ray_id <= setup_ray_id;
+            exponent <= setup_exponent;
+        end
+
+        assign entry_beat0[i] = beat0;
+        assign entry_beat1[i] = beat1;
+        assign entry_ray_id[i] = ray_id;
+        assign entry_exponent[i] = exponent;
+    end
+
+    // The head may leave in the cycle its setup result appears, taking beat 0 from the setup outputs.
+    assign head_ready = (entry_state[head_ptr] == READY);
+    assign head_bypass = (entry_state[head_ptr] == SETUP) & setup_out_valid;
+    assign pair_want = ~beat1_phase & (head_ready | head_bypass) & next_valid & ~order_full_held;
+
+    // The merge unit's full flag is registered here to keep its long wire out of the SRAM launch path.
+    // Dispatches are at least two cycles apart, so the copy still sees every earlier push.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            order_full_held <= 1'b1;
+        end else begin
+            order_full_held <= order_full;
+        end
+    end
+
+    // beat 0 and beat 1 take the next two bus cycles, so no word may land in them
+    assign slots_free = ~launch_d1 & ~launch_d2;
+    assign dispatch = pair_want & slots_free;
+
+    assign new_slot = entry_slot[head_ptr];
+    assign new_beat0 = head_bypass ? setup_beat0[231:0] : entry_beat0[head_ptr];
+
+    assign order_push = dispatch;
+    assign order_tile = next_tile;
+    assign order_ray_id = head_bypass ? setup_ray_id : entry_ray_id[head_ptr];
+    assign order_exponent = head_bypass ? setup_exponent : entry_exponent[head_ptr];
+
+    // words 0 and 1 go out with the beats when the tile has nothing else queued
+    assign fast = dispatch & ~cur_valid[next_tile] & (disp_credit_count[next_tile] >= 3'd2)
+                & ~(sel_valid & (sel_tile == next_tile));
+
+    // A waiting pair stops word launches until its two bus cycles are clear.
+    assign stream_launch = sel_valid & ~fast & ~fast_pending & ~(pair_want & ~slots_free);
+
+    assign word_read_valid = fast | fast_pending | stream_launch;
+
+    always_comb begin
+        if (fast) begin
+            word_read_index = 3'd0;
+            word_read_slot = new_slot;
+            launch_tile = next_tile;
+        end else if (fast_pending) begin
+            word_read_index = 3'd1;
+            word_read_slot = fast_slot;
+            launch_tile = fast_tile;
+        end else begin
+            word_read_index = sel_word;
+            word_read_slot = sel_slot;
+            launch_tile = sel_tile;
+        end
+    end
+
+    // round-robin word pick
+    always_comb begin
+        for (int t = 0; t < 12; t++) begin
+            eligible[t] = cur_valid[t] & (disp_credit_count[t] != 3'd0);
+        end
+    end
+
+    assign word_grant = rotate_pick(eligible, last_word_tile);
+    assign pick = (~sel_valid | stream_launch) & (|eligible);
+    assign pick_tile = tile_index(word_grant);
+
+    always_comb begin
+        pick_word = 3'd0;
+        pick_slot = 6'd0;
+        for (int t = 0; t < 12; t++) begin
+            if (word_grant[t]) begin
+                pick_word = pick_word | cur_word[t];
+                pick_slot = pick_slot | cur_slot[t];
+            end
+        end
+    end
+
+    // staging state
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            entry_state[0] <= FREE;
+            entry_state[1] <= FREE;
+            alloc_ptr <= 1'b0;
+            load_ptr <= 1'b0;
+            head_ptr <= 1'b0;
+        end else begin
+            if (setup_start) begin
+                entry_state[alloc_ptr] <= SETUP;
+                alloc_ptr <= ~alloc_ptr;
+            end
+            if (setup_out_valid) begin
+                entry_state[load_ptr] <= READY;
+                load_ptr <= ~load_ptr;
+            end
+            if (beat1_phase) begin
+                entry_state[head_ptr] <= FREE;
+                head_ptr <= ~head_ptr;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (setup_start) begin
+            entry_slot[alloc_ptr] <= setup_start_slot;
+        end
+    end
+
+    // tile rotation, formed one cycle ahead from registered credits
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pair_credit_held <= '1;
+            last_tile <= 4'd11;
+            next_tile <= 4'd0;
+            next_valid <= 1'b0;
+        end else begin
+            for (int t = 0; t < 12; t++) begin
+                if (dispatch && next_tile == 4'(t)) begin
+                    pair_credit_held[t] <= 1'b0;
+                end
+                if (pair_credit[t]) begin
+                    pair_credit_held[t] <= 1'b1;
+                end
+            end
+            if (dispatch) begin
+                last_tile <= next_tile;
+            end
+            next_tile <= tile_index(rotate_pick(pair_credit_held & tile_mask, last_tile));
+            next_valid <= |(pair_credit_held & tile_mask);
+        end
+    end
+
+    // per-tile word streams and buffer credits
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            cur_valid <= '0;
+            nxt_valid <= '0;
+            for (int t = 0; t < 12; t++) begin
+                cur_word[t] <= 3'd0;
+                disp_credit_count[t] <= 3'd4;
+            end
+        end else begin
+            for (int t = 0; t < 12; t++) begin
+                logic       picked;
+                logic       sent;
+                logic       fast_here;
+                logic       valid_after;
+                logic [2:0] credit_after;
+
+                picked = pick & word_grant[t];
+                sent = dispatch & (next_tile == 4'(t));
+                fast_here = fast & (next_tile == 4'(t));
+                valid_after = cur_valid[t];
+
+                if (picked) begin
+                    if (cur_word[t] == 3'd6) begin
+                        valid_after = nxt_valid[t];
+                        cur_valid[t] <= nxt_valid[t];
+                        cur_slot[t] <= nxt_slot[t];
+                        cur_word[t] <= 3'd0;
+                        nxt_valid[t] <= 1'b0;
+                    end else begin
+                        cur_word[t] <= cur_word[t] + 3'd1;
+                    end
+                end
+
+                if (sent) begin
+                    if (fast_here) begin
+                        cur_valid[t] <= 1'b1;
+                        cur_slot[t] <= new_slot;
+                        cur_word[t] <= 3'd2;
+                    end else if (!valid_after) begin
+                        cur_valid[t] <= 1'b1;
+                        cur_slot[t] <= new_slot;
+                        cur_word[t] <= 3'd0;
+                    end else begin
+                        nxt_valid[t] <= 1'b1;
+                        nxt_slot[t] <= new_slot;
+                    end
+                end
+
+                credit_after = disp_credit_count[t];
+                if (picked) begin
+                    credit_after = credit_after - 3'd1;
+                end
+                if (fast_here) begin
+                    credit_after = credit_after - 3'd2;
+                end
+                if (disp_credit[t]) begin
+                    credit_after = credit_after + 3'd1;
+                end
+                disp_credit_count[t] <= credit_after;
+            end
+        end
+    end
+
+    // picked word register
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            sel_valid <= 1'b0;
+            last_word_tile <= 4'd11;
+        end else begin
+            if (pick) begin
+                sel_valid <= 1'b1;
+                last_word_tile <= pick_tile;
+            end else if (stream_launch) begin
+                sel_valid <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pick) begin
+            sel_tile <= pick_tile;
+            sel_word <= pick_word;
+            sel_slot <= pick_slot;
+        end
+    end
+
+    // launch pipeline, beat 1 and the fast word 1
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fast_pending <= 1'b0;
+            beat1_phase <= 1'b0;
+            launch_d1 <= 1'b0;
+            launch_d2 <= 1'b0;
+        end else begin
+            fast_pending <= fast;
+            beat1_phase <= dispatch;
+            launch_d1 <= word_read_valid;
+            launch_d2 <= launch_d1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (fast) begin
+            fast_tile <= next_tile;
+            fast_slot <= new_slot;
+        end
+        if (dispatch) begin
+            beat1_tile <= next_tile;
+        end
+        launch_d1_tile <= launch_tile;
+        launch_d1_word <= word_read_index;
+        launch_d2_tile <= launch_d1_tile;
+        launch_d2_word <= launch_d1_word;
+    end
+
+    // tile bus register
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            bus_valid <= 1'b0;
+        end else begin
+            bus_valid <= launch_d2 | dispatch | beat1_phase;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (launch_d2) begin
+            bus_tile <= launch_d2_tile;
+            bus_kind <= KIND_WORD;
+            bus_word <= launch_d2_word;
+            bus_data <= word_data[launch_d2_word];
+        end else if (dispatch) begin
+            bus_tile <= next_tile;
+            bus_kind <= KIND_BEAT0;
+            bus_word <= 3'd0;
+            bus_data <= {24'd0, new_beat0};
+        end else if (beat1_phase) begin
+            bus_tile <= beat1_tile;
+            bus_kind <= KIND_BEAT1;
+            bus_word <= 3'd0;
+            bus_data <= {76'd0, entry_beat1[head_ptr]};
+        end
+    end
+
+    // pairs still to read words from the fill's slot
+    always_comb begin
+        reader_on_fill_slot = sel_valid & (sel_slot == fill_slot);
+        for (int i = 0; i < 2; i++) begin
+            if (entry_state[i] != FREE && entry_slot[i] == fill_slot) begin
+                reader_on_fill_slot = 1'b1;
+            end
+        end
+        for (int t = 0; t < 12; t++) begin
+            if (cur_valid[t] && cur_slot[t] == fill_slot) begin
+                reader_on_fill_slot = 1'b1;
+            end
+            if (nxt_valid[t] && nxt_slot[t] == fill_slot) begin
+                reader_on_fill_slot = 1'b1;
+            end
+        end
+    end
+
+endmodule
