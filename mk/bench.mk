@@ -6,6 +6,10 @@ BENCH_JOBS ?= 4
 BENCH_OPT ?= -O3 --x-assign fast --x-initial unique
 BENCH_DESIGN ?= design.json
 
+# Sign-off models the kit cells that the RTL instantiates from their Liberty, and these files
+# give the same behaviour here.
+BENCH_CELLS = $(wildcard tb/cells/*.sv)
+
 # read from the design description, so that the runs here are the ones sign-off makes
 BENCH_TOP = $(shell python3 -c "import json; print(json.load(open('$(BENCH_DESIGN)'))['bench']['top'])")
 BENCH_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['files']))")
@@ -27,7 +31,7 @@ bench-build: bench-files
 	@mkdir -p $(BENCH_DIR)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $(BENCH_OPT) \
 	    --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o bench -j $(THREADS) \
-	    $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	    $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { grep -m 10 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
 # A run passes when its last line, Verilator's own lines and FIGURE lines aside, is BENCH PASS.

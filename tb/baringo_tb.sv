@@ -6,7 +6,6 @@ module baringo_tb;
   // limits
   localparam int MAX_PAIRS = 4096;
   localparam int MAX_FILLS = 256;
-  localparam int ERROR_LIMIT = 5;
   localparam int LATENCY_LIMIT = 310;
   localparam real THROUGHPUT_LIMIT = 21.34;
   localparam int TILES = 12;
@@ -162,6 +161,7 @@ module baringo_tb;
   string case_name = "normal";
   longint cycle = 0;
   int errors = 0;
+  int error_limit = 5;
   bit started = 1'b0;
 
   function automatic void fail(string text);
@@ -172,7 +172,7 @@ module baringo_tb;
   function automatic void report_error(string text);
     errors++;
     $display("ERROR %s, cycle %0d: %s", test_name, cycle, text);
-    if (errors >= ERROR_LIMIT) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL %s: %0d errors, stopped at the limit", test_name, errors);
       $finish;
     end
@@ -481,8 +481,8 @@ module baringo_tb;
     // rises, or the fourth in test mode, where the synchronizer is bypassed.
     quiet = (!rst_n && fall_edges >= 4) || (rst_n && rise_edges <= (test_mode ? 3 : 5));
     if (quiet && (seen_req_ready || seen_fill_ready || seen_res_valid))
-      report_error($sformatf("req_ready %0d fill_ready %0d res_valid %0d while the compute reset is in effect",
-                             seen_req_ready, seen_fill_ready, seen_res_valid));
+      report_error($sformatf("req_ready %0d fill_ready %0d res_valid %0d at edge %0d after rst_n %s, while the compute reset is in effect",
+                             seen_req_ready, seen_fill_ready, seen_res_valid, rst_n ? rise_edges : fall_edges, rst_n ? "rose" : "fell"));
     if (!rst_n && fall_edges == 4)
       flush_for_reset();
 
@@ -1430,6 +1430,7 @@ module baringo_tb;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ 32'(seed);
+    void'($value$plusargs("errors=%d", error_limit));
     if ($test$plusargs("test_mode"))
       test_mode = 1'b1;
     case (test_name)
