@@ -1,0 +1,129 @@
+# Taps and power grid of the top
+
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(BUILD_DIR)/2_pins.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set halo 0.54
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $halo -halo_width_y $halo
+
+# short rows
+# Rows in the SRAM pin channel and between SRAM pairs are too short for the tap placer, so each
+# row without a tap gets one at either end.
+set master [$db findMaster $tap_master]
+set tap_width [$master getWidth]
+set taps_in_row {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    lassign [$inst getLocation] x y
+    dict lappend taps_in_row $y $x
+}
+set added 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set covered 0
+    if {[dict exists $taps_in_row $y]} {
+        foreach x [dict get $taps_in_row $y] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} { set covered 1; break }
+        }
+    }
+    if {$covered} continue
+    foreach x [list [$box xMin] [expr {[$box xMax] - $tap_width}]] {
+        set tap [odb::dbInst_create $block $master "TAP_short_[incr added]"]
+        $tap setOrient [$row getOrient]
+        $tap setLocation $x $y
+        $tap setPlacementStatus LOCKED
+    }
+}
+puts "taps: $added added in short rows"
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# standard-cell grid
+# Rails on M1 and M2 rise by stacked vias to M5 and M6, which are dense enough to give every
+# channel and the SRAM pin channel straps of both supplies. M7 carries the tiles' current too.
+# Each strap pair is centred in its pitch.
+proc strap {layer width pitch} {
+    set spacing [expr {$pitch / 2.0 - $width}]
+    add_pdn_stripe -grid top -layer $layer -width $width -pitch $pitch -offset [expr {$spacing / 2.0}] -spacing $spacing
+}
+define_pdn_grid -name top -voltage_domains Core
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+strap M5 0.12 5.4
+strap M6 0.288 5.4
+strap M7 0.544 10.8
+strap M8 1.6 8.0
+strap M9 1.6 8.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# The kit's cut spacing on V6 and above is wider than the grid generator's default arrays.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAMs
+# Their supply pins are M4 bars across the macro, which the M5 straps cross.
+define_pdn_grid -macro -cells fakeram7_64x256 -name sram -voltage_domains Core
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# tiles
+# A tile brings its supplies out as M6 straps, which the M7 straps cross.
+define_pdn_grid -macro -cells baringo_tile -name tile -voltage_domains Core
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+pdngen -dont_add_pins
+
+# bumps
+# Each rail has a 16 um pad every 50 um in both directions, the two arrays offset by half that.
+# The sign-off drop analysis feeds each rail at points on its M9 straps under each pad.
+set bump_pitch 50.0
+set pad_size 16.0
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set straps {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+            dict lappend straps $net_name [list [ord::dbu_to_microns [$wire xMin]] [ord::dbu_to_microns [$wire xMax]] \
+                [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]]
+        }
+    }
+}
+set sources [open $::env(BUILD_DIR)/power_sources.txt w]
+foreach {net_name first} [list VDD [expr {$bump_pitch / 2}] VSS $bump_pitch] {
+    set points {}
+    for {set cx $first} {$cx + $pad_size / 2 <= $die_width} {set cx [expr {$cx + $bump_pitch}]} {
+        for {set cy $first} {$cy + $pad_size / 2 <= $die_height} {set cy [expr {$cy + $bump_pitch}]} {
+            foreach strap [dict get $straps $net_name] {
+                lassign $strap x0 x1 y0 y1
+                if {$x0 < $cx - $pad_size / 2 || $x1 > $cx + $pad_size / 2} continue
+                foreach dy {-6.0 0.0 6.0} {
+                    set y [expr {$cy + $dy}]
+                    if {$y > $y0 && $y < $y1} {
+                        lappend points [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2}] $y]
+                    }
+                }
+            }
+        }
+    }
+    if {![llength $points]} { error "no $net_name strap lies under a bump" }
+    puts $sources "sources.$net_name = \[[join $points {, }]\]"
+}
+close $sources
+
+save_stage 3_power
