@@ -1,0 +1,108 @@
+# Top level: synthesis, then one layout stage a target, each restarting from the previous database
+
+BARINGO_DIR = $(BUILD)/baringo
+BARINGO_FLOW = flow/baringo
+BARINGO_THREADS = 8
+BARINGO_TILE_LEF ?= $(BUILD)/tile/baringo_tile.lef
+BARINGO_TILE_LIB ?= $(BUILD)/tile/baringo_tile_slow.lib
+BARINGO_NETLIST ?= $(BARINGO_DIR)/synth.v
+BARINGO_SDC = constraints/baringo_func.sdc
+BARINGO_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+BARINGO_STAGES = floorplan pins power scan_swap global_place scan_stitch detail_place
+
+# stage inputs
+BARINGO_COMMON = $(BARINGO_FLOW)/libraries.tcl $(BARINGO_TILE_LIB)
+BARINGO_floorplan_INPUTS = $(BARINGO_NETLIST) $(BARINGO_SDC) $(BARINGO_TILE_LEF) $(BARINGO_FLOW)/floorplan.tcl
+BARINGO_pins_INPUTS = $(BARINGO_DIR)/1_floorplan.odb $(BARINGO_FLOW)/pin_order.txt $(BARINGO_FLOW)/pins.tcl
+BARINGO_power_INPUTS = $(BARINGO_DIR)/2_pins.odb $(BARINGO_FLOW)/power.tcl
+BARINGO_scan_swap_INPUTS = $(BARINGO_DIR)/3_power.odb $(BARINGO_FLOW)/scan_swap.tcl
+BARINGO_global_place_INPUTS = $(BARINGO_DIR)/4_scan_swap.odb $(BARINGO_SDC) $(BARINGO_FLOW)/global_place.tcl
+BARINGO_scan_stitch_INPUTS = $(BARINGO_DIR)/5_global_place.odb $(BARINGO_FLOW)/scan_stitch.tcl
+BARINGO_detail_place_INPUTS = $(BARINGO_DIR)/6_scan_stitch.odb $(BARINGO_SDC) $(BARINGO_FLOW)/detail_place.tcl
+BARINGO_report_INPUTS = $(BARINGO_DIR)/7_detail_place.odb $(BARINGO_SDC) $(BARINGO_FLOW)/report.tcl
+
+# content stamps
+# A stamp holds the sums of its stage's inputs and is rewritten only when they change, so a
+# stage reruns when an input's content changes and not when a file is merely touched.
+$(BARINGO_DIR)/stamps/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(BARINGO_COMMON) $(BARINGO_$*_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(foreach stage,$(BARINGO_STAGES) report,$(eval $(BARINGO_DIR)/stamps/$(stage).sum: $(BARINGO_COMMON) $(BARINGO_$(stage)_INPUTS)))
+
+.PHONY: FORCE
+FORCE:
+
+# stage runs
+# Every stage writes NAME.odb and NAME.def; a failed stage leaves no database behind.
+define baringo_stage
+	@mkdir -p $(BARINGO_DIR)/logs
+	@rm -f $@
+	FLOW_DIR=$(BARINGO_FLOW) BUILD_DIR=$(BARINGO_DIR) PLATFORM_DIR=$(BARINGO_PLATFORM) \
+	TILE_LEF=$(BARINGO_TILE_LEF) TILE_LIB=$(BARINGO_TILE_LIB) NETLIST=$(BARINGO_NETLIST) \
+	SDC=$(BARINGO_SDC) PIN_ORDER=$(BARINGO_FLOW)/pin_order.txt THREADS=$(BARINGO_THREADS) \
+	$(PNR) -exit -threads $(BARINGO_THREADS) $(BARINGO_FLOW)/$(1).tcl > $(BARINGO_DIR)/logs/$(1).log 2>&1 \
+	    || { rm -f $@; tail -n 20 $(BARINGO_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(BARINGO_DIR)/1_floorplan.odb: $(BARINGO_DIR)/stamps/floorplan.sum
+	$(call baringo_stage,floorplan)
+$(BARINGO_DIR)/2_pins.odb: $(BARINGO_DIR)/stamps/pins.sum
+	$(call baringo_stage,pins)
+$(BARINGO_DIR)/3_power.odb: $(BARINGO_DIR)/stamps/power.sum
+	$(call baringo_stage,power)
+$(BARINGO_DIR)/4_scan_swap.odb: $(BARINGO_DIR)/stamps/scan_swap.sum
+	$(call baringo_stage,scan_swap)
+$(BARINGO_DIR)/5_global_place.odb: $(BARINGO_DIR)/stamps/global_place.sum
+	$(call baringo_stage,global_place)
+$(BARINGO_DIR)/6_scan_stitch.odb: $(BARINGO_DIR)/stamps/scan_stitch.sum
+	$(call baringo_stage,scan_stitch)
+$(BARINGO_DIR)/7_detail_place.odb: $(BARINGO_DIR)/stamps/detail_place.sum
+	$(call baringo_stage,detail_place)
+$(BARINGO_DIR)/reports/placed_timing.rpt: $(BARINGO_DIR)/stamps/report.sum
+	$(call baringo_stage,report)
+
+# layout picture
+# The router cannot draw, so the open tool reads the placed DEF.
+$(BARINGO_DIR)/baringo_placed.png: $(BARINGO_DIR)/7_detail_place.odb $(BARINGO_FLOW)/picture.tcl
+	PLATFORM_DIR=$(BARINGO_PLATFORM) TILE_LEF=$(BARINGO_TILE_LEF) \
+	PICTURE_DEF=$(BARINGO_DIR)/7_detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	openroad -exit $(BARINGO_FLOW)/picture.tcl > $(BARINGO_DIR)/logs/picture.log 2>&1
+
+.PHONY: baringo-floorplan baringo-pins baringo-power baringo-scan baringo-global-place \
+	baringo-stitch baringo-place baringo-report baringo-picture baringo-early check-targets
+baringo-floorplan: $(BARINGO_DIR)/1_floorplan.odb
+baringo-pins: $(BARINGO_DIR)/2_pins.odb
+baringo-power: $(BARINGO_DIR)/3_power.odb
+baringo-scan: $(BARINGO_DIR)/4_scan_swap.odb
+baringo-global-place: $(BARINGO_DIR)/5_global_place.odb
+baringo-stitch: $(BARINGO_DIR)/6_scan_stitch.odb
+baringo-place: $(BARINGO_DIR)/7_detail_place.odb
+baringo-report: $(BARINGO_DIR)/reports/placed_timing.rpt
+baringo-picture: $(BARINGO_DIR)/baringo_placed.png
+
+# constraints and taps of the placed top
+baringo-early: $(BARINGO_DIR)/7_detail_place.odb
+	signoff run signoff/baringo.toml --early $(BARINGO_DIR)/7_detail_place.def --out $(BARINGO_DIR)/early
+
+# floorplan and scan targets at both levels
+# The tile is checked on its routed database once it has one, else on its placed one; the slice
+# record holds each slice register's fixed place as "instance x y" in um.
+TILE_CHECK_DEF ?= $(firstword $(wildcard $(BUILD)/tile/final.def) $(BUILD)/tile/placed.def)
+TILE_SLICES ?= $(BUILD)/tile/slices.txt
+BARINGO_CHECK_DEF ?= $(BARINGO_DIR)/7_detail_place.def
+
+check-targets:
+	@mkdir -p $(BUILD)/checks
+	@status=0; \
+	CHECK_LEVEL=tile CHECK_DEF=$(TILE_CHECK_DEF) SLICE_FILE=$(TILE_SLICES) FLOW_DIR=flow/tile \
+	PLATFORM_DIR=$(BARINGO_PLATFORM) openroad -exit -no_splash scripts/check_targets.tcl \
+	    > $(BUILD)/checks/tile.log 2>&1 || status=1; \
+	CHECK_LEVEL=baringo CHECK_DEF=$(BARINGO_CHECK_DEF) FLOW_DIR=$(BARINGO_FLOW) TILE_LEF=$(BARINGO_TILE_LEF) \
+	PIN_ORDER=$(BARINGO_FLOW)/pin_order.txt SIGNOFF_CONFIG=signoff/baringo.toml \
+	PLATFORM_DIR=$(BARINGO_PLATFORM) openroad -exit -no_splash scripts/check_targets.tcl \
+	    > $(BUILD)/checks/baringo.log 2>&1 || status=1; \
+	grep -h -E '^(pass|FAIL|tile:|baringo:)|^Error' $(BUILD)/checks/tile.log $(BUILD)/checks/baringo.log; \
+	exit $$status
