@@ -1,8 +1,10 @@
 // Setup unit: moves the three corners of a pair into ray space in FP32, finds the pair's shared
 // exponent and converts every value to 20-bit fixed point for the tile bus. Three adders and three
 // multipliers, each three stages deep, are shared by the corners on a fixed schedule over cycles 0
-// to 7 of a pair, so a new pair can start every eight cycles. Exponents are folded into a running
-// maximum as results arrive, the values are truncated in cycle 11 and the beats are valid in cycle 12.
+// to 7 of a pair, so a new pair can start every eight cycles. The operands of cycle k + 1 are chosen
+// in cycle k into operand registers; only the adders of cycle 0 read the ports. Exponents are folded
+// into a running maximum as results arrive, the values are truncated in cycle 11 and the beats are
+// valid in cycle 12.
 module baringo_setup (
   input  logic         clk,
   input  logic         rst_n,
@@ -163,8 +165,9 @@ module baringo_setup (
   logic [31:0] hold_shear_x;
   logic [31:0] hold_shear_y;
   logic [31:0] hold_shear_z;
-  logic [31:0] hold_base_x [3];
-  logic [31:0] hold_base_y [3];
+  logic [31:0] hold_base_y1;
+  logic [31:0] hold_base_x2;
+  logic [31:0] hold_base_y2;
   logic [31:0] hold_dir_x [3];
   logic [31:0] hold_dir_y [3];
   logic [31:0] hold_dir_z [3];
@@ -180,8 +183,9 @@ module baringo_setup (
       hold_shear_x <= shear_x;
       hold_shear_y <= shear_y;
       hold_shear_z <= shear_z;
-      hold_base_x <= base_x;
-      hold_base_y <= base_y;
+      hold_base_y1 <= base_y[1];
+      hold_base_x2 <= base_x[2];
+      hold_base_y2 <= base_y[2];
       hold_dir_x <= dir_x;
       hold_dir_y <= dir_y;
       hold_dir_z <= dir_z;
@@ -216,198 +220,143 @@ module baringo_setup (
     );
   end
 
-  // Intermediate registers: a = p - o in ray axis order, and the last product of each multiplier
+  // Intermediate registers: a = p - o in ray axis order
   logic [31:0] rel_x [3];
   logic [31:0] rel_y [3];
   logic [31:0] rel_z [3];
-  logic [31:0] product [3];
 
-  // Schedule by issue cycle; a result leaves its unit two cycles later and is read one cycle after.
-  //   multiplier 0: 0 Sx*ez0, 1 Sx*ez1, 2 Sx*ez2, 3 Sx*az0, 4 Sy*az1, 5 Sz*az0, 6 Sz*az2
-  //   multiplier 1: 0 Sy*ez0, 1 Sy*ez1, 2 Sy*ez2, 3 Sy*az0, 4 Sx*az2, 5 Sz*az1
-  //   multiplier 2:           1 Sz*ez0, 2 Sz*ez1, 3 Sx*az1, 4 Sy*az2, 5 Sz*ez2
-  //   adder 0: 0 az0, 1 ax0, 2 ay1, 3 dx0, 4 dx1, 5 dx2, 6 bx0, 7 by1
-  //   adder 1: 0 az1, 1 ay0, 2 ax2, 3 dy0, 4 dy1, 5 dy2, 6 by0, 7 bx2
-  //   adder 2: 0 az2, 1 ax1, 2 ay2,                     6 bx1, 7 by2
+  // Schedule by issue cycle; a result leaves its unit two cycles later. Adder u subtracts the
+  // products of multiplier u.
+  //   multiplier 0: 1 Sx*ez0, 2 Sy*ez1, 3 Sx*az0, 4 Sy*az1, 5 Sz*az0, 6 Sz*ez0
+  //   multiplier 1: 1 Sy*ez0, 2 Sx*ez2, 3 Sy*az0, 4 Sx*az2, 5 Sz*az1, 6 Sz*ez1
+  //   multiplier 2: 1 Sx*ez1, 2 Sy*ez2, 3 Sx*az1, 4 Sy*az2, 5 Sz*az2, 6 Sz*ez2
+  //   adder 0: 0 az0, 1 ax0, 2 ay1, 4 dx0, 5 dy1, 6 bx0, 7 by1
+  //   adder 1: 0 az1, 1 ay0, 2 ax2, 4 dy0, 5 dx2, 6 by0, 7 bx2
+  //   adder 2: 0 az2, 1 ax1, 2 ay2, 4 dx1, 5 dy2, 6 bx1, 7 by2
   // The value bank of this pair is read in cycle 11, which is cycle 3 of a pair started eight
   // cycles later, so no result may be written into the bank before the end of cycle 3.
-  always_comb begin
-    unique case (1'b1)
-      start:    mul_a[0] = shear_x;
-      phase[1]: mul_a[0] = hold_shear_x;
-      phase[2]: mul_a[0] = hold_shear_x;
-      phase[3]: mul_a[0] = hold_shear_x;
-      phase[4]: mul_a[0] = hold_shear_y;
-      phase[5]: mul_a[0] = hold_shear_z;
-      phase[6]: mul_a[0] = hold_shear_z;
-      default:  mul_a[0] = 32'd0;
-    endcase
-    unique case (1'b1)
-      start:    mul_b[0] = dir_z[0];
-      phase[1]: mul_b[0] = hold_dir_z[1];
-      phase[2]: mul_b[0] = hold_dir_z[2];
-      phase[3]: mul_b[0] = rel_z[0];
-      phase[4]: mul_b[0] = rel_z[1];
-      phase[5]: mul_b[0] = rel_z[0];
-      phase[6]: mul_b[0] = rel_z[2];
-      default:  mul_b[0] = 32'd0;
-    endcase
-  end
+  // While in_ready is high no pair is between cycles 1 and 7, so the adders take the operands of
+  // cycle 0 from the ports, whether or not a pair starts.
+  logic [31:0] next_add_a [3];
+  logic [31:0] next_add_b [3];
+  logic [31:0] next_mul_a [3];
+  logic [31:0] next_mul_b [3];
+  logic [31:0] operand_add_a [3];
+  logic [31:0] operand_add_b [3];
 
   always_comb begin
+    for (int u = 0; u < 3; u++) begin
+      next_add_a[u] = 32'd0;
+      next_add_b[u] = 32'd0;
+      next_mul_a[u] = 32'd0;
+      next_mul_b[u] = 32'd0;
+    end
     unique case (1'b1)
-      start:    mul_a[1] = shear_y;
-      phase[1]: mul_a[1] = hold_shear_y;
-      phase[2]: mul_a[1] = hold_shear_y;
-      phase[3]: mul_a[1] = hold_shear_y;
-      phase[4]: mul_a[1] = hold_shear_x;
-      phase[5]: mul_a[1] = hold_shear_z;
-      default:  mul_a[1] = 32'd0;
-    endcase
-    unique case (1'b1)
-      start:    mul_b[1] = dir_z[0];
-      phase[1]: mul_b[1] = hold_dir_z[1];
-      phase[2]: mul_b[1] = hold_dir_z[2];
-      phase[3]: mul_b[1] = rel_z[0];
-      phase[4]: mul_b[1] = rel_z[2];
-      phase[5]: mul_b[1] = rel_z[1];
-      default:  mul_b[1] = 32'd0;
-    endcase
-  end
-
-  always_comb begin
-    unique case (1'b1)
-      phase[1]: mul_a[2] = hold_shear_z;
-      phase[2]: mul_a[2] = hold_shear_z;
-      phase[3]: mul_a[2] = hold_shear_x;
-      phase[4]: mul_a[2] = hold_shear_y;
-      phase[5]: mul_a[2] = hold_shear_z;
-      default:  mul_a[2] = 32'd0;
-    endcase
-    unique case (1'b1)
-      phase[1]: mul_b[2] = hold_dir_z[0];
-      phase[2]: mul_b[2] = hold_dir_z[1];
-      phase[3]: mul_b[2] = rel_z[1];
-      phase[4]: mul_b[2] = rel_z[2];
-      phase[5]: mul_b[2] = hold_dir_z[2];
-      default:  mul_b[2] = 32'd0;
-    endcase
-  end
-
-  always_comb begin
-    unique case (1'b1)
-      start: begin
-        add_a[0] = base_z[0];
-        add_b[0] = origin_z;
+      in_ready: begin
+        next_add_a[0] = base_x[0];
+        next_add_b[0] = origin_x;
+        next_add_a[1] = base_y[0];
+        next_add_b[1] = origin_y;
+        next_add_a[2] = base_x[1];
+        next_add_b[2] = origin_x;
+        next_mul_a[0] = shear_x;
+        next_mul_b[0] = dir_z[0];
+        next_mul_a[1] = shear_y;
+        next_mul_b[1] = dir_z[0];
+        next_mul_a[2] = shear_x;
+        next_mul_b[2] = dir_z[1];
       end
       phase[1]: begin
-        add_a[0] = hold_base_x[0];
-        add_b[0] = hold_origin_x;
+        next_add_a[0] = hold_base_y1;
+        next_add_b[0] = hold_origin_y;
+        next_add_a[1] = hold_base_x2;
+        next_add_b[1] = hold_origin_x;
+        next_add_a[2] = hold_base_y2;
+        next_add_b[2] = hold_origin_y;
+        next_mul_a[0] = hold_shear_y;
+        next_mul_b[0] = hold_dir_z[1];
+        next_mul_a[1] = hold_shear_x;
+        next_mul_b[1] = hold_dir_z[2];
+        next_mul_a[2] = hold_shear_y;
+        next_mul_b[2] = hold_dir_z[2];
       end
       phase[2]: begin
-        add_a[0] = hold_base_y[1];
-        add_b[0] = hold_origin_y;
+        next_mul_a[0] = hold_shear_x;
+        next_mul_b[0] = add_sum[0];
+        next_mul_a[1] = hold_shear_y;
+        next_mul_b[1] = add_sum[0];
+        next_mul_a[2] = hold_shear_x;
+        next_mul_b[2] = add_sum[1];
       end
       phase[3]: begin
-        add_a[0] = hold_dir_x[0];
-        add_b[0] = product[0];
+        next_add_a[0] = hold_dir_x[0];
+        next_add_a[1] = hold_dir_y[0];
+        next_add_a[2] = hold_dir_x[1];
+        next_mul_a[0] = hold_shear_y;
+        next_mul_b[0] = rel_z[1];
+        next_mul_a[1] = hold_shear_x;
+        next_mul_b[1] = rel_z[2];
+        next_mul_a[2] = hold_shear_y;
+        next_mul_b[2] = rel_z[2];
       end
       phase[4]: begin
-        add_a[0] = hold_dir_x[1];
-        add_b[0] = product[0];
+        next_add_a[0] = hold_dir_y[1];
+        next_add_a[1] = hold_dir_x[2];
+        next_add_a[2] = hold_dir_y[2];
+        next_mul_a[0] = hold_shear_z;
+        next_mul_b[0] = rel_z[0];
+        next_mul_a[1] = hold_shear_z;
+        next_mul_b[1] = rel_z[1];
+        next_mul_a[2] = hold_shear_z;
+        next_mul_b[2] = rel_z[2];
       end
       phase[5]: begin
-        add_a[0] = hold_dir_x[2];
-        add_b[0] = product[0];
+        next_add_a[0] = rel_x[0];
+        next_add_a[1] = rel_y[0];
+        next_add_a[2] = rel_x[1];
+        next_mul_a[0] = hold_shear_z;
+        next_mul_b[0] = hold_dir_z[0];
+        next_mul_a[1] = hold_shear_z;
+        next_mul_b[1] = hold_dir_z[1];
+        next_mul_a[2] = hold_shear_z;
+        next_mul_b[2] = hold_dir_z[2];
       end
       phase[6]: begin
-        add_a[0] = rel_x[0];
-        add_b[0] = product[0];
-      end
-      phase[7]: begin
-        add_a[0] = rel_y[1];
-        add_b[0] = product[0];
+        next_add_a[0] = rel_y[1];
+        next_add_a[1] = rel_x[2];
+        next_add_a[2] = rel_y[2];
       end
       default: begin
-        add_a[0] = 32'd0;
-        add_b[0] = 32'd0;
       end
     endcase
+    if (|phase[6:3]) begin
+      next_add_b = mul_product;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_add_a <= next_add_a;
+    operand_add_b <= next_add_b;
+    mul_a <= next_mul_a;
+    mul_b <= next_mul_b;
   end
 
   always_comb begin
-    unique case (1'b1)
-      start: begin
-        add_a[1] = base_z[1];
-        add_b[1] = origin_z;
-      end
-      phase[1]: begin
-        add_a[1] = hold_base_y[0];
-        add_b[1] = hold_origin_y;
-      end
-      phase[2]: begin
-        add_a[1] = hold_base_x[2];
-        add_b[1] = hold_origin_x;
-      end
-      phase[3]: begin
-        add_a[1] = hold_dir_y[0];
-        add_b[1] = product[1];
-      end
-      phase[4]: begin
-        add_a[1] = hold_dir_y[1];
-        add_b[1] = product[1];
-      end
-      phase[5]: begin
-        add_a[1] = hold_dir_y[2];
-        add_b[1] = product[1];
-      end
-      phase[6]: begin
-        add_a[1] = rel_y[0];
-        add_b[1] = product[1];
-      end
-      phase[7]: begin
-        add_a[1] = rel_x[2];
-        add_b[1] = product[1];
-      end
-      default: begin
-        add_a[1] = 32'd0;
-        add_b[1] = 32'd0;
-      end
-    endcase
-  end
-
-  always_comb begin
-    unique case (1'b1)
-      start: begin
-        add_a[2] = base_z[2];
-        add_b[2] = origin_z;
-      end
-      phase[1]: begin
-        add_a[2] = hold_base_x[1];
-        add_b[2] = hold_origin_x;
-      end
-      phase[2]: begin
-        add_a[2] = hold_base_y[2];
-        add_b[2] = hold_origin_y;
-      end
-      phase[6]: begin
-        add_a[2] = rel_x[1];
-        add_b[2] = product[2];
-      end
-      phase[7]: begin
-        add_a[2] = rel_y[2];
-        add_b[2] = product[2];
-      end
-      default: begin
-        add_a[2] = 32'd0;
-        add_b[2] = 32'd0;
-      end
-    endcase
+    if (in_ready) begin
+      add_a[0] = base_z[0];
+      add_b[0] = origin_z;
+      add_a[1] = base_z[1];
+      add_b[1] = origin_z;
+      add_a[2] = base_z[2];
+      add_b[2] = origin_z;
+    end else begin
+      add_a = operand_add_a;
+      add_b = operand_add_b;
+    end
   end
 
   // Intermediate results
   always_ff @(posedge clk) begin
-    product <= mul_product;
     if (phase[2]) begin
       rel_z <= add_sum;
     end
@@ -432,32 +381,26 @@ module baringo_setup (
   logic [26:0] ray_dir_z [3];
 
   always_ff @(posedge clk) begin
-    if (phase[3]) begin
-      ray_dir_z[0] <= mul_product[2][31:5];
-    end
-    if (phase[4]) begin
-      ray_dir_z[1] <= mul_product[2][31:5];
-    end
-    if (phase[5]) begin
+    if (phase[6]) begin
       ray_dir_x[0] <= add_sum[0][31:5];
       ray_dir_y[0] <= add_sum[1][31:5];
-    end
-    if (phase[6]) begin
-      ray_dir_x[1] <= add_sum[0][31:5];
-      ray_dir_y[1] <= add_sum[1][31:5];
+      ray_dir_x[1] <= add_sum[2][31:5];
     end
     if (phase[7]) begin
-      ray_dir_x[2] <= add_sum[0][31:5];
-      ray_dir_y[2] <= add_sum[1][31:5];
+      ray_dir_y[1] <= add_sum[0][31:5];
+      ray_dir_x[2] <= add_sum[1][31:5];
+      ray_dir_y[2] <= add_sum[2][31:5];
       ray_base_z[0] <= mul_product[0][31:5];
       ray_base_z[1] <= mul_product[1][31:5];
-      ray_dir_z[2] <= mul_product[2][31:5];
+      ray_base_z[2] <= mul_product[2][31:5];
     end
     if (phase[8]) begin
       ray_base_x[0] <= add_sum[0][31:5];
       ray_base_y[0] <= add_sum[1][31:5];
       ray_base_x[1] <= add_sum[2][31:5];
-      ray_base_z[2] <= mul_product[0][31:5];
+      ray_dir_z[0] <= mul_product[0][31:5];
+      ray_dir_z[1] <= mul_product[1][31:5];
+      ray_dir_z[2] <= mul_product[2][31:5];
     end
     if (phase[9]) begin
       ray_base_y[1] <= add_sum[0][31:5];
@@ -480,13 +423,9 @@ module baringo_setup (
       written_add[u] <= add_sum[u][30:23];
       written_mul[u] <= mul_product[u][30:23];
     end
-    written_add_final[0] <= |phase[9:5];
-    written_add_final[1] <= |phase[9:5];
-    written_add_final[2] <= |phase[9:8];
-    written_mul_final[0] <= |phase[8:7];
-    written_mul_final[1] <= phase[7];
-    written_mul_final[2] <= phase[3] | phase[4] | phase[7];
-    first_fold <= phase[3];
+    written_add_final <= {3{|phase[9:6]}};
+    written_mul_final <= {3{|phase[8:7]}};
+    first_fold <= phase[6];
   end
 
   always_comb begin
@@ -498,7 +437,7 @@ module baringo_setup (
   end
 
   always_ff @(posedge clk) begin
-    if (|phase[10:4]) begin
+    if (|phase[10:7]) begin
       shared_exp <= largest(fold_inputs);
     end
   end
