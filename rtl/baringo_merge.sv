@@ -48,18 +48,17 @@ module baringo_merge (
   logic [31:0] order_entry [QueueDepth];
   logic [4:0]  write_pointer;
   logic [4:0]  read_pointer;
+  logic [4:0]  read_next;
   logic [5:0]  order_count;
   logic        push;
   logic        pop;
   logic [5:0]  count_next;
-  logic [31:0] head;
-  logic        head_valid;
-  logic [3:0]  head_tile;
-  logic [19:0] head_ray_id;
-  logic [7:0]  head_exponent;
+  logic [31:0] push_data;
 
   assign push = order_push & ~order_full;
   assign count_next = order_count + {5'd0, push} - {5'd0, pop};
+  assign push_data = {order_exponent, order_ray_id, order_tile};
+  assign read_next = read_pointer + 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,7 +71,7 @@ module baringo_merge (
         write_pointer <= write_pointer + 5'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 5'd1;
+        read_pointer <= read_next;
       end
       order_count <= count_next;
       order_full <= (count_next == 6'(QueueDepth));
@@ -81,13 +80,44 @@ module baringo_merge (
 
   always_ff @(posedge clk) begin
     if (push) begin
-      order_entry[write_pointer] <= {order_exponent, order_ray_id, order_tile};
+      order_entry[write_pointer] <= push_data;
     end
   end
 
-  assign head = order_entry[read_pointer];
-  assign head_valid = (order_count != 6'd0);
-  assign head_tile = head[3:0];
+  // Head register, so that the head's tile is known at the start of the cycle. The entry behind
+  // the head is read ahead, and a push into the place that becomes the head is forwarded.
+  logic [31:0]      head;
+  logic [31:0]      head_next;
+  logic             head_valid;
+  logic [Tiles-1:0] head_select;
+  logic [19:0]      head_ray_id;
+  logic [7:0]       head_exponent;
+
+  always_comb begin
+    if (pop) begin
+      head_next = (push & (write_pointer == read_next)) ? push_data : order_entry[read_next];
+    end else if (order_count == 6'd0) begin
+      head_next = push_data;
+    end else begin
+      head_next = head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head <= head_next;
+    for (int t = 0; t < Tiles; t++) begin
+      head_select[t] <= (head_next[3:0] == 4'(t));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= (count_next != 6'd0);
+    end
+  end
+
   assign head_ray_id = head[23:4];
   assign head_exponent = head[31:24];
 
@@ -96,13 +126,11 @@ module baringo_merge (
   logic [Tiles-1:0] entry_full;
   logic [Tiles-1:0] entry_ready;
   logic [47:0]      entry_first [Tiles];
-  logic [Tiles-1:0] head_select;
   logic [Tiles-1:0] take;
   logic             load;
 
   for (genvar t = 0; t < Tiles; t++) begin : g_entry
     assign entry_ready[t] = entry_full[t] | (beat_valid[t] & expect_second[t]);
-    assign head_select[t] = head_valid & (head_tile == 4'(t));
     assign take[t] = load & head_select[t];
 
     always_ff @(posedge clk) begin
@@ -146,7 +174,7 @@ module baringo_merge (
 
   assign result_free = ~res_valid | res_ready;
   assign finish = busy & (step == 4'd8) & result_free;
-  assign load = ~busy & |(entry_ready & head_select);
+  assign load = ~busy & head_valid & |(entry_ready & head_select);
   assign pop = load;
   assign advance = busy & (step != 4'd0) & (step != 4'd8);
 
