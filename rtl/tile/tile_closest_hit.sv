@@ -1,0 +1,282 @@
+// Range test, closest-hit compare with two interleaved partial bests, and their merge
+//
+// A candidate is compared with the partial best that it meets in the first
+// compare stage: the cross products T_c*det_b and T_b*det_c are formed there in
+// four partial products each, and the second stage takes their difference and
+// writes the winner back, so the loop is two cycles deep and the two partial
+// bests take turns in it. A partial best of another pair counts as empty. Two
+// cycles after the last candidate of a pair both partial bests are final; the
+// compare stage is then free, because the candidate there (if any) opens the
+// next pair, and it compares the two partial bests into the merge register.
+module tile_closest_hit (
+    input  logic        clk,
+    input  logic        datapath_clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+
+    input  logic        candidate_valid,
+    input  logic        candidate_inside,
+    input  logic [7:0]  candidate_index,
+    input  logic        candidate_tag,
+    input  logic        candidate_last,
+    input  logic        candidate_back,
+    input  logic [63:0] candidate_t,
+    input  logic [42:0] candidate_det,
+    input  logic [41:0] candidate_v,
+    input  logic [41:0] candidate_w,
+    input  logic [5:0]  candidate_det_msb,
+    input  logic [47:0] range_low_high,
+    input  logic [48:0] range_low_low,
+    input  logic [47:0] range_high_high,
+    input  logic [48:0] range_high_low,
+    input  logic [63:0] compare_t,
+    input  logic [42:0] compare_det,
+
+    output logic        merge_load,
+    output logic [63:0] best_t,
+    output logic [42:0] best_det,
+
+    output logic        result_ready_q,
+    input  logic        result_taken,
+    output logic        result_full_q,
+    output logic        result_hit,
+    output logic        result_back,
+    output logic [7:0]  result_index,
+    output logic [63:0] result_t,
+    output logic [42:0] result_det,
+    output logic [41:0] result_v,
+    output logic [41:0] result_w,
+    output logic [5:0]  result_det_msb,
+    output logic [5:0]  result_t_msb
+);
+
+    typedef struct packed {
+        logic        back;
+        logic [7:0]  index;
+        logic [63:0] t;
+        logic [42:0] det;
+        logic [41:0] v;
+        logic [41:0] w;
+        logic [5:0]  det_msb;
+        logic [5:0]  t_msb;
+    } record_t;
+
+    // partial bests: best 0 meets the candidate in the compare stage, best 1 in the decision stage
+    record_t best_0_q;
+    record_t best_1_q;
+    logic    best_0_valid_q;
+    logic    best_0_tag_q;
+    logic    best_1_valid_q;
+    logic    best_1_tag_q;
+
+    assign best_t = best_0_q.t;
+    assign best_det = best_0_q.det;
+
+    // range test
+    logic signed [71:0] depth16;
+    logic signed [71:0] range_low;
+    logic signed [71:0] range_high;
+    logic               in_range;
+
+    assign depth16 = {{4{candidate_t[63]}}, candidate_t, 4'd0};
+    assign range_low = ({{2{range_low_high[47]}}, range_low_high, 22'd0}) + {{23{range_low_low[48]}}, range_low_low};
+    assign range_high = ({{2{range_high_high[47]}}, range_high_high, 22'd0}) + {{23{range_high_low[48]}}, range_high_low};
+    assign in_range = (depth16 >= range_low) && (depth16 <= range_high);
+
+    // leading one of |T|
+    logic [63:0] t_magnitude;
+    logic [5:0]  t_msb;
+
+    assign t_magnitude = candidate_t[63] ? (~candidate_t + 64'd1) : candidate_t;
+
+    always_comb begin
+        t_msb = 6'd0;
+        for (int b = 0; b < 64; b++) begin
+            if (t_magnitude[b]) begin
+                t_msb = 6'(b);
+            end
+        end
+    end
+
+    // compare products: T split at bit 32, det at bit 22
+    logic [53:0] cross_left_hh_q;
+    logic [54:0] cross_left_hl_q;
+    logic [54:0] cross_left_lh_q;
+    logic [55:0] cross_left_ll_q;
+    logic [53:0] cross_right_hh_q;
+    logic [54:0] cross_right_hl_q;
+    logic [54:0] cross_right_lh_q;
+    logic [55:0] cross_right_ll_q;
+
+    always_ff @(posedge datapath_clk) begin
+        cross_left_hh_q <= $signed(compare_t[63:32]) * $signed({1'b0, best_0_q.det[42:22]});
+        cross_left_hl_q <= $signed(compare_t[63:32]) * $signed({1'b0, best_0_q.det[21:0]});
+        cross_left_lh_q <= $signed({1'b0, compare_t[31:0]}) * $signed({1'b0, best_0_q.det[42:22]});
+        cross_left_ll_q <= $signed({1'b0, compare_t[31:0]}) * $signed({1'b0, best_0_q.det[21:0]});
+        cross_right_hh_q <= $signed(best_0_q.t[63:32]) * $signed({1'b0, compare_det[42:22]});
+        cross_right_hl_q <= $signed(best_0_q.t[63:32]) * $signed({1'b0, compare_det[21:0]});
+        cross_right_lh_q <= $signed({1'b0, best_0_q.t[31:0]}) * $signed({1'b0, compare_det[42:22]});
+        cross_right_ll_q <= $signed({1'b0, best_0_q.t[31:0]}) * $signed({1'b0, compare_det[21:0]});
+    end
+
+    // candidate in the decision stage
+    record_t decision_q;
+    logic    decision_valid_q;
+    logic    decision_hit_q;
+    logic    decision_tag_q;
+    logic    merge_load_q;
+    logic    merge_compare_q;
+    logic    merge_decide_q;
+
+    always_ff @(posedge datapath_clk) begin
+        if (!rst_n) begin
+            decision_valid_q <= 1'b0;
+            merge_load_q <= 1'b0;
+            merge_compare_q <= 1'b0;
+            merge_decide_q <= 1'b0;
+        end else begin
+            decision_valid_q <= candidate_valid;
+            merge_load_q <= candidate_valid && candidate_last;
+            merge_compare_q <= merge_load_q;
+            merge_decide_q <= merge_compare_q;
+        end
+    end
+
+    always_ff @(posedge datapath_clk) begin
+        decision_q.back <= candidate_back;
+        decision_q.index <= candidate_index;
+        decision_q.t <= candidate_t;
+        decision_q.det <= candidate_det;
+        decision_q.v <= candidate_v;
+        decision_q.w <= candidate_w;
+        decision_q.det_msb <= candidate_det_msb;
+        decision_q.t_msb <= t_msb;
+        decision_hit_q <= candidate_inside && in_range;
+        decision_tag_q <= candidate_tag;
+    end
+
+    assign merge_load = merge_load_q;
+
+    // sign of T_c*det_b - T_b*det_c
+    logic signed [109:0] cross_left;
+    logic signed [109:0] cross_right;
+    logic signed [109:0] cross_difference;
+    logic                left_smaller;
+    logic                cross_equal;
+
+    assign cross_left = {{2{cross_left_hh_q[53]}}, cross_left_hh_q, 54'd0}
+                      + {{23{cross_left_hl_q[54]}}, cross_left_hl_q, 32'd0}
+                      + {{33{cross_left_lh_q[54]}}, cross_left_lh_q, 22'd0}
+                      + {{54{cross_left_ll_q[55]}}, cross_left_ll_q};
+    assign cross_right = {{2{cross_right_hh_q[53]}}, cross_right_hh_q, 54'd0}
+                       + {{23{cross_right_hl_q[54]}}, cross_right_hl_q, 32'd0}
+                       + {{33{cross_right_lh_q[54]}}, cross_right_lh_q, 22'd0}
+                       + {{54{cross_right_ll_q[55]}}, cross_right_ll_q};
+    assign cross_difference = cross_left - cross_right;
+    assign left_smaller = cross_difference[109];
+    assign cross_equal = cross_difference == 110'd0;
+
+    // candidate against partial best
+    logic first;
+    logic best_live;
+    logic candidate_wins;
+
+    assign first = decision_tag_q != best_1_tag_q;
+    assign best_live = best_1_valid_q && !first;
+    assign candidate_wins = decision_valid_q && decision_hit_q && (!best_live || left_smaller || (cross_equal && decision_q.index < best_1_q.index));
+
+    always_ff @(posedge datapath_clk) begin
+        if (!rst_n) begin
+            best_0_valid_q <= 1'b0;
+            best_0_tag_q <= 1'b0;
+            best_1_valid_q <= 1'b0;
+            best_1_tag_q <= 1'b0;
+        end else begin
+            best_1_valid_q <= best_0_valid_q;
+            best_1_tag_q <= best_0_tag_q;
+            if (candidate_wins) begin
+                best_0_valid_q <= 1'b1;
+            end else if (decision_valid_q && first) begin
+                best_0_valid_q <= 1'b0;
+            end else begin
+                best_0_valid_q <= best_1_valid_q;
+            end
+            if (decision_valid_q) begin
+                best_0_tag_q <= decision_tag_q;
+            end else begin
+                best_0_tag_q <= best_1_tag_q;
+            end
+        end
+    end
+
+    always_ff @(posedge datapath_clk) begin
+        best_1_q <= best_0_q;
+        if (candidate_wins) begin
+            best_0_q <= decision_q;
+        end else begin
+            best_0_q <= best_1_q;
+        end
+    end
+
+    // merge of the two final partial bests; the merge register holds the other one
+    // as the left operand, best 1 is the right one
+    record_t result_q;
+    logic    result_valid_q;
+    logic    right_wins;
+    logic    result_write;
+    logic    result_clk;
+
+    assign right_wins = best_1_valid_q && (!result_valid_q || (!left_smaller && !cross_equal) || (cross_equal && best_1_q.index < result_q.index));
+    assign result_write = merge_load_q || merge_decide_q;
+
+    // The result waits here for the link, so it is kept off the datapath clock.
+    clock_gate u_result_gate (
+        .clk     (clk),
+        .enable  (result_write),
+        .scan_en (scan_en),
+        .rst_n   (rst_n),
+        .gclk    (result_clk)
+    );
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            result_valid_q <= 1'b0;
+            result_full_q <= 1'b0;
+            result_ready_q <= 1'b0;
+        end else begin
+            if (merge_load_q) begin
+                result_valid_q <= best_0_valid_q;
+                result_full_q <= 1'b1;
+            end
+            if (merge_decide_q && right_wins) begin
+                result_valid_q <= 1'b1;
+            end
+            if (merge_decide_q) begin
+                result_ready_q <= 1'b1;
+            end
+            if (result_taken) begin
+                result_full_q <= 1'b0;
+                result_ready_q <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge result_clk) begin
+        if (merge_load_q) begin
+            result_q <= best_0_q;
+        end else if (right_wins) begin
+            result_q <= best_1_q;
+        end
+    end
+
+    assign result_hit = result_valid_q;
+    assign result_back = result_q.back;
+    assign result_index = result_q.index;
+    assign result_t = result_q.t;
+    assign result_det = result_q.det;
+    assign result_v = result_q.v;
+    assign result_w = result_q.w;
+    assign result_det_msb = result_q.det_msb;
+    assign result_t_msb = result_q.t_msb;
+
+endmodule

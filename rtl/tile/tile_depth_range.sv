@@ -1,0 +1,221 @@
+// Determinant, normalisation, tie rule, depth T and the range-test products
+//
+// det is summed from the six edge products, so it is ready with U, V and W. The
+// depth T = U*Az + V*Bz + W*Cz is formed from the raw edge functions in two halves
+// of 21 bits each and negated in its sum for a back face, so the normalisation
+// costs no stage. tminq and tmaxq are taken into this unit's own register when
+// the first triangle of a pair arrives, so the walk constants can already hold
+// the next pair.
+module tile_depth_range (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // triangle register
+    input  logic        triangle_valid,
+    input  logic [7:0]  triangle_index,
+    input  logic        triangle_tag,
+    input  logic        triangle_last,
+    input  logic [20:0] vertex_a_z,
+    input  logic [20:0] vertex_b_z,
+    input  logic [20:0] vertex_c_z,
+
+    // edge units, products one cycle after the triangle and edges two cycles after
+    input  logic [41:0] u_product_left,
+    input  logic [41:0] u_product_right,
+    input  logic [41:0] v_product_left,
+    input  logic [41:0] v_product_right,
+    input  logic [41:0] w_product_left,
+    input  logic [41:0] w_product_right,
+    input  logic [41:0] edge_u,
+    input  logic [41:0] edge_v,
+    input  logic [41:0] edge_w,
+    input  logic [2:0]  tie_forward,
+    input  logic [2:0]  tie_reverse,
+
+    input  logic [25:0] walk_tmin,
+    input  logic [25:0] walk_tmax,
+
+    // compare operands of the closest-hit unit, or a partial best for the merge
+    input  logic        merge_load,
+    input  logic [63:0] best_t,
+    input  logic [42:0] best_det,
+
+    output logic        candidate_valid_q,
+    output logic        candidate_inside_q,
+    output logic [7:0]  candidate_index_q,
+    output logic        candidate_tag_q,
+    output logic        candidate_last_q,
+    output logic        candidate_back_q,
+    output logic [63:0] candidate_t_q,
+    output logic [42:0] candidate_det_q,
+    output logic [41:0] candidate_v_q,
+    output logic [41:0] candidate_w_q,
+    output logic [5:0]  candidate_det_msb_q,
+    output logic [47:0] range_low_high_q,
+    output logic [48:0] range_low_low_q,
+    output logic [47:0] range_high_high_q,
+    output logic [48:0] range_high_low_q,
+    output logic [63:0] compare_t_q,
+    output logic [42:0] compare_det_q
+);
+
+    // triangle information along the stages
+    logic [2:0] valid_q;
+    logic [7:0] index_q [3];
+    logic [2:0] tag_q;
+    logic [2:0] last_q;
+    logic [20:0] vertex_a_z_q [2];
+    logic [20:0] vertex_b_z_q [2];
+    logic [20:0] vertex_c_z_q [2];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            valid_q <= 3'b000;
+            candidate_valid_q <= 1'b0;
+        end else begin
+            valid_q <= {valid_q[1:0], triangle_valid};
+            candidate_valid_q <= valid_q[2];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        index_q[0] <= triangle_index;
+        index_q[1] <= index_q[0];
+        index_q[2] <= index_q[1];
+        tag_q <= {tag_q[1:0], triangle_tag};
+        last_q <= {last_q[1:0], triangle_last};
+        vertex_a_z_q[0] <= vertex_a_z;
+        vertex_b_z_q[0] <= vertex_b_z;
+        vertex_c_z_q[0] <= vertex_c_z;
+        vertex_a_z_q[1] <= vertex_a_z_q[0];
+        vertex_b_z_q[1] <= vertex_b_z_q[0];
+        vertex_c_z_q[1] <= vertex_c_z_q[0];
+        candidate_index_q <= index_q[2];
+        candidate_tag_q <= tag_q[2];
+        candidate_last_q <= last_q[2];
+    end
+
+    // determinant from the edge products
+    logic [43:0] determinant_q;
+
+    function automatic logic [43:0] widen(input logic [41:0] value);
+        return {{2{value[41]}}, value};
+    endfunction
+
+    always_ff @(posedge clk) begin
+        determinant_q <= widen(u_product_left) - widen(u_product_right) + widen(v_product_left) - widen(v_product_right) + widen(w_product_left) - widen(w_product_right);
+    end
+
+    // normalisation and tie rule
+    logic       back;
+    logic [2:0] edge_positive;
+    logic [2:0] edge_negative;
+    logic [2:0] edge_zero;
+    logic [2:0] accept;
+    logic [42:0] determinant_normal;
+
+    assign back = determinant_q[43];
+    assign edge_negative = {edge_w[41], edge_v[41], edge_u[41]};
+    assign edge_zero = {edge_w == 42'd0, edge_v == 42'd0, edge_u == 42'd0};
+    assign edge_positive = ~edge_negative & ~edge_zero;
+    assign accept = back ? (edge_negative | (edge_zero & tie_reverse)) : (edge_positive | (edge_zero & tie_forward));
+    assign determinant_normal = 43'((determinant_q ^ {44{back}}) + {43'd0, back});
+
+    // depth products, edge function split into a signed high and an unsigned low half
+    logic [41:0] depth_u_high_q;
+    logic [42:0] depth_u_low_q;
+    logic [41:0] depth_v_high_q;
+    logic [42:0] depth_v_low_q;
+    logic [41:0] depth_w_high_q;
+    logic [42:0] depth_w_low_q;
+    logic        depth_back_q;
+    logic        depth_inside_q;
+    logic [42:0] depth_det_q;
+    logic [41:0] depth_v_q;
+    logic [41:0] depth_w_q;
+
+    always_ff @(posedge clk) begin
+        depth_u_high_q <= $signed(edge_u[41:21]) * $signed(vertex_a_z_q[1]);
+        depth_u_low_q <= $signed({1'b0, edge_u[20:0]}) * $signed(vertex_a_z_q[1]);
+        depth_v_high_q <= $signed(edge_v[41:21]) * $signed(vertex_b_z_q[1]);
+        depth_v_low_q <= $signed({1'b0, edge_v[20:0]}) * $signed(vertex_b_z_q[1]);
+        depth_w_high_q <= $signed(edge_w[41:21]) * $signed(vertex_c_z_q[1]);
+        depth_w_low_q <= $signed({1'b0, edge_w[20:0]}) * $signed(vertex_c_z_q[1]);
+        depth_back_q <= back;
+        depth_inside_q <= (&accept) && (determinant_q != 44'd0);
+        depth_det_q <= determinant_normal;
+        depth_v_q <= edge_v;
+        depth_w_q <= edge_w;
+    end
+
+    // pair range, taken when the first triangle of a pair enters the depth stage
+    logic [25:0] range_tmin_q;
+    logic [25:0] range_tmax_q;
+    logic        range_tag_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            range_tag_q <= 1'b0;
+        end else if (valid_q[1] && tag_q[1] != range_tag_q) begin
+            range_tag_q <= tag_q[1];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (valid_q[1] && tag_q[1] != range_tag_q) begin
+            range_tmin_q <= walk_tmin;
+            range_tmax_q <= walk_tmax;
+        end
+    end
+
+    // depth sum, negated for a back face as the sum of the complements plus six
+    logic [63:0] inversion;
+    logic [63:0] depth_normal;
+
+    assign inversion = {64{depth_back_q}};
+    assign depth_normal = ({{1{depth_u_high_q[41]}}, depth_u_high_q, 21'd0} ^ inversion)
+                        + ({{21{depth_u_low_q[42]}}, depth_u_low_q} ^ inversion)
+                        + ({{1{depth_v_high_q[41]}}, depth_v_high_q, 21'd0} ^ inversion)
+                        + ({{21{depth_v_low_q[42]}}, depth_v_low_q} ^ inversion)
+                        + ({{1{depth_w_high_q[41]}}, depth_w_high_q, 21'd0} ^ inversion)
+                        + ({{21{depth_w_low_q[42]}}, depth_w_low_q} ^ inversion)
+                        + {61'd0, depth_back_q, depth_back_q, 1'b0};
+
+    // leading one of det
+    logic [5:0] det_msb;
+
+    always_comb begin
+        det_msb = 6'd0;
+        for (int b = 0; b < 43; b++) begin
+            if (depth_det_q[b]) begin
+                det_msb = 6'(b);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        candidate_inside_q <= depth_inside_q;
+        candidate_back_q <= depth_back_q;
+        candidate_t_q <= depth_normal;
+        candidate_det_q <= depth_det_q;
+        candidate_v_q <= 42'((depth_v_q ^ {42{depth_back_q}}) + {41'd0, depth_back_q});
+        candidate_w_q <= 42'((depth_w_q ^ {42{depth_back_q}}) + {41'd0, depth_back_q});
+        candidate_det_msb_q <= det_msb;
+        range_low_high_q <= $signed(range_tmin_q) * $signed({1'b0, depth_det_q[42:22]});
+        range_low_low_q <= $signed(range_tmin_q) * $signed({1'b0, depth_det_q[21:0]});
+        range_high_high_q <= $signed(range_tmax_q) * $signed({1'b0, depth_det_q[42:22]});
+        range_high_low_q <= $signed(range_tmax_q) * $signed({1'b0, depth_det_q[21:0]});
+    end
+
+    // operands of the compare products
+    always_ff @(posedge clk) begin
+        if (merge_load) begin
+            compare_t_q <= best_t;
+            compare_det_q <= best_det;
+        end else begin
+            compare_t_q <= depth_normal;
+            compare_det_q <= depth_det_q;
+        end
+    end
+
+endmodule
