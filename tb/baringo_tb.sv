@@ -288,6 +288,7 @@ module baringo_tb;
   int slot_state [64];
   longint slot_beat0_edge [64];
   longint slot_pair_edge [64];
+  longint slot_earlier_pair_edge [64];
   longint slot_written_edge [64];
   bit slot_old_readers [64];
   longint result_edges [$];
@@ -337,6 +338,7 @@ module baringo_tb;
       slot_state[s] = STATE_EMPTY;
       slot_beat0_edge[s] = -1000000;
       slot_pair_edge[s] = -1000000;
+      slot_earlier_pair_edge[s] = -1000000;
       slot_written_edge[s] = -1000000;
       slot_old_readers[s] = 1'b0;
     end
@@ -365,6 +367,7 @@ module baringo_tb;
     offset = cycle - slot_beat0_edge[slot];
     if (offset >= 1 && offset <= 2)
       race_offsets[2 + int'(offset)]++;
+    slot_earlier_pair_edge[slot] = slot_pair_edge[slot];
     slot_pair_edge[slot] = cycle;
 
     entry.expected = state == STATE_B ? pair_table[req_index][479:384] : pair_table[req_index][383:288];
@@ -401,6 +404,9 @@ module baringo_tb;
 
     if (beat == 0) begin
       offset = cycle - slot_pair_edge[slot];
+      if (offset >= 0 && offset <= 2)
+        race_offsets[2 - int'(offset)]++;
+      offset = cycle - slot_earlier_pair_edge[slot];
       if (offset >= 0 && offset <= 2)
         race_offsets[2 - int'(offset)]++;
       slot_state[slot] = fill_tag;
@@ -923,9 +929,9 @@ module baringo_tb;
     first_beat_edge = cycle;
     wait_fills_sent();
 
-    // with no pair in flight nothing holds a write back, so beats go one a cycle with at most
-    // one idle cycle between fills
-    if (cycle - first_beat_edge > longint'(11 * fills_total + 2))
+    // With no pair in flight nothing holds a write back, so beats go one a cycle with at most
+    // one idle cycle between fills. The normal run checks it.
+    if (test_name == "normal" && cycle - first_beat_edge > longint'(11 * fills_total + 2))
       report_error($sformatf("%0d fills into an idle block took %0d cycles, more than one beat a cycle",
                              fills_total, cycle - first_beat_edge));
     wait_ready();
@@ -961,8 +967,8 @@ module baringo_tb;
     fill_gap_most = 4;
     res_mode = RES_RANDOM;
     refills = 0;
-    for (int i = 0; i < pair_count; i++) begin
-      queue_pair(i);
+    for (int i = 0; i < 2 * pair_count; i++) begin
+      queue_pair(i % pair_count);
       if (i % 8 == 7) begin
         index = random_below(fill_count);
         if (fill_table[index][2567:2566] == 2'd0) begin
@@ -977,8 +983,9 @@ module baringo_tb;
     check_counters("after the run");
   endtask
 
-  // Pairs on one slot race a fill that flips it between versions A and B, beat 0 from two cycles
-  // before to two cycles after the middle pair.
+  // Four pairs on one slot race a fill that flips it between versions A and B, with beat 0 from
+  // two cycles before to two cycles after the third pair. Four pairs fit the request queue, so
+  // the offsets are not stretched by a full queue.
   task automatic run_race();
     int slots [$];
     int picks [$];
@@ -1010,17 +1017,18 @@ module baringo_tb;
           if (picks.size() == 0)
             continue;
 
-          // both ports idle and ready, so that the offsets hold
+          // both ports idle and ready, and the queue given time to empty
           wait_pairs_sent();
           wait_fills_sent();
+          wait_cycles(16);
           while (!(seen_req_ready && seen_fill_ready))
             @(posedge clk);
           #(DRIVE_DELAY / 2);
           base = cycle + 2;
-          for (int j = 0; j < 5; j++)
-            queue_pair(picks[(round * 5 + j) % picks.size()], base + j);
+          for (int j = 0; j < 4; j++)
+            queue_pair(picks[(round * 4 + j) % picks.size()], base + j);
           if (other >= 0)
-            queue_pair(other, base + 5);
+            queue_pair(other, base + 4);
           target = slot_state[slot] == STATE_A ? STATE_B : STATE_A;
           queue_fill(target == STATE_B ? slot_fill_b[slot] : slot_fill_a[slot], slot, target, base + 2 + offset);
           round++;
@@ -1035,7 +1043,7 @@ module baringo_tb;
     fill_gap_percent = 20;
     fill_gap_most = 2;
     res_mode = RES_RANDOM;
-    for (int n = 0; n < 24; n++) begin
+    for (int n = 0; n < 48; n++) begin
       slot = slots[random_below(slots.size())];
       if (random_below(2) == 0) begin
         target = slot_state[slot] == STATE_A ? STATE_B : STATE_A;
