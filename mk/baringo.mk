@@ -17,9 +17,9 @@ BARINGO_floorplan_INPUTS = $(BARINGO_NETLIST) $(BARINGO_SDC) $(BARINGO_TILE_LEF)
 BARINGO_pins_INPUTS = $(BARINGO_DIR)/1_floorplan.odb $(BARINGO_FLOW)/pin_order.txt $(BARINGO_FLOW)/pins.tcl
 BARINGO_power_INPUTS = $(BARINGO_DIR)/2_pins.odb $(BARINGO_FLOW)/power.tcl
 BARINGO_scan_swap_INPUTS = $(BARINGO_DIR)/3_power.odb $(BARINGO_FLOW)/scan_swap.tcl
-BARINGO_global_place_INPUTS = $(BARINGO_DIR)/4_scan_swap.odb $(BARINGO_SDC) $(BARINGO_FLOW)/global_place.tcl
+BARINGO_global_place_INPUTS = $(BARINGO_DIR)/4_scan_swap.odb $(BARINGO_SDC) $(BARINGO_FLOW)/global_place.tcl $(BARINGO_FLOW)/channels.tcl
 BARINGO_scan_stitch_INPUTS = $(BARINGO_DIR)/5_global_place.odb $(BARINGO_FLOW)/scan_stitch.tcl
-BARINGO_detail_place_INPUTS = $(BARINGO_DIR)/6_scan_stitch.odb $(BARINGO_SDC) $(BARINGO_FLOW)/detail_place.tcl
+BARINGO_detail_place_INPUTS = $(BARINGO_DIR)/6_scan_stitch.odb $(BARINGO_SDC) $(BARINGO_FLOW)/detail_place.tcl $(BARINGO_FLOW)/channels.tcl
 BARINGO_report_INPUTS = $(BARINGO_DIR)/7_detail_place.odb $(BARINGO_SDC) $(BARINGO_FLOW)/report.tcl
 
 # content stamps

@@ -22,23 +22,48 @@ foreach port {scan_en test_mode} {
 # scan_en reaches every scan register and clock gate, so this builds its buffer tree.
 repair_design
 
-# Legalization does not see soft blockages, so the channels turn hard while cells are legalized,
-# and soft again for the buffers of later repairs.
-set channels {}
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} continue
-    set box [$blockage getBBox]
-    lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    odb::dbBlockage_destroy $blockage
-}
-set hard [lmap box $channels { odb::dbBlockage_create $block {*}$box }]
+# setup before the tree
+# Column registers drive tile pins up to two tile rows north of the band, so those wires get their
+# buffers here rather than after the tree.
+repair_timing -setup
 
+# legalization in two passes
+# Legalization does not honour soft blockages, so the channels would fill with logic. The cells
+# outside the channels are legalized first with the channels hard and the channel buffers held,
+# then the channel buffers alone with the rest held.
+source $::env(FLOW_DIR)/channels.tcl
+proc in_channel {inst channels} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach channel $channels {
+        lassign $channel x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    }
+    return 0
+}
+set channels [harden_channels]
+set inside {}
+set outside {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[in_channel $inst $channels] && [regexp {^(BUF|HB|CKBUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend inside $inst
+    } else {
+        lappend outside $inst
+    }
+}
+puts "channels: [llength $inside] buffers inside"
+foreach inst $inside { $inst setPlacementStatus LOCKED }
 detailed_placement
 optimize_mirroring
 detailed_placement
 
-foreach blockage $hard { odb::dbBlockage_destroy $blockage }
-foreach box $channels { [odb::dbBlockage_create $block {*}$box] setSoft }
+soften_channels $channels
+foreach inst $inside { $inst setPlacementStatus PLACED }
+foreach inst $outside { $inst setPlacementStatus LOCKED }
+detailed_placement
+foreach inst $outside { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 save_stage 7_detail_place

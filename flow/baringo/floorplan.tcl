@@ -17,13 +17,14 @@ set row_height [ord::dbu_to_microns [$site getHeight]]
 
 # targets
 set top_utilization 0.62
+set outline_ratio 1.2
 set tile_columns 4
 set max_channel 9.72
 set sram_pin_channel 8.1
 set halo 0.54
 set core_margin 2.16
-# Repair buffers, port buffers and taps come on top of the netlist's cells after the floorplan.
-set area_growth 1.04
+# Taps, port buffers and repair add about this much to the netlist's cells by detailed placement.
+set area_growth 1.12
 
 # snapping grids
 # Macros sit on whole sites and rows. SRAM pins lie on M4 tracks only when the macro's
@@ -87,8 +88,7 @@ set core_llx $core_margin
 set core_lly $core_margin
 set west_sram_x [snap_up [expr {$core_llx + $halo}] $site_width]
 set east_sram_x [snap_up [expr {$west_sram_x + $sram_width + $sram_pin_channel}] $site_width]
-set tiles_x [snap_up [expr {$east_sram_x + $sram_width + $halo}] $tile_x_grid]
-set core_urx [expr {$core_llx + [snap_up [expr {$tiles_x + $tiles_width - $core_llx}] $site_width]}]
+set column_east [expr {$east_sram_x + $sram_width + $halo}]
 set sram_span [expr {$tiles_height - $sram_height - 2 * $halo}]
 set sram_pitch [snap_down [expr {$sram_span / ($sram_rows - 1)}] $sram_y_grid]
 
@@ -157,12 +157,17 @@ proc placement_area {band_height core_ury} {
     return $area
 }
 
-# south logic band
-# The band grows until the top's cells fill its placement area to the target.
+# south logic band and west strip
+# The band grows until the top's cells fill its placement area to the target. A strip of logic
+# between the SRAM column and the tiles widens the outline to the target ratio as the band grows.
 set band_height $row_height
 while 1 {
     set tiles_y [expr {$core_lly + $band_height}]
     set core_ury [expr {$core_lly + [snap_up [expr {$tiles_y + $tiles_height - $core_lly}] $row_height]}]
+    set narrow_width [expr {$column_east + $tiles_width + $core_margin}]
+    set strip [snap_down [expr {max(0.0, $outline_ratio * ($core_ury + $core_margin) - $narrow_width)}] $tile_x_grid]
+    set tiles_x [snap_up [expr {$column_east + $strip}] $tile_x_grid]
+    set core_urx [expr {$core_llx + [snap_up [expr {$tiles_x + $tiles_width - $core_llx}] $site_width]}]
     set placement [placement_area $band_height $core_ury]
     if {$placement >= $needed_area} break
     set band_height [expr {$band_height + $row_height}]
@@ -200,7 +205,7 @@ foreach {key value} [list \
         die [format "0 0 %.3f %.3f" $die_urx $die_ury] core [format "%.3f %.3f %.3f %.3f" $core_llx $core_lly $core_urx $core_ury] \
         tiles [llength $tiles] tile_columns $tile_columns tile_rows $tile_rows \
         tile_size [list $tile_width $tile_height] column_pitch $column_pitch row_pitch $row_pitch \
-        sram_pin_channel $sram_pin_channel halo $halo band_height $band_height \
+        sram_pin_channel $sram_pin_channel halo $halo band_height $band_height west_strip $strip \
         cell_area [format %.1f $cell_area] needed_area [format %.1f $needed_area] \
         placement_area [format %.1f $placement]] {
     puts $record "$key $value"
