@@ -379,12 +379,18 @@ module baringo_tile (
     );
 
     // edge units: U on edge B->C, V on C->A, W on A->B
-    logic [41:0] u_product_left;
-    logic [41:0] u_product_right;
-    logic [41:0] v_product_left;
-    logic [41:0] v_product_right;
-    logic [41:0] w_product_left;
-    logic [41:0] w_product_right;
+    logic [30:0] u_left_high;
+    logic [32:0] u_left_low;
+    logic [30:0] u_right_high;
+    logic [32:0] u_right_low;
+    logic [30:0] v_left_high;
+    logic [32:0] v_left_low;
+    logic [30:0] v_right_high;
+    logic [32:0] v_right_low;
+    logic [30:0] w_left_high;
+    logic [32:0] w_left_low;
+    logic [30:0] w_right_high;
+    logic [32:0] w_right_low;
     logic [41:0] edge_u;
     logic [41:0] edge_v;
     logic [41:0] edge_w;
@@ -397,8 +403,10 @@ module baringo_tile (
         .p_y                  (vertex_c_y),
         .q_x                  (vertex_b_x),
         .q_y                  (vertex_b_y),
-        .edge_product_left_q  (u_product_left),
-        .edge_product_right_q (u_product_right),
+        .edge_left_high_q     (u_left_high),
+        .edge_left_low_q      (u_left_low),
+        .edge_right_high_q    (u_right_high),
+        .edge_right_low_q     (u_right_low),
         .edge_q               (edge_u),
         .tie_forward_q        (tie_forward[0]),
         .tie_reverse_q        (tie_reverse[0])
@@ -410,8 +418,10 @@ module baringo_tile (
         .p_y                  (vertex_a_y),
         .q_x                  (vertex_c_x),
         .q_y                  (vertex_c_y),
-        .edge_product_left_q  (v_product_left),
-        .edge_product_right_q (v_product_right),
+        .edge_left_high_q     (v_left_high),
+        .edge_left_low_q      (v_left_low),
+        .edge_right_high_q    (v_right_high),
+        .edge_right_low_q     (v_right_low),
         .edge_q               (edge_v),
         .tie_forward_q        (tie_forward[1]),
         .tie_reverse_q        (tie_reverse[1])
@@ -423,8 +433,10 @@ module baringo_tile (
         .p_y                  (vertex_b_y),
         .q_x                  (vertex_a_x),
         .q_y                  (vertex_a_y),
-        .edge_product_left_q  (w_product_left),
-        .edge_product_right_q (w_product_right),
+        .edge_left_high_q     (w_left_high),
+        .edge_left_low_q      (w_left_low),
+        .edge_right_high_q    (w_right_high),
+        .edge_right_low_q     (w_right_low),
         .edge_q               (edge_w),
         .tie_forward_q        (tie_forward[2]),
         .tie_reverse_q        (tie_reverse[2])
@@ -445,10 +457,8 @@ module baringo_tile (
     logic [41:0] candidate_v;
     logic [41:0] candidate_w;
     logic [5:0]  candidate_det_msb;
-    logic [47:0] range_low_high;
-    logic [48:0] range_low_low;
-    logic [47:0] range_high_high;
-    logic [48:0] range_high_low;
+    logic [37:0] range_low [4];
+    logic [37:0] range_high [4];
     logic [63:0] compare_t;
     logic [42:0] compare_det;
 
@@ -462,12 +472,18 @@ module baringo_tile (
         .vertex_a_z          (vertex_a_z),
         .vertex_b_z          (vertex_b_z),
         .vertex_c_z          (vertex_c_z),
-        .u_product_left      (u_product_left),
-        .u_product_right     (u_product_right),
-        .v_product_left      (v_product_left),
-        .v_product_right     (v_product_right),
-        .w_product_left      (w_product_left),
-        .w_product_right     (w_product_right),
+        .u_left_high         (u_left_high),
+        .u_left_low          (u_left_low),
+        .u_right_high        (u_right_high),
+        .u_right_low         (u_right_low),
+        .v_left_high         (v_left_high),
+        .v_left_low          (v_left_low),
+        .v_right_high        (v_right_high),
+        .v_right_low         (v_right_low),
+        .w_left_high         (w_left_high),
+        .w_left_low          (w_left_low),
+        .w_right_high        (w_right_high),
+        .w_right_low         (w_right_low),
         .edge_u              (edge_u),
         .edge_v              (edge_v),
         .edge_w              (edge_w),
@@ -489,10 +505,8 @@ module baringo_tile (
         .candidate_v_q       (candidate_v),
         .candidate_w_q       (candidate_w),
         .candidate_det_msb_q (candidate_det_msb),
-        .range_low_high_q    (range_low_high),
-        .range_low_low_q     (range_low_low),
-        .range_high_high_q   (range_high_high),
-        .range_high_low_q    (range_high_low),
+        .range_low_q         (range_low),
+        .range_high_q        (range_high),
         .compare_t_q         (compare_t),
         .compare_det_q       (compare_det)
     );
@@ -527,10 +541,8 @@ module baringo_tile (
         .candidate_v       (candidate_v),
         .candidate_w       (candidate_w),
         .candidate_det_msb (candidate_det_msb),
-        .range_low_high    (range_low_high),
-        .range_low_low     (range_low_low),
-        .range_high_high   (range_high_high),
-        .range_high_low    (range_high_low),
+        .range_low         (range_low),
+        .range_high        (range_high),
         .compare_t         (compare_t),
         .compare_det       (compare_det),
         .merge_load        (merge_load),

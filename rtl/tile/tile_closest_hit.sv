@@ -2,9 +2,9 @@
 //
 // A candidate is compared with the partial best that it meets in the first
 // compare stage: the cross products T_c*det_b and T_b*det_c are formed there in
-// four partial products each, and the second stage takes their difference and
-// writes the winner back, so the loop is two cycles deep and the two partial
-// bests take turns in it. A partial best of another pair counts as empty. Two
+// eight partial products each (T in halves, det in pieces of 11 bits), and the
+// second stage takes their difference and writes the winner back, so the loop is
+// two cycles deep and the two partial bests take turns in it. A partial best of another pair counts as empty. Two
 // cycles after the last candidate of a pair both partial bests are final; the
 // compare stage is then free, because the candidate there (if any) opens the
 // next pair, and it compares the two partial bests into the merge register.
@@ -25,10 +25,8 @@ module tile_closest_hit (
     input  logic [41:0] candidate_v,
     input  logic [41:0] candidate_w,
     input  logic [5:0]  candidate_det_msb,
-    input  logic [47:0] range_low_high,
-    input  logic [48:0] range_low_low,
-    input  logic [47:0] range_high_high,
-    input  logic [48:0] range_high_low,
+    input  logic [37:0] range_low [4],
+    input  logic [37:0] range_high [4],
     input  logic [63:0] compare_t,
     input  logic [42:0] compare_det,
 
@@ -72,16 +70,24 @@ module tile_closest_hit (
     assign best_t = best_0_q.t;
     assign best_det = best_0_q.det;
 
-    // range test
+    // range test: 16T >= tminq*det and 16T <= tmaxq*det
     logic signed [71:0] depth16;
-    logic signed [71:0] range_low;
-    logic signed [71:0] range_high;
+    logic signed [71:0] range_low_sum;
+    logic signed [71:0] range_high_sum;
     logic               in_range;
 
     assign depth16 = {{4{candidate_t[63]}}, candidate_t, 4'd0};
-    assign range_low = ({{2{range_low_high[47]}}, range_low_high, 22'd0}) + {{23{range_low_low[48]}}, range_low_low};
-    assign range_high = ({{2{range_high_high[47]}}, range_high_high, 22'd0}) + {{23{range_high_low[48]}}, range_high_low};
-    assign in_range = (depth16 >= range_low) && (depth16 <= range_high);
+
+    always_comb begin
+        range_low_sum = 72'd0;
+        range_high_sum = 72'd0;
+        for (int k = 0; k < 4; k++) begin
+            range_low_sum = range_low_sum + ({{34{range_low[k][37]}}, range_low[k]} << (11 * k));
+            range_high_sum = range_high_sum + ({{34{range_high[k][37]}}, range_high[k]} << (11 * k));
+        end
+    end
+
+    assign in_range = (depth16 >= range_low_sum) && (depth16 <= range_high_sum);
 
     // leading one of |T|
     logic [63:0] t_magnitude;
@@ -98,25 +104,29 @@ module tile_closest_hit (
         end
     end
 
-    // compare products: T split at bit 32, det at bit 22
-    logic [53:0] cross_left_hh_q;
-    logic [54:0] cross_left_hl_q;
-    logic [54:0] cross_left_lh_q;
-    logic [55:0] cross_left_ll_q;
-    logic [53:0] cross_right_hh_q;
-    logic [54:0] cross_right_hl_q;
-    logic [54:0] cross_right_lh_q;
-    logic [55:0] cross_right_ll_q;
+    // compare products: T in a signed high and an unsigned low half, det in four pieces
+    logic [44:0] cross_left_q [8];
+    logic [44:0] cross_right_q [8];
+    logic [43:0] best_det_pieces;
+    logic [43:0] compare_det_pieces;
+
+    assign best_det_pieces = {1'b0, best_0_q.det};
+    assign compare_det_pieces = {1'b0, compare_det};
+
+    function automatic logic [44:0] half_product(input logic [63:0] t, input int half, input logic [43:0] det, input int k);
+        if (half == 1) begin
+            return 45'($signed(t[63:32]) * $signed({1'b0, det[11 * k +: 11]}));
+        end
+        return $signed({1'b0, t[31:0]}) * $signed({1'b0, det[11 * k +: 11]});
+    endfunction
 
     always_ff @(posedge datapath_clk) begin
-        cross_left_hh_q <= $signed(compare_t[63:32]) * $signed({1'b0, best_0_q.det[42:22]});
-        cross_left_hl_q <= $signed(compare_t[63:32]) * $signed({1'b0, best_0_q.det[21:0]});
-        cross_left_lh_q <= $signed({1'b0, compare_t[31:0]}) * $signed({1'b0, best_0_q.det[42:22]});
-        cross_left_ll_q <= $signed({1'b0, compare_t[31:0]}) * $signed({1'b0, best_0_q.det[21:0]});
-        cross_right_hh_q <= $signed(best_0_q.t[63:32]) * $signed({1'b0, compare_det[42:22]});
-        cross_right_hl_q <= $signed(best_0_q.t[63:32]) * $signed({1'b0, compare_det[21:0]});
-        cross_right_lh_q <= $signed({1'b0, best_0_q.t[31:0]}) * $signed({1'b0, compare_det[42:22]});
-        cross_right_ll_q <= $signed({1'b0, best_0_q.t[31:0]}) * $signed({1'b0, compare_det[21:0]});
+        for (int half = 0; half < 2; half++) begin
+            for (int k = 0; k < 4; k++) begin
+                cross_left_q[4 * half + k] <= half_product(compare_t, half, best_det_pieces, k);
+                cross_right_q[4 * half + k] <= half_product(best_0_q.t, half, compare_det_pieces, k);
+            end
+        end
     end
 
     // candidate in the decision stage
@@ -158,21 +168,20 @@ module tile_closest_hit (
     assign merge_load = merge_load_q;
 
     // sign of T_c*det_b - T_b*det_c
-    logic signed [109:0] cross_left;
-    logic signed [109:0] cross_right;
     logic signed [109:0] cross_difference;
     logic                left_smaller;
     logic                cross_equal;
 
-    assign cross_left = {{2{cross_left_hh_q[53]}}, cross_left_hh_q, 54'd0}
-                      + {{23{cross_left_hl_q[54]}}, cross_left_hl_q, 32'd0}
-                      + {{33{cross_left_lh_q[54]}}, cross_left_lh_q, 22'd0}
-                      + {{54{cross_left_ll_q[55]}}, cross_left_ll_q};
-    assign cross_right = {{2{cross_right_hh_q[53]}}, cross_right_hh_q, 54'd0}
-                       + {{23{cross_right_hl_q[54]}}, cross_right_hl_q, 32'd0}
-                       + {{33{cross_right_lh_q[54]}}, cross_right_lh_q, 22'd0}
-                       + {{54{cross_right_ll_q[55]}}, cross_right_ll_q};
-    assign cross_difference = cross_left - cross_right;
+    always_comb begin
+        cross_difference = 110'd0;
+        for (int half = 0; half < 2; half++) begin
+            for (int k = 0; k < 4; k++) begin
+                cross_difference = cross_difference + ({{65{cross_left_q[4 * half + k][44]}}, cross_left_q[4 * half + k]} << (32 * half + 11 * k));
+                cross_difference = cross_difference - ({{65{cross_right_q[4 * half + k][44]}}, cross_right_q[4 * half + k]} << (32 * half + 11 * k));
+            end
+        end
+    end
+
     assign left_smaller = cross_difference[109];
     assign cross_equal = cross_difference == 110'd0;
 
@@ -218,40 +227,59 @@ module tile_closest_hit (
         end
     end
 
-    // merge of the two final partial bests; the merge register holds the other one
-    // as the left operand, best 1 is the right one
-    record_t result_q;
-    logic    result_valid_q;
+    // Merge of the two final partial bests. The merge registers keep both of them
+    // and the outcome of their compare, and the result is picked on the way to the
+    // link, so the compare does not also drive a wide select in its own cycle.
+    record_t result_left_q;
+    record_t result_right_q;
+    logic    result_left_valid_q;
+    logic    result_right_valid_q;
+    logic    result_right_wins_q;
     logic    right_wins;
-    logic    result_write;
-    logic    result_clk;
+    logic    left_clk;
+    logic    right_clk;
 
-    assign right_wins = best_1_valid_q && (!result_valid_q || (!left_smaller && !cross_equal) || (cross_equal && best_1_q.index < result_q.index));
-    assign result_write = merge_load_q || merge_decide_q;
+    assign right_wins = best_1_valid_q && (!result_left_valid_q || (!left_smaller && !cross_equal) || (cross_equal && best_1_q.index < result_left_q.index));
 
-    // The result waits here for the link, so it is kept off the datapath clock.
-    clock_gate u_result_gate (
+    clock_gate u_left_gate (
         .clk     (clk),
-        .enable  (result_write),
+        .enable  (merge_load_q),
         .scan_en (scan_en),
         .rst_n   (rst_n),
-        .gclk    (result_clk)
+        .gclk    (left_clk)
     );
+
+    clock_gate u_right_gate (
+        .clk     (clk),
+        .enable  (merge_decide_q),
+        .scan_en (scan_en),
+        .rst_n   (rst_n),
+        .gclk    (right_clk)
+    );
+
+    always_ff @(posedge left_clk) begin
+        result_left_q <= best_0_q;
+    end
+
+    always_ff @(posedge right_clk) begin
+        result_right_q <= best_1_q;
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            result_valid_q <= 1'b0;
+            result_left_valid_q <= 1'b0;
+            result_right_valid_q <= 1'b0;
+            result_right_wins_q <= 1'b0;
             result_full_q <= 1'b0;
             result_ready_q <= 1'b0;
         end else begin
             if (merge_load_q) begin
-                result_valid_q <= best_0_valid_q;
+                result_left_valid_q <= best_0_valid_q;
                 result_full_q <= 1'b1;
             end
-            if (merge_decide_q && right_wins) begin
-                result_valid_q <= 1'b1;
-            end
             if (merge_decide_q) begin
+                result_right_valid_q <= best_1_valid_q;
+                result_right_wins_q <= right_wins;
                 result_ready_q <= 1'b1;
             end
             if (result_taken) begin
@@ -261,22 +289,17 @@ module tile_closest_hit (
         end
     end
 
-    always_ff @(posedge result_clk) begin
-        if (merge_load_q) begin
-            result_q <= best_0_q;
-        end else if (right_wins) begin
-            result_q <= best_1_q;
-        end
-    end
+    record_t result;
 
-    assign result_hit = result_valid_q;
-    assign result_back = result_q.back;
-    assign result_index = result_q.index;
-    assign result_t = result_q.t;
-    assign result_det = result_q.det;
-    assign result_v = result_q.v;
-    assign result_w = result_q.w;
-    assign result_det_msb = result_q.det_msb;
-    assign result_t_msb = result_q.t_msb;
+    assign result = result_right_wins_q ? result_right_q : result_left_q;
+    assign result_hit = result_right_wins_q ? result_right_valid_q : result_left_valid_q;
+    assign result_back = result.back;
+    assign result_index = result.index;
+    assign result_t = result.t;
+    assign result_det = result.det;
+    assign result_v = result.v;
+    assign result_w = result.w;
+    assign result_det_msb = result.det_msb;
+    assign result_t_msb = result.t_msb;
 
 endmodule

@@ -1,9 +1,10 @@
 // Determinant, normalisation, tie rule, depth T and the range-test products
 //
-// det is summed from the six edge products, so it is ready with U, V and W. The
-// depth T = U*Az + V*Bz + W*Cz is formed from the raw edge functions in two halves
-// of 21 bits each and negated in its sum for a back face, so the normalisation
-// costs no stage. tminq and tmaxq are taken into this unit's own register when
+// det is summed from the edge units' partial products, so it is ready with U, V
+// and W. The depth T = U*Az + V*Bz + W*Cz is formed from the raw edge functions,
+// cut into four pieces of 11 bits so that each multiply fits its stage, and is
+// negated in its sum for a back face, so the normalisation costs no stage. The
+// range products tminq*det and tmaxq*det are formed the same way. tminq and tmaxq are taken into this unit's own register when
 // the first triangle of a pair arrives, so the walk constants can already hold
 // the next pair.
 module tile_depth_range (
@@ -20,12 +21,18 @@ module tile_depth_range (
     input  logic [20:0] vertex_c_z,
 
     // edge units, products one cycle after the triangle and edges two cycles after
-    input  logic [41:0] u_product_left,
-    input  logic [41:0] u_product_right,
-    input  logic [41:0] v_product_left,
-    input  logic [41:0] v_product_right,
-    input  logic [41:0] w_product_left,
-    input  logic [41:0] w_product_right,
+    input  logic [30:0] u_left_high,
+    input  logic [32:0] u_left_low,
+    input  logic [30:0] u_right_high,
+    input  logic [32:0] u_right_low,
+    input  logic [30:0] v_left_high,
+    input  logic [32:0] v_left_low,
+    input  logic [30:0] v_right_high,
+    input  logic [32:0] v_right_low,
+    input  logic [30:0] w_left_high,
+    input  logic [32:0] w_left_low,
+    input  logic [30:0] w_right_high,
+    input  logic [32:0] w_right_low,
     input  logic [41:0] edge_u,
     input  logic [41:0] edge_v,
     input  logic [41:0] edge_w,
@@ -51,10 +58,8 @@ module tile_depth_range (
     output logic [41:0] candidate_v_q,
     output logic [41:0] candidate_w_q,
     output logic [5:0]  candidate_det_msb_q,
-    output logic [47:0] range_low_high_q,
-    output logic [48:0] range_low_low_q,
-    output logic [47:0] range_high_high_q,
-    output logic [48:0] range_high_low_q,
+    output logic [37:0] range_low_q [4],
+    output logic [37:0] range_high_q [4],
     output logic [63:0] compare_t_q,
     output logic [42:0] compare_det_q
 );
@@ -98,12 +103,14 @@ module tile_depth_range (
     // determinant from the edge products
     logic [43:0] determinant_q;
 
-    function automatic logic [43:0] widen(input logic [41:0] value);
-        return {{2{value[41]}}, value};
+    function automatic logic [43:0] product(input logic [30:0] high, input logic [32:0] low);
+        return {{2{high[30]}}, high, 11'd0} + {{11{low[32]}}, low};
     endfunction
 
     always_ff @(posedge clk) begin
-        determinant_q <= widen(u_product_left) - widen(u_product_right) + widen(v_product_left) - widen(v_product_right) + widen(w_product_left) - widen(w_product_right);
+        determinant_q <= product(u_left_high, u_left_low) - product(u_right_high, u_right_low)
+                       + product(v_left_high, v_left_low) - product(v_right_high, v_right_low)
+                       + product(w_left_high, w_left_low) - product(w_right_high, w_right_low);
     end
 
     // normalisation and tie rule
@@ -121,31 +128,34 @@ module tile_depth_range (
     assign accept = back ? (edge_negative | (edge_zero & tie_reverse)) : (edge_positive | (edge_zero & tie_forward));
     assign determinant_normal = 43'((determinant_q ^ {44{back}}) + {43'd0, back});
 
-    // depth products, edge function split into a signed high and an unsigned low half
-    logic [41:0] depth_u_high_q;
-    logic [42:0] depth_u_low_q;
-    logic [41:0] depth_v_high_q;
-    logic [42:0] depth_v_low_q;
-    logic [41:0] depth_w_high_q;
-    logic [42:0] depth_w_low_q;
+    // depth products, each edge function cut into three unsigned pieces and a signed top
+    logic [32:0] depth_u_q [4];
+    logic [32:0] depth_v_q [4];
+    logic [32:0] depth_w_q [4];
     logic        depth_back_q;
     logic        depth_inside_q;
     logic [42:0] depth_det_q;
-    logic [41:0] depth_v_q;
-    logic [41:0] depth_w_q;
+    logic [41:0] depth_edge_v_q;
+    logic [41:0] depth_edge_w_q;
+
+    function automatic logic [32:0] piece_product(input logic [41:0] edge_value, input int k, input logic [20:0] z);
+        if (k == 3) begin
+            return 33'($signed(edge_value[41:33]) * $signed(z));
+        end
+        return $signed({1'b0, edge_value[11 * k +: 11]}) * $signed(z);
+    endfunction
 
     always_ff @(posedge clk) begin
-        depth_u_high_q <= $signed(edge_u[41:21]) * $signed(vertex_a_z_q[1]);
-        depth_u_low_q <= $signed({1'b0, edge_u[20:0]}) * $signed(vertex_a_z_q[1]);
-        depth_v_high_q <= $signed(edge_v[41:21]) * $signed(vertex_b_z_q[1]);
-        depth_v_low_q <= $signed({1'b0, edge_v[20:0]}) * $signed(vertex_b_z_q[1]);
-        depth_w_high_q <= $signed(edge_w[41:21]) * $signed(vertex_c_z_q[1]);
-        depth_w_low_q <= $signed({1'b0, edge_w[20:0]}) * $signed(vertex_c_z_q[1]);
+        for (int k = 0; k < 4; k++) begin
+            depth_u_q[k] <= piece_product(edge_u, k, vertex_a_z_q[1]);
+            depth_v_q[k] <= piece_product(edge_v, k, vertex_b_z_q[1]);
+            depth_w_q[k] <= piece_product(edge_w, k, vertex_c_z_q[1]);
+        end
         depth_back_q <= back;
         depth_inside_q <= (&accept) && (determinant_q != 44'd0);
         depth_det_q <= determinant_normal;
-        depth_v_q <= edge_v;
-        depth_w_q <= edge_w;
+        depth_edge_v_q <= edge_v;
+        depth_edge_w_q <= edge_w;
     end
 
     // pair range, taken when the first triangle of a pair enters the depth stage
@@ -168,18 +178,17 @@ module tile_depth_range (
         end
     end
 
-    // depth sum, negated for a back face as the sum of the complements plus six
-    logic [63:0] inversion;
+    // depth sum, negated for a back face as the sum of the complements plus twelve
     logic [63:0] depth_normal;
 
-    assign inversion = {64{depth_back_q}};
-    assign depth_normal = ({{1{depth_u_high_q[41]}}, depth_u_high_q, 21'd0} ^ inversion)
-                        + ({{21{depth_u_low_q[42]}}, depth_u_low_q} ^ inversion)
-                        + ({{1{depth_v_high_q[41]}}, depth_v_high_q, 21'd0} ^ inversion)
-                        + ({{21{depth_v_low_q[42]}}, depth_v_low_q} ^ inversion)
-                        + ({{1{depth_w_high_q[41]}}, depth_w_high_q, 21'd0} ^ inversion)
-                        + ({{21{depth_w_low_q[42]}}, depth_w_low_q} ^ inversion)
-                        + {61'd0, depth_back_q, depth_back_q, 1'b0};
+    always_comb begin
+        depth_normal = {60'd0, depth_back_q, depth_back_q, 2'd0};
+        for (int k = 0; k < 4; k++) begin
+            depth_normal = depth_normal + (({{31{depth_u_q[k][32]}}, depth_u_q[k]} << (11 * k)) ^ {64{depth_back_q}});
+            depth_normal = depth_normal + (({{31{depth_v_q[k][32]}}, depth_v_q[k]} << (11 * k)) ^ {64{depth_back_q}});
+            depth_normal = depth_normal + (({{31{depth_w_q[k][32]}}, depth_w_q[k]} << (11 * k)) ^ {64{depth_back_q}});
+        end
+    end
 
     // leading one of det
     logic [5:0] det_msb;
@@ -193,18 +202,22 @@ module tile_depth_range (
         end
     end
 
+    logic [43:0] det_pieces;
+
+    assign det_pieces = {1'b0, depth_det_q};
+
     always_ff @(posedge clk) begin
         candidate_inside_q <= depth_inside_q;
         candidate_back_q <= depth_back_q;
         candidate_t_q <= depth_normal;
         candidate_det_q <= depth_det_q;
-        candidate_v_q <= 42'((depth_v_q ^ {42{depth_back_q}}) + {41'd0, depth_back_q});
-        candidate_w_q <= 42'((depth_w_q ^ {42{depth_back_q}}) + {41'd0, depth_back_q});
+        candidate_v_q <= 42'((depth_edge_v_q ^ {42{depth_back_q}}) + {41'd0, depth_back_q});
+        candidate_w_q <= 42'((depth_edge_w_q ^ {42{depth_back_q}}) + {41'd0, depth_back_q});
         candidate_det_msb_q <= det_msb;
-        range_low_high_q <= $signed(range_tmin_q) * $signed({1'b0, depth_det_q[42:22]});
-        range_low_low_q <= $signed(range_tmin_q) * $signed({1'b0, depth_det_q[21:0]});
-        range_high_high_q <= $signed(range_tmax_q) * $signed({1'b0, depth_det_q[42:22]});
-        range_high_low_q <= $signed(range_tmax_q) * $signed({1'b0, depth_det_q[21:0]});
+        for (int k = 0; k < 4; k++) begin
+            range_low_q[k] <= 38'($signed(range_tmin_q) * $signed({1'b0, det_pieces[11 * k +: 11]}));
+            range_high_q[k] <= 38'($signed(range_tmax_q) * $signed({1'b0, det_pieces[11 * k +: 11]}));
+        end
     end
 
     // operands of the compare products
