@@ -67,6 +67,13 @@ module tile_closest_hit (
     logic    best_1_valid_q;
     logic    best_1_tag_q;
 
+    // merge registers: the two final partial bests of a pair and their outcome
+    record_t result_left_q;
+    record_t result_right_q;
+    logic    result_left_valid_q;
+    logic    result_right_valid_q;
+    logic    result_right_wins_q;
+
     assign best_t = best_0_q.t;
     assign best_det = best_0_q.det;
 
@@ -167,23 +174,28 @@ module tile_closest_hit (
 
     assign merge_load = merge_load_q;
 
-    // sign of T_c*det_b - T_b*det_c
-    logic signed [109:0] cross_difference;
-    logic                left_smaller;
-    logic                cross_equal;
+    // Left side wins when D = T_l*det_r - T_r*det_l < 0, or D == 0 and its index is
+    // lower. With the index compare as a borrow this is the sign of 2D - (l < r),
+    // which needs no zero test after the sum.
+    logic [7:0]          left_index;
+    logic                left_index_lower;
+    logic signed [110:0] cross_difference;
+    logic                left_wins_compare;
+
+    assign left_index = merge_decide_q ? result_left_q.index : decision_q.index;
+    assign left_index_lower = left_index < best_1_q.index;
 
     always_comb begin
-        cross_difference = 110'd0;
+        cross_difference = {111{left_index_lower}};
         for (int half = 0; half < 2; half++) begin
             for (int k = 0; k < 4; k++) begin
-                cross_difference = cross_difference + ({{65{cross_left_q[4 * half + k][44]}}, cross_left_q[4 * half + k]} << (32 * half + 11 * k));
-                cross_difference = cross_difference - ({{65{cross_right_q[4 * half + k][44]}}, cross_right_q[4 * half + k]} << (32 * half + 11 * k));
+                cross_difference = cross_difference + ({{65{cross_left_q[4 * half + k][44]}}, cross_left_q[4 * half + k], 1'b0} << (32 * half + 11 * k));
+                cross_difference = cross_difference - ({{65{cross_right_q[4 * half + k][44]}}, cross_right_q[4 * half + k], 1'b0} << (32 * half + 11 * k));
             end
         end
     end
 
-    assign left_smaller = cross_difference[109];
-    assign cross_equal = cross_difference == 110'd0;
+    assign left_wins_compare = cross_difference[110];
 
     // candidate against partial best
     logic first;
@@ -192,7 +204,7 @@ module tile_closest_hit (
 
     assign first = decision_tag_q != best_1_tag_q;
     assign best_live = best_1_valid_q && !first;
-    assign candidate_wins = decision_valid_q && decision_hit_q && (!best_live || left_smaller || (cross_equal && decision_q.index < best_1_q.index));
+    assign candidate_wins = decision_valid_q && decision_hit_q && (!best_live || left_wins_compare);
 
     always_ff @(posedge datapath_clk) begin
         if (!rst_n) begin
@@ -230,16 +242,11 @@ module tile_closest_hit (
     // Merge of the two final partial bests. The merge registers keep both of them
     // and the outcome of their compare, and the result is picked on the way to the
     // link, so the compare does not also drive a wide select in its own cycle.
-    record_t result_left_q;
-    record_t result_right_q;
-    logic    result_left_valid_q;
-    logic    result_right_valid_q;
-    logic    result_right_wins_q;
     logic    right_wins;
     logic    left_clk;
     logic    right_clk;
 
-    assign right_wins = best_1_valid_q && (!result_left_valid_q || (!left_smaller && !cross_equal) || (cross_equal && best_1_q.index < result_left_q.index));
+    assign right_wins = best_1_valid_q && (!result_left_valid_q || !left_wins_compare);
 
     clock_gate u_left_gate (
         .clk     (clk),
