@@ -3,7 +3,7 @@
 // The tile takes pairs and displacement words from the tile bus, walks the 256
 // micro-triangles of a pair one per cycle in serpentine order, and sends the
 // closest hit over its two-beat result link. It holds the pair it walks, one next
-// pair and four displacement words, and grants credits for both; a walk starts
+// pair and four displacement words, and grants credits for both. A walk starts
 // when the next pair, its words 0 and 1 and a free result register are there, so
 // walks run back to back.
 module baringo_tile (
@@ -76,10 +76,10 @@ module baringo_tile (
     logic [1:0]  walk_base;
     logic [2:0]  next_words;
     logic [1:0]  next_base_slot;
-    logic [2:0]  op_even_kind;
+    logic [7:0]  op_even_control;
     logic [1:0]  op_even_slot;
     logic [4:0]  op_even_position;
-    logic [2:0]  op_odd_kind;
+    logic [7:0]  op_odd_control;
     logic [1:0]  op_odd_slot;
     logic [4:0]  op_odd_position;
     logic [10:0] even_scalar;
@@ -126,10 +126,10 @@ module baringo_tile (
         .walk_base           (walk_base),
         .result_free         (result_free),
         .start               (start),
-        .op_even_kind_q      (op_even_kind),
+        .op_even_control_q   (op_even_control),
         .op_even_slot_q      (op_even_slot),
         .op_even_position_q  (op_even_position),
-        .op_odd_kind_q       (op_odd_kind),
+        .op_odd_control_q    (op_odd_control),
         .op_odd_slot_q       (op_odd_slot),
         .op_odd_position_q   (op_odd_position),
         .op_triangle_valid_q (op_triangle_valid),
@@ -145,7 +145,7 @@ module baringo_tile (
 
     // The odd lane loads vertex (0,0) and the walk constants are taken in the same
     // cycle, the last one that reads the next-pair register.
-    assign pair_take = op_odd_kind == 3'd5;
+    assign pair_take = op_odd_control[1];
 
     // walk constants
     logic [20:0] base_step_i_x;
@@ -199,7 +199,7 @@ module baringo_tile (
         .gclk    (datapath_clk)
     );
 
-    // vertex lanes; only the odd lane's accumulators and third vertex have readers
+    // vertex lanes, of which only the odd lane's accumulators and third vertex have readers
     /* verilator lint_off UNUSEDSIGNAL */
     logic [23:0] even_base_x;
     logic [23:0] even_base_y;
@@ -235,7 +235,7 @@ module baringo_tile (
 
     tile_vertex_lane #(.ODD(1'b0)) u_lane_even (
         .clk                 (datapath_clk),
-        .kind                (op_even_kind),
+        .control             (op_even_control),
         .scalar              (even_scalar),
         .base_step_i_x       (base_step_i_x),
         .base_step_i_y       (base_step_i_y),
@@ -280,7 +280,7 @@ module baringo_tile (
 
     tile_vertex_lane #(.ODD(1'b1)) u_lane_odd (
         .clk                 (datapath_clk),
-        .kind                (op_odd_kind),
+        .control             (op_odd_control),
         .scalar              (odd_scalar),
         .base_step_i_x       (base_step_i_x),
         .base_step_i_y       (base_step_i_y),
@@ -378,7 +378,7 @@ module baringo_tile (
         .vertex_c_z_q     (vertex_c_z)
     );
 
-    // edge units: U on edge B->C, V on C->A, W on A->B
+    // edge units, U on edge B->C, V on C->A and W on A->B
     logic [30:0] u_left_high;
     logic [32:0] u_left_low;
     logic [30:0] u_right_high;

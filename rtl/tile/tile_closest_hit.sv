@@ -1,13 +1,16 @@
 // Range test, closest-hit compare with two interleaved partial bests, and their merge
 //
 // A candidate is compared with the partial best that it meets in the first
-// compare stage: the cross products T_c*det_b and T_b*det_c are formed there in
+// compare stage. The cross products T_c*det_b and T_b*det_c are formed there in
 // eight partial products each (T in halves, det in pieces of 11 bits), and the
 // second stage takes their difference and writes the winner back, so the loop is
 // two cycles deep and the two partial bests take turns in it. A partial best of another pair counts as empty. Two
-// cycles after the last candidate of a pair both partial bests are final; the
+// cycles after the last candidate of a pair both partial bests are final. The
 // compare stage is then free, because the candidate there (if any) opens the
 // next pair, and it compares the two partial bests into the merge register.
+// Only T, det and the index take part in the loop. The fields that go to the
+// link follow in a second ring one cycle behind, steered by the registered
+// outcome, so the loop's select stays narrow.
 module tile_closest_hit (
     input  logic        clk,
     input  logic        datapath_clk,
@@ -49,17 +52,20 @@ module tile_closest_hit (
 );
 
     typedef struct packed {
-        logic        back;
         logic [7:0]  index;
         logic [63:0] t;
         logic [42:0] det;
+    } record_t;
+
+    typedef struct packed {
+        logic        back;
         logic [41:0] v;
         logic [41:0] w;
         logic [5:0]  det_msb;
         logic [5:0]  t_msb;
-    } record_t;
+    } side_t;
 
-    // partial bests: best 0 meets the candidate in the compare stage, best 1 in the decision stage
+    // partial bests, best 0 meets the candidate in the compare stage and best 1 in the decision stage
     record_t best_0_q;
     record_t best_1_q;
     logic    best_0_valid_q;
@@ -67,9 +73,15 @@ module tile_closest_hit (
     logic    best_1_valid_q;
     logic    best_1_tag_q;
 
-    // merge registers: the two final partial bests of a pair and their outcome
+    // link fields of the partial bests, one cycle behind
+    side_t   side_0_q;
+    side_t   side_1_q;
+
+    // merge registers with the two final partial bests of a pair and their outcome
     record_t result_left_q;
     record_t result_right_q;
+    side_t   result_left_side_q;
+    side_t   result_right_side_q;
     logic    result_left_valid_q;
     logic    result_right_valid_q;
     logic    result_right_wins_q;
@@ -77,7 +89,7 @@ module tile_closest_hit (
     assign best_t = best_0_q.t;
     assign best_det = best_0_q.det;
 
-    // range test: 16T >= tminq*det and 16T <= tmaxq*det
+    // range test, 16T >= tminq*det and 16T <= tmaxq*det
     logic signed [71:0] depth16;
     logic signed [71:0] range_low_sum;
     logic signed [71:0] range_high_sum;
@@ -111,7 +123,7 @@ module tile_closest_hit (
         end
     end
 
-    // compare products: T in a signed high and an unsigned low half, det in four pieces
+    // compare products, T in a signed high and an unsigned low half, det in four pieces
     logic [44:0] cross_left_q [8];
     logic [44:0] cross_right_q [8];
     logic [43:0] best_det_pieces;
@@ -138,6 +150,8 @@ module tile_closest_hit (
 
     // candidate in the decision stage
     record_t decision_q;
+    side_t   decision_side_q;
+    side_t   side_candidate_q;
     logic    decision_valid_q;
     logic    decision_hit_q;
     logic    decision_tag_q;
@@ -160,14 +174,14 @@ module tile_closest_hit (
     end
 
     always_ff @(posedge datapath_clk) begin
-        decision_q.back <= candidate_back;
         decision_q.index <= candidate_index;
         decision_q.t <= candidate_t;
         decision_q.det <= candidate_det;
-        decision_q.v <= candidate_v;
-        decision_q.w <= candidate_w;
-        decision_q.det_msb <= candidate_det_msb;
-        decision_q.t_msb <= t_msb;
+        decision_side_q.back <= candidate_back;
+        decision_side_q.v <= candidate_v;
+        decision_side_q.w <= candidate_w;
+        decision_side_q.det_msb <= candidate_det_msb;
+        decision_side_q.t_msb <= t_msb;
         decision_hit_q <= candidate_inside && in_range;
         decision_tag_q <= candidate_tag;
     end
@@ -239,6 +253,20 @@ module tile_closest_hit (
         end
     end
 
+    // second ring, side 0 holds the link fields of what best 0 held a cycle ago
+    logic candidate_won_q;
+
+    always_ff @(posedge datapath_clk) begin
+        candidate_won_q <= candidate_wins;
+        side_candidate_q <= decision_side_q;
+        side_1_q <= side_0_q;
+        if (candidate_won_q) begin
+            side_0_q <= side_candidate_q;
+        end else begin
+            side_0_q <= side_1_q;
+        end
+    end
+
     // Merge of the two final partial bests. The merge registers keep both of them
     // and the outcome of their compare, and the result is picked on the way to the
     // link, so the compare does not also drive a wide select in its own cycle.
@@ -264,12 +292,28 @@ module tile_closest_hit (
         .gclk    (right_clk)
     );
 
+    // The link fields of the left operand come one cycle after its loop fields.
+    logic left_side_clk;
+
+    clock_gate u_left_side_gate (
+        .clk     (clk),
+        .enable  (merge_compare_q),
+        .scan_en (scan_en),
+        .rst_n   (rst_n),
+        .gclk    (left_side_clk)
+    );
+
     always_ff @(posedge left_clk) begin
         result_left_q <= best_0_q;
     end
 
+    always_ff @(posedge left_side_clk) begin
+        result_left_side_q <= side_0_q;
+    end
+
     always_ff @(posedge right_clk) begin
         result_right_q <= best_1_q;
+        result_right_side_q <= side_0_q;
     end
 
     always_ff @(posedge clk) begin
@@ -297,16 +341,18 @@ module tile_closest_hit (
     end
 
     record_t result;
+    side_t   result_side;
 
     assign result = result_right_wins_q ? result_right_q : result_left_q;
+    assign result_side = result_right_wins_q ? result_right_side_q : result_left_side_q;
     assign result_hit = result_right_wins_q ? result_right_valid_q : result_left_valid_q;
-    assign result_back = result.back;
+    assign result_back = result_side.back;
     assign result_index = result.index;
     assign result_t = result.t;
     assign result_det = result.det;
-    assign result_v = result.v;
-    assign result_w = result.w;
-    assign result_det_msb = result.det_msb;
-    assign result_t_msb = result.t_msb;
+    assign result_v = result_side.v;
+    assign result_w = result_side.w;
+    assign result_det_msb = result_side.det_msb;
+    assign result_t_msb = result_side.t_msb;
 
 endmodule

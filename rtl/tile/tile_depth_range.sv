@@ -2,9 +2,10 @@
 //
 // det is summed from the edge units' partial products, so it is ready with U, V
 // and W. The depth T = U*Az + V*Bz + W*Cz is formed from the raw edge functions,
-// cut into four pieces of 11 bits so that each multiply fits its stage, and is
-// negated in its sum for a back face, so the normalisation costs no stage. The
-// range products tminq*det and tmaxq*det are formed the same way. tminq and tmaxq are taken into this unit's own register when
+// cut into four pieces of 11 bits so that each multiply fits its stage. For a back
+// face the z values are complemented as they are registered next to det, and the
+// depth sum adds the correction -det_n, which gives -T without a wide negation.
+// The range products tminq*det and tmaxq*det are formed the same way. tminq and tmaxq are taken into this unit's own register when
 // the first triangle of a pair arrives, so the walk constants can already hold
 // the next pair.
 module tile_depth_range (
@@ -64,6 +65,22 @@ module tile_depth_range (
     output logic [42:0] compare_det_q
 );
 
+    // determinant from the edge products
+    logic [43:0] determinant_q;
+    logic [43:0] determinant;
+
+    function automatic logic [43:0] product(input logic [30:0] high, input logic [32:0] low);
+        return {{2{high[30]}}, high, 11'd0} + {{11{low[32]}}, low};
+    endfunction
+
+    assign determinant = product(u_left_high, u_left_low) - product(u_right_high, u_right_low)
+                       + product(v_left_high, v_left_low) - product(v_right_high, v_right_low)
+                       + product(w_left_high, w_left_low) - product(w_right_high, w_right_low);
+
+    always_ff @(posedge clk) begin
+        determinant_q <= determinant;
+    end
+
     // triangle information along the stages
     logic [2:0] valid_q;
     logic [7:0] index_q [3];
@@ -92,25 +109,12 @@ module tile_depth_range (
         vertex_a_z_q[0] <= vertex_a_z;
         vertex_b_z_q[0] <= vertex_b_z;
         vertex_c_z_q[0] <= vertex_c_z;
-        vertex_a_z_q[1] <= vertex_a_z_q[0];
-        vertex_b_z_q[1] <= vertex_b_z_q[0];
-        vertex_c_z_q[1] <= vertex_c_z_q[0];
+        vertex_a_z_q[1] <= vertex_a_z_q[0] ^ {21{determinant[43]}};
+        vertex_b_z_q[1] <= vertex_b_z_q[0] ^ {21{determinant[43]}};
+        vertex_c_z_q[1] <= vertex_c_z_q[0] ^ {21{determinant[43]}};
         candidate_index_q <= index_q[2];
         candidate_tag_q <= tag_q[2];
         candidate_last_q <= last_q[2];
-    end
-
-    // determinant from the edge products
-    logic [43:0] determinant_q;
-
-    function automatic logic [43:0] product(input logic [30:0] high, input logic [32:0] low);
-        return {{2{high[30]}}, high, 11'd0} + {{11{low[32]}}, low};
-    endfunction
-
-    always_ff @(posedge clk) begin
-        determinant_q <= product(u_left_high, u_left_low) - product(u_right_high, u_right_low)
-                       + product(v_left_high, v_left_low) - product(v_right_high, v_right_low)
-                       + product(w_left_high, w_left_low) - product(w_right_high, w_right_low);
     end
 
     // normalisation and tie rule
@@ -178,15 +182,16 @@ module tile_depth_range (
         end
     end
 
-    // depth sum, negated for a back face as the sum of the complements plus twelve
+    // Depth sum. With complemented z the products give -T - det_raw, and det_raw is
+    // -det_n for a back face, so adding -det_n = ~det_n + 1 leaves -T.
     logic [63:0] depth_normal;
 
     always_comb begin
-        depth_normal = {60'd0, depth_back_q, depth_back_q, 2'd0};
+        depth_normal = ({64{depth_back_q}} & ~{21'd0, depth_det_q}) + {63'd0, depth_back_q};
         for (int k = 0; k < 4; k++) begin
-            depth_normal = depth_normal + (({{31{depth_u_q[k][32]}}, depth_u_q[k]} << (11 * k)) ^ {64{depth_back_q}});
-            depth_normal = depth_normal + (({{31{depth_v_q[k][32]}}, depth_v_q[k]} << (11 * k)) ^ {64{depth_back_q}});
-            depth_normal = depth_normal + (({{31{depth_w_q[k][32]}}, depth_w_q[k]} << (11 * k)) ^ {64{depth_back_q}});
+            depth_normal = depth_normal + ({{31{depth_u_q[k][32]}}, depth_u_q[k]} << (11 * k));
+            depth_normal = depth_normal + ({{31{depth_v_q[k][32]}}, depth_v_q[k]} << (11 * k));
+            depth_normal = depth_normal + ({{31{depth_w_q[k][32]}}, depth_w_q[k]} << (11 * k));
         end
     end
 

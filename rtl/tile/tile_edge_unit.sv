@@ -1,9 +1,9 @@
 // Edge function e = Px*Qy - Py*Qx of one triangle edge, and its tie-rule direction
 //
 // The edge runs from Q to P. Each product is formed as two partial products, Q's
-// coordinate split at bit 11, so the multiplies fit their stage; the next stage
+// coordinate split at bit 11, so the multiplies fit their stage. The next stage
 // sums the four terms. For e == 0 the tie rule accepts the edge when (P - Q)
-// points up, or right when horizontal; for a back face the direction is reversed,
+// points up, or right when horizontal. For a back face the direction is reversed,
 // so both answers are registered and the depth unit picks one.
 module tile_edge_unit (
     input  logic        clk,

@@ -3,7 +3,7 @@
 // The merged result is scaled into the link fields (D28, T28, V18, W18 and the
 // exponent difference n - m) on its way into the link register, which drives
 // link_data directly. Beat 0 goes out once the tile holds the link credit, beat 1
-// in the next cycle; link_ack returns the credit.
+// in the next cycle, and link_ack returns the credit.
 module tile_result_sender (
     input  logic        clk,
     input  logic        rst_n,
@@ -43,7 +43,7 @@ module tile_result_sender (
     assign w_scaled = (result_det_msb >= 6'd17) ? (result_w >> (result_det_msb - 6'd17)) : (result_w << (6'd17 - result_det_msb));
     assign exponent_difference = t_zero ? 8'd0 : ({2'b00, result_t_msb} - {2'b00, result_det_msb});
 
-    // link beats; a miss sends zeros
+    // link beats, all zero for a miss
     logic [63:0] beat_0;
     logic [63:0] beat_1;
 

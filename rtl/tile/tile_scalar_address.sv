@@ -7,7 +7,7 @@ module tile_scalar_address (
     output logic [4:0] position
 );
 
-    // scalar number of the first vertex of row j: 17j - j(j-1)/2
+    // scalar number of the first vertex of row j, 17j - j(j-1)/2
     logic [7:0] row_start;
 
     always_comb begin

@@ -80,7 +80,7 @@ module tile_triangle_register (
         triangle_last_q <= last_q[1];
     end
 
-    // vertex sources: even current, even previous, odd current, odd previous, odd oldest
+    // vertex sources, even current and previous, odd current, previous and oldest
     function automatic logic [62:0] pick(
         input logic [2:0] select,
         input logic [62:0] even,

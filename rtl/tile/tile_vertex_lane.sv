@@ -1,4 +1,4 @@
-// Vertex lane: accumulators, displacement and the last two micro-vertices of one row
+// Vertex lane: accumulators, displacement and the newest micro-vertices of one row
 //
 // Each cycle the lane may step its six accumulators (B16 and D16 in x, y, z) to the
 // next lattice point and register that point's scalar. One cycle later it forms
@@ -11,7 +11,7 @@ module tile_vertex_lane #(
     parameter bit ODD = 1'b0
 ) (
     input  logic        clk,
-    input  logic [2:0]  kind,
+    input  logic [7:0]  control,
     input  logic [10:0] scalar,
 
     // pair constants
@@ -65,7 +65,7 @@ module tile_vertex_lane #(
     // accumulators
     tile_lane_accumulator #(.ODD(ODD)) u_base_x (
         .clk           (clk),
-        .kind          (kind),
+        .control       (control),
         .step_i        (base_step_i_x),
         .step_j        (base_step_j_x),
         .load_value    (load_base_x),
@@ -75,7 +75,7 @@ module tile_vertex_lane #(
 
     tile_lane_accumulator #(.ODD(ODD)) u_base_y (
         .clk           (clk),
-        .kind          (kind),
+        .control       (control),
         .step_i        (base_step_i_y),
         .step_j        (base_step_j_y),
         .load_value    (load_base_y),
@@ -85,7 +85,7 @@ module tile_vertex_lane #(
 
     tile_lane_accumulator #(.ODD(ODD)) u_base_z (
         .clk           (clk),
-        .kind          (kind),
+        .control       (control),
         .step_i        (base_step_i_z),
         .step_j        (base_step_j_z),
         .load_value    (load_base_z),
@@ -95,7 +95,7 @@ module tile_vertex_lane #(
 
     tile_lane_accumulator #(.ODD(ODD)) u_direction_x (
         .clk           (clk),
-        .kind          (kind),
+        .control       (control),
         .step_i        (direction_step_i_x),
         .step_j        (direction_step_j_x),
         .load_value    (load_direction_x),
@@ -105,7 +105,7 @@ module tile_vertex_lane #(
 
     tile_lane_accumulator #(.ODD(ODD)) u_direction_y (
         .clk           (clk),
-        .kind          (kind),
+        .control       (control),
         .step_i        (direction_step_i_y),
         .step_j        (direction_step_j_y),
         .load_value    (load_direction_y),
@@ -115,7 +115,7 @@ module tile_vertex_lane #(
 
     tile_lane_accumulator #(.ODD(ODD)) u_direction_z (
         .clk           (clk),
-        .kind          (kind),
+        .control       (control),
         .step_i        (direction_step_i_z),
         .step_j        (direction_step_j_z),
         .load_value    (load_direction_z),
@@ -129,7 +129,7 @@ module tile_vertex_lane #(
 
     always_ff @(posedge clk) begin
         vertex_scalar_q <= scalar;
-        vertex_new_q <= kind != 3'd0;
+        vertex_new_q <= control[0] || control[1];
     end
 
     // displaced vertex

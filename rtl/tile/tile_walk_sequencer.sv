@@ -19,10 +19,10 @@ module tile_walk_sequencer (
     output logic       start,
 
     // lane operations, one cycle after the decision
-    output logic [2:0] op_even_kind_q,
+    output logic [7:0] op_even_control_q,
     output logic [1:0] op_even_slot_q,
     output logic [4:0] op_even_position_q,
-    output logic [2:0] op_odd_kind_q,
+    output logic [7:0] op_odd_control_q,
     output logic [1:0] op_odd_slot_q,
     output logic [4:0] op_odd_position_q,
 
@@ -245,7 +245,7 @@ module tile_walk_sequencer (
         .position  (odd_position)
     );
 
-    // micro-triangle index: 32j - j*j + k
+    // micro-triangle index 32j - j*j + k
     logic [7:0] strip_base;
     logic [7:0] strip_j;
 
@@ -325,15 +325,40 @@ module tile_walk_sequencer (
         end
     end
 
+    // Lane controls, decoded here so that the accumulate loop only selects:
+    // [0] move, [1] load, [2] from the other lane, [3] i + 1, [4] i - 1, [5] i - 2,
+    // [6] j + 1, [7] j + 2.
+    function automatic logic [7:0] lane_control(input logic [2:0] kind);
+        case (kind)
+            LANE_INC: return 8'b0000_1001;
+            LANE_DEC: return 8'b0001_0001;
+            LANE_JUMP: return 8'b1010_0001;
+            LANE_ROW: return 8'b0100_0001;
+            LANE_LOAD: return 8'b0000_0010;
+            LANE_CROSS: return 8'b0000_1101;
+            default: return 8'b0000_0000;
+        endcase
+    endfunction
+
+    // The even lane jumps by two rows back two places in i, the odd lane straight up.
+    logic [7:0] odd_control;
+
+    always_comb begin
+        odd_control = lane_control(odd_kind);
+        if (odd_kind == LANE_JUMP) begin
+            odd_control = 8'b1000_0001;
+        end
+    end
+
     // registered operation
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            op_even_kind_q <= LANE_HOLD;
-            op_odd_kind_q <= LANE_HOLD;
+            op_even_control_q <= 8'd0;
+            op_odd_control_q <= 8'd0;
             op_triangle_valid_q <= 1'b0;
         end else begin
-            op_even_kind_q <= even_kind;
-            op_odd_kind_q <= odd_kind;
+            op_even_control_q <= lane_control(even_kind);
+            op_odd_control_q <= odd_control;
             op_triangle_valid_q <= advance;
         end
     end
