@@ -2,14 +2,22 @@
 
 BARINGO_DIR = $(BUILD)/baringo
 BARINGO_FLOW = flow/baringo
-BARINGO_THREADS = 8
 BARINGO_TILE_LEF ?= $(BUILD)/tile/baringo_tile.lef
 BARINGO_TILE_LIB ?= $(BUILD)/tile/baringo_tile_slow.lib
 BARINGO_NETLIST ?= $(BARINGO_DIR)/synth.v
 BARINGO_SDC = constraints/baringo_func.sdc
-BARINGO_PLATFORM = $(FLOW_HOME)/platforms/asap7
+BARINGO_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 BARINGO_STAGES = floorplan pins power scan_swap global_place scan_stitch detail_place
+
+# synthesis
+# The tile is a black box here, timed by its own slow view.
+BARINGO_SOURCES ?= rtl/baringo.f
+BARINGO_RTL = $(foreach source,$(BARINGO_SOURCES),$(if $(filter %.f,$(source)),$(source) $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(source)),$(source)))
+BARINGO_synth_INPUTS = $(BARINGO_RTL) $(BARINGO_SDC) $(SYNTH_SCRIPT) $(BARINGO_SRAM_LIB)
+
+$(BARINGO_DIR)/synth.v: $(BARINGO_DIR)/stamps/synth.sum
+	$(call synthesize,baringo,$(BARINGO_SOURCES),$(BARINGO_SDC),$(BARINGO_DIR),$(BARINGO_SRAM_LIB) $(BARINGO_TILE_LIB),baringo_tile)
 
 # stage inputs
 BARINGO_COMMON = $(BARINGO_FLOW)/libraries.tcl $(BARINGO_TILE_LIB)
@@ -30,7 +38,7 @@ $(BARINGO_DIR)/stamps/%.sum: FORCE
 	@sha1sum $(BARINGO_COMMON) $(BARINGO_$*_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(foreach stage,$(BARINGO_STAGES) report,$(eval $(BARINGO_DIR)/stamps/$(stage).sum: $(BARINGO_COMMON) $(BARINGO_$(stage)_INPUTS)))
+$(foreach stage,synth $(BARINGO_STAGES) report,$(eval $(BARINGO_DIR)/stamps/$(stage).sum: $(BARINGO_COMMON) $(BARINGO_$(stage)_INPUTS)))
 
 .PHONY: FORCE
 FORCE:
@@ -40,11 +48,10 @@ FORCE:
 define baringo_stage
 	@mkdir -p $(BARINGO_DIR)/logs
 	@rm -f $@
-	FLOW_DIR=$(BARINGO_FLOW) BUILD_DIR=$(BARINGO_DIR) PLATFORM_DIR=$(BARINGO_PLATFORM) \
+	FLOW_DIR=$(BARINGO_FLOW) BUILD_DIR=$(BARINGO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TILE_LEF=$(BARINGO_TILE_LEF) TILE_LIB=$(BARINGO_TILE_LIB) NETLIST=$(BARINGO_NETLIST) \
-	SDC=$(BARINGO_SDC) PIN_ORDER=$(BARINGO_FLOW)/pin_order.txt THREADS=$(BARINGO_THREADS) \
-	$(PNR) -exit -threads $(BARINGO_THREADS) $(BARINGO_FLOW)/$(1).tcl > $(BARINGO_DIR)/logs/$(1).log 2>&1 \
-	    || { rm -f $@; tail -n 20 $(BARINGO_DIR)/logs/$(1).log; exit 1; }
+	SDC=$(BARINGO_SDC) PIN_ORDER=$(BARINGO_FLOW)/pin_order.txt THREADS=$(THREADS) \
+	$(call place_and_route,$(BARINGO_FLOW)/$(1).tcl,$(BARINGO_DIR)/logs/$(1).log)
 endef
 
 $(BARINGO_DIR)/1_floorplan.odb: $(BARINGO_DIR)/stamps/floorplan.sum
@@ -65,14 +72,15 @@ $(BARINGO_DIR)/reports/placed_timing.rpt: $(BARINGO_DIR)/stamps/report.sum
 	$(call baringo_stage,report)
 
 # layout picture
-# The router cannot draw, so the open tool reads the placed DEF.
+# The layout tool draws no picture, so the open one reads the placed DEF.
 $(BARINGO_DIR)/baringo_placed.png: $(BARINGO_DIR)/7_detail_place.odb $(BARINGO_FLOW)/picture.tcl
-	PLATFORM_DIR=$(BARINGO_PLATFORM) TILE_LEF=$(BARINGO_TILE_LEF) \
+	PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=$(BARINGO_TILE_LEF) \
 	PICTURE_DEF=$(BARINGO_DIR)/7_detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	openroad -exit $(BARINGO_FLOW)/picture.tcl > $(BARINGO_DIR)/logs/picture.log 2>&1
+	$(PICTURE) -exit $(BARINGO_FLOW)/picture.tcl > $(BARINGO_DIR)/logs/picture.log 2>&1
 
-.PHONY: baringo-floorplan baringo-pins baringo-power baringo-scan baringo-global-place \
+.PHONY: baringo-synth baringo-floorplan baringo-pins baringo-power baringo-scan baringo-global-place \
 	baringo-stitch baringo-place baringo-report baringo-picture baringo-early check-targets
+baringo-synth: $(BARINGO_DIR)/synth.v
 baringo-floorplan: $(BARINGO_DIR)/1_floorplan.odb
 baringo-pins: $(BARINGO_DIR)/2_pins.odb
 baringo-power: $(BARINGO_DIR)/3_power.odb
@@ -85,7 +93,7 @@ baringo-picture: $(BARINGO_DIR)/baringo_placed.png
 
 # constraints and taps of the placed top
 baringo-early: $(BARINGO_DIR)/7_detail_place.odb
-	signoff run signoff/baringo.toml --early $(BARINGO_DIR)/7_detail_place.def --out $(BARINGO_DIR)/early
+	$(SIGNOFF) run signoff/baringo.toml --early $(BARINGO_DIR)/7_detail_place.def --out $(BARINGO_DIR)/early
 
 # floorplan and scan targets at both levels
 # The tile is checked on its routed database once it has one, else on its placed one; the slice
@@ -98,11 +106,11 @@ check-targets:
 	@mkdir -p $(BUILD)/checks
 	@status=0; \
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE_CHECK_DEF) SLICE_FILE=$(TILE_SLICES) FLOW_DIR=flow/tile \
-	PLATFORM_DIR=$(BARINGO_PLATFORM) openroad -exit -no_splash scripts/check_targets.tcl \
+	PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash scripts/check_targets.tcl \
 	    > $(BUILD)/checks/tile.log 2>&1 || status=1; \
 	CHECK_LEVEL=baringo CHECK_DEF=$(BARINGO_CHECK_DEF) FLOW_DIR=$(BARINGO_FLOW) TILE_LEF=$(BARINGO_TILE_LEF) \
 	PIN_ORDER=$(BARINGO_FLOW)/pin_order.txt SIGNOFF_CONFIG=signoff/baringo.toml \
-	PLATFORM_DIR=$(BARINGO_PLATFORM) openroad -exit -no_splash scripts/check_targets.tcl \
+	PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash scripts/check_targets.tcl \
 	    > $(BUILD)/checks/baringo.log 2>&1 || status=1; \
 	grep -h -E '^(pass|FAIL|tile:|baringo:)|^Error' $(BUILD)/checks/tile.log $(BUILD)/checks/baringo.log; \
 	exit $$status
