@@ -3,7 +3,7 @@
 // SRAMs 3 to 9 as the tile frees buffer space. The bus register takes one beat a cycle: beat 0, beat 1
 // in the next cycle, and each word three cycles after its SRAM read is launched. Words 0 and 1 are
 // launched together with the beats when the tile has no words outstanding, and every other word goes
-// through a registered round-robin pick over the tiles with a word due and a buffer credit.
+// through a round-robin pick over the tiles with a word due and a buffer credit, into a two-entry queue.
 module baringo_dispatch (
     input  logic          clk,
     input  logic          rst_n,
@@ -63,18 +63,25 @@ module baringo_dispatch (
     localparam logic [1:0] KIND_BEAT1 = 2'd1;
     localparam logic [1:0] KIND_WORD = 2'd2;
 
-    function automatic logic [11:0] rotate_pick(input logic [11:0] request, input logic [3:0] last);
-        logic [11:0] after_last;
+    // ones at and above the lowest set bit, by a log-depth prefix OR
+    function automatic logic [11:0] from_lowest(input logic [11:0] bits);
+        logic [11:0] prefix;
+        prefix = bits;
+        for (int shift = 1; shift < 12; shift = shift * 2) begin
+            prefix = prefix | (prefix << shift);
+        end
+        return prefix;
+    endfunction
+
+    // first request at or above the rotation mask, else the first request
+    function automatic logic [11:0] rotate_pick(input logic [11:0] request, input logic [11:0] after_last);
         logic [11:0] upper;
         logic [11:0] pick;
-        for (int t = 0; t < 12; t++) begin
-            after_last[t] = (4'(t) > last);
-        end
         upper = request & after_last;
         if (|upper) begin
-            pick = upper & (~upper + 12'd1);
+            pick = upper & ~(from_lowest(upper) << 1);
         end else begin
-            pick = request & (~request + 12'd1);
+            pick = request & ~(from_lowest(request) << 1);
         end
         return pick;
     endfunction
@@ -103,9 +110,12 @@ module baringo_dispatch (
 
     // tile rotation
     logic [11:0]  pair_credit_held;
-    logic [3:0]   last_tile;
+    logic [11:0]  after_last_tile;
+    logic [11:0]  next_grant;
+    logic [11:0]  next_grant_ahead;
     logic [3:0]   next_tile;
     logic         next_valid;
+    logic         fast_armed;
 
     // per-tile word streams
     logic [11:0]  cur_valid;
@@ -114,13 +124,14 @@ module baringo_dispatch (
     logic [11:0]  nxt_valid;
     logic [5:0]   nxt_slot [12];
     logic [2:0]   disp_credit_count [12];
+    logic [11:0]  quiet;
 
-    // picked word waiting for launch
-    logic         sel_valid;
-    logic [3:0]   sel_tile;
-    logic [2:0]   sel_word;
-    logic [5:0]   sel_slot;
-    logic [3:0]   last_word_tile;
+    // picked words waiting for launch, entry 0 first
+    logic         queued_valid [2];
+    logic [3:0]   queued_tile [2];
+    logic [2:0]   queued_word [2];
+    logic [5:0]   queued_slot [2];
+    logic [11:0]  after_last_word;
 
     // launch pipeline
     logic         fast_pending;
@@ -136,8 +147,12 @@ module baringo_dispatch (
     logic [3:0]   beat1_tile;
 
     logic         order_full_held;
+    logic [1:0]   state_next [2];
+    logic         head_next;
     logic         head_ready;
+    logic         head_setup;
     logic         head_bypass;
+    logic [5:0]   head_slot;
     logic         pair_want;
     logic         slots_free;
     logic         dispatch;
@@ -148,6 +163,8 @@ module baringo_dispatch (
     logic [11:0]  eligible;
     logic [11:0]  word_grant;
     logic         pick;
+    logic         pick_held;
+    logic [11:0]  grant_held;
     logic [3:0]   pick_tile;
     logic [2:0]   pick_word;
     logic [5:0]   pick_slot;
@@ -185,11 +202,6 @@ module baringo_dispatch (
         assign entry_exponent[i] = exponent;
     end
 
-    // The head may leave in the cycle its setup result appears, taking beat 0 from the setup outputs.
-    assign head_ready = (entry_state[head_ptr] == READY);
-    assign head_bypass = (entry_state[head_ptr] == SETUP) & setup_out_valid;
-    assign pair_want = ~beat1_phase & (head_ready | head_bypass) & next_valid & ~order_full_held;
-
     // The merge unit's full flag is registered here to keep its long wire out of the SRAM launch path.
     // Dispatches are at least two cycles apart, so the copy still sees every earlier push.
     always_ff @(posedge clk) begin
@@ -200,11 +212,15 @@ module baringo_dispatch (
         end
     end
 
+    // The head may leave in the cycle its setup result appears, taking beat 0 from the setup outputs.
+    assign head_bypass = head_setup & setup_out_valid;
+    assign pair_want = ~beat1_phase & (head_ready | head_bypass) & next_valid & ~order_full_held;
+
     // beat 0 and beat 1 take the next two bus cycles, so no word may land in them
     assign slots_free = ~launch_d1 & ~launch_d2;
     assign dispatch = pair_want & slots_free;
 
-    assign new_slot = entry_slot[head_ptr];
+    assign new_slot = head_slot;
     assign new_beat0 = head_bypass ? setup_beat0[231:0] : entry_beat0[head_ptr];
 
     assign order_push = dispatch;
@@ -213,11 +229,10 @@ module baringo_dispatch (
     assign order_exponent = head_bypass ? setup_exponent : entry_exponent[head_ptr];
 
     // words 0 and 1 go out with the beats when the tile has nothing else queued
-    assign fast = dispatch & ~cur_valid[next_tile] & (disp_credit_count[next_tile] >= 3'd2)
-                & ~(sel_valid & (sel_tile == next_tile));
+    assign fast = dispatch & fast_armed;
 
     // A waiting pair stops word launches until its two bus cycles are clear.
-    assign stream_launch = sel_valid & ~fast & ~fast_pending & ~(pair_want & ~slots_free);
+    assign stream_launch = queued_valid[0] & ~fast & ~fast_pending & ~(pair_want & ~slots_free);
 
     assign word_read_valid = fast | fast_pending | stream_launch;
 
@@ -231,35 +246,78 @@ module baringo_dispatch (
             word_read_slot = fast_slot;
             launch_tile = fast_tile;
         end else begin
-            word_read_index = sel_word;
-            word_read_slot = sel_slot;
-            launch_tile = sel_tile;
+            word_read_index = queued_word[0];
+            word_read_slot = queued_slot[0];
+            launch_tile = queued_tile[0];
         end
     end
 
-    // round-robin word pick
-    always_comb begin
-        for (int t = 0; t < 12; t++) begin
-            eligible[t] = cur_valid[t] & (disp_credit_count[t] != 3'd0);
+    // Round-robin word pick. A pick is registered and takes effect on the tile's stream and the
+    // picked-word queue one cycle later, so it is made only while the queue has room for it and the
+    // pick before it. Eligibility is registered too: a tile with a word due and a credit keeps both
+    // unless it is picked, so the flags only have to leave out the tiles with a pick in progress.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            eligible <= '0;
+        end else begin
+            for (int t = 0; t < 12; t++) begin
+                eligible[t] <= cur_valid[t] & (disp_credit_count[t] != 3'd0)
+                             & ~(pick & word_grant[t]) & ~(pick_held & grant_held[t]);
+            end
         end
     end
 
-    assign word_grant = rotate_pick(eligible, last_word_tile);
-    assign pick = (~sel_valid | stream_launch) & (|eligible);
-    assign pick_tile = tile_index(word_grant);
+    assign word_grant = rotate_pick(eligible, after_last_word);
+    assign pick = ~queued_valid[1] & ~(queued_valid[0] & pick_held) & (|eligible);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pick_held <= 1'b0;
+            after_last_word <= '1;
+        end else begin
+            pick_held <= pick;
+            if (pick) begin
+                after_last_word <= from_lowest(word_grant) << 1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pick) begin
+            grant_held <= word_grant;
+        end
+    end
+
+    assign pick_tile = tile_index(grant_held);
 
     always_comb begin
         pick_word = 3'd0;
         pick_slot = 6'd0;
         for (int t = 0; t < 12; t++) begin
-            if (word_grant[t]) begin
+            if (grant_held[t]) begin
                 pick_word = pick_word | cur_word[t];
                 pick_slot = pick_slot | cur_slot[t];
             end
         end
     end
 
-    // staging state
+    // staging state, with the head's state and slot registered for the dispatch decision
+    always_comb begin
+        state_next[0] = entry_state[0];
+        state_next[1] = entry_state[1];
+        head_next = head_ptr;
+        if (setup_start) begin
+            state_next[alloc_ptr] = SETUP;
+        end
+        if (setup_out_valid) begin
+            state_next[load_ptr] = READY;
+        end
+        if (beat1_phase) begin
+            state_next[head_ptr] = FREE;
+            head_next = ~head_ptr;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             entry_state[0] <= FREE;
@@ -267,18 +325,19 @@ module baringo_dispatch (
             alloc_ptr <= 1'b0;
             load_ptr <= 1'b0;
             head_ptr <= 1'b0;
+            head_ready <= 1'b0;
+            head_setup <= 1'b0;
         end else begin
+            entry_state[0] <= state_next[0];
+            entry_state[1] <= state_next[1];
+            head_ptr <= head_next;
+            head_ready <= (state_next[head_next] == READY);
+            head_setup <= (state_next[head_next] == SETUP);
             if (setup_start) begin
-                entry_state[alloc_ptr] <= SETUP;
                 alloc_ptr <= ~alloc_ptr;
             end
             if (setup_out_valid) begin
-                entry_state[load_ptr] <= READY;
                 load_ptr <= ~load_ptr;
-            end
-            if (beat1_phase) begin
-                entry_state[head_ptr] <= FREE;
-                head_ptr <= ~head_ptr;
             end
         end
     end
@@ -287,18 +346,38 @@ module baringo_dispatch (
         if (setup_start) begin
             entry_slot[alloc_ptr] <= setup_start_slot;
         end
+        if (setup_start && alloc_ptr == head_next) begin
+            head_slot <= setup_start_slot;
+        end else begin
+            head_slot <= entry_slot[head_next];
+        end
     end
 
-    // tile rotation, formed one cycle ahead from registered credits
+    // A tile with no words due, two buffer credits and no picked word can take words 0 and 1 at once.
+    always_comb begin
+        for (int t = 0; t < 12; t++) begin
+            quiet[t] = ~cur_valid[t] & (disp_credit_count[t] >= 3'd2)
+                     & ~(queued_valid[0] & (queued_tile[0] == 4'(t)))
+                     & ~(queued_valid[1] & (queued_tile[1] == 4'(t)));
+        end
+    end
+
+    // Tile rotation and the fast-word test are formed one cycle ahead from registered state. In that
+    // cycle a tile can only become quieter, unless it is dispatched to, and the cycle after a dispatch
+    // never dispatches.
+    assign next_grant_ahead = rotate_pick(pair_credit_held & tile_mask, after_last_tile);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pair_credit_held <= '1;
-            last_tile <= 4'd11;
+            after_last_tile <= '1;
+            next_grant <= '0;
             next_tile <= 4'd0;
             next_valid <= 1'b0;
+            fast_armed <= 1'b0;
         end else begin
             for (int t = 0; t < 12; t++) begin
-                if (dispatch && next_tile == 4'(t)) begin
+                if (dispatch && next_grant[t]) begin
                     pair_credit_held[t] <= 1'b0;
                 end
                 if (pair_credit[t]) begin
@@ -306,10 +385,12 @@ module baringo_dispatch (
                 end
             end
             if (dispatch) begin
-                last_tile <= next_tile;
+                after_last_tile <= from_lowest(next_grant) << 1;
             end
-            next_tile <= tile_index(rotate_pick(pair_credit_held & tile_mask, last_tile));
-            next_valid <= |(pair_credit_held & tile_mask);
+            next_grant <= next_grant_ahead;
+            next_tile <= tile_index(next_grant_ahead);
+            next_valid <= |next_grant_ahead;
+            fast_armed <= |(next_grant_ahead & quiet);
         end
     end
 
@@ -330,9 +411,9 @@ module baringo_dispatch (
                 logic       valid_after;
                 logic [2:0] credit_after;
 
-                picked = pick & word_grant[t];
-                sent = dispatch & (next_tile == 4'(t));
-                fast_here = fast & (next_tile == 4'(t));
+                picked = pick_held & grant_held[t];
+                sent = dispatch & next_grant[t];
+                fast_here = sent & fast_armed;
                 valid_after = cur_valid[t];
 
                 if (picked) begin
@@ -377,26 +458,36 @@ module baringo_dispatch (
         end
     end
 
-    // picked word register
+    // picked-word queue
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            sel_valid <= 1'b0;
-            last_word_tile <= 4'd11;
+            queued_valid[0] <= 1'b0;
+            queued_valid[1] <= 1'b0;
         end else begin
-            if (pick) begin
-                sel_valid <= 1'b1;
-                last_word_tile <= pick_tile;
-            end else if (stream_launch) begin
-                sel_valid <= 1'b0;
+            if (stream_launch) begin
+                queued_valid[0] <= queued_valid[1] | pick_held;
+                queued_valid[1] <= 1'b0;
+            end else if (pick_held) begin
+                queued_valid[0] <= 1'b1;
+                queued_valid[1] <= queued_valid[0];
             end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (pick) begin
-            sel_tile <= pick_tile;
-            sel_word <= pick_word;
-            sel_slot <= pick_slot;
+        if (stream_launch && queued_valid[1]) begin
+            queued_tile[0] <= queued_tile[1];
+            queued_word[0] <= queued_word[1];
+            queued_slot[0] <= queued_slot[1];
+        end else if (pick_held && (stream_launch || !queued_valid[0])) begin
+            queued_tile[0] <= pick_tile;
+            queued_word[0] <= pick_word;
+            queued_slot[0] <= pick_slot;
+        end
+        if (pick_held && queued_valid[0] && !stream_launch) begin
+            queued_tile[1] <= pick_tile;
+            queued_word[1] <= pick_word;
+            queued_slot[1] <= pick_slot;
         end
     end
 
@@ -457,21 +548,37 @@ module baringo_dispatch (
         end
     end
 
-    // pairs still to read words from the fill's slot
+    // pairs still to read words from the fill's slot, against a local copy of the slot
+    logic [5:0] fill_slot_copy;
+    logic       reader_found;
+
     always_comb begin
-        reader_on_fill_slot = sel_valid & (sel_slot == fill_slot);
+        reader_found = 1'b0;
         for (int i = 0; i < 2; i++) begin
-            if (entry_state[i] != FREE && entry_slot[i] == fill_slot) begin
-                reader_on_fill_slot = 1'b1;
+            if (entry_state[i] != FREE && entry_slot[i] == fill_slot_copy) begin
+                reader_found = 1'b1;
+            end
+            if (queued_valid[i] && queued_slot[i] == fill_slot_copy) begin
+                reader_found = 1'b1;
             end
         end
         for (int t = 0; t < 12; t++) begin
-            if (cur_valid[t] && cur_slot[t] == fill_slot) begin
-                reader_on_fill_slot = 1'b1;
+            if (cur_valid[t] && cur_slot[t] == fill_slot_copy) begin
+                reader_found = 1'b1;
             end
-            if (nxt_valid[t] && nxt_slot[t] == fill_slot) begin
-                reader_on_fill_slot = 1'b1;
+            if (nxt_valid[t] && nxt_slot[t] == fill_slot_copy) begin
+                reader_found = 1'b1;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fill_slot_copy <= 6'd0;
+            reader_on_fill_slot <= 1'b0;
+        end else begin
+            fill_slot_copy <= fill_slot;
+            reader_on_fill_slot <= reader_found;
         end
     end
 

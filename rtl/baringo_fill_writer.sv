@@ -39,9 +39,10 @@ module baringo_fill_writer (
 );
 
     logic [3:0]   expect_beat;
+    logic [3:0]   expect_after;
     logic         hold_valid;
     logic [3:0]   hold_beat;
-    logic         hold_checked;
+    logic [2:0]   hold_age;
     logic         old_readers;
     logic         accept;
     logic         take;
@@ -82,9 +83,11 @@ module baringo_fill_writer (
         end
     end
 
-    // Beat 0 waits one cycle after it is taken, so that old_readers has been formed against the
-    // new fill slot, and then until no old reader is left.
-    assign write_want = hold_valid & ((hold_beat != 4'd0) | (hold_checked & ~old_readers));
+    // The other units compare against a registered copy of the slot and register their reader flags,
+    // and old_readers registers them once more. So beat 0 waits three cycles after it is taken, until
+    // old_readers stands for the new slot, and then until no old reader is left. A late flag is safe
+    // because no new old reader can appear once the fill is ordered.
+    assign write_want = hold_valid & ((hold_beat != 4'd0) | (hold_age[2] & ~old_readers));
 
     // a read has priority, the write retries next cycle
     always_comb begin
@@ -104,51 +107,43 @@ module baringo_fill_writer (
 
     assign written = |sram_write;
     assign fill_done = written & (hold_beat == 4'd9);
-    assign fill_release = fill_done | drop_active;
+    assign expect_after = (expect_beat == 4'd9) ? 4'd0 : expect_beat + 4'd1;
 
     // writer state
+    // Only the beat compare sits behind the port. A beat other than 0 is expected only while a fill
+    // is active, so a handshake leaves the fill active exactly when the beat is taken. The slot is
+    // loaded on any beat while a beat 0 is expected, which is harmless because it is only read while a
+    // fill is active.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             expect_beat <= 4'd0;
             hold_valid <= 1'b0;
             hold_beat <= 4'd0;
-            hold_checked <= 1'b0;
+            hold_age <= 3'd0;
             fill_active <= 1'b0;
             fill_slot <= 6'd0;
             fill_ready <= 1'b0;
+            fill_release <= 1'b0;
             old_readers <= 1'b0;
         end else begin
             old_readers <= reader_on_fill_slot;
-            hold_checked <= hold_valid & ~written;
-
-            if (written) begin
-                hold_valid <= 1'b0;
-            end
-            if (fill_done) begin
-                fill_active <= 1'b0;
-            end
+            hold_age <= {hold_age[1:0], 1'b1} & {3{hold_valid & ~written}};
+            fill_release <= fill_done | drop_active;
+            fill_ready <= (~hold_valid | written) & ~take;
 
             // a beat out of order is dropped and the writer waits for a beat 0
             if (accept) begin
-                if (take) begin
-                    hold_valid <= 1'b1;
-                    hold_beat <= fill_beat;
-                    if (fill_beat == 4'd9) begin
-                        expect_beat <= 4'd0;
-                    end else begin
-                        expect_beat <= fill_beat + 4'd1;
-                    end
-                    if (fill_beat == 4'd0) begin
-                        fill_active <= 1'b1;
-                        fill_slot <= fill_slot_in;
-                    end
-                end else begin
-                    expect_beat <= 4'd0;
-                    fill_active <= 1'b0;
+                hold_valid <= take;
+                hold_beat <= expect_beat;
+                fill_active <= take;
+                expect_beat <= take ? expect_after : 4'd0;
+                if (expect_beat == 4'd0) begin
+                    fill_slot <= fill_slot_in;
                 end
+            end else begin
+                hold_valid <= hold_valid & ~written;
+                fill_active <= fill_active & ~fill_done;
             end
-
-            fill_ready <= (~hold_valid | written) & ~take;
         end
     end
 

@@ -1,8 +1,8 @@
-// Request queue: four accepted pairs in acceptance order, written straight from the port, so that
-// its entries are the request register. The head is read from SRAMs 0 to 2 once no fill holds it and
-// the dispatcher has a staging entry for its setup result, and it leaves when the setup unit takes it
-// with the three corner words two cycles later. A pair accepted on the slot of a fill that is ordered
-// but not complete is marked held and waits, with every pair behind it, until beat 9 is written.
+// Request queue: four accepted pairs in acceptance order, written straight from the port. The head
+// moves into the request register when it is read from SRAMs 0 to 2, which happens once no fill holds
+// it and the dispatcher has a staging entry for its setup result. The setup unit gets the request
+// register and the three corner words two cycles later. A pair accepted on the slot of a fill that is
+// ordered but not complete is marked held and waits, with every pair behind it, until beat 9 is written.
 module baringo_request_queue (
     input  logic         clk,
     input  logic         rst_n,
@@ -50,13 +50,13 @@ module baringo_request_queue (
     logic pop;
     logic push_held;
 
-    // read stage of the head: 0 waiting, 1 SRAM reading, 2 words in the read registers
+    // request register stage: 0 empty, 1 SRAMs reading, 2 words in the read registers
     logic [1:0] read_stage;
 
     // push
     assign push = req_valid & req_ready;
     assign pair_accepted = push;
-    assign push_held = fill_active & ~fill_release & (req_data[267:262] == fill_slot);
+    assign push_held = fill_active & (req_data[267:262] == fill_slot);
 
     // entry data behind one clock gate each
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -127,14 +127,29 @@ module baringo_request_queue (
         end
     end
 
-    // head read and setup handshake
+    // head read into the request register
     assign read_valid = (read_stage == 2'd0) & entry_valid[head] & ~entry_held[head] & setup_room;
     assign read_slot = entry_data[head][267:262];
+    assign pop = read_valid;
+
+    logic request_gclk;
+
+    clock_gate u_request_gate (
+        .clk     (clk),
+        .enable  (read_valid),
+        .scan_en (scan_en),
+        .rst_n   (rst_n),
+        .gclk    (request_gclk)
+    );
+
+    always_ff @(posedge request_gclk) begin
+        setup_request <= entry_data[head];
+    end
+
+    // setup handshake
     assign setup_valid = (read_stage == 2'd2);
-    assign setup_request = entry_data[head];
-    assign pop = setup_valid & setup_ready;
-    assign setup_start = pop;
-    assign setup_start_slot = entry_data[head][267:262];
+    assign setup_start = setup_valid & setup_ready;
+    assign setup_start_slot = setup_request[267:262];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -158,13 +173,27 @@ module baringo_request_queue (
         end
     end
 
-    // pairs that must read the old contents of the fill's slot
+    // Pairs that must read the old contents of the fill's slot, against a local copy of the slot. The
+    // fill writer allows for the copy and the flag register, the same here as in the dispatcher.
+    logic [5:0] fill_slot_copy;
+    logic       reader_found;
+
     always_comb begin
-        reader_on_fill_slot = 1'b0;
+        reader_found = (read_stage != 2'd0) & (setup_request[267:262] == fill_slot_copy);
         for (int i = 0; i < DEPTH; i++) begin
-            if (entry_valid[i] && !entry_held[i] && entry_data[i][267:262] == fill_slot) begin
-                reader_on_fill_slot = 1'b1;
+            if (entry_valid[i] && !entry_held[i] && entry_data[i][267:262] == fill_slot_copy) begin
+                reader_found = 1'b1;
             end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fill_slot_copy <= 6'd0;
+            reader_on_fill_slot <= 1'b0;
+        end else begin
+            fill_slot_copy <= fill_slot;
+            reader_on_fill_slot <= reader_found;
         end
     end
 

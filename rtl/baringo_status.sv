@@ -65,25 +65,56 @@ module baringo_status (
 
     assign accept_enable = ctrl_valid & ctrl_enable & (ctrl_tiles != 12'd0);
 
-    // counters
+    // Events are registered first, because they come from the far ends of the die.
+    logic        accepted_seen;
+    logic        result_seen;
+    logic        fill_seen;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            accepted_seen <= 1'b0;
+            result_seen <= 1'b0;
+            fill_seen <= 1'b0;
+        end else begin
+            accepted_seen <= pair_accepted;
+            result_seen <= result_done;
+            fill_seen <= fill_done;
+        end
+    end
+
+    // Counters. PAIRS and FILLS count by bytes, each byte a cycle behind the carry out of the byte
+    // below, and no copy is taken while a carry is pending.
     logic [6:0]  pairs_in_flight;
     logic [31:0] pairs_done;
     logic [31:0] fills_done;
+    logic [3:0]  pairs_step;
+    logic [3:0]  fills_step;
     logic [5:0]  in_flight_shown;
     logic        idle;
+
+    assign pairs_step[0] = result_seen;
+    assign fills_step[0] = fill_seen;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pairs_in_flight <= 7'd0;
             pairs_done <= 32'd0;
             fills_done <= 32'd0;
+            pairs_step[3:1] <= 3'd0;
+            fills_step[3:1] <= 3'd0;
         end else begin
-            pairs_in_flight <= pairs_in_flight + {6'd0, pair_accepted} - {6'd0, result_done};
-            if (result_done) begin
-                pairs_done <= pairs_done + 32'd1;
+            pairs_in_flight <= pairs_in_flight + {6'd0, accepted_seen} - {6'd0, result_seen};
+            for (int b = 0; b < 4; b++) begin
+                if (pairs_step[b]) begin
+                    pairs_done[8*b +: 8] <= pairs_done[8*b +: 8] + 8'd1;
+                end
+                if (fills_step[b]) begin
+                    fills_done[8*b +: 8] <= fills_done[8*b +: 8] + 8'd1;
+                end
             end
-            if (fill_done) begin
-                fills_done <= fills_done + 32'd1;
+            for (int b = 1; b < 4; b++) begin
+                pairs_step[b] <= pairs_step[b - 1] & (pairs_done[8*b - 8 +: 8] == 8'hff);
+                fills_step[b] <= fills_step[b - 1] & (fills_done[8*b - 8 +: 8] == 8'hff);
             end
         end
     end
@@ -105,7 +136,8 @@ module baringo_status (
     // After a reset the toggle may have stepped back under the fabric side's synchronizer. The copy
     // is held for 16 cycles, longer than that side takes to see the step and answer, before it is
     // loaded again.
-    assign status_free = (status_ack_sync == status_toggle) & (settle == 4'd15);
+    assign status_free = (status_ack_sync == status_toggle) & (settle == 4'd15)
+                       & ~(|pairs_step[3:1]) & ~(|fills_step[3:1]);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
