@@ -1,0 +1,32 @@
+// Baringo-MTI RTL, leaf modules first
+rtl/clock_gate.sv
+rtl/reset_sync.sv
+rtl/sync_2ff.sv
+rtl/sram_64x256.sv
+rtl/fp32_add.sv
+rtl/fp32_mul.sv
+rtl/divider_digit.sv
+rtl/divider_radix16.sv
+rtl/divider_radix4.sv
+rtl/tile/tile_scalar_address.sv
+rtl/tile/tile_walk_sequencer.sv
+rtl/tile/tile_pair_registers.sv
+rtl/tile/tile_displacement_buffer.sv
+rtl/tile/tile_walk_constants.sv
+rtl/tile/tile_lane_accumulator.sv
+rtl/tile/tile_vertex_lane.sv
+rtl/tile/tile_triangle_register.sv
+rtl/tile/tile_edge_unit.sv
+rtl/tile/tile_depth_range.sv
+rtl/tile/tile_closest_hit.sv
+rtl/tile/tile_result_sender.sv
+rtl/tile/baringo_tile.sv
+rtl/baringo_setup.sv
+rtl/baringo_merge.sv
+rtl/baringo_request_queue.sv
+rtl/baringo_fill_writer.sv
+rtl/baringo_dispatch.sv
+rtl/baringo_column.sv
+rtl/baringo_status.sv
+rtl/baringo_ahb.sv
+rtl/baringo.sv
