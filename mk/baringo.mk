@@ -13,7 +13,7 @@ BARINGO_STAGES = floorplan pins power scan_swap global_place scan_stitch detail_
 # synthesis
 # The tile is a black box here, timed by its own slow view.
 BARINGO_SOURCES ?= rtl/baringo.f
-BARINGO_RTL = $(foreach source,$(BARINGO_SOURCES),$(if $(filter %.f,$(source)),$(source) $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(source)),$(source)))
+BARINGO_RTL = $(foreach source,$(BARINGO_SOURCES),$(if $(filter %.f,$(source)),$(source) $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(source) 2>/dev/null),$(source)))
 BARINGO_synth_INPUTS = $(BARINGO_RTL) $(BARINGO_SDC) $(SYNTH_SCRIPT) $(BARINGO_SRAM_LIB)
 
 $(BARINGO_DIR)/synth.v: $(BARINGO_DIR)/stamps/synth.sum

@@ -20,7 +20,7 @@ proc names_of {block pattern} {
     return $names
 }
 
-# Column registers are the registers that drive the tiles' bus pins.
+# Column registers are the registers that drive the tiles' bus pins, through repair buffers.
 proc bus_registers {block} {
     set found {}
     foreach inst [$block getInsts] {
@@ -28,11 +28,19 @@ proc bus_registers {block} {
         foreach iterm [$inst getITerms] {
             if {![string match bus_* [[$iterm getMTerm] getName]]} continue
             set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal] && [string match SDF* [[[$other getInst] getMaster] getName]]} {
-                    dict set found [[$other getInst] getName] 1
+            while {$net ne "NULL"} {
+                set driver NULL
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} { set driver [$other getInst] }
                 }
+                if {$driver eq "NULL"} break
+                set master [[$driver getMaster] getName]
+                if {[string match SDF* $master]} {
+                    dict set found [$driver getName] 1
+                    break
+                }
+                if {![regexp {^(BUF|HB|INV)} $master]} break
+                set net [[$driver findITerm A] getNet]
             }
         }
     }
@@ -68,7 +76,10 @@ section $file "from inputs" -from [all_inputs] -group_path_count 3
 section $file "to outputs" -to [all_outputs] -group_path_count 3
 if {[llength $sram_inputs]} { section $file "into the SRAMs" -to $sram_inputs -group_path_count 3 }
 section $file "out of the SRAMs" -from $sram_cells -group_path_count 3
-if {[llength $column_pins]} { section $file "tile bus into the column registers" -to $column_pins -group_path_count 3 }
+if {[llength $column_pins]} {
+    section $file "tile bus into the column registers" -to $column_pins -group_path_count 3
+    section $file "column registers to the tiles" -from [get_cells $column_registers] -group_path_count 3
+}
 
 # congestion
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
