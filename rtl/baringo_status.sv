@@ -87,21 +87,23 @@ module baringo_status (
     logic [6:0]  pairs_in_flight;
     logic [31:0] pairs_done;
     logic [31:0] fills_done;
+    logic [2:0]  pairs_carry;
+    logic [2:0]  fills_carry;
     logic [3:0]  pairs_step;
     logic [3:0]  fills_step;
     logic [5:0]  in_flight_shown;
     logic        idle;
 
-    assign pairs_step[0] = result_seen;
-    assign fills_step[0] = fill_seen;
+    assign pairs_step = {pairs_carry, result_seen};
+    assign fills_step = {fills_carry, fill_seen};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pairs_in_flight <= 7'd0;
             pairs_done <= 32'd0;
             fills_done <= 32'd0;
-            pairs_step[3:1] <= 3'd0;
-            fills_step[3:1] <= 3'd0;
+            pairs_carry <= 3'd0;
+            fills_carry <= 3'd0;
         end else begin
             pairs_in_flight <= pairs_in_flight + {6'd0, accepted_seen} - {6'd0, result_seen};
             for (int b = 0; b < 4; b++) begin
@@ -112,9 +114,9 @@ module baringo_status (
                     fills_done[8*b +: 8] <= fills_done[8*b +: 8] + 8'd1;
                 end
             end
-            for (int b = 1; b < 4; b++) begin
-                pairs_step[b] <= pairs_step[b - 1] & (pairs_done[8*b - 8 +: 8] == 8'hff);
-                fills_step[b] <= fills_step[b - 1] & (fills_done[8*b - 8 +: 8] == 8'hff);
+            for (int b = 0; b < 3; b++) begin
+                pairs_carry[b] <= pairs_step[b] & (pairs_done[8*b +: 8] == 8'hff);
+                fills_carry[b] <= fills_step[b] & (fills_done[8*b +: 8] == 8'hff);
             end
         end
     end
@@ -137,7 +139,7 @@ module baringo_status (
     // is held for 16 cycles, longer than that side takes to see the step and answer, before it is
     // loaded again.
     assign status_free = (status_ack_sync == status_toggle) & (settle == 4'd15)
-                       & ~(|pairs_step[3:1]) & ~(|fills_step[3:1]);
+                       & ~(|pairs_carry) & ~(|fills_carry);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
