@@ -1,0 +1,48 @@
+# Tools of the flow and their common options
+
+SYNTH = gatesyn
+PNR = laypnr
+SIM = poppy
+LEC = eqcheck
+SIGNOFF = signoff
+PICTURE = openroad
+
+THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# slow-corner views
+# The first library gives the units (ps, fF). LVT is read first, so flops and clock buffers come
+# from it; RVT and SLVT follow for the logic.
+KIT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+KIT_SLOW_LIBS = $(foreach vt,LVT RVT SLVT, \
+	$(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# cells synthesis may not use
+# Weak x1p and xp cells as in the platform; scan flops and clock gates are placed by the flow or
+# instantiated by the RTL; DFFHQx4 has no scan twin; flops and latches only in LVT, one polarity.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* \
+	DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+
+# synthesis
+# $(call synthesize,TOP,SOURCES,SDC,OUT_DIR,MACRO_LIBS,BLACKBOXES)
+# SOURCES are files or .f lists. Writes OUT_DIR/synth.v, synth_cells.txt (count and area by cell),
+# synth_registers.tsv and synth.log with the timing reports; a failed run leaves no synth.v.
+SYNTH_SCRIPT = tools/synth.tcl
+synthesize = mkdir -p $(4) && rm -f $(4)/synth.v && \
+	SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
+	SYNTH_MACRO_LIBS='$(5)' SYNTH_BLACKBOXES='$(6)' \
+	SYNTH_LIBS='$(strip $(KIT_SLOW_LIBS))' SYNTH_LEFS='$(strip $(KIT_LEFS))' \
+	SYNTH_DONT_USE='$(strip $(SYNTH_DONT_USE))' SYNTH_THREADS=$(THREADS) \
+	SYNTH_SDC_DIR=/opt/signoff PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(SYNTH) --run-record $(4)/synth.run.json $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 \
+	|| { tail -n 30 $(4)/synth.log; rm -f $(4)/synth.v; exit 1; }
+
+# layout
+# $(call place_and_route,SCRIPT,LOG) runs one layout script; its settings come from the environment.
+place_and_route = $(PNR) -exit -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
