@@ -1,0 +1,58 @@
+# Baringo tile, functional mode (ps, fF)
+
+set clk_period 740.7
+
+# clock
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 22 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# scan held off
+# Shift is off, so the scan flops take their functional data and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+# Timing views are written from a copy of this file without the driver, which would count into every arc.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Port budgets come from the top's floorplan. Every functional input is launched by a column register
+# at its column's foot (rst_n by the reset pipeline in the south band), and every output is captured
+# by one. The farthest tile sits two tile pitches (2 x 90.7 um) above its column foot, so a path crosses
+# about 210 um of repeated M7 trunk and channel wire, some four BUFx4 stages at SS.
+#   input:  clock to Q 60 + wire 110 = 170 ps, 180 ps derated; budget 300 ps (40% of the period) leaves
+#           120 ps for the skew between the column registers and the tile's own, and the tile keeps
+#           418 ps for the bus decode and the write enables of its pair and buffer registers.
+#   output: wire 110 + setup of the column register 30 = 140 ps, 150 ps derated; the tile's outputs
+#           leave registers, so they need only clock to Q and a port buffer, and budget 300 ps keeps the
+#           same margin for the top.
+set bus_inputs [get_ports {rst_n bus_valid bus_tile[*] bus_kind[*] bus_word[*] bus_data[*] link_ack}]
+set bus_outputs [get_ports {pair_credit disp_credit link_valid link_data[*]}]
+set_input_delay {*}$outside -max 300 $bus_inputs
+set_input_delay {*}$outside -min 0 $bus_inputs
+set_output_delay {*}$outside -max 300 $bus_outputs
+set_output_delay {*}$outside -min 0 $bus_outputs
+
+# tile number
+# tile_id is tied at the top, a different value in every copy, so case analysis would time one copy
+# only and a false path would leave the compare with bus_tile unbounded. It gets the bus budget: a tie
+# never switches, so the bound holds in every copy without an exception.
+set_input_delay {*}$outside -max 300 [get_ports {tile_id[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {tile_id[*]}]
+
+# test ports at 40% of the clock
+set test_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max [expr {0.4 * $clk_period}] $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max [expr {0.4 * $clk_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
