@@ -89,8 +89,10 @@ set core_lly $core_margin
 set west_sram_x [snap_up [expr {$core_llx + $halo}] $site_width]
 set east_sram_x [snap_up [expr {$west_sram_x + $sram_width + $sram_pin_channel}] $site_width]
 set column_east [expr {$east_sram_x + $sram_width + $halo}]
+# The rows spread over the tiles' height, but no further apart than a few cell rows between pairs,
+# so that SRAMs 0 to 2 stay near the band with larger tiles too.
 set sram_span [expr {$tiles_height - $sram_height - 2 * $halo}]
-set sram_pitch [snap_down [expr {$sram_span / ($sram_rows - 1)}] $sram_y_grid]
+set sram_pitch [snap_down [expr {min($sram_span / ($sram_rows - 1), $sram_height + 2 * $halo + 6.48)}] $sram_y_grid]
 
 # Macro boxes {name x y orientation} and channel boxes for a band of the given height.
 proc layout {band_height} {
