@@ -931,6 +931,7 @@ module baringo_tb;
 
     // With no pair in flight nothing holds a write back, so beats go one a cycle with at most
     // one idle cycle between fills. The normal run checks it.
+    $display("%0d fills into an idle block took %0d cycles from the first beat", fills_total, cycle - first_beat_edge);
     if (test_name == "normal" && cycle - first_beat_edge > longint'(11 * fills_total + 2))
       report_error($sformatf("%0d fills into an idle block took %0d cycles, more than one beat a cycle",
                              fills_total, cycle - first_beat_edge));
