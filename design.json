@@ -68,7 +68,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 4.0,
+    "seconds": 2,
     "plusargs": [
       "+test=normal",
       "+test=backpressure",

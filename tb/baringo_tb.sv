@@ -29,7 +29,6 @@ module baringo_tb;
   localparam logic [31:0] ADDR_FILLS = 32'h10;
   localparam logic [31:0] ID_VALUE = 32'h4254_0C01;
   localparam logic [31:0] CTRL_DEFAULT = 32'h0FFF_0001;
-  localparam logic [31:0] CTRL_BITS = 32'h0FFF_0001;
   localparam logic [31:0] STATUS_BITS = 32'h0001_3F01;
   localparam logic [31:0] STATUS_IDLE = 32'h0000_0001;
   localparam logic [31:0] STATUS_FILLING = 32'h0001_0000;
@@ -326,7 +325,6 @@ module baringo_tb;
   bit unspecified_allowed = 1'b0;
   longint unspecified_results = 0;
   bit req_may_wait = 1'b0;
-  bit fill_may_wait = 1'b0;
   bit res_was_stalled = 1'b0;
   logic [95:0] res_stalled_data = '0;
   int result_wait = 0;
@@ -516,7 +514,7 @@ module baringo_tb;
       req_wait = req_valid && !req_fire && !req_may_wait && !expect_req_low && rst_n ? req_wait + 1 : 0;
       if (req_wait > PORT_TIMEOUT)
         fail($sformatf("req_ready low for %0d cycles with a pair waiting", PORT_TIMEOUT));
-      fill_wait = fill_valid && !fill_fire && !fill_may_wait && rst_n ? fill_wait + 1 : 0;
+      fill_wait = fill_valid && !fill_fire && rst_n ? fill_wait + 1 : 0;
       if (fill_wait > PORT_TIMEOUT)
         fail($sformatf("fill_ready low for %0d cycles with a beat waiting", PORT_TIMEOUT));
     end
@@ -941,8 +939,9 @@ module baringo_tb;
   task automatic finish_run();
     if (pending.size() > 0)
       report_error($sformatf("%0d pairs still outstanding at the end", pending.size()));
-    $display("%s: %0d pairs accepted, %0d results (%0d on torn slots), %0d dropped by resets, %0d fills, %0d beats dropped, longest latency %0d cycles",
-             test_name, pairs_accepted, results_total, unspecified_results, pairs_dropped, fills_total, beats_dropped, max_latency);
+    $display("%s: %0d pairs accepted, %0d results (%0d on torn slots), %0d dropped by %0d compute resets, %0d fabric resets, %0d fills, %0d beats dropped, longest latency %0d cycles",
+             test_name, pairs_accepted, results_total, unspecified_results, pairs_dropped, compute_resets, fabric_resets, fills_total,
+             beats_dropped, max_latency);
     if (errors > 0) begin
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
     end else begin
