@@ -119,6 +119,8 @@ module baringo (
     logic         fill_release;
     logic         queue_reader;
     logic         dispatch_reader;
+    logic         queue_pairs;
+    logic         dispatch_pairs;
     logic         pair_read_valid;
     logic [5:0]   pair_read_slot;
     logic         setup_room;
@@ -139,6 +141,7 @@ module baringo (
         .fill_active         (fill_active),
         .fill_slot           (active_fill_slot),
         .fill_release        (fill_release),
+        .pairs_present       (queue_pairs),
         .reader_on_fill_slot (queue_reader),
         .read_valid          (pair_read_valid),
         .read_slot           (pair_read_slot),
@@ -179,6 +182,7 @@ module baringo (
         .sram_we             (sram_we),
         .sram_addr           (sram_addr),
         .sram_wdata          (sram_wdata),
+        .pairs_present       (queue_pairs | dispatch_pairs),
         .reader_on_fill_slot (queue_reader | dispatch_reader),
         .fill_active         (fill_active),
         .fill_slot           (active_fill_slot),
@@ -352,6 +356,7 @@ module baringo (
         .order_exponent      (order_exponent),
         .order_full          (order_full),
         .fill_slot           (active_fill_slot),
+        .pairs_present       (dispatch_pairs),
         .reader_on_fill_slot (dispatch_reader)
     );
 

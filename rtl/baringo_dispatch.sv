@@ -52,6 +52,7 @@ module baringo_dispatch (
 
     // fill ordering
     input  logic [5:0]    fill_slot,
+    output logic          pairs_present,
     output logic          reader_on_fill_slot
 );
 
@@ -547,6 +548,10 @@ module baringo_dispatch (
             bus_data <= {76'd0, entry_beat1[head_ptr]};
         end
     end
+
+    // pairs still to read words, on any slot
+    assign pairs_present = (entry_state[0] != FREE) | (entry_state[1] != FREE) | queued_valid[0]
+                         | (|cur_valid) | (|nxt_valid);
 
     // pairs still to read words from the fill's slot, against a local copy of the slot
     logic [5:0] fill_slot_copy;

@@ -1,8 +1,8 @@
-// Fill writer and SRAM port arbitration. A fill beat is taken into one holding register, which is
-// also the write data of all ten SRAMs, and beat k is written to SRAM k at the fill's slot in a cycle
-// in which that SRAM has no read. The fill is ordered when its beat 0 is taken: beat 0 is held until
-// no pair that must see the old contents of the slot still has a word to read, and pairs accepted
-// later on that slot are held in the request queue until beat 9 is written.
+// Fill writer and SRAM port arbitration. Fill beats pass a holding register, which is the write data
+// of all ten SRAMs, with one more register behind it, and beat k is written to SRAM k at the fill's
+// slot in a cycle in which that SRAM has no read. The fill is ordered when its beat 0 is taken: beat 0
+// is held until no pair that must see the old contents of the slot still has a word to read, and
+// pairs accepted later on that slot are held in the request queue until beat 9 is written.
 module baringo_fill_writer (
     input  logic          clk,
     input  logic          rst_n,
@@ -31,6 +31,7 @@ module baringo_fill_writer (
     output logic [255:0]  sram_wdata,
 
     // ordering
+    input  logic          pairs_present,
     input  logic          reader_on_fill_slot,
     output logic          fill_active,
     output logic [5:0]    fill_slot,
@@ -39,14 +40,27 @@ module baringo_fill_writer (
 );
 
     logic [3:0]   expect_beat;
-    logic [3:0]   expect_after;
+    logic [3:0]   expect_next;
     logic         hold_valid;
     logic [3:0]   hold_beat;
     logic [2:0]   hold_age;
+    logic         spare_valid;
+    logic [3:0]   spare_beat;
+    logic [255:0] spare_data;
     logic         old_readers;
     logic         accept;
+    logic         match;
     logic         take;
+    logic         ready_idle;
+    logic         ready_taken;
+    logic         ready_dropped;
     logic         drop_active;
+    logic         hold_free;
+    logic         hold_load;
+    logic         hold_from_port;
+    logic         spare_load;
+    logic         hold_valid_next;
+    logic         spare_valid_next;
     logic         write_want;
     logic         written;
     logic [9:0]   sram_read;
@@ -54,22 +68,64 @@ module baringo_fill_writer (
 
     // beat acceptance
     assign accept = fill_valid & fill_ready;
-    assign take = accept & (fill_beat == expect_beat);
-    assign drop_active = accept & (fill_beat != expect_beat) & fill_active;
+    assign match = (fill_beat == expect_beat);
+    assign take = accept & match;
+    assign drop_active = accept & ~take & fill_active;
+
+    always_comb begin
+        if (!accept) begin
+            expect_next = expect_beat;
+        end else if (!take || expect_beat == 4'd9) begin
+            expect_next = 4'd0;
+        end else begin
+            expect_next = expect_beat + 4'd1;
+        end
+    end
+
+    // A taken beat goes to the holding register when that is free after this cycle, else to the spare
+    // register. The spare is empty whenever the port is ready, so the holding register loads from the
+    // port exactly when the spare is empty.
+    assign hold_free = ~hold_valid | written;
+    assign hold_from_port = ~spare_valid;
+    assign hold_load = hold_free & (take | spare_valid);
+    assign spare_load = take & ~hold_free;
+    assign hold_valid_next = hold_load | (hold_valid & ~written);
+    assign spare_valid_next = spare_load | (spare_valid & ~hold_free);
+
+    // The port stays low after a fill's last beat is taken until all its beats are written, so that
+    // beats of two fills never meet in the registers. The next value is formed for each outcome of
+    // the handshake, which comes late from the port, and selected by it last.
+    assign ready_idle = ~(spare_valid & ~hold_free)
+                      & (~(spare_valid | (hold_valid & ~written)) | (expect_beat != 4'd0));
+    assign ready_taken = hold_free & (expect_beat != 4'd9);
+    assign ready_dropped = ~(spare_valid & ~hold_free) & ~(spare_valid | (hold_valid & ~written));
 
     // holding register, the single write data source
     logic hold_gclk;
+    logic spare_gclk;
 
     clock_gate u_hold_gate (
         .clk     (clk),
-        .enable  (take),
+        .enable  (hold_load),
         .scan_en (scan_en),
         .rst_n   (rst_n),
         .gclk    (hold_gclk)
     );
 
     always_ff @(posedge hold_gclk) begin
-        sram_wdata <= fill_data;
+        sram_wdata <= hold_from_port ? fill_data : spare_data;
+    end
+
+    clock_gate u_spare_gate (
+        .clk     (clk),
+        .enable  (spare_load),
+        .scan_en (scan_en),
+        .rst_n   (rst_n),
+        .gclk    (spare_gclk)
+    );
+
+    always_ff @(posedge spare_gclk) begin
+        spare_data <= fill_data;
     end
 
     // reads per SRAM
@@ -83,11 +139,12 @@ module baringo_fill_writer (
         end
     end
 
-    // The other units compare against a registered copy of the slot and register their reader flags,
-    // and old_readers registers them once more. So beat 0 waits three cycles after it is taken, until
-    // old_readers stands for the new slot, and then until no old reader is left. A late flag is safe
-    // because no new old reader can appear once the fill is ordered.
-    assign write_want = hold_valid & ((hold_beat != 4'd0) | (hold_age[2] & ~old_readers));
+    // Beat 0 may be written at once when no pair that is not held is anywhere in the block, because
+    // none can be an old reader. Otherwise the other units compare against a registered copy of the
+    // slot and register their reader flags, and old_readers registers them once more, so beat 0 waits
+    // three cycles until old_readers stands for the new slot and then until no old reader is left.
+    // A late flag is safe because no new old reader can appear once the fill is ordered.
+    assign write_want = hold_valid & ((hold_beat != 4'd0) | ~pairs_present | (hold_age[2] & ~old_readers));
 
     // a read has priority, the write retries next cycle
     always_comb begin
@@ -107,19 +164,19 @@ module baringo_fill_writer (
 
     assign written = |sram_write;
     assign fill_done = written & (hold_beat == 4'd9);
-    assign expect_after = (expect_beat == 4'd9) ? 4'd0 : expect_beat + 4'd1;
 
     // writer state
-    // Only the beat compare sits behind the port. A beat other than 0 is expected only while a fill
-    // is active, so a handshake leaves the fill active exactly when the beat is taken. The slot is
-    // loaded on any beat while a beat 0 is expected, which is harmless because it is only read while a
-    // fill is active.
+    // A beat other than 0 is expected only while a fill is active, so a handshake leaves the fill
+    // active exactly when the beat is taken. The slot is loaded on any beat while a beat 0 is
+    // expected, and only read while a fill is active.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             expect_beat <= 4'd0;
             hold_valid <= 1'b0;
             hold_beat <= 4'd0;
             hold_age <= 3'd0;
+            spare_valid <= 1'b0;
+            spare_beat <= 4'd0;
             fill_active <= 1'b0;
             fill_slot <= 6'd0;
             fill_ready <= 1'b0;
@@ -127,21 +184,35 @@ module baringo_fill_writer (
             old_readers <= 1'b0;
         end else begin
             old_readers <= reader_on_fill_slot;
-            hold_age <= {hold_age[1:0], 1'b1} & {3{hold_valid & ~written}};
             fill_release <= fill_done | drop_active;
-            fill_ready <= (~hold_valid | written) & ~take;
+            expect_beat <= expect_next;
+            hold_valid <= hold_valid_next;
+            spare_valid <= spare_valid_next;
+            if (!accept) begin
+                fill_ready <= ready_idle;
+            end else if (match) begin
+                fill_ready <= ready_taken;
+            end else begin
+                fill_ready <= ready_dropped;
+            end
+
+            if (hold_load) begin
+                hold_beat <= hold_from_port ? expect_beat : spare_beat;
+                hold_age <= 3'd0;
+            end else begin
+                hold_age <= {hold_age[1:0], 1'b1};
+            end
+            if (spare_load) begin
+                spare_beat <= expect_beat;
+            end
 
             // a beat out of order is dropped and the writer waits for a beat 0
             if (accept) begin
-                hold_valid <= take;
-                hold_beat <= expect_beat;
                 fill_active <= take;
-                expect_beat <= take ? expect_after : 4'd0;
                 if (expect_beat == 4'd0) begin
                     fill_slot <= fill_slot_in;
                 end
             end else begin
-                hold_valid <= hold_valid & ~written;
                 fill_active <= fill_active & ~fill_done;
             end
         end

@@ -18,6 +18,7 @@ module baringo_request_queue (
     input  logic         fill_active,
     input  logic [5:0]   fill_slot,
     input  logic         fill_release,
+    output logic         pairs_present,
     output logic         reader_on_fill_slot,
 
     // reads of SRAMs 0 to 2
@@ -172,6 +173,9 @@ module baringo_request_queue (
             endcase
         end
     end
+
+    // pairs that are not held, on any slot
+    assign pairs_present = (read_stage != 2'd0) | (|(entry_valid & ~entry_held));
 
     // Pairs that must read the old contents of the fill's slot, against a local copy of the slot. The
     // fill writer allows for the copy and the flag register, the same here as in the dispatcher.
