@@ -25,6 +25,9 @@ set halo 0.54
 set core_margin 2.16
 # Taps, port buffers and repair add about this much to the netlist's cells by detailed placement.
 set area_growth 1.12
+# The band holds the port logic, the setup unit, the dispatcher, the column feet and the merge unit,
+# most of the top, however much room the SRAM column and the strip leave beside the tiles.
+set band_share 0.6
 
 # snapping grids
 # Macros sit on whole sites and rows. SRAM pins lie on M4 tracks only when the macro's
@@ -171,7 +174,8 @@ while 1 {
     set tiles_x [snap_up [expr {$column_east + $strip}] $tile_x_grid]
     set core_urx [expr {$core_llx + [snap_up [expr {$tiles_x + $tiles_width - $core_llx}] $site_width]}]
     set placement [placement_area $band_height $core_ury]
-    if {$placement >= $needed_area} break
+    set band_area [expr {$band_height * ($core_urx - $core_llx)}]
+    if {$placement >= $needed_area && $band_area >= $band_share * $needed_area} break
     set band_height [expr {$band_height + $row_height}]
 }
 
