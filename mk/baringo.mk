@@ -11,13 +11,13 @@ BARINGO_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 BARINGO_STAGES = floorplan pins power scan_swap global_place scan_stitch detail_place
 
 # synthesis
-# The tile is a black box here, timed by its own slow view.
+# The tile is a black box here, timed by its own slow view once the tile flow has written it.
 BARINGO_SOURCES ?= rtl/baringo.f
 BARINGO_RTL = $(foreach source,$(BARINGO_SOURCES),$(if $(filter %.f,$(source)),$(source) $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(source) 2>/dev/null),$(source)))
 BARINGO_synth_INPUTS = $(BARINGO_RTL) $(BARINGO_SDC) $(SYNTH_SCRIPT) $(BARINGO_SRAM_LIB)
 
 $(BARINGO_DIR)/synth.v: $(BARINGO_DIR)/stamps/synth.sum
-	$(call synthesize,baringo,$(BARINGO_SOURCES),$(BARINGO_SDC),$(BARINGO_DIR),$(BARINGO_SRAM_LIB) $(BARINGO_TILE_LIB),baringo_tile)
+	$(call synthesize,baringo,$(BARINGO_SOURCES),$(BARINGO_SDC),$(BARINGO_DIR),$(BARINGO_SRAM_LIB) $(wildcard $(BARINGO_TILE_LIB)),baringo_tile)
 
 # stage inputs
 BARINGO_COMMON = $(BARINGO_FLOW)/libraries.tcl $(BARINGO_TILE_LIB)
@@ -35,10 +35,11 @@ BARINGO_report_INPUTS = $(BARINGO_DIR)/7_detail_place.odb $(BARINGO_SDC) $(BARIN
 # stage reruns when an input's content changes and not when a file is merely touched.
 $(BARINGO_DIR)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha1sum $(BARINGO_COMMON) $(BARINGO_$*_INPUTS) > $@.new
+	@sha1sum $(if $(filter synth,$*),$(wildcard $(BARINGO_TILE_LIB)),$(BARINGO_COMMON)) $(BARINGO_$*_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(foreach stage,synth $(BARINGO_STAGES) report,$(eval $(BARINGO_DIR)/stamps/$(stage).sum: $(BARINGO_COMMON) $(BARINGO_$(stage)_INPUTS)))
+$(eval $(BARINGO_DIR)/stamps/synth.sum: $(BARINGO_synth_INPUTS))
+$(foreach stage,$(BARINGO_STAGES) report,$(eval $(BARINGO_DIR)/stamps/$(stage).sum: $(BARINGO_COMMON) $(BARINGO_$(stage)_INPUTS)))
 
 .PHONY: FORCE
 FORCE:
