@@ -182,6 +182,7 @@ module baringo (
         .sram_we             (sram_we),
         .sram_addr           (sram_addr),
         .sram_wdata          (sram_wdata),
+        .pair_accepted       (pair_accepted),
         .pairs_present       (queue_pairs | dispatch_pairs),
         .reader_on_fill_slot (queue_reader | dispatch_reader),
         .fill_active         (fill_active),

@@ -31,6 +31,7 @@ module baringo_fill_writer (
     output logic [255:0]  sram_wdata,
 
     // ordering
+    input  logic          pair_accepted,
     input  logic          pairs_present,
     input  logic          reader_on_fill_slot,
     output logic          fill_active,
@@ -93,11 +94,14 @@ module baringo_fill_writer (
     assign spare_valid_next = spare_load | (spare_valid & ~hold_free);
 
     // The port stays low after a fill's last beat is taken until all its beats are written, so that
-    // beats of two fills never meet in the registers. The next value is formed for each outcome of
-    // the handshake, which comes late from the port, and selected by it last.
-    assign ready_idle = ~(spare_valid & ~hold_free)
+    // beats of two fills never meet in the registers. It is also low while beat 0 waits, which it
+    // may do from the cycle it is taken whenever a pair is in the block, so the spare register only
+    // covers a write that loses one cycle to a read. The next value is formed for each outcome of the
+    // handshake, which comes late from the port, and selected by it last.
+    assign ready_idle = ~(spare_valid & ~hold_free) & ~(hold_valid & ~written & (hold_beat == 4'd0))
                       & (~(spare_valid | (hold_valid & ~written)) | (expect_beat != 4'd0));
-    assign ready_taken = hold_free & (expect_beat != 4'd9);
+    assign ready_taken = hold_free & (expect_beat != 4'd9)
+                       & ~((expect_beat == 4'd0) & (pairs_present | pair_accepted));
     assign ready_dropped = ~(spare_valid & ~hold_free) & ~(spare_valid | (hold_valid & ~written));
 
     // holding register, the single write data source
