@@ -42,22 +42,22 @@ reason = "in test mode the reset synchronizer is bypassed and the tester drives 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*ctrl_toggle_reg*", "*status_seen_reg*"]
+from = ["u_ahb.ctrl_toggle*", "u_ahb.status_seen*"]
 reason = "the CTRL toggle and the status acknowledge step once per word and cross to clk through two-flop synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*status_toggle_reg*", "*ctrl_seen_reg*"]
+from = ["u_status.status_toggle*", "u_status.ctrl_seen*"]
 reason = "the status toggle and the CTRL acknowledge step once per word and cross to hclk through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*ctrl_word_reg*"]
+from = ["u_ahb.ctrl_word*"]
 reason = "the CTRL word is held from before its toggle steps until the acknowledge returns, and clk takes it on the synchronized toggle's edge"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*status_word_reg*"]
+from = ["u_status.status_word*"]
 reason = "the status word is held from before its toggle steps until the acknowledge returns, and hclk takes it on the synchronized toggle's edge"
 
 # scan
