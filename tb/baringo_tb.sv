@@ -316,6 +316,10 @@ module baringo_tb;
   longint beats_dropped = 0;
   longint beats_taken = 0;
   longint first_beat_edge = 0;
+  longint fill_start_edge = 0;
+  longint longest_fill = 0;
+  string beat_edges = "";
+  string longest_fill_beats = "";
   longint max_latency = 0;
   longint last_accept_edge = 0;
   longint last_result_edge = 0;
@@ -400,7 +404,9 @@ module baringo_tb;
       return;
     end
 
+    beat_edges = beat == 0 ? $sformatf("%0d", cycle) : $sformatf("%s %0d", beat_edges, cycle);
     if (beat == 0) begin
+      fill_start_edge = cycle;
       offset = cycle - slot_pair_edge[slot];
       if (offset >= 0 && offset <= 2)
         race_offsets[2 - int'(offset)]++;
@@ -420,6 +426,10 @@ module baringo_tb;
     end
     writer_next = beat + 1;
     if (beat == 9) begin
+      if (cycle - fill_start_edge > longest_fill) begin
+        longest_fill = cycle - fill_start_edge;
+        longest_fill_beats = $sformatf("slot %0d, beats 0 to 9 at edges %s", slot, beat_edges);
+      end
       slot_written_edge[slot] = cycle + (slot_old_readers[slot] ? READER_MARGIN : WRITE_MARGIN);
       writer_next = 0;
       fills_total++;
@@ -702,6 +712,7 @@ module baringo_tb;
 
   // AHB-Lite master, one transfer a cycle, address and data phases pipelined
   typedef struct packed {
+    logic ready;
     logic sel;
     logic [1:0] trans;
     logic write;
@@ -737,12 +748,14 @@ module baringo_tb;
       address_live = ahb_commands.size() > 0;
       if (address_live) begin
         address_phase = ahb_commands.pop_front();
+        hready = address_phase.ready;
         hsel = address_phase.sel;
         htrans = address_phase.trans;
         hwrite = address_phase.write;
         hsize = address_phase.size;
         haddr = address_phase.addr;
       end else begin
+        hready = 1'b1;
         hsel = 1'b0;
         htrans = 2'b00;
         hwrite = random_word() % 2 == 1;
@@ -752,8 +765,10 @@ module baringo_tb;
     end
   end
 
-  function automatic void ahb_issue(logic sel, logic [1:0] trans, logic write, logic [2:0] size, logic [31:0] addr, logic [31:0] data);
+  function automatic void ahb_issue(logic sel, logic [1:0] trans, logic write, logic [2:0] size, logic [31:0] addr, logic [31:0] data,
+                                    logic ready = 1'b1);
     ahb_command_t command;
+    command.ready = ready;
     command.sel = sel;
     command.trans = trans;
     command.write = write;
@@ -927,11 +942,14 @@ module baringo_tb;
     first_beat_edge = cycle;
     wait_fills_sent();
 
-    // With no pair in flight nothing holds a write back, so beats go one a cycle with at most
-    // one idle cycle between fills. The normal run checks it.
-    $display("%0d fills into an idle block took %0d cycles from the first beat", fills_total, cycle - first_beat_edge);
-    if (test_name == "normal" && cycle - first_beat_edge > longint'(11 * fills_total + 2))
-      report_error($sformatf("%0d fills into an idle block took %0d cycles, more than one beat a cycle",
+    // With no pair in flight nothing holds a write back, so every fill takes one beat a cycle,
+    // with at most one idle cycle between fills. The normal run checks it.
+    $display("%0d fills into an idle block took %0d cycles from the first beat, the longest %0d from beat 0 to beat 9",
+             fills_total, cycle - first_beat_edge, longest_fill);
+    if (test_name == "normal" && longest_fill > 9)
+      report_error($sformatf("a fill into an idle block took %0d cycles from beat 0 to beat 9, not 9 (%s)", longest_fill, longest_fill_beats));
+    if (test_name == "normal" && cycle - first_beat_edge > longint'(11 * fills_total))
+      report_error($sformatf("%0d fills into an idle block took %0d cycles, more than one beat a cycle and one idle cycle between fills",
                              fills_total, cycle - first_beat_edge));
     wait_ready();
   endtask
@@ -1270,11 +1288,20 @@ module baringo_tb;
     check_read("CTRL after unselected, IDLE and BUSY writes", 32'h00F0_0000);
     check_read("CTRL after a SEQ write", 32'h0555_0001);
 
+    // Another slave's write holds its data phase for a cycle while this slave's write waits in
+    // its address phase, so the slave must take the write only once hready is high.
+    ahb_issue(1'b0, 2'b10, 1'b1, 3'd2, 32'h40, 32'h0000_0000);
+    ahb_issue(1'b1, 2'b10, 1'b1, 3'd2, ADDR_CTRL, 32'h0000_0000, 1'b0);
+    ahb_issue(1'b1, 2'b10, 1'b1, 3'd2, ADDR_CTRL, 32'h0666_0001);
+    ahb_issue_read(ADDR_CTRL);
+    ahb_wait();
+    check_read("CTRL after a write that waited for hready", 32'h0666_0001);
+
     // a byte or halfword read returns the whole word
     ahb_issue(1'b1, 2'b10, 1'b0, 3'd0, ADDR_CTRL + 2, 32'h0);
     ahb_issue(1'b1, 2'b10, 1'b0, 3'd1, ADDR_ID + 2, 32'h0);
     ahb_wait();
-    check_read("CTRL read as byte 2", 32'h0555_0001);
+    check_read("CTRL read as byte 2", 32'h0666_0001);
     check_read("ID read as the upper halfword", ID_VALUE);
 
     // CTRL.enable 0 holds req_ready low
@@ -1335,8 +1362,19 @@ module baringo_tb;
     wait_pairs_sent();
     wait_cycles(WALK_CYCLES + 100);
     poll_register("STATUS with ten pairs held", ADDR_STATUS, 32'h0000_0A00, STATUS_BITS);
+
+    // as many more as the block takes, up to and past the count's saturation at 63
+    accepted = pairs_accepted;
+    req_may_wait = 1'b1;
+    for (int i = 0; i < 70; i++)
+      queue_pair(i % pair_count);
+    wait_cycles(4 * WALK_CYCLES);
+    $display("registers: %0d pairs in flight with results held back", pending.size());
+    poll_register("STATUS with results held back", ADDR_STATUS, {18'h0, 6'(pending.size() > 63 ? 63 : pending.size()), 8'h00},
+                  STATUS_BITS);
     res_mode = RES_HIGH;
     drain();
+    req_may_wait = 1'b0;
     poll_register("STATUS drained", ADDR_STATUS, STATUS_IDLE, STATUS_BITS);
 
     // STATUS during a paused fill
