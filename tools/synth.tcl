@@ -49,6 +49,11 @@ if {$platform ne "" && [file exists $platform/setRC.tcl]} {
 }
 set_thread_count [setting SYNTH_THREADS 8]
 
+# Figures of the layout estimate, such as the price of the leakiest Vt (leak_price), which holds
+# the share of SLVT cells down.
+set figures [setting SYNTH_FIGURES]
+if {[llength $figures]} { set_layout_estimate -figures $figures }
+
 # registers
 # Registers keep their names and polarity, and none is dropped or joined for being constant or
 # equal from reset, so that equivalence, the slice placement and scan see the RTL's registers.

@@ -34,15 +34,21 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* \
 # SOURCES are files or .f lists. Writes OUT_DIR/synth.v, synth_cells.txt (count and area by cell),
 # synth_registers.tsv and synth.log with the timing reports; a failed run leaves no synth.v.
 SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_EFFORT ?= high
+SYNTH_FIGURES ?= leak_price 0.4
 synthesize = mkdir -p $(4) && rm -f $(4)/synth.v && \
 	SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
 	SYNTH_MACRO_LIBS='$(5)' SYNTH_BLACKBOXES='$(6)' \
 	SYNTH_LIBS='$(strip $(KIT_SLOW_LIBS))' SYNTH_LEFS='$(strip $(KIT_LEFS))' \
 	SYNTH_DONT_USE='$(strip $(SYNTH_DONT_USE))' SYNTH_THREADS=$(THREADS) \
+	SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_FIGURES='$(SYNTH_FIGURES)' \
 	SYNTH_SDC_DIR=/opt/signoff PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(SYNTH) --run-record $(4)/synth.run.json $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 \
 	|| { tail -n 30 $(4)/synth.log; rm -f $(4)/synth.v; exit 1; }
 
 # layout
 # $(call place_and_route,SCRIPT,LOG) runs one layout script; its settings come from the environment.
-place_and_route = $(PNR) -exit -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+# PNR_SETTINGS names the tool's own settings, which a stage script may source.
+PNR_SETTINGS = tools/pnr_settings.tcl
+place_and_route = PNR_SETTINGS=$(PNR_SETTINGS) $(PNR) -exit -threads $(THREADS) $(1) > $(2) 2>&1 \
+	|| { tail -n 30 $(2); exit 1; }
