@@ -12,7 +12,7 @@ TILE_PLATFORM = $(FLOW_HOME)/platforms/asap7
 TILE_STAGES = synth floorplan power pins scan_swap slices global_place scan_stitch detail_place report
 
 # stage inputs
-TILE_COMMON = $(TILE_FLOW)/libraries.tcl
+TILE_COMMON = $(TILE_FLOW)/libraries.tcl $(PNR_SETTINGS)
 TILE_synth_INPUTS = tools/synth.tcl tools/tools.mk rtl/tile/tile.f $(TILE_RTL) $(TILE_SDC)
 TILE_floorplan_INPUTS = $(TILE_NETLIST) $(TILE_SDC) $(TILE_FLOW)/floorplan.tcl
 TILE_power_INPUTS = $(TILE_DIR)/1_floorplan.odb $(TILE_FLOW)/power.tcl

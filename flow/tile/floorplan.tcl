@@ -18,7 +18,7 @@ set utilization 0.68
 set width_over_height [expr {59.0 / 81.0}]
 # Port buffers, repair and the clock tree add about this much to the netlist's cells by the end of
 # the flow; taps are counted apart.
-set area_growth 1.06
+set area_growth 1.09
 # A die edge on a multiple of 0.432 um keeps the pins on M5 tracks in every copy of the tile.
 set x_grid 0.432
 set x_margin 0.432

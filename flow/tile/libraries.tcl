@@ -24,6 +24,8 @@ proc read_physical_views {} {
 proc layout_settings {} {
     set_routing_layers -signal M2-M6 -clock M4-M6
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+    # Settings of the layout tool's own are kept with the tools.
+    if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} { source $::env(PNR_SETTINGS) }
 }
 
 proc save_stage {name} {

@@ -82,6 +82,8 @@ foreach inst [$block getInsts] {
 set out [open $file a]
 puts $out "\n== cells"
 dict for {kind count} $counts { puts $out "$kind $count" }
+set all [expr {[llength [$block getInsts]] - [dict get $counts taps]}]
+puts $out [format "slvt_share %.1f%%" [expr {100.0 * [dict get $counts vt_SL] / $all}]]
 close $out
 set in [open $file]
 puts [join [lrange [split [read $in] "\n"] 0 3] "\n"]
