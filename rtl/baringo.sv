@@ -158,6 +158,7 @@ module baringo (
     logic         word_read_valid;
     logic [2:0]   word_read_index;
     logic [5:0]   word_read_slot;
+    logic [6:0]   word_read_possible;
     logic [9:0]   sram_ce;
     logic [9:0]   sram_we;
     logic [5:0]   sram_addr [10];
@@ -178,6 +179,7 @@ module baringo (
         .word_read_valid     (word_read_valid),
         .word_read_index     (word_read_index),
         .word_read_slot      (word_read_slot),
+        .word_read_possible  (word_read_possible),
         .sram_ce             (sram_ce),
         .sram_we             (sram_we),
         .sram_addr           (sram_addr),
@@ -343,6 +345,7 @@ module baringo (
         .word_read_valid     (word_read_valid),
         .word_read_index     (word_read_index),
         .word_read_slot      (word_read_slot),
+        .word_read_possible  (word_read_possible),
         .word_data           (word_data),
         .bus_valid           (bus_valid),
         .bus_tile            (bus_tile),

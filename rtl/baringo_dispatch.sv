@@ -30,6 +30,7 @@ module baringo_dispatch (
     output logic          word_read_valid,
     output logic [2:0]    word_read_index,
     output logic [5:0]    word_read_slot,
+    output logic [6:0]    word_read_possible,
     input  logic [255:0]  word_data [7],
 
     // tile bus register
@@ -237,6 +238,15 @@ module baringo_dispatch (
 
     assign word_read_valid = fast | fast_pending | stream_launch;
 
+    // every word that may be launched this cycle, from registers alone
+    always_comb begin
+        for (int w = 0; w < 7; w++) begin
+            word_read_possible[w] = queued_valid[0] & (queued_word[0] == 3'(w));
+        end
+        word_read_possible[0] = word_read_possible[0] | (fast_armed & ~beat1_phase & (head_ready | head_setup));
+        word_read_possible[1] = word_read_possible[1] | fast_pending;
+    end
+
     always_comb begin
         if (fast) begin
             word_read_index = 3'd0;
@@ -253,9 +263,9 @@ module baringo_dispatch (
         end
     end
 
-    // Round-robin word pick. A pick is registered and takes effect on the tile's stream and the
-    // picked-word queue one cycle later, so it is made only while the queue has room for it and the
-    // pick before it. Eligibility is registered too: a tile with a word due and a credit keeps both
+    // Round-robin word pick. A pick is registered and takes effect on the tile's stream, the
+    // picked-word queue and the rotation one cycle later, so it is made only while the queue has room
+    // for it and the pick before it. Eligibility is registered too: a tile with a word due and a credit keeps both
     // unless it is picked, so the flags only have to leave out the tiles with a pick in progress.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -277,8 +287,8 @@ module baringo_dispatch (
             after_last_word <= '1;
         end else begin
             pick_held <= pick;
-            if (pick) begin
-                after_last_word <= from_lowest(word_grant) << 1;
+            if (pick_held) begin
+                after_last_word <= from_lowest(grant_held) << 1;
             end
         end
     end

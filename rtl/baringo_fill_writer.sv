@@ -23,6 +23,7 @@ module baringo_fill_writer (
     input  logic          word_read_valid,
     input  logic [2:0]    word_read_index,
     input  logic [5:0]    word_read_slot,
+    input  logic [6:0]    word_read_possible,
 
     // SRAM ports
     output logic [9:0]    sram_ce,
@@ -57,7 +58,10 @@ module baringo_fill_writer (
     logic         ready_dropped;
     logic         drop_active;
     logic         hold_free;
+    logic [9:0]   read_possible;
     logic         hold_load;
+    logic         hold_clock;
+    logic         spare_clock;
     logic         hold_from_port;
     logic         spare_load;
     logic         hold_valid_next;
@@ -93,16 +97,21 @@ module baringo_fill_writer (
     assign hold_valid_next = hold_load | (hold_valid & ~written);
     assign spare_valid_next = spare_load | (spare_valid & ~hold_free);
 
+    // The data registers load on any handshake, a dropped beat included, which keeps the beat compare
+    // out of their clock enables. A dropped beat is never marked valid.
+    assign hold_clock = hold_free & (accept | spare_valid);
+    assign spare_clock = accept & ~hold_free;
+
     // The port stays low after a fill's last beat is taken until all its beats are written, so that
     // beats of two fills never meet in the registers. It is also low while beat 0 waits, which it
     // may do from the cycle it is taken whenever a pair is in the block, so the spare register only
     // covers a write that loses one cycle to a read. The next value is formed for each outcome of the
     // handshake, which comes late from the port, and selected by it last.
-    assign ready_idle = ~(spare_valid & ~hold_free) & ~(hold_valid & ~written & (hold_beat == 4'd0))
-                      & (~(spare_valid | (hold_valid & ~written)) | (expect_beat != 4'd0));
+    assign ready_idle = ~(spare_valid & ~hold_free) & ~(~hold_free & (hold_beat == 4'd0))
+                      & (~(spare_valid | ~hold_free) | (expect_beat != 4'd0));
     assign ready_taken = hold_free & (expect_beat != 4'd9)
                        & ~((expect_beat == 4'd0) & (pairs_present | pair_accepted));
-    assign ready_dropped = ~(spare_valid & ~hold_free) & ~(spare_valid | (hold_valid & ~written));
+    assign ready_dropped = ~(spare_valid & ~hold_free) & ~(spare_valid | ~hold_free);
 
     // holding register, the single write data source
     logic hold_gclk;
@@ -110,7 +119,7 @@ module baringo_fill_writer (
 
     clock_gate u_hold_gate (
         .clk     (clk),
-        .enable  (hold_load),
+        .enable  (hold_clock),
         .scan_en (scan_en),
         .rst_n   (rst_n),
         .gclk    (hold_gclk)
@@ -122,7 +131,7 @@ module baringo_fill_writer (
 
     clock_gate u_spare_gate (
         .clk     (clk),
-        .enable  (spare_load),
+        .enable  (spare_clock),
         .scan_en (scan_en),
         .rst_n   (rst_n),
         .gclk    (spare_gclk)
@@ -150,13 +159,18 @@ module baringo_fill_writer (
     // A late flag is safe because no new old reader can appear once the fill is ordered.
     assign write_want = hold_valid & ((hold_beat != 4'd0) | ~pairs_present | (hold_age[2] & ~old_readers));
 
-    // a read has priority, the write retries next cycle
+    // A read has priority. The write goes only where no read can happen this cycle, taken from the
+    // dispatcher's registered launch candidates, so that the writer's state and the SRAM addresses do
+    // not wait for the launch decision. A write may then wait in a cycle where a candidate is not
+    // launched after all.
+    assign read_possible = {word_read_possible, {3{pair_read_valid}}};
+
     always_comb begin
         for (int k = 0; k < 10; k++) begin
-            sram_write[k] = write_want & (hold_beat == 4'(k)) & ~sram_read[k];
+            sram_write[k] = write_want & (hold_beat == 4'(k)) & ~read_possible[k];
             sram_ce[k] = sram_read[k] | sram_write[k];
             sram_we[k] = sram_write[k];
-            if (!sram_read[k]) begin
+            if (!read_possible[k]) begin
                 sram_addr[k] = fill_slot;
             end else if (k < 3) begin
                 sram_addr[k] = pair_read_slot;
@@ -200,13 +214,13 @@ module baringo_fill_writer (
                 fill_ready <= ready_dropped;
             end
 
-            if (hold_load) begin
+            if (hold_free) begin
                 hold_beat <= hold_from_port ? expect_beat : spare_beat;
                 hold_age <= 3'd0;
             end else begin
                 hold_age <= {hold_age[1:0], 1'b1};
             end
-            if (spare_load) begin
+            if (!hold_free && !spare_valid) begin
                 spare_beat <= expect_beat;
             end
 
