@@ -500,6 +500,10 @@ module baringo_tb;
     if (!rst_n && fall_edges == 4)
       flush_for_reset();
 
+    // The writer is idle after a reset, so fill_ready rises after the first edge out of reset.
+    if (rst_n && rise_edges == (test_mode ? 4 : 6) && !seen_fill_ready)
+      report_error($sformatf("fill_ready still 0 at edge %0d after rst_n rose, the first edge a beat can transfer", rise_edges));
+
     if (started) begin
       if (res_fire)
         take_result();
