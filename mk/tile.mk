@@ -23,16 +23,17 @@ TILE_global_place_INPUTS = $(TILE_DIR)/5_slices.odb $(TILE_SDC) $(TILE_FLOW)/glo
 TILE_scan_stitch_INPUTS = $(TILE_DIR)/6_global_place.odb $(TILE_FLOW)/scan_stitch.tcl
 TILE_detail_place_INPUTS = $(TILE_DIR)/7_scan_stitch.odb $(TILE_SDC) $(TILE_FLOW)/detail_place.tcl
 TILE_report_INPUTS = $(TILE_DIR)/8_detail_place.odb $(TILE_SDC) $(TILE_FLOW)/report.tcl
+$(foreach stage,$(filter-out synth,$(TILE_STAGES)),$(eval TILE_$(stage)_INPUTS += $(TILE_COMMON)))
 
 # content stamps
 # A stamp holds the sums of its stage's inputs and is rewritten only when they change, so a stage
 # reruns when an input's content changes and not when a file is merely touched.
 $(TILE_DIR)/stamps/%.md5: TILE_ALWAYS
 	@mkdir -p $(@D)
-	@md5sum $(TILE_COMMON) $(TILE_$*_INPUTS) > $@.new
+	@md5sum $(TILE_$*_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(foreach stage,$(TILE_STAGES),$(eval $(TILE_DIR)/stamps/$(stage).md5: $(TILE_COMMON) $(TILE_$(stage)_INPUTS)))
+$(foreach stage,$(TILE_STAGES),$(eval $(TILE_DIR)/stamps/$(stage).md5: $(TILE_$(stage)_INPUTS)))
 
 .PHONY: TILE_ALWAYS
 TILE_ALWAYS:
@@ -74,14 +75,31 @@ $(TILE_DIR)/reports/placed_timing.rpt: $(TILE_DIR)/stamps/report.md5
 $(TILE_DIR)/placed.def: $(TILE_DIR)/8_detail_place.odb
 	cp $(TILE_DIR)/8_detail_place.def $@
 
+# early block views
+# Written from the placed tile, one corner a session, so that the top can be laid out before the
+# tile's tree and routing; the slow session writes the abstract too.
+TILE_VIEW_INPUTS = $(TILE_DIR)/8_detail_place.odb $(TILE_SDC) $(TILE_FLOW)/views.tcl $(TILE_COMMON)
+define tile_view
+	@mkdir -p $(TILE_DIR)/logs
+	FLOW_DIR=$(TILE_FLOW) BUILD_DIR=$(TILE_DIR) PLATFORM_DIR=$(TILE_PLATFORM) SDC=$(TILE_SDC) \
+	THREADS=$(TILE_THREADS) CORNER=$(1) VIEW_NAME=$(2) VIEW_LIB=$(TILE_DIR)/baringo_tile_$(2).lib $(3) \
+	$(call place_and_route,$(TILE_FLOW)/views.tcl,$(TILE_DIR)/logs/views_$(2).log)
+endef
+$(TILE_DIR)/baringo_tile_slow.lib $(TILE_DIR)/baringo_tile.lef &: $(TILE_VIEW_INPUTS)
+	$(call tile_view,SS,slow,VIEW_LEF=$(TILE_DIR)/baringo_tile.lef)
+$(TILE_DIR)/baringo_tile_typical.lib: $(TILE_VIEW_INPUTS)
+	$(call tile_view,TT,typical)
+$(TILE_DIR)/baringo_tile_fast.lib: $(TILE_VIEW_INPUTS)
+	$(call tile_view,FF,fast)
+
 # layout picture
 # The router cannot draw, so the open tool reads the placed DEF.
 $(TILE_DIR)/tile_placed.png: $(TILE_DIR)/placed.def $(TILE_FLOW)/picture.tcl
 	PLATFORM_DIR=$(TILE_PLATFORM) PICTURE_DEF=$(TILE_DIR)/placed.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	openroad -exit -no_splash $(TILE_FLOW)/picture.tcl > $(TILE_DIR)/logs/picture.log 2>&1
+	$(PICTURE) -exit -no_splash $(TILE_FLOW)/picture.tcl > $(TILE_DIR)/logs/picture.log 2>&1
 
 .PHONY: tile-synth tile-floorplan tile-power tile-pins tile-scan tile-slices tile-global-place \
-	tile-stitch tile-place tile-report tile-picture tile-early tile-bench-check
+	tile-stitch tile-place tile-report tile-picture tile-views tile-early tile-bench-check
 tile-synth: $(TILE_NETLIST)
 tile-floorplan: $(TILE_DIR)/1_floorplan.odb
 tile-power: $(TILE_DIR)/2_power.odb
@@ -93,6 +111,8 @@ tile-stitch: $(TILE_DIR)/7_scan_stitch.odb
 tile-place: $(TILE_DIR)/placed.def
 tile-report: $(TILE_DIR)/reports/placed_timing.rpt
 tile-picture: $(TILE_DIR)/tile_placed.png
+tile-views: $(TILE_DIR)/baringo_tile.lef $(TILE_DIR)/baringo_tile_slow.lib $(TILE_DIR)/baringo_tile_typical.lib \
+	$(TILE_DIR)/baringo_tile_fast.lib
 
 # constraints and taps of the placed tile, and the design and bench entries of its configuration
 tile-early: $(TILE_DIR)/placed.def
