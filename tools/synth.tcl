@@ -91,7 +91,10 @@ synthesize {*}$options {*}[setting SYNTH_ARGS]
 write_netlist $out/synth.v
 write_register_record $out/synth_registers.tsv
 
-write_cell_counts -netlist $out/synth.v -top $top $out/synth_cells.txt
+# Macro views let the count read the black boxes.
+set count_options {}
+foreach lib [setting SYNTH_MACRO_LIBS] { lappend count_options -macro_lib $lib }
+write_cell_counts -netlist $out/synth.v -top $top {*}$count_options $out/synth_cells.txt
 
 # reports go to the log
 report_results
