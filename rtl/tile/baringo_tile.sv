@@ -75,11 +75,12 @@ module baringo_tile (
     logic [2:0]  walk_words;
     logic [1:0]  walk_base;
     logic [2:0]  next_words;
+    logic        next_arriving;
     logic [1:0]  next_base_slot;
-    logic [7:0]  op_even_control;
+    logic [7:0]  op_even_control [6];
     logic [1:0]  op_even_slot;
     logic [4:0]  op_even_position;
-    logic [7:0]  op_odd_control;
+    logic [7:0]  op_odd_control [6];
     logic [1:0]  op_odd_slot;
     logic [4:0]  op_odd_position;
     logic [10:0] even_scalar;
@@ -95,6 +96,7 @@ module baringo_tile (
         .walk_words    (walk_words),
         .walk_base     (walk_base),
         .next_words    (next_words),
+        .next_arriving (next_arriving),
         .next_base     (next_base_slot),
         .even_slot     (op_even_slot),
         .even_position (op_even_position),
@@ -121,15 +123,16 @@ module baringo_tile (
         .rst_n               (rst_n),
         .pair_full           (pair_full),
         .next_words          (next_words),
+        .next_arriving       (next_arriving),
         .next_base           (next_base_slot),
         .walk_words          (walk_words),
         .walk_base           (walk_base),
         .result_free         (result_free),
         .start               (start),
-        .op_even_control_q   (op_even_control),
+        .op_even_control     (op_even_control),
         .op_even_slot_q      (op_even_slot),
         .op_even_position_q  (op_even_position),
-        .op_odd_control_q    (op_odd_control),
+        .op_odd_control      (op_odd_control),
         .op_odd_slot_q       (op_odd_slot),
         .op_odd_position_q   (op_odd_position),
         .op_triangle_valid_q (op_triangle_valid),
@@ -145,7 +148,7 @@ module baringo_tile (
 
     // The odd lane loads vertex (0,0) and the walk constants are taken in the same
     // cycle, the last one that reads the next-pair register.
-    assign pair_take = op_odd_control[1];
+    assign pair_take = op_odd_control[0][1];
 
     // walk constants
     logic [20:0] base_step_i_x;
@@ -154,38 +157,50 @@ module baringo_tile (
     logic [20:0] base_step_j_x;
     logic [20:0] base_step_j_y;
     logic [20:0] base_step_j_z;
+    logic [20:0] base_step_jump_x;
+    logic [20:0] base_step_jump_y;
+    logic [20:0] base_step_jump_z;
     logic [20:0] direction_step_i_x;
     logic [20:0] direction_step_i_y;
     logic [20:0] direction_step_i_z;
     logic [20:0] direction_step_j_x;
     logic [20:0] direction_step_j_y;
     logic [20:0] direction_step_j_z;
+    logic [20:0] direction_step_jump_x;
+    logic [20:0] direction_step_jump_y;
+    logic [20:0] direction_step_jump_z;
     logic [25:0] walk_tmin;
     logic [25:0] walk_tmax;
 
     tile_walk_constants u_constants (
-        .clk                  (clk),
-        .rst_n                (rst_n),
-        .scan_en              (scan_en),
-        .load                 (pair_take),
-        .next_base            (next_base),
-        .next_direction       (next_direction),
-        .next_tmin            (next_tmin),
-        .next_tmax            (next_tmax),
-        .base_step_i_x_q      (base_step_i_x),
-        .base_step_i_y_q      (base_step_i_y),
-        .base_step_i_z_q      (base_step_i_z),
-        .base_step_j_x_q      (base_step_j_x),
-        .base_step_j_y_q      (base_step_j_y),
-        .base_step_j_z_q      (base_step_j_z),
-        .direction_step_i_x_q (direction_step_i_x),
-        .direction_step_i_y_q (direction_step_i_y),
-        .direction_step_i_z_q (direction_step_i_z),
-        .direction_step_j_x_q (direction_step_j_x),
-        .direction_step_j_y_q (direction_step_j_y),
-        .direction_step_j_z_q (direction_step_j_z),
-        .tmin_q               (walk_tmin),
-        .tmax_q               (walk_tmax)
+        .clk                     (clk),
+        .rst_n                   (rst_n),
+        .scan_en                 (scan_en),
+        .load                    (pair_take),
+        .next_base               (next_base),
+        .next_direction          (next_direction),
+        .next_tmin               (next_tmin),
+        .next_tmax               (next_tmax),
+        .base_step_i_x_q         (base_step_i_x),
+        .base_step_i_y_q         (base_step_i_y),
+        .base_step_i_z_q         (base_step_i_z),
+        .base_step_j_x_q         (base_step_j_x),
+        .base_step_j_y_q         (base_step_j_y),
+        .base_step_j_z_q         (base_step_j_z),
+        .base_step_jump_x_q      (base_step_jump_x),
+        .base_step_jump_y_q      (base_step_jump_y),
+        .base_step_jump_z_q      (base_step_jump_z),
+        .direction_step_i_x_q    (direction_step_i_x),
+        .direction_step_i_y_q    (direction_step_i_y),
+        .direction_step_i_z_q    (direction_step_i_z),
+        .direction_step_j_x_q    (direction_step_j_x),
+        .direction_step_j_y_q    (direction_step_j_y),
+        .direction_step_j_z_q    (direction_step_j_z),
+        .direction_step_jump_x_q (direction_step_jump_x),
+        .direction_step_jump_y_q (direction_step_jump_y),
+        .direction_step_jump_z_q (direction_step_jump_z),
+        .tmin_q                  (walk_tmin),
+        .tmax_q                  (walk_tmax)
     );
 
     // datapath clock, on while a walk or its pipeline is busy
@@ -234,93 +249,105 @@ module baringo_tile (
     logic [20:0] odd_oldest_z;
 
     tile_vertex_lane #(.ODD(1'b0)) u_lane_even (
-        .clk                 (datapath_clk),
-        .control             (op_even_control),
-        .scalar              (even_scalar),
-        .base_step_i_x       (base_step_i_x),
-        .base_step_i_y       (base_step_i_y),
-        .base_step_i_z       (base_step_i_z),
-        .base_step_j_x       (base_step_j_x),
-        .base_step_j_y       (base_step_j_y),
-        .base_step_j_z       (base_step_j_z),
-        .direction_step_i_x  (direction_step_i_x),
-        .direction_step_i_y  (direction_step_i_y),
-        .direction_step_i_z  (direction_step_i_z),
-        .direction_step_j_x  (direction_step_j_x),
-        .direction_step_j_y  (direction_step_j_y),
-        .direction_step_j_z  (direction_step_j_z),
-        .load_base_x         (20'd0),
-        .load_base_y         (20'd0),
-        .load_base_z         (20'd0),
-        .load_direction_x    (20'd0),
-        .load_direction_y    (20'd0),
-        .load_direction_z    (20'd0),
-        .other_base_x        (odd_base_x),
-        .other_base_y        (odd_base_y),
-        .other_base_z        (odd_base_z),
-        .other_direction_x   (odd_direction_x),
-        .other_direction_y   (odd_direction_y),
-        .other_direction_z   (odd_direction_z),
-        .base_x              (even_base_x),
-        .base_y              (even_base_y),
-        .base_z              (even_base_z),
-        .direction_x         (even_direction_x),
-        .direction_y         (even_direction_y),
-        .direction_z         (even_direction_z),
-        .vertex_x_q          (even_x),
-        .vertex_y_q          (even_y),
-        .vertex_z_q          (even_z),
-        .vertex_previous_x_q (even_previous_x),
-        .vertex_previous_y_q (even_previous_y),
-        .vertex_previous_z_q (even_previous_z),
-        .vertex_oldest_x_q   (even_oldest_x),
-        .vertex_oldest_y_q   (even_oldest_y),
-        .vertex_oldest_z_q   (even_oldest_z)
+        .clk                   (datapath_clk),
+        .control               (op_even_control),
+        .scalar                (even_scalar),
+        .base_step_i_x         (base_step_i_x),
+        .base_step_i_y         (base_step_i_y),
+        .base_step_i_z         (base_step_i_z),
+        .base_step_j_x         (base_step_j_x),
+        .base_step_j_y         (base_step_j_y),
+        .base_step_j_z         (base_step_j_z),
+        .base_step_jump_x      (base_step_jump_x),
+        .base_step_jump_y      (base_step_jump_y),
+        .base_step_jump_z      (base_step_jump_z),
+        .direction_step_i_x    (direction_step_i_x),
+        .direction_step_i_y    (direction_step_i_y),
+        .direction_step_i_z    (direction_step_i_z),
+        .direction_step_j_x    (direction_step_j_x),
+        .direction_step_j_y    (direction_step_j_y),
+        .direction_step_j_z    (direction_step_j_z),
+        .direction_step_jump_x (direction_step_jump_x),
+        .direction_step_jump_y (direction_step_jump_y),
+        .direction_step_jump_z (direction_step_jump_z),
+        .load_base_x           (20'd0),
+        .load_base_y           (20'd0),
+        .load_base_z           (20'd0),
+        .load_direction_x      (20'd0),
+        .load_direction_y      (20'd0),
+        .load_direction_z      (20'd0),
+        .other_base_x          (odd_base_x),
+        .other_base_y          (odd_base_y),
+        .other_base_z          (odd_base_z),
+        .other_direction_x     (odd_direction_x),
+        .other_direction_y     (odd_direction_y),
+        .other_direction_z     (odd_direction_z),
+        .base_x                (even_base_x),
+        .base_y                (even_base_y),
+        .base_z                (even_base_z),
+        .direction_x           (even_direction_x),
+        .direction_y           (even_direction_y),
+        .direction_z           (even_direction_z),
+        .vertex_x_q            (even_x),
+        .vertex_y_q            (even_y),
+        .vertex_z_q            (even_z),
+        .vertex_previous_x_q   (even_previous_x),
+        .vertex_previous_y_q   (even_previous_y),
+        .vertex_previous_z_q   (even_previous_z),
+        .vertex_oldest_x_q     (even_oldest_x),
+        .vertex_oldest_y_q     (even_oldest_y),
+        .vertex_oldest_z_q     (even_oldest_z)
     );
 
     tile_vertex_lane #(.ODD(1'b1)) u_lane_odd (
-        .clk                 (datapath_clk),
-        .control             (op_odd_control),
-        .scalar              (odd_scalar),
-        .base_step_i_x       (base_step_i_x),
-        .base_step_i_y       (base_step_i_y),
-        .base_step_i_z       (base_step_i_z),
-        .base_step_j_x       (base_step_j_x),
-        .base_step_j_y       (base_step_j_y),
-        .base_step_j_z       (base_step_j_z),
-        .direction_step_i_x  (direction_step_i_x),
-        .direction_step_i_y  (direction_step_i_y),
-        .direction_step_i_z  (direction_step_i_z),
-        .direction_step_j_x  (direction_step_j_x),
-        .direction_step_j_y  (direction_step_j_y),
-        .direction_step_j_z  (direction_step_j_z),
-        .load_base_x         (next_base[19:0]),
-        .load_base_y         (next_base[39:20]),
-        .load_base_z         (next_base[59:40]),
-        .load_direction_x    (next_direction[19:0]),
-        .load_direction_y    (next_direction[39:20]),
-        .load_direction_z    (next_direction[59:40]),
-        .other_base_x        (24'd0),
-        .other_base_y        (24'd0),
-        .other_base_z        (24'd0),
-        .other_direction_x   (24'd0),
-        .other_direction_y   (24'd0),
-        .other_direction_z   (24'd0),
-        .base_x              (odd_base_x),
-        .base_y              (odd_base_y),
-        .base_z              (odd_base_z),
-        .direction_x         (odd_direction_x),
-        .direction_y         (odd_direction_y),
-        .direction_z         (odd_direction_z),
-        .vertex_x_q          (odd_x),
-        .vertex_y_q          (odd_y),
-        .vertex_z_q          (odd_z),
-        .vertex_previous_x_q (odd_previous_x),
-        .vertex_previous_y_q (odd_previous_y),
-        .vertex_previous_z_q (odd_previous_z),
-        .vertex_oldest_x_q   (odd_oldest_x),
-        .vertex_oldest_y_q   (odd_oldest_y),
-        .vertex_oldest_z_q   (odd_oldest_z)
+        .clk                   (datapath_clk),
+        .control               (op_odd_control),
+        .scalar                (odd_scalar),
+        .base_step_i_x         (base_step_i_x),
+        .base_step_i_y         (base_step_i_y),
+        .base_step_i_z         (base_step_i_z),
+        .base_step_j_x         (base_step_j_x),
+        .base_step_j_y         (base_step_j_y),
+        .base_step_j_z         (base_step_j_z),
+        .base_step_jump_x      (base_step_jump_x),
+        .base_step_jump_y      (base_step_jump_y),
+        .base_step_jump_z      (base_step_jump_z),
+        .direction_step_i_x    (direction_step_i_x),
+        .direction_step_i_y    (direction_step_i_y),
+        .direction_step_i_z    (direction_step_i_z),
+        .direction_step_j_x    (direction_step_j_x),
+        .direction_step_j_y    (direction_step_j_y),
+        .direction_step_j_z    (direction_step_j_z),
+        .direction_step_jump_x (direction_step_jump_x),
+        .direction_step_jump_y (direction_step_jump_y),
+        .direction_step_jump_z (direction_step_jump_z),
+        .load_base_x           (next_base[19:0]),
+        .load_base_y           (next_base[39:20]),
+        .load_base_z           (next_base[59:40]),
+        .load_direction_x      (next_direction[19:0]),
+        .load_direction_y      (next_direction[39:20]),
+        .load_direction_z      (next_direction[59:40]),
+        .other_base_x          (24'd0),
+        .other_base_y          (24'd0),
+        .other_base_z          (24'd0),
+        .other_direction_x     (24'd0),
+        .other_direction_y     (24'd0),
+        .other_direction_z     (24'd0),
+        .base_x                (odd_base_x),
+        .base_y                (odd_base_y),
+        .base_z                (odd_base_z),
+        .direction_x           (odd_direction_x),
+        .direction_y           (odd_direction_y),
+        .direction_z           (odd_direction_z),
+        .vertex_x_q            (odd_x),
+        .vertex_y_q            (odd_y),
+        .vertex_z_q            (odd_z),
+        .vertex_previous_x_q   (odd_previous_x),
+        .vertex_previous_y_q   (odd_previous_y),
+        .vertex_previous_z_q   (odd_previous_z),
+        .vertex_oldest_x_q     (odd_oldest_x),
+        .vertex_oldest_y_q     (odd_oldest_y),
+        .vertex_oldest_z_q     (odd_oldest_z)
     );
 
     // triangle register
@@ -379,18 +406,6 @@ module baringo_tile (
     );
 
     // edge units, U on edge B->C, V on C->A and W on A->B
-    logic [30:0] u_left_high;
-    logic [32:0] u_left_low;
-    logic [30:0] u_right_high;
-    logic [32:0] u_right_low;
-    logic [30:0] v_left_high;
-    logic [32:0] v_left_low;
-    logic [30:0] v_right_high;
-    logic [32:0] v_right_low;
-    logic [30:0] w_left_high;
-    logic [32:0] w_left_low;
-    logic [30:0] w_right_high;
-    logic [32:0] w_right_low;
     logic [41:0] edge_u;
     logic [41:0] edge_v;
     logic [41:0] edge_w;
@@ -398,48 +413,36 @@ module baringo_tile (
     logic [2:0]  tie_reverse;
 
     tile_edge_unit u_edge_u (
-        .clk                  (datapath_clk),
-        .p_x                  (vertex_c_x),
-        .p_y                  (vertex_c_y),
-        .q_x                  (vertex_b_x),
-        .q_y                  (vertex_b_y),
-        .edge_left_high_q     (u_left_high),
-        .edge_left_low_q      (u_left_low),
-        .edge_right_high_q    (u_right_high),
-        .edge_right_low_q     (u_right_low),
-        .edge_q               (edge_u),
-        .tie_forward_q        (tie_forward[0]),
-        .tie_reverse_q        (tie_reverse[0])
+        .clk           (datapath_clk),
+        .p_x           (vertex_c_x),
+        .p_y           (vertex_c_y),
+        .q_x           (vertex_b_x),
+        .q_y           (vertex_b_y),
+        .edge_q        (edge_u),
+        .tie_forward_q (tie_forward[0]),
+        .tie_reverse_q (tie_reverse[0])
     );
 
     tile_edge_unit u_edge_v (
-        .clk                  (datapath_clk),
-        .p_x                  (vertex_a_x),
-        .p_y                  (vertex_a_y),
-        .q_x                  (vertex_c_x),
-        .q_y                  (vertex_c_y),
-        .edge_left_high_q     (v_left_high),
-        .edge_left_low_q      (v_left_low),
-        .edge_right_high_q    (v_right_high),
-        .edge_right_low_q     (v_right_low),
-        .edge_q               (edge_v),
-        .tie_forward_q        (tie_forward[1]),
-        .tie_reverse_q        (tie_reverse[1])
+        .clk           (datapath_clk),
+        .p_x           (vertex_a_x),
+        .p_y           (vertex_a_y),
+        .q_x           (vertex_c_x),
+        .q_y           (vertex_c_y),
+        .edge_q        (edge_v),
+        .tie_forward_q (tie_forward[1]),
+        .tie_reverse_q (tie_reverse[1])
     );
 
     tile_edge_unit u_edge_w (
-        .clk                  (datapath_clk),
-        .p_x                  (vertex_b_x),
-        .p_y                  (vertex_b_y),
-        .q_x                  (vertex_a_x),
-        .q_y                  (vertex_a_y),
-        .edge_left_high_q     (w_left_high),
-        .edge_left_low_q      (w_left_low),
-        .edge_right_high_q    (w_right_high),
-        .edge_right_low_q     (w_right_low),
-        .edge_q               (edge_w),
-        .tie_forward_q        (tie_forward[2]),
-        .tie_reverse_q        (tie_reverse[2])
+        .clk           (datapath_clk),
+        .p_x           (vertex_b_x),
+        .p_y           (vertex_b_y),
+        .q_x           (vertex_a_x),
+        .q_y           (vertex_a_y),
+        .edge_q        (edge_w),
+        .tie_forward_q (tie_forward[2]),
+        .tie_reverse_q (tie_reverse[2])
     );
 
     // depth and range
@@ -457,10 +460,10 @@ module baringo_tile (
     logic [41:0] candidate_v;
     logic [41:0] candidate_w;
     logic [5:0]  candidate_det_msb;
-    logic [37:0] range_low [4];
-    logic [37:0] range_high [4];
+    logic        candidate_in_range;
     logic [63:0] compare_t;
-    logic [42:0] compare_det;
+    logic [43:0] compare_det;
+    logic        compare_back;
 
     tile_depth_range u_depth (
         .clk                 (datapath_clk),
@@ -472,18 +475,6 @@ module baringo_tile (
         .vertex_a_z          (vertex_a_z),
         .vertex_b_z          (vertex_b_z),
         .vertex_c_z          (vertex_c_z),
-        .u_left_high         (u_left_high),
-        .u_left_low          (u_left_low),
-        .u_right_high        (u_right_high),
-        .u_right_low         (u_right_low),
-        .v_left_high         (v_left_high),
-        .v_left_low          (v_left_low),
-        .v_right_high        (v_right_high),
-        .v_right_low         (v_right_low),
-        .w_left_high         (w_left_high),
-        .w_left_low          (w_left_low),
-        .w_right_high        (w_right_high),
-        .w_right_low         (w_right_low),
         .edge_u              (edge_u),
         .edge_v              (edge_v),
         .edge_w              (edge_w),
@@ -505,10 +496,10 @@ module baringo_tile (
         .candidate_v_q       (candidate_v),
         .candidate_w_q       (candidate_w),
         .candidate_det_msb_q (candidate_det_msb),
-        .range_low_q         (range_low),
-        .range_high_q        (range_high),
+        .candidate_in_range  (candidate_in_range),
         .compare_t_q         (compare_t),
-        .compare_det_q       (compare_det)
+        .compare_det_q       (compare_det),
+        .compare_back_q      (compare_back)
     );
 
     // closest hit
@@ -516,73 +507,76 @@ module baringo_tile (
     logic        result_taken;
     logic        result_full;
     logic        result_hit;
-    logic        result_back;
     logic [7:0]  result_index;
-    logic [63:0] result_t;
-    logic [42:0] result_det;
-    logic [41:0] result_v;
-    logic [41:0] result_w;
-    logic [5:0]  result_det_msb;
-    logic [5:0]  result_t_msb;
+    logic        result_back;
+    logic        result_t_negative;
+    logic        result_t_zero;
+    logic [27:0] result_t28;
+    logic [7:0]  result_exponent_difference;
+    logic [27:0] result_d28;
+    logic [17:0] result_v18;
+    logic [17:0] result_w18;
 
     tile_closest_hit u_closest (
-        .clk               (clk),
-        .datapath_clk      (datapath_clk),
-        .rst_n             (rst_n),
-        .scan_en           (scan_en),
-        .candidate_valid   (candidate_valid),
-        .candidate_inside  (candidate_inside),
-        .candidate_index   (candidate_index),
-        .candidate_tag     (candidate_tag),
-        .candidate_last    (candidate_last),
-        .candidate_back    (candidate_back),
-        .candidate_t       (candidate_t),
-        .candidate_det     (candidate_det),
-        .candidate_v       (candidate_v),
-        .candidate_w       (candidate_w),
-        .candidate_det_msb (candidate_det_msb),
-        .range_low         (range_low),
-        .range_high        (range_high),
-        .compare_t         (compare_t),
-        .compare_det       (compare_det),
-        .merge_load        (merge_load),
-        .best_t            (best_t),
-        .best_det          (best_det),
-        .result_ready_q    (result_ready),
-        .result_taken      (result_taken),
-        .result_full_q     (result_full),
-        .result_hit        (result_hit),
-        .result_back       (result_back),
-        .result_index      (result_index),
-        .result_t          (result_t),
-        .result_det        (result_det),
-        .result_v          (result_v),
-        .result_w          (result_w),
-        .result_det_msb    (result_det_msb),
-        .result_t_msb      (result_t_msb)
+        .clk                        (clk),
+        .datapath_clk               (datapath_clk),
+        .rst_n                      (rst_n),
+        .scan_en                    (scan_en),
+        .candidate_valid            (candidate_valid),
+        .candidate_inside           (candidate_inside),
+        .candidate_index            (candidate_index),
+        .candidate_tag              (candidate_tag),
+        .candidate_last             (candidate_last),
+        .candidate_back             (candidate_back),
+        .candidate_t                (candidate_t),
+        .candidate_det              (candidate_det),
+        .candidate_v                (candidate_v),
+        .candidate_w                (candidate_w),
+        .candidate_det_msb          (candidate_det_msb),
+        .candidate_in_range         (candidate_in_range),
+        .compare_t                  (compare_t),
+        .compare_det                (compare_det),
+        .compare_back               (compare_back),
+        .merge_load                 (merge_load),
+        .best_t                     (best_t),
+        .best_det                   (best_det),
+        .result_ready_q             (result_ready),
+        .result_taken               (result_taken),
+        .result_full_q              (result_full),
+        .result_hit                 (result_hit),
+        .result_index               (result_index),
+        .result_back                (result_back),
+        .result_t_negative          (result_t_negative),
+        .result_t_zero              (result_t_zero),
+        .result_t28                 (result_t28),
+        .result_exponent_difference (result_exponent_difference),
+        .result_d28                 (result_d28),
+        .result_v18                 (result_v18),
+        .result_w18                 (result_w18)
     );
 
     // result link
     logic sender_free;
 
     tile_result_sender u_sender (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .result_ready   (result_ready),
-        .result_taken   (result_taken),
-        .result_hit     (result_hit),
-        .result_back    (result_back),
-        .result_index   (result_index),
-        .result_t       (result_t),
-        .result_det     (result_det),
-        .result_v       (result_v),
-        .result_w       (result_w),
-        .result_det_msb (result_det_msb),
-        .result_t_msb   (result_t_msb),
-        .sender_free    (sender_free),
-        .link_valid     (link_valid),
-        .link_data      (link_data),
-        .link_ack       (link_ack)
+        .clk                        (clk),
+        .rst_n                      (rst_n),
+        .result_ready               (result_ready),
+        .result_taken               (result_taken),
+        .result_hit                 (result_hit),
+        .result_index               (result_index),
+        .result_back                (result_back),
+        .result_t_negative          (result_t_negative),
+        .result_t_zero              (result_t_zero),
+        .result_t28                 (result_t28),
+        .result_exponent_difference (result_exponent_difference),
+        .result_d28                 (result_d28),
+        .result_v18                 (result_v18),
+        .result_w18                 (result_w18),
+        .sender_free                (sender_free),
+        .link_valid                 (link_valid),
+        .link_data                  (link_data),
+        .link_ack                   (link_ack)
     );
 
     assign result_free = !result_full && (sender_free && !result_ready);

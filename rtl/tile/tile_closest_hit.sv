@@ -1,15 +1,15 @@
-// Range test, closest-hit compare with two interleaved partial bests, and their merge
+// Closest-hit compare with two interleaved partial bests, and their merge
 //
 // A candidate is compared with the partial best that it meets in the first
 // compare stage. The cross products T_c*det_b and T_b*det_c are formed there in
-// eight partial products each (T in halves, det in pieces of 11 bits), and the
-// second stage takes their difference and writes the winner back, so the loop is
-// two cycles deep and the two partial bests take turns in it. A partial best of another pair counts as empty. Two
-// cycles after the last candidate of a pair both partial bests are final. The
-// compare stage is then free, because the candidate there (if any) opens the
-// next pair, and it compares the two partial bests into the merge register.
-// Only T, det and the index take part in the loop. The fields that go to the
-// link follow in a second ring one cycle behind, steered by the registered
+// carry-save rows, and the second stage adds them up and writes the winner back,
+// so the loop is two cycles deep and the two partial bests take turns in it. A
+// partial best of another pair counts as empty. Two cycles after the last
+// candidate of a pair both partial bests are final. The compare stage is then
+// free, because the candidate there (if any) opens the next pair, and it compares
+// the two partial bests into the merge register. Only T, det and the index take
+// part in the loop. The link fields are scaled in the cycle after the decision
+// and follow in a second ring one cycle behind, steered by the registered
 // outcome, so the loop's select stays narrow.
 module tile_closest_hit (
     input  logic        clk,
@@ -28,10 +28,10 @@ module tile_closest_hit (
     input  logic [41:0] candidate_v,
     input  logic [41:0] candidate_w,
     input  logic [5:0]  candidate_det_msb,
-    input  logic [37:0] range_low [4],
-    input  logic [37:0] range_high [4],
+    input  logic        candidate_in_range,
     input  logic [63:0] compare_t,
-    input  logic [42:0] compare_det,
+    input  logic [43:0] compare_det,
+    input  logic        compare_back,
 
     output logic        merge_load,
     output logic [63:0] best_t,
@@ -41,14 +41,15 @@ module tile_closest_hit (
     input  logic        result_taken,
     output logic        result_full_q,
     output logic        result_hit,
-    output logic        result_back,
     output logic [7:0]  result_index,
-    output logic [63:0] result_t,
-    output logic [42:0] result_det,
-    output logic [41:0] result_v,
-    output logic [41:0] result_w,
-    output logic [5:0]  result_det_msb,
-    output logic [5:0]  result_t_msb
+    output logic        result_back,
+    output logic        result_t_negative,
+    output logic        result_t_zero,
+    output logic [27:0] result_t28,
+    output logic [7:0]  result_exponent_difference,
+    output logic [27:0] result_d28,
+    output logic [17:0] result_v18,
+    output logic [17:0] result_w18
 );
 
     typedef struct packed {
@@ -59,11 +60,24 @@ module tile_closest_hit (
 
     typedef struct packed {
         logic        back;
+        logic [63:0] t_magnitude;
         logic [41:0] v;
         logic [41:0] w;
         logic [5:0]  det_msb;
         logic [5:0]  t_msb;
     } side_t;
+
+    // link fields, T and det scaled by 2^(27 - n) and 2^(27 - m), V and W by 2^(17 - m)
+    typedef struct packed {
+        logic        back;
+        logic        t_negative;
+        logic        t_zero;
+        logic [27:0] t28;
+        logic [7:0]  exponent_difference;
+        logic [27:0] d28;
+        logic [17:0] v18;
+        logic [17:0] w18;
+    } link_t;
 
     // partial bests, best 0 meets the candidate in the compare stage and best 1 in the decision stage
     record_t best_0_q;
@@ -74,14 +88,14 @@ module tile_closest_hit (
     logic    best_1_tag_q;
 
     // link fields of the partial bests, one cycle behind
-    side_t   side_0_q;
-    side_t   side_1_q;
+    link_t   side_0_q;
+    link_t   side_1_q;
 
     // merge registers with the two final partial bests of a pair and their outcome
-    record_t result_left_q;
-    record_t result_right_q;
-    side_t   result_left_side_q;
-    side_t   result_right_side_q;
+    logic [7:0] result_left_index_q;
+    logic [7:0] result_right_index_q;
+    link_t   result_left_side_q;
+    link_t   result_right_side_q;
     logic    result_left_valid_q;
     logic    result_right_valid_q;
     logic    result_right_wins_q;
@@ -89,30 +103,15 @@ module tile_closest_hit (
     assign best_t = best_0_q.t;
     assign best_det = best_0_q.det;
 
-    // range test, 16T >= tminq*det and 16T <= tmaxq*det
-    logic signed [71:0] depth16;
-    logic signed [71:0] range_low_sum;
-    logic signed [71:0] range_high_sum;
-    logic               in_range;
-
-    assign depth16 = {{4{candidate_t[63]}}, candidate_t, 4'd0};
-
-    always_comb begin
-        range_low_sum = 72'd0;
-        range_high_sum = 72'd0;
-        for (int k = 0; k < 4; k++) begin
-            range_low_sum = range_low_sum + ({{34{range_low[k][37]}}, range_low[k]} << (11 * k));
-            range_high_sum = range_high_sum + ({{34{range_high[k][37]}}, range_high[k]} << (11 * k));
-        end
-    end
-
-    assign in_range = (depth16 >= range_low_sum) && (depth16 <= range_high_sum);
-
-    // leading one of |T|
+    // T normalised for a back face, and the leading one of |T|
+    logic [63:0] t_negated;
+    logic [63:0] t_normal;
     logic [63:0] t_magnitude;
     logic [5:0]  t_msb;
 
-    assign t_magnitude = candidate_t[63] ? (~candidate_t + 64'd1) : candidate_t;
+    assign t_negated = ~candidate_t + 64'd1;
+    assign t_normal = candidate_back ? t_negated : candidate_t;
+    assign t_magnitude = candidate_t[63] ? t_negated : candidate_t;
 
     always_comb begin
         t_msb = 6'd0;
@@ -123,35 +122,25 @@ module tile_closest_hit (
         end
     end
 
-    // compare products, T in a signed high and an unsigned low half, det in four pieces
-    logic [44:0] cross_left_q [8];
-    logic [44:0] cross_right_q [8];
-    logic [43:0] best_det_pieces;
-    logic [43:0] compare_det_pieces;
+    // compare of the candidate or merge operand with partial best 0, over two stages
+    logic left_index_lower;
+    logic left_wins_compare;
 
-    assign best_det_pieces = {1'b0, best_0_q.det};
-    assign compare_det_pieces = {1'b0, compare_det};
-
-    function automatic logic [44:0] half_product(input logic [63:0] t, input int half, input logic [43:0] det, input int k);
-        if (half == 1) begin
-            return 45'($signed(t[63:32]) * $signed({1'b0, det[11 * k +: 11]}));
-        end
-        return $signed({1'b0, t[31:0]}) * $signed({1'b0, det[11 * k +: 11]});
-    endfunction
-
-    always_ff @(posedge datapath_clk) begin
-        for (int half = 0; half < 2; half++) begin
-            for (int k = 0; k < 4; k++) begin
-                cross_left_q[4 * half + k] <= half_product(compare_t, half, best_det_pieces, k);
-                cross_right_q[4 * half + k] <= half_product(best_0_q.t, half, compare_det_pieces, k);
-            end
-        end
-    end
+    tile_cross_compare u_cross (
+        .clk              (datapath_clk),
+        .left_t           (compare_t),
+        .left_det         (compare_det),
+        .left_negate      (compare_back),
+        .right_t          (best_0_q.t),
+        .right_det        (best_0_q.det),
+        .left_index_lower (left_index_lower),
+        .left_wins        (left_wins_compare)
+    );
 
     // candidate in the decision stage
     record_t decision_q;
     side_t   decision_side_q;
-    side_t   side_candidate_q;
+    link_t   side_candidate_q;
     logic    decision_valid_q;
     logic    decision_hit_q;
     logic    decision_tag_q;
@@ -175,41 +164,25 @@ module tile_closest_hit (
 
     always_ff @(posedge datapath_clk) begin
         decision_q.index <= candidate_index;
-        decision_q.t <= candidate_t;
+        decision_q.t <= t_normal;
         decision_q.det <= candidate_det;
         decision_side_q.back <= candidate_back;
+        decision_side_q.t_magnitude <= t_magnitude;
         decision_side_q.v <= candidate_v;
         decision_side_q.w <= candidate_w;
         decision_side_q.det_msb <= candidate_det_msb;
         decision_side_q.t_msb <= t_msb;
-        decision_hit_q <= candidate_inside && in_range;
+        decision_hit_q <= candidate_inside && candidate_in_range;
         decision_tag_q <= candidate_tag;
     end
 
     assign merge_load = merge_load_q;
 
-    // Left side wins when D = T_l*det_r - T_r*det_l < 0, or D == 0 and its index is
-    // lower. With the index compare as a borrow this is the sign of 2D - (l < r),
-    // which needs no zero test after the sum.
-    logic [7:0]          left_index;
-    logic                left_index_lower;
-    logic signed [110:0] cross_difference;
-    logic                left_wins_compare;
+    // Left side wins when D = T_l*det_r - T_r*det_l < 0, or D == 0 and its index is lower.
+    logic [7:0] left_index;
 
-    assign left_index = merge_decide_q ? result_left_q.index : decision_q.index;
+    assign left_index = merge_decide_q ? result_left_index_q : decision_q.index;
     assign left_index_lower = left_index < best_1_q.index;
-
-    always_comb begin
-        cross_difference = {111{left_index_lower}};
-        for (int half = 0; half < 2; half++) begin
-            for (int k = 0; k < 4; k++) begin
-                cross_difference = cross_difference + ({{65{cross_left_q[4 * half + k][44]}}, cross_left_q[4 * half + k], 1'b0} << (32 * half + 11 * k));
-                cross_difference = cross_difference - ({{65{cross_right_q[4 * half + k][44]}}, cross_right_q[4 * half + k], 1'b0} << (32 * half + 11 * k));
-            end
-        end
-    end
-
-    assign left_wins_compare = cross_difference[110];
 
     // candidate against partial best
     logic first;
@@ -253,12 +226,31 @@ module tile_closest_hit (
         end
     end
 
+    // Link fields of the candidate, scaled in the cycle after its decision. T is
+    // normalised in the decision register, so its sign is that of the result.
+    link_t link_fields;
+
+    always_comb begin
+        link_fields.back = decision_side_q.back;
+        link_fields.t_negative = decision_q.t[63];
+        link_fields.t_zero = decision_side_q.t_magnitude == 64'd0;
+        link_fields.t28 = 28'((decision_side_q.t_msb >= 6'd27) ? (decision_side_q.t_magnitude >> (decision_side_q.t_msb - 6'd27))
+                                                                : (decision_side_q.t_magnitude << (6'd27 - decision_side_q.t_msb)));
+        link_fields.exponent_difference = link_fields.t_zero ? 8'd0 : ({2'b00, decision_side_q.t_msb} - {2'b00, decision_side_q.det_msb});
+        link_fields.d28 = 28'((decision_side_q.det_msb >= 6'd27) ? (decision_q.det >> (decision_side_q.det_msb - 6'd27))
+                                                                  : (decision_q.det << (6'd27 - decision_side_q.det_msb)));
+        link_fields.v18 = 18'((decision_side_q.det_msb >= 6'd17) ? (decision_side_q.v >> (decision_side_q.det_msb - 6'd17))
+                                                                  : (decision_side_q.v << (6'd17 - decision_side_q.det_msb)));
+        link_fields.w18 = 18'((decision_side_q.det_msb >= 6'd17) ? (decision_side_q.w >> (decision_side_q.det_msb - 6'd17))
+                                                                  : (decision_side_q.w << (6'd17 - decision_side_q.det_msb)));
+    end
+
     // second ring, side 0 holds the link fields of what best 0 held a cycle ago
     logic candidate_won_q;
 
     always_ff @(posedge datapath_clk) begin
         candidate_won_q <= candidate_wins;
-        side_candidate_q <= decision_side_q;
+        side_candidate_q <= link_fields;
         side_1_q <= side_0_q;
         if (candidate_won_q) begin
             side_0_q <= side_candidate_q;
@@ -304,7 +296,7 @@ module tile_closest_hit (
     );
 
     always_ff @(posedge left_clk) begin
-        result_left_q <= best_0_q;
+        result_left_index_q <= best_0_q.index;
     end
 
     always_ff @(posedge left_side_clk) begin
@@ -312,7 +304,7 @@ module tile_closest_hit (
     end
 
     always_ff @(posedge right_clk) begin
-        result_right_q <= best_1_q;
+        result_right_index_q <= best_1_q.index;
         result_right_side_q <= side_0_q;
     end
 
@@ -340,19 +332,18 @@ module tile_closest_hit (
         end
     end
 
-    record_t result;
-    side_t   result_side;
+    link_t result_side;
 
-    assign result = result_right_wins_q ? result_right_q : result_left_q;
     assign result_side = result_right_wins_q ? result_right_side_q : result_left_side_q;
     assign result_hit = result_right_wins_q ? result_right_valid_q : result_left_valid_q;
+    assign result_index = result_right_wins_q ? result_right_index_q : result_left_index_q;
     assign result_back = result_side.back;
-    assign result_index = result.index;
-    assign result_t = result.t;
-    assign result_det = result.det;
-    assign result_v = result_side.v;
-    assign result_w = result_side.w;
-    assign result_det_msb = result_side.det_msb;
-    assign result_t_msb = result_side.t_msb;
+    assign result_t_negative = result_side.t_negative;
+    assign result_t_zero = result_side.t_zero;
+    assign result_t28 = result_side.t28;
+    assign result_exponent_difference = result_side.exponent_difference;
+    assign result_d28 = result_side.d28;
+    assign result_v18 = result_side.v18;
+    assign result_w18 = result_side.w18;
 
 endmodule

@@ -3,7 +3,8 @@
 // Words arrive in order, words 0 to 6 of the walking pair and then those of the
 // next pair, and go to the slots in turn. The buffer counts the words it holds
 // for each of the two pairs and remembers the slot of each pair's word 0, so the
-// walk finds word w of its pair in slot base + w.
+// walk finds word w of its pair in slot base + w. A word of the next pair that
+// arrives in this cycle is reported apart (next_arriving), since it comes late.
 module tile_displacement_buffer (
     input  logic         clk,
     input  logic         rst_n,
@@ -15,6 +16,7 @@ module tile_displacement_buffer (
     output logic [2:0]   walk_words,
     output logic [1:0]   walk_base,
     output logic [2:0]   next_words,
+    output logic         next_arriving,
     output logic [1:0]   next_base,
 
     input  logic [1:0]   even_slot,
@@ -32,10 +34,13 @@ module tile_displacement_buffer (
     logic [1:0] next_base_q;
 
     // A word belongs to the walking pair until that pair has all seven.
-    logic write_next;
+    logic       write_next;
+    logic [2:0] next_words_total;
 
     assign write_next = write && (walk_words_q == 3'd7);
-    assign next_words = next_words_q + {2'd0, write_next};
+    assign next_words_total = next_words_q + {2'd0, write_next};
+    assign next_words = next_words_q;
+    assign next_arriving = write_next;
     assign next_base = (next_words_q == 3'd0) ? write_slot_q : next_base_q;
     assign walk_words = walk_words_q;
     assign walk_base = walk_base_q;
@@ -55,11 +60,11 @@ module tile_displacement_buffer (
                 walk_words_q <= walk_words_q + 3'd1;
             end
             if (write_next) begin
-                next_words_q <= next_words;
+                next_words_q <= next_words_total;
                 next_base_q <= next_base;
             end
             if (start) begin
-                walk_words_q <= next_words;
+                walk_words_q <= next_words_total;
                 walk_base_q <= next_base;
                 next_words_q <= 3'd0;
             end

@@ -1,9 +1,9 @@
-// Result formatting and the two-beat result link
+// Two-beat result link
 //
-// The merged result is scaled into the link fields (D28, T28, V18, W18 and the
-// exponent difference n - m) on its way into the link register, which drives
-// link_data directly. Beat 0 goes out once the tile holds the link credit, beat 1
-// in the next cycle, and link_ack returns the credit.
+// The merged result arrives with its link fields already scaled (D28, T28, V18,
+// W18 and the exponent difference n - m) and is packed into the link register,
+// which drives link_data directly. Beat 0 goes out once the tile holds the link
+// credit, beat 1 in the next cycle, and link_ack returns the credit.
 module tile_result_sender (
     input  logic        clk,
     input  logic        rst_n,
@@ -11,37 +11,21 @@ module tile_result_sender (
     input  logic        result_ready,
     output logic        result_taken,
     input  logic        result_hit,
-    input  logic        result_back,
     input  logic [7:0]  result_index,
-    input  logic [63:0] result_t,
-    input  logic [42:0] result_det,
-    input  logic [41:0] result_v,
-    input  logic [41:0] result_w,
-    input  logic [5:0]  result_det_msb,
-    input  logic [5:0]  result_t_msb,
+    input  logic        result_back,
+    input  logic        result_t_negative,
+    input  logic        result_t_zero,
+    input  logic [27:0] result_t28,
+    input  logic [7:0]  result_exponent_difference,
+    input  logic [27:0] result_d28,
+    input  logic [17:0] result_v18,
+    input  logic [17:0] result_w18,
 
     output logic        sender_free,
     output logic        link_valid,
     output logic [63:0] link_data,
     input  logic        link_ack
 );
-
-    // scaling by 2^(27 - n) and 2^(17 - m)
-    logic [63:0] t_magnitude;
-    logic        t_zero;
-    logic [63:0] t_scaled;
-    logic [42:0] det_scaled;
-    logic [41:0] v_scaled;
-    logic [41:0] w_scaled;
-    logic [7:0]  exponent_difference;
-
-    assign t_magnitude = result_t[63] ? (~result_t + 64'd1) : result_t;
-    assign t_zero = result_t == 64'd0;
-    assign t_scaled = (result_t_msb >= 6'd27) ? (t_magnitude >> (result_t_msb - 6'd27)) : (t_magnitude << (6'd27 - result_t_msb));
-    assign det_scaled = (result_det_msb >= 6'd27) ? (result_det >> (result_det_msb - 6'd27)) : (result_det << (6'd27 - result_det_msb));
-    assign v_scaled = (result_det_msb >= 6'd17) ? (result_v >> (result_det_msb - 6'd17)) : (result_v << (6'd17 - result_det_msb));
-    assign w_scaled = (result_det_msb >= 6'd17) ? (result_w >> (result_det_msb - 6'd17)) : (result_w << (6'd17 - result_det_msb));
-    assign exponent_difference = t_zero ? 8'd0 : ({2'b00, result_t_msb} - {2'b00, result_det_msb});
 
     // link beats, all zero for a miss
     logic [63:0] beat_0;
@@ -54,13 +38,13 @@ module tile_result_sender (
             beat_0[0] = 1'b1;
             beat_0[1] = result_back;
             beat_0[9:2] = result_index;
-            beat_0[10] = result_t[63];
-            beat_0[11] = t_zero;
-            beat_0[39:12] = t_scaled[27:0];
-            beat_0[47:40] = exponent_difference;
-            beat_1[27:0] = det_scaled[27:0];
-            beat_1[45:28] = v_scaled[17:0];
-            beat_1[63:46] = w_scaled[17:0];
+            beat_0[10] = result_t_negative;
+            beat_0[11] = result_t_zero;
+            beat_0[39:12] = result_t28;
+            beat_0[47:40] = result_exponent_difference;
+            beat_1[27:0] = result_d28;
+            beat_1[45:28] = result_v18;
+            beat_1[63:46] = result_w18;
         end
     end
 

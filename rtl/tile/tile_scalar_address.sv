@@ -1,4 +1,7 @@
 // Displacement buffer address of the scalar of micro-vertex (i, j)
+//
+// A table gives the word and position of the first scalar of row j, 17j - j(j-1)/2,
+// and i is added to the position with one wrap into the next word.
 module tile_scalar_address (
     input  logic [4:0] i,
     input  logic [4:0] j,
@@ -7,58 +10,38 @@ module tile_scalar_address (
     output logic [4:0] position
 );
 
-    // scalar number of the first vertex of row j, 17j - j(j-1)/2
-    logic [7:0] row_start;
+    // word and position of the first scalar of row j, 23 scalars a word, the word
+    // counted modulo the four buffer slots
+    logic [6:0] row;
 
     always_comb begin
         case (j)
-            5'd0: row_start = 8'd0;
-            5'd1: row_start = 8'd17;
-            5'd2: row_start = 8'd33;
-            5'd3: row_start = 8'd48;
-            5'd4: row_start = 8'd62;
-            5'd5: row_start = 8'd75;
-            5'd6: row_start = 8'd87;
-            5'd7: row_start = 8'd98;
-            5'd8: row_start = 8'd108;
-            5'd9: row_start = 8'd117;
-            5'd10: row_start = 8'd125;
-            5'd11: row_start = 8'd132;
-            5'd12: row_start = 8'd138;
-            5'd13: row_start = 8'd143;
-            5'd14: row_start = 8'd147;
-            5'd15: row_start = 8'd150;
-            default: row_start = 8'd152;
+            5'd0: row = {2'd0, 5'd0};
+            5'd1: row = {2'd0, 5'd17};
+            5'd2: row = {2'd1, 5'd10};
+            5'd3: row = {2'd2, 5'd2};
+            5'd4: row = {2'd2, 5'd16};
+            5'd5: row = {2'd3, 5'd6};
+            5'd6: row = {2'd3, 5'd18};
+            5'd7: row = {2'd0, 5'd6};
+            5'd8: row = {2'd0, 5'd16};
+            5'd9: row = {2'd1, 5'd2};
+            5'd10: row = {2'd1, 5'd10};
+            5'd11: row = {2'd1, 5'd17};
+            5'd12: row = {2'd2, 5'd0};
+            5'd13: row = {2'd2, 5'd5};
+            5'd14: row = {2'd2, 5'd9};
+            5'd15: row = {2'd2, 5'd12};
+            default: row = {2'd2, 5'd14};
         endcase
     end
 
-    // 23 scalars a word
-    logic [7:0] number;
-    logic [2:0] word;
-    logic [7:0] word_start;
+    logic [5:0] sum;
+    logic       wrap;
 
-    assign number = row_start + {3'd0, i};
-
-    always_comb begin
-        if (number >= 8'd138) begin
-            word = 3'd6;
-        end else if (number >= 8'd115) begin
-            word = 3'd5;
-        end else if (number >= 8'd92) begin
-            word = 3'd4;
-        end else if (number >= 8'd69) begin
-            word = 3'd3;
-        end else if (number >= 8'd46) begin
-            word = 3'd2;
-        end else if (number >= 8'd23) begin
-            word = 3'd1;
-        end else begin
-            word = 3'd0;
-        end
-    end
-
-    assign word_start = {5'd0, word} * 8'd23;
-    assign position = 5'(number - word_start);
-    assign slot = base + word[1:0];
+    assign sum = {1'b0, row[4:0]} + {1'b0, i};
+    assign wrap = sum >= 6'd23;
+    assign position = wrap ? 5'(sum - 6'd23) : sum[4:0];
+    assign slot = base + row[6:5] + {1'b0, wrap};
 
 endmodule

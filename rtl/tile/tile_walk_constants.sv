@@ -15,12 +15,18 @@ module tile_walk_constants (
     output logic [20:0]  base_step_j_x_q,
     output logic [20:0]  base_step_j_y_q,
     output logic [20:0]  base_step_j_z_q,
+    output logic [20:0]  base_step_jump_x_q,
+    output logic [20:0]  base_step_jump_y_q,
+    output logic [20:0]  base_step_jump_z_q,
     output logic [20:0]  direction_step_i_x_q,
     output logic [20:0]  direction_step_i_y_q,
     output logic [20:0]  direction_step_i_z_q,
     output logic [20:0]  direction_step_j_x_q,
     output logic [20:0]  direction_step_j_y_q,
     output logic [20:0]  direction_step_j_z_q,
+    output logic [20:0]  direction_step_jump_x_q,
+    output logic [20:0]  direction_step_jump_y_q,
+    output logic [20:0]  direction_step_jump_z_q,
     output logic [25:0]  tmin_q,
     output logic [25:0]  tmax_q
 );
@@ -47,12 +53,18 @@ module tile_walk_constants (
         base_step_j_x_q <= difference(next_base[139:120], next_base[19:0]);
         base_step_j_y_q <= difference(next_base[159:140], next_base[39:20]);
         base_step_j_z_q <= difference(next_base[179:160], next_base[59:40]);
+        base_step_jump_x_q <= difference(next_base[139:120], next_base[79:60]);
+        base_step_jump_y_q <= difference(next_base[159:140], next_base[99:80]);
+        base_step_jump_z_q <= difference(next_base[179:160], next_base[119:100]);
         direction_step_i_x_q <= difference(next_direction[79:60], next_direction[19:0]);
         direction_step_i_y_q <= difference(next_direction[99:80], next_direction[39:20]);
         direction_step_i_z_q <= difference(next_direction[119:100], next_direction[59:40]);
         direction_step_j_x_q <= difference(next_direction[139:120], next_direction[19:0]);
         direction_step_j_y_q <= difference(next_direction[159:140], next_direction[39:20]);
         direction_step_j_z_q <= difference(next_direction[179:160], next_direction[59:40]);
+        direction_step_jump_x_q <= difference(next_direction[139:120], next_direction[79:60]);
+        direction_step_jump_y_q <= difference(next_direction[159:140], next_direction[99:80]);
+        direction_step_jump_z_q <= difference(next_direction[179:160], next_direction[119:100]);
         tmin_q <= next_tmin;
         tmax_q <= next_tmax;
     end

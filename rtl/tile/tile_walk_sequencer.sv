@@ -12,6 +12,7 @@ module tile_walk_sequencer (
     // start conditions
     input  logic       pair_full,
     input  logic [2:0] next_words,
+    input  logic       next_arriving,
     input  logic [1:0] next_base,
     input  logic [2:0] walk_words,
     input  logic [1:0] walk_base,
@@ -19,10 +20,10 @@ module tile_walk_sequencer (
     output logic       start,
 
     // lane operations, one cycle after the decision
-    output logic [7:0] op_even_control_q,
+    output logic [7:0] op_even_control [6],
     output logic [1:0] op_even_slot_q,
     output logic [4:0] op_even_position_q,
-    output logic [7:0] op_odd_control_q,
+    output logic [7:0] op_odd_control [6],
     output logic [1:0] op_odd_slot_q,
     output logic [4:0] op_odd_position_q,
 
@@ -45,8 +46,7 @@ module tile_walk_sequencer (
     localparam logic [2:0] LANE_DEC   = 3'd2;
     localparam logic [2:0] LANE_JUMP  = 3'd3;
     localparam logic [2:0] LANE_ROW   = 3'd4;
-    localparam logic [2:0] LANE_LOAD  = 3'd5;
-    localparam logic [2:0] LANE_CROSS = 3'd6;
+    localparam logic [2:0] LANE_CROSS = 3'd5;
 
     // triangle vertex sources
     localparam logic [2:0] EVEN_CUR   = 3'd0;
@@ -112,8 +112,14 @@ module tile_walk_sequencer (
 
     assign advance = walking_q && (walk_words > strip_word_max);
 
-    // start of the next walk
-    assign start = pair_full && (next_words >= 3'd2) && result_free && (!walking_q || (advance && last_step));
+    // Start of the next walk. The word that arrives on the bus in this cycle counts,
+    // so start is late and only selects the registered operation at the end.
+    logic start_ready;
+    logic words_ready;
+
+    assign start_ready = pair_full && result_free && (!walking_q || (advance && last_step));
+    assign words_ready = (next_words >= 3'd2) || (next_words == 3'd1 && next_arriving);
+    assign start = start_ready && words_ready;
 
     // lane operations and triangle vertices of the step
     logic [2:0] even_kind;
@@ -172,33 +178,94 @@ module tile_walk_sequencer (
             even_kind = LANE_HOLD;
             odd_kind = LANE_HOLD;
         end
-        // Loading (0,0) of the next pair moves row 15 one place back in the odd lane.
-        if (start) begin
-            odd_kind = LANE_LOAD;
-            select_a = ODD_OLDEST;
-            select_b = ODD_PREV;
-        end
     end
 
-    // lane coordinates after the step
+    // Lane coordinates after the step, and their scalar addresses in the
+    // displacement buffer. The address of every step kind is formed from the
+    // registered coordinates, and the kind picks one at the end.
     logic [4:0] even_i_next;
     logic [4:0] even_j_next;
     logic [4:0] odd_i_next;
     logic [4:0] odd_j_next;
+    logic [1:0] even_slot;
+    logic [4:0] even_position;
+    logic [1:0] odd_slot;
+    logic [4:0] odd_position;
 
+    // even lane: i + 1, i - 1, i - 2 with j + 2, and the odd lane's (i + 1, j)
+    logic [4:0] even_step_i [4];
+    logic [4:0] even_step_j [4];
+    logic [1:0] even_step_slot [4];
+    logic [4:0] even_step_position [4];
+
+    assign even_step_i[0] = even_i_q + 5'd1;
+    assign even_step_j[0] = even_j_q;
+    assign even_step_i[1] = even_i_q - 5'd1;
+    assign even_step_j[1] = even_j_q;
+    assign even_step_i[2] = even_i_q - 5'd2;
+    assign even_step_j[2] = even_j_q + 5'd2;
+    assign even_step_i[3] = odd_i_q + 5'd1;
+    assign even_step_j[3] = odd_j_q;
+
+    // odd lane: i + 1, i - 1, j + 2 and j + 1
+    logic [4:0] odd_step_i [4];
+    logic [4:0] odd_step_j [4];
+    logic [1:0] odd_step_slot [4];
+    logic [4:0] odd_step_position [4];
+
+    assign odd_step_i[0] = odd_i_q + 5'd1;
+    assign odd_step_j[0] = odd_j_q;
+    assign odd_step_i[1] = odd_i_q - 5'd1;
+    assign odd_step_j[1] = odd_j_q;
+    assign odd_step_i[2] = odd_i_q;
+    assign odd_step_j[2] = odd_j_q + 5'd2;
+    assign odd_step_i[3] = odd_i_q;
+    assign odd_step_j[3] = odd_j_q + 5'd1;
+
+    for (genvar k = 0; k < 4; k++) begin : g_address
+        tile_scalar_address u_even (
+            .i        (even_step_i[k]),
+            .j        (even_step_j[k]),
+            .base     (walk_base),
+            .slot     (even_step_slot[k]),
+            .position (even_step_position[k])
+        );
+
+        tile_scalar_address u_odd (
+            .i        (odd_step_i[k]),
+            .j        (odd_step_j[k]),
+            .base     (walk_base),
+            .slot     (odd_step_slot[k]),
+            .position (odd_step_position[k])
+        );
+    end
+
+    // A lane that holds reads no scalar, so its address is left as that of i + 1.
     always_comb begin
         even_i_next = even_i_q;
         even_j_next = even_j_q;
+        even_slot = even_step_slot[0];
+        even_position = even_step_position[0];
         case (even_kind)
-            LANE_INC: even_i_next = even_i_q + 5'd1;
-            LANE_DEC: even_i_next = even_i_q - 5'd1;
+            LANE_INC: begin
+                even_i_next = even_step_i[0];
+            end
+            LANE_DEC: begin
+                even_i_next = even_step_i[1];
+                even_slot = even_step_slot[1];
+                even_position = even_step_position[1];
+            end
             LANE_JUMP: begin
-                even_i_next = even_i_q - 5'd2;
-                even_j_next = even_j_q + 5'd2;
+                even_i_next = even_step_i[2];
+                even_j_next = even_step_j[2];
+                even_slot = even_step_slot[2];
+                even_position = even_step_position[2];
             end
             LANE_CROSS: begin
-                even_i_next = odd_i_q + 5'd1;
-                even_j_next = odd_j_q;
+                even_i_next = even_step_i[3];
+                even_j_next = even_step_j[3];
+                even_slot = even_step_slot[3];
+                even_position = even_step_position[3];
             end
             default: ;
         endcase
@@ -207,43 +274,30 @@ module tile_walk_sequencer (
     always_comb begin
         odd_i_next = odd_i_q;
         odd_j_next = odd_j_q;
+        odd_slot = odd_step_slot[0];
+        odd_position = odd_step_position[0];
         case (odd_kind)
-            LANE_INC: odd_i_next = odd_i_q + 5'd1;
-            LANE_DEC: odd_i_next = odd_i_q - 5'd1;
-            LANE_JUMP: odd_j_next = odd_j_q + 5'd2;
-            LANE_ROW: odd_j_next = odd_j_q + 5'd1;
-            LANE_LOAD: begin
-                odd_i_next = 5'd0;
-                odd_j_next = 5'd0;
+            LANE_INC: begin
+                odd_i_next = odd_step_i[0];
+            end
+            LANE_DEC: begin
+                odd_i_next = odd_step_i[1];
+                odd_slot = odd_step_slot[1];
+                odd_position = odd_step_position[1];
+            end
+            LANE_JUMP: begin
+                odd_j_next = odd_step_j[2];
+                odd_slot = odd_step_slot[2];
+                odd_position = odd_step_position[2];
+            end
+            LANE_ROW: begin
+                odd_j_next = odd_step_j[3];
+                odd_slot = odd_step_slot[3];
+                odd_position = odd_step_position[3];
             end
             default: ;
         endcase
     end
-
-    // scalar addresses in the displacement buffer
-    logic [1:0] even_slot;
-    logic [4:0] even_position;
-    logic [1:0] odd_slot;
-    logic [4:0] odd_position;
-    logic [1:0] odd_base;
-
-    assign odd_base = (odd_kind == LANE_LOAD) ? next_base : walk_base;
-
-    tile_scalar_address u_even_address (
-        .i         (even_i_next),
-        .j         (even_j_next),
-        .base      (walk_base),
-        .slot      (even_slot),
-        .position  (even_position)
-    );
-
-    tile_scalar_address u_odd_address (
-        .i         (odd_i_next),
-        .j         (odd_j_next),
-        .base      (odd_base),
-        .slot      (odd_slot),
-        .position  (odd_position)
-    );
 
     // micro-triangle index 32j - j*j + k
     logic [7:0] strip_base;
@@ -314,8 +368,8 @@ module tile_walk_sequencer (
             end
             even_i_q <= even_i_next;
             even_j_q <= even_j_next;
-            odd_i_q <= odd_i_next;
-            odd_j_q <= odd_j_next;
+            odd_i_q <= start ? 5'd0 : odd_i_next;
+            odd_j_q <= start ? 5'd0 : odd_j_next;
             if (advance || start) begin
                 drain_q <= DRAIN_CYCLES;
             end else if (drain_q != 4'd0) begin
@@ -325,51 +379,64 @@ module tile_walk_sequencer (
         end
     end
 
-    // Lane controls, decoded here so that the accumulate loop only selects:
-    // [0] move, [1] load, [2] from the other lane, [3] i + 1, [4] i - 1, [5] i - 2,
-    // [6] j + 1, [7] j + 2.
-    function automatic logic [7:0] lane_control(input logic [2:0] kind);
+    // Lane controls, decoded here so that the accumulate loop only selects. The
+    // accumulators take [0] move, [1] load, [2] from the other lane, [3] i + 1,
+    // [4] i - 1, [5] i - 2 and j + 2, [6] j + 1, [7] j + 2. The even lane registers
+    // bits 0 and 2 to 5, the odd lane bits 0, 1, 3, 4, 6 and 7, and every
+    // accumulator of a lane has its own copy, to keep the accumulate loop's fan-out
+    // low. Loading (0,0) of the next pair reads its word 0 and moves row 15 one
+    // place back in the odd lane.
+    function automatic logic [4:0] even_control(input logic [2:0] kind);
         case (kind)
-            LANE_INC: return 8'b0000_1001;
-            LANE_DEC: return 8'b0001_0001;
-            LANE_JUMP: return 8'b1010_0001;
-            LANE_ROW: return 8'b0100_0001;
-            LANE_LOAD: return 8'b0000_0010;
-            LANE_CROSS: return 8'b0000_1101;
-            default: return 8'b0000_0000;
+            LANE_INC: return 5'b0_0101;
+            LANE_DEC: return 5'b0_1001;
+            LANE_JUMP: return 5'b1_0001;
+            LANE_CROSS: return 5'b0_0111;
+            default: return 5'b0_0000;
         endcase
     endfunction
 
-    // The even lane jumps by two rows back two places in i, the odd lane straight up.
-    logic [7:0] odd_control;
+    function automatic logic [5:0] odd_control(input logic [2:0] kind);
+        case (kind)
+            LANE_INC: return 6'b00_0101;
+            LANE_DEC: return 6'b00_1001;
+            LANE_JUMP: return 6'b10_0001;
+            LANE_ROW: return 6'b01_0001;
+            default: return 6'b00_0000;
+        endcase
+    endfunction
 
-    always_comb begin
-        odd_control = lane_control(odd_kind);
-        if (odd_kind == LANE_JUMP) begin
-            odd_control = 8'b1000_0001;
+    logic [4:0] op_even_control_q [6];
+    logic [5:0] op_odd_control_q [6];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            for (int k = 0; k < 6; k++) begin
+                op_even_control_q[k] <= 5'd0;
+                op_odd_control_q[k] <= 6'd0;
+            end
+            op_triangle_valid_q <= 1'b0;
+        end else begin
+            for (int k = 0; k < 6; k++) begin
+                op_even_control_q[k] <= even_control(even_kind);
+                op_odd_control_q[k] <= start ? 6'b00_0010 : odd_control(odd_kind);
+            end
+            op_triangle_valid_q <= advance;
         end
     end
 
-    // registered operation
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            op_even_control_q <= 8'd0;
-            op_odd_control_q <= 8'd0;
-            op_triangle_valid_q <= 1'b0;
-        end else begin
-            op_even_control_q <= lane_control(even_kind);
-            op_odd_control_q <= odd_control;
-            op_triangle_valid_q <= advance;
-        end
+    for (genvar k = 0; k < 6; k++) begin : g_control
+        assign op_even_control[k] = {2'b00, op_even_control_q[k][4:1], 1'b0, op_even_control_q[k][0]};
+        assign op_odd_control[k] = {op_odd_control_q[k][5:4], 1'b0, op_odd_control_q[k][3:2], 1'b0, op_odd_control_q[k][1:0]};
     end
 
     always_ff @(posedge clk) begin
         op_even_slot_q <= even_slot;
         op_even_position_q <= even_position;
-        op_odd_slot_q <= odd_slot;
-        op_odd_position_q <= odd_position;
-        op_select_a_q <= select_a;
-        op_select_b_q <= select_b;
+        op_odd_slot_q <= start ? next_base : odd_slot;
+        op_odd_position_q <= start ? 5'd0 : odd_position;
+        op_select_a_q <= start ? ODD_OLDEST : select_a;
+        op_select_b_q <= start ? ODD_PREV : select_b;
         op_select_c_q <= select_c;
         op_index_q <= strip_base + {3'd0, position_q};
         op_tag_q <= tag_q;
