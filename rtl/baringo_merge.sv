@@ -169,11 +169,12 @@ module baringo_merge (
   logic       busy;
   logic [3:0] step;
   logic       finish;
-  logic       result_free;
   logic       advance;
 
-  assign result_free = ~res_valid | res_ready;
-  assign finish = busy & (step == 4'd8) & result_free;
+  // A result is written only into an empty result register, so res_ready, which arrives late in the
+  // cycle, steers only res_valid and the transfer pulse. A result that finishes in the cycle of a
+  // transfer waits one cycle, which the divider's ten cycles per result easily absorb.
+  assign finish = busy & (step == 4'd8) & ~res_valid;
   assign load = ~busy & head_valid & |(entry_ready & head_select);
   assign pop = load;
   assign advance = busy & (step != 4'd0) & (step != 4'd8);
