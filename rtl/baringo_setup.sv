@@ -4,7 +4,8 @@
 // to 7 of a pair, so a new pair can start every eight cycles. The operands of cycle k + 1 are chosen
 // in cycle k into operand registers; only the adders of cycle 0 read the ports. Exponents are folded
 // into a running maximum as results arrive, the values are truncated in cycle 11 and the beats are
-// valid in cycle 12.
+// valid in cycle 12. The request must be held from the cycle before in_valid rises, as the request
+// register in front of this unit does, because the z-axis selects of cycle 0 are registered from it.
 module baringo_setup (
   input  logic         clk,
   input  logic         rst_n,
@@ -95,20 +96,33 @@ module baringo_setup (
     end
   endfunction
 
-  // Pair phase, one bit per cycle of the schedule
+  // Pair phase, one bit per cycle of the schedule. in_ready stands for no pair in cycles 1 to 7 and
+  // is a register of its own, with copies for the wide selects of cycle 0.
   logic        start;
   logic [11:1] phase;
+  logic        ready_next;
+  logic [2:0]  ready_add;
+  logic        ready_operand;
+  logic [2:0]  ready_hold;
 
   assign start = in_valid & in_ready;
-  assign in_ready = ~|phase[7:1];
+  assign ready_next = ~start & ~|phase[6:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= '0;
       out_valid <= 1'b0;
+      in_ready <= 1'b1;
+      ready_add <= '1;
+      ready_operand <= 1'b1;
+      ready_hold <= '1;
     end else begin
       phase <= {phase[10:1], start};
       out_valid <= phase[11];
+      in_ready <= ready_next;
+      ready_add <= {3{ready_next}};
+      ready_operand <= ready_next;
+      ready_hold <= {3{ready_next}};
     end
   end
 
@@ -138,7 +152,6 @@ module baringo_setup (
   logic [95:0]  corner_dir [3];
   logic [31:0]  base_x [3];
   logic [31:0]  base_y [3];
-  logic [31:0]  base_z [3];
   logic [31:0]  dir_x [3];
   logic [31:0]  dir_y [3];
   logic [31:0]  dir_z [3];
@@ -150,10 +163,21 @@ module baringo_setup (
   assign corner_dir[1] = in_corner1[191:96];
   assign corner_dir[2] = in_corner2[191:96];
 
+  // z-axis operands of cycle 0, registered from the request held before in_valid: the origin's z
+  // and a one-hot copy of kz for each adder
+  logic [31:0] port_origin_z;
+  logic [2:0]  port_axis_z [3];
+
+  always_ff @(posedge clk) begin
+    port_origin_z <= origin_z;
+    for (int u = 0; u < 3; u++) begin
+      port_axis_z[u] <= {axis_z[1], axis_z == 2'd1, axis_z == 2'd0};
+    end
+  end
+
   for (genvar c = 0; c < 3; c++) begin : g_permute
     assign base_x[c] = pick_axis(corner_base[c], axis_x);
     assign base_y[c] = pick_axis(corner_base[c], axis_y);
-    assign base_z[c] = pick_axis(corner_base[c], axis_z);
     assign dir_x[c] = pick_axis(corner_dir[c], axis_x);
     assign dir_y[c] = pick_axis(corner_dir[c], axis_y);
     assign dir_z[c] = pick_axis(corner_dir[c], axis_z);
@@ -177,22 +201,26 @@ module baringo_setup (
   logic [19:0] hold_ray_id;
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (in_valid & ready_hold[0]) begin
       hold_origin_x <= origin_x;
       hold_origin_y <= origin_y;
       hold_shear_x <= shear_x;
       hold_shear_y <= shear_y;
       hold_shear_z <= shear_z;
-      hold_base_y1 <= base_y[1];
-      hold_base_x2 <= base_x[2];
-      hold_base_y2 <= base_y[2];
-      hold_dir_x <= dir_x;
-      hold_dir_y <= dir_y;
-      hold_dir_z <= dir_z;
       hold_tmin <= in_req[223:192];
       hold_tmax <= in_req[255:224];
       hold_slot <= in_req[267:262];
       hold_ray_id <= in_req[287:268];
+    end
+    if (in_valid & ready_hold[1]) begin
+      hold_base_y1 <= base_y[1];
+      hold_base_x2 <= base_x[2];
+      hold_base_y2 <= base_y[2];
+      hold_dir_z <= dir_z;
+    end
+    if (in_valid & ready_hold[2]) begin
+      hold_dir_x <= dir_x;
+      hold_dir_y <= dir_y;
     end
   end
 
@@ -252,7 +280,7 @@ module baringo_setup (
       next_mul_b[u] = 32'd0;
     end
     unique case (1'b1)
-      in_ready: begin
+      ready_operand: begin
         next_add_a[0] = base_x[0];
         next_add_b[0] = origin_x;
         next_add_a[1] = base_y[0];
@@ -342,16 +370,16 @@ module baringo_setup (
   end
 
   always_comb begin
-    if (in_ready) begin
-      add_a[0] = base_z[0];
-      add_b[0] = origin_z;
-      add_a[1] = base_z[1];
-      add_b[1] = origin_z;
-      add_a[2] = base_z[2];
-      add_b[2] = origin_z;
-    end else begin
-      add_a = operand_add_a;
-      add_b = operand_add_b;
+    for (int u = 0; u < 3; u++) begin
+      if (ready_add[u]) begin
+        add_a[u] = (corner_base[u][31:0] & {32{port_axis_z[u][0]}})
+                 | (corner_base[u][63:32] & {32{port_axis_z[u][1]}})
+                 | (corner_base[u][95:64] & {32{port_axis_z[u][2]}});
+        add_b[u] = port_origin_z;
+      end else begin
+        add_a[u] = operand_add_a[u];
+        add_b[u] = operand_add_b[u];
+      end
     end
   end
 
