@@ -12,6 +12,8 @@
     "rtl/tile/tile_triangle_register.sv",
     "rtl/tile/tile_edge_unit.sv",
     "rtl/tile/tile_depth_range.sv",
+    "rtl/tile/tile_carry_save.sv",
+    "rtl/tile/tile_cross_compare.sv",
     "rtl/tile/tile_closest_hit.sv",
     "rtl/tile/tile_result_sender.sv",
     "rtl/tile/baringo_tile.sv"
