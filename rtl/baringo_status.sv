@@ -91,11 +91,18 @@ module baringo_status (
     logic [2:0]  fills_carry;
     logic [3:0]  pairs_step;
     logic [3:0]  fills_step;
+    logic [2:0]  pairs_carry_next;
+    logic [2:0]  fills_carry_next;
     logic [5:0]  in_flight_shown;
     logic        idle;
 
     assign pairs_step = {pairs_carry, result_seen};
     assign fills_step = {fills_carry, fill_seen};
+
+    for (genvar b = 0; b < 3; b++) begin : g_carry
+        assign pairs_carry_next[b] = pairs_step[b] & (pairs_done[8*b +: 8] == 8'hff);
+        assign fills_carry_next[b] = fills_step[b] & (fills_done[8*b +: 8] == 8'hff);
+    end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -114,10 +121,8 @@ module baringo_status (
                     fills_done[8*b +: 8] <= fills_done[8*b +: 8] + 8'd1;
                 end
             end
-            for (int b = 0; b < 3; b++) begin
-                pairs_carry[b] <= pairs_step[b] & (pairs_done[8*b +: 8] == 8'hff);
-                fills_carry[b] <= fills_step[b] & (fills_done[8*b +: 8] == 8'hff);
-            end
+            pairs_carry <= pairs_carry_next;
+            fills_carry <= fills_carry_next;
         end
     end
 
@@ -127,7 +132,9 @@ module baringo_status (
     // status send
     logic       status_ack_sync;
     logic [3:0] settle;
-    logic       status_free;
+    logic       toggle_next;
+    logic       free_next;
+    logic [1:0] status_free;
 
     sync_2ff u_status_ack_sync (
         .clk (clk),
@@ -138,26 +145,33 @@ module baringo_status (
     // After a reset the toggle may have stepped back under the fabric side's synchronizer. The copy
     // is held for 16 cycles, longer than that side takes to see the step and answer, before it is
     // loaded again.
-    assign status_free = (status_ack_sync == status_toggle) & (settle == 4'd15)
-                       & ~(|pairs_carry) & ~(|fills_carry);
+    // The send decision is registered, in two copies for the wide word, from the next values of the
+    // toggle, the settle count and the carries. It compares the acknowledge of this cycle with the
+    // next toggle, which only answers one cycle later than a compare in the cycle of the send.
+    assign toggle_next = status_toggle ^ status_free[0];
+    assign free_next = (status_ack_sync == toggle_next) & (settle >= 4'd14)
+                     & ~(|pairs_carry_next) & ~(|fills_carry_next);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             status_toggle <= 1'b0;
             settle <= 4'd0;
+            status_free <= '0;
         end else begin
             if (settle != 4'd15) begin
                 settle <= settle + 4'd1;
             end
-            if (status_free) begin
-                status_toggle <= ~status_toggle;
-            end
+            status_toggle <= toggle_next;
+            status_free <= {2{free_next}};
         end
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && status_free) begin
-            status_word <= {fills_done, pairs_done, fill_active, in_flight_shown, idle};
+        if (rst_n && status_free[0]) begin
+            status_word[35:0] <= {pairs_done[27:0], fill_active, in_flight_shown, idle};
+        end
+        if (rst_n && status_free[1]) begin
+            status_word[71:36] <= {fills_done, pairs_done[31:28]};
         end
     end
 
