@@ -1,12 +1,14 @@
 // One digit of restoring division in radix 2^Bits. The shifted partial remainder is compared with
 // every multiple of the divisor at once, and the largest multiple that fits is subtracted. A partial
 // remainder equal to the divisor gives the largest digit and keeps the remainder, so such a quotient
-// saturates to all ones.
+// saturates to all ones. The partial remainder comes in Copies equal register copies, each read by
+// a share of the compares, to keep the fan-out of every register bit small.
 module divider_digit #(
   parameter int Width = 18,
-  parameter int Bits = 2
+  parameter int Bits = 2,
+  parameter int Copies = 1
 ) (
-  input  logic [Width-1:0]                      partial,
+  input  logic [Copies*Width-1:0]               partial,
   input  logic [((1<<Bits)-1)*(Width+Bits)-1:0] multiples,
   output logic [Bits-1:0]                       digit,
   output logic [Width-1:0]                      remainder
@@ -15,18 +17,18 @@ module divider_digit #(
   localparam int Count = (1 << Bits) - 1;
   localparam int Wide = Width + Bits;
 
-  logic [Wide-1:0]  shifted;
   logic [Wide:0]    difference [Count+1];
   logic [Count+1:0] fits;
   logic [Count:0]   chosen;
 
-  assign shifted = {partial, Bits'(0)};
-  assign difference[0] = {1'b0, shifted};
+  assign difference[0] = {1'b0, partial[Width-1:0], Bits'(0)};
   assign fits[0] = 1'b1;
   assign fits[Count+1] = 1'b0;
 
   for (genvar k = 1; k <= Count; k++) begin : g_compare
-    assign difference[k] = {1'b0, shifted} - {1'b0, multiples[(k-1)*Wide +: Wide]};
+    localparam int Copy = (k - 1) % Copies;
+
+    assign difference[k] = {1'b0, partial[Copy*Width +: Width], Bits'(0)} - {1'b0, multiples[(k-1)*Wide +: Wide]};
     assign fits[k] = ~difference[k][Wide];
   end
 

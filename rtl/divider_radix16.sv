@@ -1,7 +1,9 @@
 // Radix-16 restoring divider for a dividend below the divisor. The cycle after the load forms the
 // fifteen multiples of the divisor, and each advance after that adds four quotient bits from fifteen
 // parallel compares. After QuotientWidth / 4 advances the quotient register holds
-// floor(dividend * 16^k / divisor), and the remainder flag gives the sticky bit for rounding.
+// floor(dividend * 16^k / divisor), and the remainder flag gives the sticky bit for rounding. The
+// remainder and the divisor are kept in three equal copies, each read by five of the compares or
+// multiples, so no register bit drives more than a few gates.
 module divider_radix16 #(
   parameter int Width = 29,
   parameter int QuotientWidth = 28
@@ -16,22 +18,24 @@ module divider_radix16 #(
 );
 
   localparam int Wide = Width + 4;
+  localparam int Copies = 3;
 
-  logic [Width-1:0]   remainder;
-  logic [Width-1:0]   held_divisor;
-  logic [15*Wide-1:0] multiples;
-  logic [3:0]         digit;
-  logic [Width-1:0]   remainder_next;
+  logic [Copies*Width-1:0] remainder;
+  logic [Copies*Width-1:0] held_divisor;
+  logic [15*Wide-1:0]      multiples;
+  logic [3:0]              digit;
+  logic [Width-1:0]        remainder_next;
 
   always_ff @(posedge clk) begin
     for (int k = 1; k <= 15; k++) begin
-      multiples[(k-1)*Wide +: Wide] <= Wide'(held_divisor) * Wide'(k);
+      multiples[(k-1)*Wide +: Wide] <= Wide'(held_divisor[((k-1)%Copies)*Width +: Width]) * Wide'(k);
     end
   end
 
   divider_digit #(
-    .Width (Width),
-    .Bits  (4)
+    .Width  (Width),
+    .Bits   (4),
+    .Copies (Copies)
   ) u_digit (
     .partial   (remainder),
     .multiples (multiples),
@@ -41,15 +45,15 @@ module divider_radix16 #(
 
   always_ff @(posedge clk) begin
     if (load) begin
-      remainder <= dividend;
-      held_divisor <= divisor;
+      remainder <= {Copies{dividend}};
+      held_divisor <= {Copies{divisor}};
       quotient <= '0;
     end else if (advance) begin
-      remainder <= remainder_next;
+      remainder <= {Copies{remainder_next}};
       quotient <= {quotient[QuotientWidth-5:0], digit};
     end
   end
 
-  assign remainder_nonzero = (remainder != '0);
+  assign remainder_nonzero = (remainder[Width-1:0] != '0);
 
 endmodule

@@ -2,7 +2,8 @@
 // times the divisor, and each advance after that adds two quotient bits. The quotient including the
 // digit of the current cycle is given combinationally, so the last digit can go straight into a
 // result register: after QuotientWidth / 2 - 1 advances quotient_next is
-// floor(dividend * 4^k / divisor), saturated to all ones when the dividend equals the divisor.
+// floor(dividend * 4^k / divisor), saturated to all ones when the dividend equals the divisor. The
+// remainder is kept in two equal copies, so that each register bit drives fewer compares.
 module divider_radix4 #(
   parameter int Width = 18,
   parameter int QuotientWidth = 16
@@ -16,21 +17,24 @@ module divider_radix4 #(
 );
 
   localparam int Wide = Width + 2;
+  localparam int Copies = 2;
 
-  logic [Width-1:0]         remainder;
+  logic [Copies*Width-1:0]  remainder;
   logic [Width-1:0]         held_divisor;
+  logic [Width-1:0]         triple_divisor;
   logic [Wide-1:0]          triple;
   logic [QuotientWidth-3:0] quotient;
   logic [1:0]               digit;
   logic [Width-1:0]         remainder_next;
 
   always_ff @(posedge clk) begin
-    triple <= {2'b00, held_divisor} + {1'b0, held_divisor, 1'b0};
+    triple <= {2'b00, triple_divisor} + {1'b0, triple_divisor, 1'b0};
   end
 
   divider_digit #(
-    .Width (Width),
-    .Bits  (2)
+    .Width  (Width),
+    .Bits   (2),
+    .Copies (Copies)
   ) u_digit (
     .partial   (remainder),
     .multiples ({triple, 1'b0, held_divisor, 1'b0, 2'b00, held_divisor}),
@@ -42,11 +46,12 @@ module divider_radix4 #(
 
   always_ff @(posedge clk) begin
     if (load) begin
-      remainder <= dividend;
+      remainder <= {Copies{dividend}};
       held_divisor <= divisor;
+      triple_divisor <= divisor;
       quotient <= '0;
     end else if (advance) begin
-      remainder <= remainder_next;
+      remainder <= {Copies{remainder_next}};
       quotient <= quotient_next[QuotientWidth-3:0];
     end
   end
