@@ -88,6 +88,15 @@ module baringo_dispatch (
         return pick;
     endfunction
 
+    // the picks g after which tile first comes before tile second in the rotation
+    function automatic logic [11:0] ahead_after(input int first, input int second);
+        logic [11:0] picks;
+        for (int g = 0; g < 12; g++) begin
+            picks[g] = ((first + 11 - g) % 12) < ((second + 11 - g) % 12);
+        end
+        return picks;
+    endfunction
+
     function automatic logic [3:0] tile_index(input logic [11:0] onehot);
         logic [3:0] index;
         index = 4'd0;
@@ -133,7 +142,7 @@ module baringo_dispatch (
     logic [3:0]   queued_tile [2];
     logic [2:0]   queued_word [2];
     logic [5:0]   queued_slot [2];
-    logic [11:0]  after_last_word;
+    logic [11:0]  word_ahead [12];
 
     // launch pipeline
     logic         fast_pending;
@@ -278,17 +287,33 @@ module baringo_dispatch (
         end
     end
 
-    assign word_grant = rotate_pick(eligible, after_last_word);
+    // The rotation is kept as a matrix: word_ahead[j][i] says that tile i comes before tile j, counting
+    // from the tile after the last pick. A tile is granted when no eligible tile is ahead of it, which
+    // takes two gate levels instead of a priority chain.
+    always_comb begin
+        for (int j = 0; j < 12; j++) begin
+            word_grant[j] = eligible[j] & ~(|(eligible & word_ahead[j]));
+        end
+    end
+
     assign pick = ~queued_valid[1] & ~(queued_valid[0] & pick_held) & (|eligible);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pick_held <= 1'b0;
-            after_last_word <= '1;
+            for (int j = 0; j < 12; j++) begin
+                for (int i = 0; i < 12; i++) begin
+                    word_ahead[j][i] <= (i < j);
+                end
+            end
         end else begin
             pick_held <= pick;
             if (pick_held) begin
-                after_last_word <= from_lowest(grant_held) << 1;
+                for (int j = 0; j < 12; j++) begin
+                    for (int i = 0; i < 12; i++) begin
+                        word_ahead[j][i] <= |(grant_held & ahead_after(i, j));
+                    end
+                end
             end
         end
     end
@@ -563,25 +588,26 @@ module baringo_dispatch (
     assign pairs_present = (entry_state[0] != FREE) | (entry_state[1] != FREE) | queued_valid[0]
                          | (|cur_valid) | (|nxt_valid);
 
-    // pairs still to read words from the fill's slot, against a local copy of the slot
-    logic [5:0] fill_slot_copy;
+    // Pairs still to read words from the fill's slot, against local copies of the slot: one for the
+    // staging entries and the word queue, and one for each half of the tiles' current and next streams.
+    logic [5:0] fill_slot_copy [5];
     logic       reader_found;
 
     always_comb begin
         reader_found = 1'b0;
         for (int i = 0; i < 2; i++) begin
-            if (entry_state[i] != FREE && entry_slot[i] == fill_slot_copy) begin
+            if (entry_state[i] != FREE && entry_slot[i] == fill_slot_copy[0]) begin
                 reader_found = 1'b1;
             end
-            if (queued_valid[i] && queued_slot[i] == fill_slot_copy) begin
+            if (queued_valid[i] && queued_slot[i] == fill_slot_copy[0]) begin
                 reader_found = 1'b1;
             end
         end
         for (int t = 0; t < 12; t++) begin
-            if (cur_valid[t] && cur_slot[t] == fill_slot_copy) begin
+            if (cur_valid[t] && cur_slot[t] == fill_slot_copy[1 + t / 6]) begin
                 reader_found = 1'b1;
             end
-            if (nxt_valid[t] && nxt_slot[t] == fill_slot_copy) begin
+            if (nxt_valid[t] && nxt_slot[t] == fill_slot_copy[3 + t / 6]) begin
                 reader_found = 1'b1;
             end
         end
@@ -589,10 +615,14 @@ module baringo_dispatch (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            fill_slot_copy <= 6'd0;
+            for (int i = 0; i < 5; i++) begin
+                fill_slot_copy[i] <= 6'd0;
+            end
             reader_on_fill_slot <= 1'b0;
         end else begin
-            fill_slot_copy <= fill_slot;
+            for (int i = 0; i < 5; i++) begin
+                fill_slot_copy[i] <= fill_slot;
+            end
             reader_on_fill_slot <= reader_found;
         end
     end
