@@ -58,21 +58,32 @@ module fp32_add (
 
   // Order by exponent
   logic [8:0] diff_ab;
-  logic [7:0] diff_ba;
+  logic [4:0] diff_ba;
   logic       a_exp_larger;
-  logic [7:0] shift;
+  logic [4:0] shift;
 
   assign diff_ab = {1'b0, exp_a} - {1'b0, exp_b};
-  assign diff_ba = exp_b - exp_a;
+  assign diff_ba = exp_b[4:0] - exp_a[4:0];
   assign a_exp_larger = ~diff_ab[8];
-  assign shift = a_exp_larger ? diff_ab[7:0] : diff_ba;
+  assign shift = a_exp_larger ? diff_ab[4:0] : diff_ba;
 
-  // First stage register
+  // The near and shift-out flags are read from the signed difference, so they do not wait for the
+  // order of the operands.
+  logic near;
+  logic shift_out;
+
+  assign near = (sign_a ^ sign_b) & ((diff_ab[8:1] == 8'd0) | (diff_ab == 9'h1ff));
+  assign shift_out = diff_ab[8] ? (diff_ab[7:0] <= 8'd230) : (diff_ab[7:0] >= 8'd26);
+
+  // First stage register, with copies of the shift and its flags for the wide selects behind them
   logic        s1_sub;
   logic        s1_near;
   logic        s1_odd;
+  logic        s1_odd_copy;
   logic        s1_shift_out;
+  logic        s1_shift_out_copy;
   logic [4:0]  s1_shift;
+  logic [4:0]  s1_shift_copy;
   logic [23:0] s1_big_sig;
   logic [23:0] s1_small_sig;
   logic [7:0]  s1_big_exp;
@@ -82,10 +93,13 @@ module fp32_add (
 
   always_ff @(posedge clk) begin
     s1_sub <= sign_a ^ sign_b;
-    s1_near <= (sign_a ^ sign_b) & (shift[7:1] == 7'd0);
-    s1_odd <= shift[0];
-    s1_shift_out <= (shift[7:5] != 3'd0) | (shift[4:0] >= 5'd26);
-    s1_shift <= shift[4:0];
+    s1_near <= near;
+    s1_odd <= diff_ab[0];
+    s1_odd_copy <= diff_ab[0];
+    s1_shift_out <= shift_out;
+    s1_shift_out_copy <= shift_out;
+    s1_shift <= shift;
+    s1_shift_copy <= shift;
     s1_big_sig <= a_exp_larger ? sig_a : sig_b;
     s1_small_sig <= a_exp_larger ? sig_b : sig_a;
     s1_big_exp <= a_exp_larger ? exp_a : exp_b;
@@ -102,7 +116,7 @@ module fp32_add (
 
   assign small_ext = {s1_small_sig, 2'b00};
   assign aligned = s1_shift_out ? 26'd0 : (small_ext >> s1_shift);
-  assign lost_mask = s1_shift_out ? {26{1'b1}} : ~({26{1'b1}} << s1_shift);
+  assign lost_mask = s1_shift_out_copy ? {26{1'b1}} : ~({26{1'b1}} << s1_shift_copy);
   assign aligned_sticky = |(small_ext & lost_mask);
 
   // Far path sum and normalization
@@ -139,7 +153,7 @@ module fp32_add (
   logic        near_swap;
   logic [24:0] near_diff;
 
-  assign near_forward = {1'b0, s1_big_sig, 1'b0} - (s1_odd ? {2'b00, s1_small_sig} : {1'b0, s1_small_sig, 1'b0});
+  assign near_forward = {1'b0, s1_big_sig, 1'b0} - (s1_odd_copy ? {2'b00, s1_small_sig} : {1'b0, s1_small_sig, 1'b0});
   assign near_backward = {s1_small_sig, 1'b0} - {s1_big_sig, 1'b0};
   assign near_swap = ~s1_odd & near_forward[25];
   assign near_diff = near_swap ? near_backward : near_forward[24:0];
