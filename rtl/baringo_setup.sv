@@ -444,6 +444,7 @@ module baringo_setup (
   logic [2:0] written_mul_final;
   logic       first_fold;
   logic [7:0] shared_exp;
+  logic [7:0] exponent_copy [4];
   logic [55:0] fold_inputs;
 
   always_ff @(posedge clk) begin
@@ -467,6 +468,9 @@ module baringo_setup (
   always_ff @(posedge clk) begin
     if (|phase[10:7]) begin
       shared_exp <= largest(fold_inputs);
+      for (int i = 0; i < 4; i++) begin
+        exponent_copy[i] <= largest(fold_inputs);
+      end
     end
   end
 
@@ -488,26 +492,26 @@ module baringo_setup (
   // Truncation and output registers
   always_ff @(posedge clk) begin
     if (phase[11]) begin
-      out_beat0[19:0] <= quantize(ray_base_x[0], shared_exp);
-      out_beat0[39:20] <= quantize(ray_base_y[0], shared_exp);
-      out_beat0[59:40] <= quantize(ray_base_z[0], shared_exp);
-      out_beat0[79:60] <= quantize(ray_base_x[1], shared_exp);
-      out_beat0[99:80] <= quantize(ray_base_y[1], shared_exp);
-      out_beat0[119:100] <= quantize(ray_base_z[1], shared_exp);
-      out_beat0[139:120] <= quantize(ray_base_x[2], shared_exp);
-      out_beat0[159:140] <= quantize(ray_base_y[2], shared_exp);
-      out_beat0[179:160] <= quantize(ray_base_z[2], shared_exp);
-      out_beat0[205:180] <= convert_t(late_tmin, shared_exp);
-      out_beat0[231:206] <= convert_t(late_tmax, shared_exp);
-      out_beat1[19:0] <= quantize(ray_dir_x[0], shared_exp);
-      out_beat1[39:20] <= quantize(ray_dir_y[0], shared_exp);
-      out_beat1[59:40] <= quantize(ray_dir_z[0], shared_exp);
-      out_beat1[79:60] <= quantize(ray_dir_x[1], shared_exp);
-      out_beat1[99:80] <= quantize(ray_dir_y[1], shared_exp);
-      out_beat1[119:100] <= quantize(ray_dir_z[1], shared_exp);
-      out_beat1[139:120] <= quantize(ray_dir_x[2], shared_exp);
-      out_beat1[159:140] <= quantize(ray_dir_y[2], shared_exp);
-      out_beat1[179:160] <= quantize(ray_dir_z[2], shared_exp);
+      out_beat0[19:0] <= quantize(ray_base_x[0], exponent_copy[0]);
+      out_beat0[39:20] <= quantize(ray_base_y[0], exponent_copy[0]);
+      out_beat0[59:40] <= quantize(ray_base_z[0], exponent_copy[0]);
+      out_beat0[79:60] <= quantize(ray_base_x[1], exponent_copy[0]);
+      out_beat0[99:80] <= quantize(ray_base_y[1], exponent_copy[0]);
+      out_beat0[119:100] <= quantize(ray_base_z[1], exponent_copy[1]);
+      out_beat0[139:120] <= quantize(ray_base_x[2], exponent_copy[1]);
+      out_beat0[159:140] <= quantize(ray_base_y[2], exponent_copy[1]);
+      out_beat0[179:160] <= quantize(ray_base_z[2], exponent_copy[1]);
+      out_beat0[205:180] <= convert_t(late_tmin, exponent_copy[3]);
+      out_beat0[231:206] <= convert_t(late_tmax, exponent_copy[3]);
+      out_beat1[19:0] <= quantize(ray_dir_x[0], exponent_copy[2]);
+      out_beat1[39:20] <= quantize(ray_dir_y[0], exponent_copy[2]);
+      out_beat1[59:40] <= quantize(ray_dir_z[0], exponent_copy[2]);
+      out_beat1[79:60] <= quantize(ray_dir_x[1], exponent_copy[2]);
+      out_beat1[99:80] <= quantize(ray_dir_y[1], exponent_copy[2]);
+      out_beat1[119:100] <= quantize(ray_dir_z[1], exponent_copy[3]);
+      out_beat1[139:120] <= quantize(ray_dir_x[2], exponent_copy[3]);
+      out_beat1[159:140] <= quantize(ray_dir_y[2], exponent_copy[3]);
+      out_beat1[179:160] <= quantize(ray_dir_z[2], exponent_copy[3]);
       out_ray_id <= late_ray_id;
       out_slot <= late_slot;
       out_exponent <= shared_exp;
