@@ -16,9 +16,9 @@ set utilization 0.68
 # The plan's tile of about 59 x 81 um sets the shape, so that four columns and three rows of tiles
 # fill the top's grid as planned.
 set width_over_height [expr {59.0 / 81.0}]
-# Port buffers and setup repair add about 4% to the netlist's cells by detailed placement, and the
+# Port buffers and setup repair add 3 to 6% to the netlist's cells by detailed placement, and the
 # clock tree and hold repair about 3% more; taps are counted apart.
-set area_growth 1.08
+set area_growth 1.045
 # A die edge on a multiple of 0.432 um keeps the pins on M5 tracks in every copy of the tile.
 set x_grid 0.432
 set x_margin 0.432

@@ -11,13 +11,16 @@ proc um {value} { ord::dbu_to_microns $value }
 proc dbu {value} { ord::microns_to_dbu $value }
 
 # slice words
-# The pipeline registers of the vertex lanes (accumulators, vertices), of the triangle's vertices
-# and of the three edge units, by register name. A word is a register of eight bits or more.
+# The pipeline registers of the vertex lanes (accumulators, scalar digits, vertices), of the
+# triangle's vertices and of the three edge units (carry-save rows and edge values), by register
+# name. A word is a register of eight bits or more; brackets of inner indexes may stand escaped.
 set word_patterns {
     {^u_lane_(even|odd)\.u_(base|direction)_[xyz]\.accumulator_q$}
+    {^u_lane_(even|odd)\.scalar_digit_q\\?\[\d+\\?\]$}
     {^u_lane_(even|odd)\.vertex_\w+_q$}
     {^u_triangle\.vertex_[abc]_[xyz]_q$}
-    {^u_edge_[uvw]\.edge_\w+_q$}
+    {^u_edge_[uvw]\.edge_q$}
+    {^u_edge_[uvw]\.u_rows\.g_row\\?\[\d+\\?\]\.sum_q$}
 }
 set least_width 8
 
