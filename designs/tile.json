@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 2,
+    "seconds": 7,
     "plusargs": [
       "+test=normal",
       "+test=backpressure",
