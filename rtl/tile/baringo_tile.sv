@@ -462,7 +462,7 @@ module baringo_tile (
     logic [5:0]  candidate_det_msb;
     logic        candidate_in_range;
     logic [63:0] compare_t;
-    logic [43:0] compare_det;
+    logic [21:0][2:0] compare_digits;
     logic        compare_back;
 
     tile_depth_range u_depth (
@@ -498,7 +498,7 @@ module baringo_tile (
         .candidate_det_msb_q (candidate_det_msb),
         .candidate_in_range  (candidate_in_range),
         .compare_t_q         (compare_t),
-        .compare_det_q       (compare_det),
+        .compare_digit_q     (compare_digits),
         .compare_back_q      (compare_back)
     );
 
@@ -535,7 +535,7 @@ module baringo_tile (
         .candidate_det_msb          (candidate_det_msb),
         .candidate_in_range         (candidate_in_range),
         .compare_t                  (compare_t),
-        .compare_det                (compare_det),
+        .compare_digits             (compare_digits),
         .compare_back               (compare_back),
         .merge_load                 (merge_load),
         .best_t                     (best_t),

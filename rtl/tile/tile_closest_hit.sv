@@ -30,7 +30,7 @@ module tile_closest_hit (
     input  logic [5:0]  candidate_det_msb,
     input  logic        candidate_in_range,
     input  logic [63:0] compare_t,
-    input  logic [43:0] compare_det,
+    input  logic [21:0][2:0] compare_digits,
     input  logic        compare_back,
 
     output logic        merge_load,
@@ -129,7 +129,7 @@ module tile_closest_hit (
     tile_cross_compare u_cross (
         .clk              (datapath_clk),
         .left_t           (compare_t),
-        .left_det         (compare_det),
+        .left_digits      (compare_digits),
         .left_negate      (compare_back),
         .right_t          (best_0_q.t),
         .right_det        (best_0_q.det),

@@ -8,13 +8,14 @@
 // the sign. The right det's digits take T_l and the left det's digits, negated,
 // take T_r. Both stages lie in the closest-hit loop. The right operand is
 // normalised (det > 0). The left one may be a back face in its raw orientation,
-// with T and det of the wrong sign: then T_l enters complemented, with det_r as
+// with T and det of the wrong sign: then T_l comes complemented, with det_r as
 // the extra row that completes its negation, and the left det's digits keep
-// their sign.
+// their sign. The left operand comes ready from a register, its det as Booth
+// digits (one, two, negative) with the negation already applied.
 module tile_cross_compare (
     input  logic        clk,
     input  logic [63:0] left_t,
-    input  logic [43:0] left_det,
+    input  logic [21:0][2:0] left_digits,
     input  logic        left_negate,
     input  logic [63:0] right_t,
     input  logic [42:0] right_det,
@@ -59,7 +60,7 @@ module tile_cross_compare (
 
     localparam logic [WIDTH-1:0] OFFSET = offset_constant();
 
-    // Booth digits, the left det's negated
+    // Booth digits of the right det
     logic [DIGITS-1:0] right_one;
     logic [DIGITS-1:0] right_two;
     logic [DIGITS-1:0] right_negative;
@@ -67,21 +68,17 @@ module tile_cross_compare (
     logic [DIGITS-1:0] left_two;
     logic [DIGITS-1:0] left_negative;
     logic [44:0]       right_bits;
-    logic [44:0]       left_bits;
 
     assign right_bits = {1'b0, right_det, 1'b0};
-    assign left_bits = {left_det, 1'b0};
 
     for (genvar i = 0; i < DIGITS; i++) begin : g_digit
         assign right_one[i] = right_bits[2 * i + 1] ^ right_bits[2 * i];
         assign right_two[i] = (right_bits[2 * i + 2] & ~right_bits[2 * i + 1] & ~right_bits[2 * i])
                             | (~right_bits[2 * i + 2] & right_bits[2 * i + 1] & right_bits[2 * i]);
         assign right_negative[i] = right_bits[2 * i + 2] & ~(right_bits[2 * i + 1] & right_bits[2 * i]);
-        assign left_one[i] = left_bits[2 * i + 1] ^ left_bits[2 * i];
-        assign left_two[i] = (left_bits[2 * i + 2] & ~left_bits[2 * i + 1] & ~left_bits[2 * i])
-                           | (~left_bits[2 * i + 2] & left_bits[2 * i + 1] & left_bits[2 * i]);
-        assign left_negative[i] = left_negate ? left_bits[2 * i + 2] & ~(left_bits[2 * i + 1] & left_bits[2 * i])
-                                              : ~left_bits[2 * i + 2] & (left_bits[2 * i + 1] | left_bits[2 * i]);
+        assign left_one[i] = left_digits[i][0];
+        assign left_two[i] = left_digits[i][1];
+        assign left_negative[i] = left_digits[i][2];
     end
 
     // digit row, d*M - negative as 65 bits, offset to unsigned
@@ -95,9 +92,6 @@ module tile_cross_compare (
 
     // level 0, the negation bits of both products added pairwise into one row
     logic [ROWS-1:0][WIDTH-1:0] digit_rows;
-    logic [63:0]                left_t_signed;
-
-    assign left_t_signed = left_t ^ {64{left_negate}};
 
     always_comb begin
         digit_rows[0] = '0;
@@ -105,7 +99,7 @@ module tile_cross_compare (
         for (int i = 0; i < DIGITS; i++) begin
             digit_rows[0][2 * i + 1] = right_negative[i] ^ left_negative[i];
             digit_rows[0][2 * i + 2] = right_negative[i] & left_negative[i];
-            digit_rows[2 * i + 2] = WIDTH'(digit_row(left_t_signed, right_one[i], right_two[i], right_negative[i])) << (2 * i + 1);
+            digit_rows[2 * i + 2] = WIDTH'(digit_row(left_t, right_one[i], right_two[i], right_negative[i])) << (2 * i + 1);
             digit_rows[2 * i + 3] = WIDTH'(digit_row(right_t, left_one[i], left_two[i], left_negative[i])) << (2 * i + 1);
         end
     end

@@ -51,7 +51,7 @@ module tile_depth_range (
     output logic [5:0]  candidate_det_msb_q,
     output logic        candidate_in_range,
     output logic [63:0] compare_t_q,
-    output logic [43:0] compare_det_q,
+    output logic [21:0][2:0] compare_digit_q,
     output logic        compare_back_q
 );
 
@@ -128,7 +128,9 @@ module tile_depth_range (
     end
 
     // determinant, edge signs and tie directions
+    logic [43:0] determinant;
     logic [43:0] determinant_q;
+    logic [3:0]  back_q;
     logic [2:0]  edge_negative_q;
     logic [2:0]  edge_zero_q;
     logic [2:0]  tie_forward_q;
@@ -136,8 +138,13 @@ module tile_depth_range (
     logic [41:0] depth_edge_v_q;
     logic [41:0] depth_edge_w_q;
 
+    // The back-face flag drives wide selects in the next stage, so it has four
+    // copies of the sign of det.
+    assign determinant = {{2{edge_u[41]}}, edge_u} + {{2{edge_v[41]}}, edge_v} + {{2{edge_w[41]}}, edge_w};
+
     always_ff @(posedge clk) begin
-        determinant_q <= {{2{edge_u[41]}}, edge_u} + {{2{edge_v[41]}}, edge_v} + {{2{edge_w[41]}}, edge_w};
+        determinant_q <= determinant;
+        back_q <= {4{determinant[43]}};
         edge_negative_q <= {edge_w[41], edge_v[41], edge_u[41]};
         edge_zero_q <= {edge_w == 42'd0, edge_v == 42'd0, edge_u == 42'd0};
         tie_forward_q <= tie_forward;
@@ -218,7 +225,7 @@ module tile_depth_range (
     logic [2:0] accept;
     logic [42:0] determinant_normal;
 
-    assign back = determinant_q[43];
+    assign back = back_q[0];
     assign edge_positive = ~edge_negative_q & ~edge_zero_q;
     assign accept = back ? (edge_negative_q | (edge_zero_q & tie_reverse_q))
                          : (edge_positive | (edge_zero_q & tie_forward_q));
@@ -251,20 +258,37 @@ module tile_depth_range (
         candidate_back_q <= back;
         candidate_t_q <= depth;
         candidate_det_q <= determinant_normal;
-        candidate_v_q <= 42'((depth_edge_v_q ^ {42{back}}) + {41'd0, back});
-        candidate_w_q <= 42'((depth_edge_w_q ^ {42{back}}) + {41'd0, back});
+        candidate_v_q <= 42'((depth_edge_v_q ^ {42{back_q[1]}}) + {41'd0, back_q[1]});
+        candidate_w_q <= 42'((depth_edge_w_q ^ {42{back_q[2]}}) + {41'd0, back_q[2]});
         candidate_det_msb_q <= det_msb;
     end
 
-    // operands of the compare, raw with the back-face flag, or a normalised partial best
+    // Operands of the compare, a raw candidate with the back-face flag or a
+    // normalised partial best. T comes complemented for a back face, and det as
+    // Booth digits negated unless it is a back face, as the compare takes them.
+    logic [44:0]       compare_det_bits;
+    logic              compare_negate;
+    logic [21:0][2:0]  compare_digit;
+
+    assign compare_det_bits = merge_load ? {1'b0, best_det, 1'b0} : {determinant_q, 1'b0};
+    assign compare_negate = !merge_load && back_q[3];
+
+    always_comb begin
+        for (int i = 0; i < 22; i++) begin
+            compare_digit[i] = booth(compare_det_bits[2 * i +: 3]);
+            if (!compare_negate) begin
+                compare_digit[i] = negated(compare_digit[i]);
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
+        compare_digit_q <= compare_digit;
         if (merge_load) begin
             compare_t_q <= best_t;
-            compare_det_q <= {1'b0, best_det};
             compare_back_q <= 1'b0;
         end else begin
-            compare_t_q <= depth;
-            compare_det_q <= determinant_q;
+            compare_t_q <= depth ^ {64{back_q[3]}};
             compare_back_q <= back;
         end
     end
