@@ -21,7 +21,7 @@ module tile_edge_unit (
     localparam int WIDTH = 42;
     localparam int DIGITS = 11;
     localparam int ROWS = 2 * DIGITS + 1;
-    localparam int KEPT = 4;
+    localparam int KEPT = 6;
 
     // Booth digits of Qy, and of Qx negated
     logic [DIGITS-1:0] y_one;
@@ -102,7 +102,7 @@ module tile_edge_unit (
     tile_carry_save #(
         .ROWS    (ROWS),
         .WIDTH   (WIDTH),
-        .LEVELS  (5),
+        .LEVELS  (4),
         .OUTPUTS (KEPT),
         .LO      (ROW_LO),
         .HI      (ROW_HI)
