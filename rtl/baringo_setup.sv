@@ -126,13 +126,21 @@ module baringo_setup (
     end
   end
 
+  // one of three words by a one-hot select, the third also taken for axis 3 as in pick_axis
+  function automatic logic [31:0] pick_onehot(input logic [95:0] vector, input logic [2:0] select);
+    pick_onehot = (vector[31:0] & {32{select[0]}})
+                | (vector[63:32] & {32{select[1]}})
+                | (vector[95:64] & {32{select[2]}});
+  endfunction
+
+  function automatic logic [2:0] axis_onehot(input logic [1:0] axis);
+    axis_onehot = {axis[1], axis == 2'd1, axis == 2'd0};
+  endfunction
+
   // Request fields in ray axis order
   logic [1:0]  axis_x;
   logic [1:0]  axis_y;
   logic [1:0]  axis_z;
-  logic [31:0] origin_x;
-  logic [31:0] origin_y;
-  logic [31:0] origin_z;
   logic [31:0] shear_x;
   logic [31:0] shear_y;
   logic [31:0] shear_z;
@@ -140,9 +148,6 @@ module baringo_setup (
   assign axis_x = in_req[257:256];
   assign axis_y = in_req[259:258];
   assign axis_z = in_req[261:260];
-  assign origin_x = pick_axis(in_req[95:0], axis_x);
-  assign origin_y = pick_axis(in_req[95:0], axis_y);
-  assign origin_z = pick_axis(in_req[95:0], axis_z);
   assign shear_x = in_req[127:96];
   assign shear_y = in_req[159:128];
   assign shear_z = in_req[191:160];
@@ -163,24 +168,38 @@ module baringo_setup (
   assign corner_dir[1] = in_corner1[191:96];
   assign corner_dir[2] = in_corner2[191:96];
 
-  // z-axis operands of cycle 0, registered from the request held before in_valid: the origin's z
-  // and a one-hot copy of kz for each adder
+  // Axis order of cycle 0, registered from the request held before in_valid: the permuted origin,
+  // and one-hot copies of kx, ky and kz for each corner's base and direction and for each adder
+  logic [31:0] origin_x;
+  logic [31:0] origin_y;
   logic [31:0] port_origin_z;
+  logic [2:0]  base_axis_x [3];
+  logic [2:0]  base_axis_y [3];
+  logic [2:0]  dir_axis_x [3];
+  logic [2:0]  dir_axis_y [3];
+  logic [2:0]  dir_axis_z [3];
   logic [2:0]  port_axis_z [3];
 
   always_ff @(posedge clk) begin
-    port_origin_z <= origin_z;
-    for (int u = 0; u < 3; u++) begin
-      port_axis_z[u] <= {axis_z[1], axis_z == 2'd1, axis_z == 2'd0};
+    origin_x <= pick_axis(in_req[95:0], axis_x);
+    origin_y <= pick_axis(in_req[95:0], axis_y);
+    port_origin_z <= pick_axis(in_req[95:0], axis_z);
+    for (int c = 0; c < 3; c++) begin
+      base_axis_x[c] <= axis_onehot(axis_x);
+      base_axis_y[c] <= axis_onehot(axis_y);
+      dir_axis_x[c] <= axis_onehot(axis_x);
+      dir_axis_y[c] <= axis_onehot(axis_y);
+      dir_axis_z[c] <= axis_onehot(axis_z);
+      port_axis_z[c] <= axis_onehot(axis_z);
     end
   end
 
   for (genvar c = 0; c < 3; c++) begin : g_permute
-    assign base_x[c] = pick_axis(corner_base[c], axis_x);
-    assign base_y[c] = pick_axis(corner_base[c], axis_y);
-    assign dir_x[c] = pick_axis(corner_dir[c], axis_x);
-    assign dir_y[c] = pick_axis(corner_dir[c], axis_y);
-    assign dir_z[c] = pick_axis(corner_dir[c], axis_z);
+    assign base_x[c] = pick_onehot(corner_base[c], base_axis_x[c]);
+    assign base_y[c] = pick_onehot(corner_base[c], base_axis_y[c]);
+    assign dir_x[c] = pick_onehot(corner_dir[c], dir_axis_x[c]);
+    assign dir_y[c] = pick_onehot(corner_dir[c], dir_axis_y[c]);
+    assign dir_z[c] = pick_onehot(corner_dir[c], dir_axis_z[c]);
   end
 
   // Input registers, read in cycles 1 to 8
@@ -224,12 +243,13 @@ module baringo_setup (
     end
   end
 
-  // Arithmetic units, each three stages deep
+  // Arithmetic units, each three stages deep. The multipliers hold their operand registers, which
+  // take the operands chosen a cycle ahead.
   logic [31:0] add_a [3];
   logic [31:0] add_b [3];
   logic [31:0] add_sum [3];
-  logic [31:0] mul_a [3];
-  logic [31:0] mul_b [3];
+  logic [31:0] next_mul_a [3];
+  logic [31:0] next_mul_b [3];
   logic [31:0] mul_product [3];
 
   for (genvar u = 0; u < 3; u++) begin : g_unit
@@ -242,8 +262,8 @@ module baringo_setup (
 
     fp32_mul u_mul (
       .clk     (clk),
-      .a       (mul_a[u]),
-      .b       (mul_b[u]),
+      .a_next  (next_mul_a[u]),
+      .b_next  (next_mul_b[u]),
       .product (mul_product[u])
     );
   end
@@ -267,8 +287,6 @@ module baringo_setup (
   // cycle 0 from the ports, whether or not a pair starts.
   logic [31:0] next_add_a [3];
   logic [31:0] next_add_b [3];
-  logic [31:0] next_mul_a [3];
-  logic [31:0] next_mul_b [3];
   logic [31:0] operand_add_a [3];
   logic [31:0] operand_add_b [3];
 
@@ -365,16 +383,12 @@ module baringo_setup (
   always_ff @(posedge clk) begin
     operand_add_a <= next_add_a;
     operand_add_b <= next_add_b;
-    mul_a <= next_mul_a;
-    mul_b <= next_mul_b;
   end
 
   always_comb begin
     for (int u = 0; u < 3; u++) begin
       if (ready_add[u]) begin
-        add_a[u] = (corner_base[u][31:0] & {32{port_axis_z[u][0]}})
-                 | (corner_base[u][63:32] & {32{port_axis_z[u][1]}})
-                 | (corner_base[u][95:64] & {32{port_axis_z[u][2]}});
+        add_a[u] = pick_onehot(corner_base[u], port_axis_z[u]);
         add_b[u] = port_origin_z;
       end else begin
         add_a[u] = operand_add_a[u];
