@@ -298,9 +298,15 @@ module baringo_dispatch (
 
     assign pick = ~queued_valid[1] & ~(queued_valid[0] & pick_held) & (|eligible);
 
+    // The matrix is updated from register copies of the pick and its grant, each serving a share of
+    // the 144 entries.
+    logic [3:0]  rotate_due;
+    logic [11:0] rotate_grant [2];
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pick_held <= 1'b0;
+            rotate_due <= '0;
             for (int j = 0; j < 12; j++) begin
                 for (int i = 0; i < 12; i++) begin
                     word_ahead[j][i] <= (i < j);
@@ -308,10 +314,11 @@ module baringo_dispatch (
             end
         end else begin
             pick_held <= pick;
-            if (pick_held) begin
-                for (int j = 0; j < 12; j++) begin
+            rotate_due <= {4{pick}};
+            for (int j = 0; j < 12; j++) begin
+                if (rotate_due[j / 3]) begin
                     for (int i = 0; i < 12; i++) begin
-                        word_ahead[j][i] <= |(grant_held & ahead_after(i, j));
+                        word_ahead[j][i] <= |(rotate_grant[j / 6] & ahead_after(i, j));
                     end
                 end
             end
@@ -321,6 +328,8 @@ module baringo_dispatch (
     always_ff @(posedge clk) begin
         if (pick) begin
             grant_held <= word_grant;
+            rotate_grant[0] <= word_grant;
+            rotate_grant[1] <= word_grant;
         end
     end
 
