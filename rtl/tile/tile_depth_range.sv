@@ -5,9 +5,10 @@
 // is formed from Booth digits of the z values in carry-save rows. The second
 // stage adds the rows into T, applies the tie rule with the back-face flag, and
 // compresses the range differences 16T - tminq*det and 16T - tmaxq*det into
-// carry-save rows. T, det and both differences are those of the raw orientation.
-// The closest-hit unit turns them round for a back face, which flips the order
-// of every compare. tminq and tmaxq are taken into this unit's own register as
+// carry-save rows. T, det and both differences are those of the raw orientation,
+// and a back face flips every compare on them: the range test in the next stage
+// takes the flag, as does the closest-hit unit, which also normalises T for its
+// partial bests. tminq and tmaxq are taken into this unit's own register as
 // Booth digits when the first triangle of a pair arrives, so the walk constants
 // can already hold the next pair.
 module tile_depth_range (
