@@ -1,0 +1,12 @@
+# Timing model of the routed tile at one corner, for the top
+
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(BUILD_DIR)/final.odb
+read_spef $::env(BUILD_DIR)/final.spef
+
+# The model is written from the constraints without the input driver, which would count into every
+# arc, in a session of its own corner, so that no corner's clock to output leaks into another's.
+set ::env(SDC_NO_DRIVERS) 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+write_timing_model -library_name baringo_tile_$::env(VIEW_NAME) $::env(VIEW_LIB)
