@@ -9,12 +9,12 @@
 #include <string.h>
 
 #define MAX_FILLS 128
-#define MAX_PAIRS 256
+#define MAX_PAIRS 1024
 #define NOTE_SIZE 200
 #define PHASES_DEFAULT 4
 
 static const char *const case_names[] = {
-    "normal", "race", "ties", "neighbours", "workload", "latency", "reset"
+    "normal", "race", "ties", "neighbours", "workload", "latency", "reset", "sweep"
 };
 #define CASE_COUNT ((int)(sizeof case_names / sizeof case_names[0]))
 
@@ -1090,6 +1090,218 @@ static void build_neighbours(test_case *tc)
     case_order_fills(tc);
 }
 
+/* sweep: every micro-triangle, lattice vertex and inner edge decides some result, on
+ * subtriangles of very different sizes, and exact ties at large and negative depths */
+
+static void make_scaled(bm_subtriangle *sub, double reach, double size, double height, int rough)
+{
+    double center[3], corner[3][3], edge1[3], edge2[3], normal[3], jitter[3], area;
+    int c, k;
+
+    for (k = 0; k < 3; k++)
+        center[k] = reach * rng_range(-1.0, 1.0);
+    do {
+        for (c = 0; c < 3; c++)
+            for (k = 0; k < 3; k++)
+                corner[c][k] = center[k] + size * rng_range(-1.0, 1.0);
+        for (k = 0; k < 3; k++) {
+            edge1[k] = corner[1][k] - corner[0][k];
+            edge2[k] = corner[2][k] - corner[0][k];
+        }
+        cross3(edge1, edge2, normal);
+        area = length3(normal);
+    } while (area < 0.5 * size * size);
+    for (k = 0; k < 3; k++)
+        normal[k] /= area;
+    for (c = 0; c < 3; c++) {
+        random_unit(jitter);
+        for (k = 0; k < 3; k++) {
+            sub->base[c][k] = (float)corner[c][k];
+            sub->direction[c][k] = (float)(height * (normal[k] + 0.3 * jitter[k]));
+        }
+    }
+    if (rough) {
+        for (k = 0; k < BM_SCALARS; k++)
+            sub->scalar[k] = (uint16_t)rng_int(2048);
+    } else {
+        random_scalars(sub->scalar, 60.0);
+    }
+}
+
+/* displaced position of lattice point (i, j), as the tile forms it up to rounding */
+static void lattice_point(const bm_subtriangle *sub, double i, double j, double s, double out[3])
+{
+    int k;
+
+    for (k = 0; k < 3; k++) {
+        double base = ((16.0 - i - j) * sub->base[0][k] + i * sub->base[1][k] + j * sub->base[2][k]) / 16.0;
+        double direction = ((16.0 - i - j) * sub->direction[0][k] + i * sub->direction[1][k]
+                            + j * sub->direction[2][k]) / 16.0;
+        out[k] = base + s * direction;
+    }
+}
+
+/* point of micro-triangle index: its centroid (kind 0), a vertex (kind 1) or an edge midpoint (kind 2) */
+static void micro_point(const bm_subtriangle *sub, int index, int kind, double out[3])
+{
+    double corner[3][3];
+    int vertex[3][2], pick = rng_int(3), c, k;
+
+    bm_micro_vertices(index, vertex);
+    for (c = 0; c < 3; c++)
+        lattice_point(sub, vertex[c][0], vertex[c][1],
+                      sub->scalar[bm_scalar_number(vertex[c][0], vertex[c][1])] / 2048.0, corner[c]);
+    for (k = 0; k < 3; k++) {
+        if (kind == 0)
+            out[k] = (corner[0][k] + corner[1][k] + corner[2][k]) / 3.0;
+        else if (kind == 1)
+            out[k] = corner[pick][k];
+        else
+            out[k] = 0.5 * (corner[pick][k] + corner[(pick + 1) % 3][k]);
+    }
+}
+
+/* a ray at a surface point from either side, now and then with the surface behind its origin */
+static const char *aimed_ray(const bm_subtriangle *sub, int slot, const double target[3], double size,
+                             bm_request *request)
+{
+    double edge1[3], edge2[3], normal[3], jitter[3], unit[3], norm, distance, speed;
+    double side = rng_int(2) ? 1.0 : -1.0;
+    const char *kind = "";
+    int k;
+
+    for (k = 0; k < 3; k++) {
+        edge1[k] = (double)sub->base[1][k] - sub->base[0][k];
+        edge2[k] = (double)sub->base[2][k] - sub->base[0][k];
+    }
+    cross3(edge1, edge2, normal);
+    norm = length3(normal);
+    random_unit(jitter);
+    for (k = 0; k < 3; k++)
+        unit[k] = side * normal[k] / norm + 0.7 * jitter[k];
+    norm = length3(unit);
+    for (k = 0; k < 3; k++)
+        unit[k] /= norm;
+    distance = size * rng_range(0.3, 6.0);
+    speed = rng_range(0.25, 4.0);
+    memset(request, 0, sizeof *request);
+    request->slot = slot;
+    request->tmin = 0.0f;
+    request->tmax = INFINITY;
+    if (rng_int(6) == 0) {
+        distance = -distance;
+        request->tmin = -INFINITY;
+        kind = "negative t";
+    }
+    point_ray(request, target, unit, distance, speed);
+    return kind;
+}
+
+/* Flat subtriangle seen along z from a distance, with the ray pointing away from it when behind
+ * is set, so that its exact ties come at negative t. */
+static void flat_ray_at(int slot, double distance, int behind, bm_request *request)
+{
+    double w1, w2, x, y;
+    float direction[3];
+
+    do {
+        w1 = rng_unit();
+        w2 = rng_unit();
+    } while (w1 + w2 > 1.0);
+    x = -0.6 * (1 - w1 - w2) + 0.6 * w1;
+    y = -0.5 * (1 - w1 - w2) - 0.5 * w1 + 0.6 * w2;
+    direction[0] = (float)rng_range(-0.15, 0.15);
+    direction[1] = (float)rng_range(-0.15, 0.15);
+    direction[2] = 1.0f;
+    memset(request, 0, sizeof *request);
+    request->slot = slot;
+    if (behind) {
+        request->origin[0] = (float)(x + distance * direction[0]);
+        request->origin[1] = (float)(y + distance * direction[1]);
+        request->origin[2] = (float)distance;
+        request->tmin = -INFINITY;
+    } else {
+        request->origin[0] = (float)(x - distance * direction[0]);
+        request->origin[1] = (float)(y - distance * direction[1]);
+        request->origin[2] = (float)-distance;
+        request->tmin = 0.0f;
+    }
+    request->tmax = INFINITY;
+    set_direction(request, direction);
+}
+
+static void build_sweep(test_case *tc)
+{
+    static bm_pair_eval eval;
+    static const double distances[4] = { 0.8, 0.8, 3.0, 12.0 };
+    static const int behind[4] = { 0, 1, 1, 1 };
+    bm_subtriangle sub;
+    bm_request request;
+    char text[NOTE_SIZE];
+    int slots[7], index, k, group;
+    double sizes[3] = { 0.0, 0.0, 0.0 };
+
+    case_begin(tc, "sweep", 0x1a7e0008);
+    shuffle_slots(slots, 7);
+
+    /* slot 0: far from the origin and large, slot 1: small, slot 2: folded by rough displacement */
+    sizes[0] = rng_range(20.0, 400.0);
+    make_scaled(&sub, rng_range(1000.0, 30000.0), sizes[0], sizes[0] * rng_range(0.1, 0.4), 0);
+    case_fill(tc, slots[0], 0, &sub);
+    sizes[1] = rng_range(2e-4, 1e-3);
+    make_scaled(&sub, rng_range(1e-3, 1e-2), sizes[1], sizes[1] * rng_range(0.1, 0.4), 0);
+    case_fill(tc, slots[1], 0, &sub);
+    sizes[2] = rng_range(1.0, 3.0);
+    make_scaled(&sub, 8.0, sizes[2], sizes[2] * rng_range(0.5, 1.0), 1);
+    case_fill(tc, slots[2], 0, &sub);
+    for (group = 0; group < 4; group++) {
+        make_flat(&sub, 0.0);
+        case_fill(tc, slots[3 + group], 0, &sub);
+    }
+
+    /* every micro-triangle of slot 0 at its centroid, in walk order of the index */
+    for (index = 0; index < BM_MICRO; index++) {
+        double target[3];
+        const char *kind;
+        micro_point(&tc->sub[slots[0]][0], index, 0, target);
+        kind = aimed_ray(&tc->sub[slots[0]][0], slots[0], target, sizes[0], &request);
+        snprintf(text, sizeof text, "centroid of %d%s%s", index, kind[0] ? ", " : "", kind);
+        case_add_pair(tc, &request, text);
+    }
+
+    /* vertices and edge midpoints of slot 1, centroids of the folded slot 2 */
+    for (k = 0; k < 96; k++) {
+        int slot = k < 48 ? 1 : 2, kind = k < 48 ? 1 + k % 2 : 0;
+        double target[3];
+        const char *ray_kind;
+        index = rng_int(BM_MICRO);
+        micro_point(&tc->sub[slots[slot]][0], index, kind, target);
+        ray_kind = aimed_ray(&tc->sub[slots[slot]][0], slots[slot], target, sizes[slot], &request);
+        snprintf(text, sizeof text, "%s of %d%s%s", kind == 0 ? "centroid" : kind == 1 ? "vertex" : "edge",
+                 index, ray_kind[0] ? ", " : "", ray_kind);
+        note_ties(tc, case_add_pair(tc, &request, text));
+    }
+
+    /* exact ties of folded flat slots, near (large det and T), behind the origin (negative T)
+     * and far (small det) */
+    for (group = 0; group < 4; group++) {
+        int found = 0, attempt;
+        for (attempt = 0; attempt < 20000 && found < 24; attempt++) {
+            flat_ray_at(slots[3 + group], distances[group], behind[group], &request);
+            evaluate_pair(tc, &request, 0, &eval);
+            if (eval.winner < 0 || eval.tie_count < 1 + (attempt < 10000))
+                continue;
+            note_ties(tc, case_add_pair(tc, &request, NULL));
+            found++;
+        }
+        if (found < 24) {
+            fprintf(stderr, "sweep: only %d tie rays found for group %d\n", found, group);
+            exit(2);
+        }
+    }
+    case_order_fills(tc);
+}
+
 static void build_case(test_case *tc, int which)
 {
     switch (which) {
@@ -1099,7 +1311,8 @@ static void build_case(test_case *tc, int which)
     case 3: build_neighbours(tc); break;
     case 4: build_realistic(tc, "workload", 0x1a7e0005, 48, 240); break;
     case 5: build_latency(tc); break;
-    default: build_realistic(tc, "reset", 0x1a7e0007, 16, 48); break;
+    case 6: build_realistic(tc, "reset", 0x1a7e0007, 16, 48); break;
+    default: build_sweep(tc); break;
     }
 }
 
