@@ -3,8 +3,8 @@
 // Infinities and NaNs are not handled. The first stage only orders the operands by exponent, so
 // that an operand multiplexer can sit in front of it. The second stage aligns and adds on the far
 // path (effective addition, or exponents at least two apart) and subtracts exactly on the near
-// path. The third stage rounds the far path and normalizes the near path. The sum leaves the third
-// stage combinationally, two cycles after the operands, so the user registers it.
+// path. The third stage normalizes and rounds the far path and normalizes the near path. The sum
+// leaves the third stage combinationally, two cycles after the operands, so the user registers it.
 module fp32_add (
   input  logic        clk,
   input  logic [31:0] a,
@@ -119,33 +119,10 @@ module fp32_add (
   assign lost_mask = s1_shift_out_copy ? {26{1'b1}} : ~({26{1'b1}} << s1_shift_copy);
   assign aligned_sticky = |(small_ext & lost_mask);
 
-  // Far path sum and normalization
+  // Far path sum, normalized in the third stage
   logic [27:0] far_sum;
-  logic [22:0] far_fraction;
-  logic        far_guard;
-  logic        far_sticky;
-  logic [9:0]  far_exp;
 
   assign far_sum = {1'b0, s1_big_sig, 3'b000} + ({1'b0, aligned, aligned_sticky} ^ {28{s1_sub}}) + {27'd0, s1_sub};
-
-  always_comb begin
-    if (far_sum[27]) begin
-      far_fraction = far_sum[26:4];
-      far_guard = far_sum[3];
-      far_sticky = |far_sum[2:0];
-      far_exp = {2'b00, s1_big_exp} + 10'd1;
-    end else if (far_sum[26]) begin
-      far_fraction = far_sum[25:3];
-      far_guard = far_sum[2];
-      far_sticky = |far_sum[1:0];
-      far_exp = {2'b00, s1_big_exp};
-    end else begin
-      far_fraction = far_sum[24:2];
-      far_guard = far_sum[1];
-      far_sticky = far_sum[0];
-      far_exp = {2'b00, s1_big_exp} - 10'd1;
-    end
-  end
 
   // Near path: exponents equal or one apart, the difference is exact
   logic [25:0] near_forward;
@@ -163,10 +140,8 @@ module fp32_add (
   logic        s2_sign;
   logic [7:0]  s2_big_exp;
   logic [24:0] s2_near_diff;
-  logic [9:0]  s2_far_exp;
-  logic [22:0] s2_far_fraction;
-  logic        s2_far_guard;
-  logic        s2_far_sticky;
+  logic [27:0] s2_far_sum;
+  logic [1:0]  s2_far_high;
   logic        s2_both_zero;
 
   always_ff @(posedge clk) begin
@@ -178,11 +153,38 @@ module fp32_add (
     end
     s2_big_exp <= s1_big_exp;
     s2_near_diff <= near_diff;
-    s2_far_exp <= far_exp;
-    s2_far_fraction <= far_fraction;
-    s2_far_guard <= far_guard;
-    s2_far_sticky <= far_sticky;
+    s2_far_sum <= far_sum;
+    s2_far_high <= far_sum[27:26];
     s2_both_zero <= s1_both_zero;
+  end
+
+  // Far path normalization, with a copy of the top two sum bits for the exponent
+  logic [22:0] far_fraction;
+  logic        far_guard;
+  logic        far_sticky;
+  logic [9:0]  far_exp;
+
+  always_comb begin
+    if (s2_far_sum[27]) begin
+      far_fraction = s2_far_sum[26:4];
+      far_guard = s2_far_sum[3];
+      far_sticky = |s2_far_sum[2:0];
+    end else if (s2_far_sum[26]) begin
+      far_fraction = s2_far_sum[25:3];
+      far_guard = s2_far_sum[2];
+      far_sticky = |s2_far_sum[1:0];
+    end else begin
+      far_fraction = s2_far_sum[24:2];
+      far_guard = s2_far_sum[1];
+      far_sticky = s2_far_sum[0];
+    end
+    if (s2_far_high[1]) begin
+      far_exp = {2'b00, s2_big_exp} + 10'd1;
+    end else if (s2_far_high[0]) begin
+      far_exp = {2'b00, s2_big_exp};
+    end else begin
+      far_exp = {2'b00, s2_big_exp} - 10'd1;
+    end
   end
 
   // Far path rounding
@@ -191,9 +193,9 @@ module fp32_add (
   logic [22:0] far_rounded;
   logic [9:0]  far_exp_rounded;
 
-  assign far_increment = s2_far_guard & (s2_far_sticky | s2_far_fraction[0]);
-  assign {far_carry, far_rounded} = {1'b0, s2_far_fraction} + {23'd0, far_increment};
-  assign far_exp_rounded = s2_far_exp + {9'd0, far_carry};
+  assign far_increment = far_guard & (far_sticky | far_fraction[0]);
+  assign {far_carry, far_rounded} = {1'b0, far_fraction} + {23'd0, far_increment};
+  assign far_exp_rounded = far_exp + {9'd0, far_carry};
 
   // Near path without cancellation: one guard bit to round
   logic        near_top;
