@@ -101,8 +101,8 @@ module baringo_setup (
   logic        start;
   logic [11:1] phase;
   logic        ready_next;
-  logic [2:0]  ready_add;
-  logic        ready_operand;
+  logic [2:0]  operand_select_a;
+  logic [2:0]  operand_select_b;
   logic [2:0]  ready_hold;
 
   assign start = in_valid & in_ready;
@@ -113,15 +113,15 @@ module baringo_setup (
       phase <= '0;
       out_valid <= 1'b0;
       in_ready <= 1'b1;
-      ready_add <= '1;
-      ready_operand <= 1'b1;
+      operand_select_a <= '0;
+      operand_select_b <= '0;
       ready_hold <= '1;
     end else begin
       phase <= {phase[10:1], start};
       out_valid <= phase[11];
       in_ready <= ready_next;
-      ready_add <= {3{ready_next}};
-      ready_operand <= ready_next;
+      operand_select_a <= {3{~ready_next}};
+      operand_select_b <= {3{~ready_next}};
       ready_hold <= {3{ready_next}};
     end
   end
@@ -179,6 +179,7 @@ module baringo_setup (
   logic [2:0]  dir_axis_y [3];
   logic [2:0]  dir_axis_z [3];
   logic [2:0]  port_axis_z [3];
+  logic        port_origin_select [3];
 
   always_ff @(posedge clk) begin
     origin_x <= pick_axis(in_req[95:0], axis_x);
@@ -190,7 +191,8 @@ module baringo_setup (
       dir_axis_x[c] <= axis_onehot(axis_x);
       dir_axis_y[c] <= axis_onehot(axis_y);
       dir_axis_z[c] <= axis_onehot(axis_z);
-      port_axis_z[c] <= axis_onehot(axis_z);
+      port_axis_z[c] <= axis_onehot(axis_z) & {3{ready_next}};
+      port_origin_select[c] <= ready_next;
     end
   end
 
@@ -290,93 +292,52 @@ module baringo_setup (
   logic [31:0] operand_add_a [3];
   logic [31:0] operand_add_b [3];
 
+  // Operand choices by schedule step: step 0 is a cycle with in_ready high, step k is cycle k of
+  // a pair. Each unit's adder and multiplier steers its operands with its own one-hot copy of the
+  // step, because the phase bits would otherwise each drive all 384 operand bits.
+  logic [31:0] add_a_choice [3][7];
+  logic [31:0] add_b_choice [3][7];
+  logic [31:0] mul_a_choice [3][7];
+  logic [31:0] mul_b_choice [3][7];
+  logic [6:0]  add_step [3];
+  logic [6:0]  mul_step [3];
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 3; u++) begin
+      if (!rst_n) begin
+        add_step[u] <= 7'd1;
+        mul_step[u] <= 7'd1;
+      end else begin
+        add_step[u] <= {phase[5:1], start, ready_next};
+        mul_step[u] <= {phase[5:1], start, ready_next};
+      end
+    end
+  end
+
   always_comb begin
+    add_a_choice[0] = '{base_x[0], hold_base_y1, 32'd0, hold_dir_x[0], hold_dir_y[1], rel_x[0], rel_y[1]};
+    add_a_choice[1] = '{base_y[0], hold_base_x2, 32'd0, hold_dir_y[0], hold_dir_x[2], rel_y[0], rel_x[2]};
+    add_a_choice[2] = '{base_x[1], hold_base_y2, 32'd0, hold_dir_x[1], hold_dir_y[2], rel_x[1], rel_y[2]};
+    add_b_choice[0] = '{origin_x, hold_origin_y, 32'd0, mul_product[0], mul_product[0], mul_product[0], mul_product[0]};
+    add_b_choice[1] = '{origin_y, hold_origin_x, 32'd0, mul_product[1], mul_product[1], mul_product[1], mul_product[1]};
+    add_b_choice[2] = '{origin_x, hold_origin_y, 32'd0, mul_product[2], mul_product[2], mul_product[2], mul_product[2]};
+    mul_a_choice[0] = '{shear_x, hold_shear_y, hold_shear_x, hold_shear_y, hold_shear_z, hold_shear_z, 32'd0};
+    mul_a_choice[1] = '{shear_y, hold_shear_x, hold_shear_y, hold_shear_x, hold_shear_z, hold_shear_z, 32'd0};
+    mul_a_choice[2] = '{shear_x, hold_shear_y, hold_shear_x, hold_shear_y, hold_shear_z, hold_shear_z, 32'd0};
+    mul_b_choice[0] = '{dir_z[0], hold_dir_z[1], add_sum[0], rel_z[1], rel_z[0], hold_dir_z[0], 32'd0};
+    mul_b_choice[1] = '{dir_z[0], hold_dir_z[2], add_sum[0], rel_z[2], rel_z[1], hold_dir_z[1], 32'd0};
+    mul_b_choice[2] = '{dir_z[1], hold_dir_z[2], add_sum[1], rel_z[2], rel_z[2], hold_dir_z[2], 32'd0};
     for (int u = 0; u < 3; u++) begin
       next_add_a[u] = 32'd0;
       next_add_b[u] = 32'd0;
       next_mul_a[u] = 32'd0;
       next_mul_b[u] = 32'd0;
-    end
-    unique case (1'b1)
-      ready_operand: begin
-        next_add_a[0] = base_x[0];
-        next_add_b[0] = origin_x;
-        next_add_a[1] = base_y[0];
-        next_add_b[1] = origin_y;
-        next_add_a[2] = base_x[1];
-        next_add_b[2] = origin_x;
-        next_mul_a[0] = shear_x;
-        next_mul_b[0] = dir_z[0];
-        next_mul_a[1] = shear_y;
-        next_mul_b[1] = dir_z[0];
-        next_mul_a[2] = shear_x;
-        next_mul_b[2] = dir_z[1];
+      for (int k = 0; k < 7; k++) begin
+        next_add_a[u] = next_add_a[u] | (add_a_choice[u][k] & {32{add_step[u][k]}});
+        next_add_b[u] = next_add_b[u] | (add_b_choice[u][k] & {32{add_step[u][k]}});
+        next_mul_a[u] = next_mul_a[u] | (mul_a_choice[u][k] & {32{mul_step[u][k]}});
+        next_mul_b[u] = next_mul_b[u] | (mul_b_choice[u][k] & {32{mul_step[u][k]}});
       end
-      phase[1]: begin
-        next_add_a[0] = hold_base_y1;
-        next_add_b[0] = hold_origin_y;
-        next_add_a[1] = hold_base_x2;
-        next_add_b[1] = hold_origin_x;
-        next_add_a[2] = hold_base_y2;
-        next_add_b[2] = hold_origin_y;
-        next_mul_a[0] = hold_shear_y;
-        next_mul_b[0] = hold_dir_z[1];
-        next_mul_a[1] = hold_shear_x;
-        next_mul_b[1] = hold_dir_z[2];
-        next_mul_a[2] = hold_shear_y;
-        next_mul_b[2] = hold_dir_z[2];
-      end
-      phase[2]: begin
-        next_mul_a[0] = hold_shear_x;
-        next_mul_b[0] = add_sum[0];
-        next_mul_a[1] = hold_shear_y;
-        next_mul_b[1] = add_sum[0];
-        next_mul_a[2] = hold_shear_x;
-        next_mul_b[2] = add_sum[1];
-      end
-      phase[3]: begin
-        next_add_a[0] = hold_dir_x[0];
-        next_add_a[1] = hold_dir_y[0];
-        next_add_a[2] = hold_dir_x[1];
-        next_mul_a[0] = hold_shear_y;
-        next_mul_b[0] = rel_z[1];
-        next_mul_a[1] = hold_shear_x;
-        next_mul_b[1] = rel_z[2];
-        next_mul_a[2] = hold_shear_y;
-        next_mul_b[2] = rel_z[2];
-      end
-      phase[4]: begin
-        next_add_a[0] = hold_dir_y[1];
-        next_add_a[1] = hold_dir_x[2];
-        next_add_a[2] = hold_dir_y[2];
-        next_mul_a[0] = hold_shear_z;
-        next_mul_b[0] = rel_z[0];
-        next_mul_a[1] = hold_shear_z;
-        next_mul_b[1] = rel_z[1];
-        next_mul_a[2] = hold_shear_z;
-        next_mul_b[2] = rel_z[2];
-      end
-      phase[5]: begin
-        next_add_a[0] = rel_x[0];
-        next_add_a[1] = rel_y[0];
-        next_add_a[2] = rel_x[1];
-        next_mul_a[0] = hold_shear_z;
-        next_mul_b[0] = hold_dir_z[0];
-        next_mul_a[1] = hold_shear_z;
-        next_mul_b[1] = hold_dir_z[1];
-        next_mul_a[2] = hold_shear_z;
-        next_mul_b[2] = hold_dir_z[2];
-      end
-      phase[6]: begin
-        next_add_a[0] = rel_y[1];
-        next_add_a[1] = rel_x[2];
-        next_add_a[2] = rel_y[2];
-      end
-      default: begin
-      end
-    endcase
-    if (|phase[6:3]) begin
-      next_add_b = mul_product;
     end
   end
 
@@ -385,15 +346,12 @@ module baringo_setup (
     operand_add_b <= next_add_b;
   end
 
+  // The port selects of cycle 0 are registered together with in_ready, so each adder input is one
+  // AND-OR of registered selects.
   always_comb begin
     for (int u = 0; u < 3; u++) begin
-      if (ready_add[u]) begin
-        add_a[u] = pick_onehot(corner_base[u], port_axis_z[u]);
-        add_b[u] = port_origin_z;
-      end else begin
-        add_a[u] = operand_add_a[u];
-        add_b[u] = operand_add_b[u];
-      end
+      add_a[u] = pick_onehot(corner_base[u], port_axis_z[u]) | (operand_add_a[u] & {32{operand_select_a[u]}});
+      add_b[u] = (port_origin_z & {32{port_origin_select[u]}}) | (operand_add_b[u] & {32{operand_select_b[u]}});
     end
   end
 
