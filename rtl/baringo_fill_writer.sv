@@ -43,6 +43,13 @@ module baringo_fill_writer (
 
     logic [3:0]   expect_beat;
     logic [3:0]   expect_next;
+    logic         expect_zero;
+    logic [3:0]   expect_for_ready;
+    logic [3:0]   expect_for_state;
+    logic         match_for_ready;
+    logic         match_for_state;
+    logic         ready_if_match;
+    logic         ready_if_other;
     logic         hold_valid;
     logic [3:0]   hold_beat;
     logic [2:0]   hold_age;
@@ -72,18 +79,30 @@ module baringo_fill_writer (
     logic [9:0]   sram_write;
 
     // beat acceptance
+    // The late beat number is compared against three copies of the expected number, one each for the
+    // valid flags, the writer state and the ready register, so that no compare drives them all.
     assign accept = fill_valid & fill_ready;
     assign match = (fill_beat == expect_beat);
+    assign match_for_state = (fill_beat == expect_for_state);
+    assign match_for_ready = (fill_beat == expect_for_ready);
     assign take = accept & match;
     assign drop_active = accept & ~take & fill_active;
 
+    // The next expected beat is formed for a taken and for a dropped beat from registers, and the
+    // late handshake and compare select between them last.
+    logic [3:0] expect_taken;
+    logic [3:0] expect_dropped;
+
+    assign expect_taken = !fill_ready ? expect_beat : ((expect_beat == 4'd9) ? 4'd0 : expect_beat + 4'd1);
+    assign expect_dropped = !fill_ready ? expect_beat : 4'd0;
+
     always_comb begin
-        if (!accept) begin
+        if (!fill_valid) begin
             expect_next = expect_beat;
-        end else if (!take || expect_beat == 4'd9) begin
-            expect_next = 4'd0;
+        end else if (match_for_state) begin
+            expect_next = expect_taken;
         end else begin
-            expect_next = expect_beat + 4'd1;
+            expect_next = expect_dropped;
         end
     end
 
@@ -112,6 +131,8 @@ module baringo_fill_writer (
     assign ready_taken = hold_free & (expect_beat != 4'd9)
                        & ~((expect_beat == 4'd0) & (pairs_present | pair_accepted));
     assign ready_dropped = ~(spare_valid & ~hold_free) & ~(spare_valid | ~hold_free);
+    assign ready_if_match = fill_ready ? ready_taken : ready_idle;
+    assign ready_if_other = fill_ready ? ready_dropped : ready_idle;
 
     // holding register, the single write data source
     logic hold_gclk;
@@ -190,6 +211,8 @@ module baringo_fill_writer (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             expect_beat <= 4'd0;
+            expect_for_ready <= 4'd0;
+            expect_for_state <= 4'd0;
             hold_valid <= 1'b0;
             hold_beat <= 4'd0;
             hold_age <= 3'd0;
@@ -197,6 +220,7 @@ module baringo_fill_writer (
             spare_beat <= 4'd0;
             fill_active <= 1'b0;
             fill_slot <= 6'd0;
+            expect_zero <= 1'b1;
             fill_ready <= 1'b0;
             fill_release <= 1'b0;
             old_readers <= 1'b0;
@@ -204,14 +228,17 @@ module baringo_fill_writer (
             old_readers <= reader_on_fill_slot;
             fill_release <= fill_done | drop_active;
             expect_beat <= expect_next;
+            expect_for_ready <= expect_next;
+            expect_for_state <= expect_next;
             hold_valid <= hold_valid_next;
             spare_valid <= spare_valid_next;
-            if (!accept) begin
+            expect_zero <= accept ? ~(match_for_state & (expect_beat != 4'd9)) : expect_zero;
+            if (!fill_valid) begin
                 fill_ready <= ready_idle;
-            end else if (match) begin
-                fill_ready <= ready_taken;
+            end else if (match_for_ready) begin
+                fill_ready <= ready_if_match;
             end else begin
-                fill_ready <= ready_dropped;
+                fill_ready <= ready_if_other;
             end
 
             if (hold_free) begin
@@ -226,12 +253,16 @@ module baringo_fill_writer (
 
             // a beat out of order is dropped and the writer waits for a beat 0
             if (accept) begin
-                fill_active <= take;
-                if (expect_beat == 4'd0) begin
-                    fill_slot <= fill_slot_in;
-                end
+                fill_active <= match_for_state;
             end else begin
                 fill_active <= fill_active & ~fill_done;
+            end
+
+            // While the port is ready for a beat 0, no beat waits and no fill is active, so the slot
+            // may follow the port in every such cycle. It then holds the slot of the beat taken, and
+            // the late fill_valid stays out of its enable.
+            if (fill_ready && expect_zero) begin
+                fill_slot <= fill_slot_in;
             end
         end
     end

@@ -119,12 +119,19 @@ module baringo_request_queue (
         end
     end
 
-    // ready for the next cycle
+    // Ready for the next cycle. The full test is formed for both outcomes of the late handshake and
+    // selected by it last.
+    logic full_if_push;
+    logic full_if_idle;
+
+    assign full_if_push = pop ? (count == 3'd4) : (count == 3'd3);
+    assign full_if_idle = ~pop & (count == 3'd4);
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             req_ready <= 1'b0;
         end else begin
-            req_ready <= accept_enable & (count_next != 3'd4);
+            req_ready <= accept_enable & ~(push ? full_if_push : full_if_idle);
         end
     end
 
