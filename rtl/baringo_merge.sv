@@ -88,34 +88,40 @@ module baringo_merge (
   // the head is read ahead, and a push into the place that becomes the head is forwarded.
   logic [31:0]      head;
   logic [31:0]      head_next;
-  logic             head_valid;
   logic [Tiles-1:0] head_select;
+  logic [Tiles-1:0] select_first;
+  logic [Tiles-1:0] select_second;
   logic [19:0]      head_ray_id;
   logic [7:0]       head_exponent;
+  logic             load;
+  logic             load_head;
+  logic             load_select;
+  logic             load_job;
+  logic [2:0]       load_t;
+  logic             load_u;
+  logic             load_v;
 
-  always_comb begin
-    if (pop) begin
-      head_next = (push & (write_pointer == read_next)) ? push_data : order_entry[read_next];
-    end else if (order_count == 6'd0) begin
-      head_next = push_data;
-    end else begin
-      head_next = head;
-    end
+  logic [31:0]      head_after_pop;
+  logic [31:0]      head_after_stay;
+  logic [Tiles-1:0] tile_after_pop;
+  logic [Tiles-1:0] tile_after_stay;
+
+  assign head_after_pop = (push & (write_pointer == read_next)) ? push_data : order_entry[read_next];
+  assign head_after_stay = (order_count == 6'd0) ? push_data : head;
+  assign head_next = load_head ? head_after_pop : head_after_stay;
+
+  for (genvar t = 0; t < Tiles; t++) begin : g_tile_next
+    assign tile_after_pop[t] = (head_after_pop[3:0] == 4'(t));
+    assign tile_after_stay[t] = (head_after_stay[3:0] == 4'(t));
   end
 
+  // The head's tile is decoded into one register for the load decision and one for each of the two
+  // entry multiplexers.
   always_ff @(posedge clk) begin
     head <= head_next;
-    for (int t = 0; t < Tiles; t++) begin
-      head_select[t] <= (head_next[3:0] == 4'(t));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-    end else begin
-      head_valid <= (count_next != 6'd0);
-    end
+    head_select <= load_head ? tile_after_pop : tile_after_stay;
+    select_first <= load_select ? tile_after_pop : tile_after_stay;
+    select_second <= load_select ? tile_after_pop : tile_after_stay;
   end
 
   assign head_ray_id = head[23:4];
@@ -127,7 +133,6 @@ module baringo_merge (
   logic [Tiles-1:0] entry_ready;
   logic [47:0]      entry_first [Tiles];
   logic [Tiles-1:0] take;
-  logic             load;
 
   for (genvar t = 0; t < Tiles; t++) begin : g_entry
     assign entry_ready[t] = entry_full[t] | (beat_valid[t] & expect_second[t]);
@@ -160,8 +165,8 @@ module baringo_merge (
     first = '0;
     second = '0;
     for (int t = 0; t < Tiles; t++) begin
-      first = first | (entry_first[t] & {48{head_select[t]}});
-      second = second | (beat_data[t] & {64{head_select[t]}});
+      first = first | (entry_first[t] & {48{select_first[t]}});
+      second = second | (beat_data[t] & {64{select_second[t]}});
     end
   end
 
@@ -175,9 +180,40 @@ module baringo_merge (
   // cycle, steers only res_valid and the transfer pulse. A result that finishes in the cycle of a
   // transfer waits one cycle, which the divider's ten cycles per result easily absorb.
   assign finish = busy & (step == 4'd8) & ~res_valid;
-  assign load = ~busy & head_valid & |(entry_ready & head_select);
+  // The head is loaded when the dividers are free and its entry is complete. No load follows a
+  // load, so the decision for the next cycle is formed from this cycle's state as if nothing is
+  // loaded now, and kept in register copies: for the queue and entries, the head, the entry
+  // multiplexers, the job fields, the three copies of the t divider, and the u and v dividers.
+  logic             load_next;
+  logic [Tiles-1:0] ready_after;
+
+  for (genvar t = 0; t < Tiles; t++) begin : g_ready_after
+    assign ready_after[t] = entry_ready[t] | (link_valid[t] & (expect_second[t] ^ beat_valid[t]));
+  end
+
+  assign load_next = ~load & ~(busy & ~finish) & (count_next != 6'd0) & |(ready_after & tile_after_stay);
   assign pop = load;
   assign advance = busy & (step != 4'd0) & (step != 4'd8);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load <= 1'b0;
+      load_head <= 1'b0;
+      load_select <= 1'b0;
+      load_job <= 1'b0;
+      load_t <= '0;
+      load_u <= 1'b0;
+      load_v <= 1'b0;
+    end else begin
+      load <= load_next;
+      load_head <= load_next;
+      load_select <= load_next;
+      load_job <= load_next;
+      load_t <= {3{load_next}};
+      load_u <= load_next;
+      load_v <= load_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,7 +245,7 @@ module baringo_merge (
   logic [19:0] job_ray_id;
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load_job) begin
       job_hit <= first[0];
       job_back <= first[1];
       job_index <= first[9:2];
@@ -238,7 +274,7 @@ module baringo_merge (
     .QuotientWidth (28)
   ) u_divider_t (
     .clk               (clk),
-    .load              (load),
+    .load              (load_t),
     .advance           (advance),
     .dividend          ({1'b0, first[39:12]}),
     .divisor           ({second[27:0], 1'b0}),
@@ -251,7 +287,7 @@ module baringo_merge (
     .QuotientWidth (16)
   ) u_divider_u (
     .clk           (clk),
-    .load          (load),
+    .load          (load_u),
     .advance       (advance),
     .dividend      (second[45:28]),
     .divisor       (second[27:10]),
@@ -263,7 +299,7 @@ module baringo_merge (
     .QuotientWidth (16)
   ) u_divider_v (
     .clk           (clk),
-    .load          (load),
+    .load          (load_v),
     .advance       (advance),
     .dividend      (second[63:46]),
     .divisor       (second[27:10]),

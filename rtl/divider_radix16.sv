@@ -3,13 +3,14 @@
 // parallel compares. After QuotientWidth / 4 advances the quotient register holds
 // floor(dividend * 16^k / divisor), and the remainder flag gives the sticky bit for rounding. The
 // remainder and the divisor are kept in three equal copies, each read by five of the compares or
-// multiples, so no register bit drives more than a few gates.
+// multiples, so no register bit drives more than a few gates. The load comes in three equal copies
+// as well, copy c loading remainder and divisor copy c.
 module divider_radix16 #(
   parameter int Width = 29,
   parameter int QuotientWidth = 28
 ) (
   input  logic                     clk,
-  input  logic                     load,
+  input  logic [2:0]               load,
   input  logic                     advance,
   input  logic [Width-1:0]         dividend,
   input  logic [Width-1:0]         divisor,
@@ -44,12 +45,17 @@ module divider_radix16 #(
   );
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      remainder <= {Copies{dividend}};
-      held_divisor <= {Copies{divisor}};
+    for (int c = 0; c < Copies; c++) begin
+      if (load[c]) begin
+        remainder[c*Width +: Width] <= dividend;
+        held_divisor[c*Width +: Width] <= divisor;
+      end else if (advance) begin
+        remainder[c*Width +: Width] <= remainder_next;
+      end
+    end
+    if (load[0]) begin
       quotient <= '0;
     end else if (advance) begin
-      remainder <= {Copies{remainder_next}};
       quotient <= {quotient[QuotientWidth-5:0], digit};
     end
   end
