@@ -45,10 +45,18 @@ module baringo (
     output logic [63:0]  scan_out
 );
 
-    // reset synchronizer and reset pipeline
+    // Reset synchronizer and reset pipeline. The second stage of the pipeline is kept in one copy
+    // for each unit, and one for the columns and tiles, so that no single flop drives the
+    // synchronous reset of the whole top.
     logic rst_sync_n;
     logic reset_pipe;
     logic core_rst_n;
+    logic rst_status_n;
+    logic rst_queue_n;
+    logic rst_fill_n;
+    logic rst_setup_n;
+    logic rst_dispatch_n;
+    logic rst_merge_n;
 
     reset_sync u_reset_sync (
         .clk        (clk),
@@ -60,6 +68,12 @@ module baringo (
     always_ff @(posedge clk) begin
         reset_pipe <= rst_sync_n;
         core_rst_n <= reset_pipe;
+        rst_status_n <= reset_pipe;
+        rst_queue_n <= reset_pipe;
+        rst_fill_n <= reset_pipe;
+        rst_setup_n <= reset_pipe;
+        rst_dispatch_n <= reset_pipe;
+        rst_merge_n <= reset_pipe;
     end
 
     // configuration and status
@@ -99,7 +113,7 @@ module baringo (
 
     baringo_status u_status (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (rst_status_n),
         .ctrl_toggle   (ctrl_toggle),
         .ctrl_word     (ctrl_word),
         .ctrl_ack      (ctrl_ack),
@@ -132,7 +146,7 @@ module baringo (
 
     baringo_request_queue u_queue (
         .clk                 (clk),
-        .rst_n               (core_rst_n),
+        .rst_n               (rst_queue_n),
         .scan_en             (scan_en),
         .req_valid           (req_valid),
         .req_ready           (req_ready),
@@ -167,7 +181,7 @@ module baringo (
 
     baringo_fill_writer u_fill (
         .clk                 (clk),
-        .rst_n               (core_rst_n),
+        .rst_n               (rst_fill_n),
         .scan_en             (scan_en),
         .fill_valid          (fill_valid),
         .fill_ready          (fill_ready),
@@ -293,7 +307,7 @@ module baringo (
 
     baringo_setup u_setup (
         .clk          (clk),
-        .rst_n        (core_rst_n),
+        .rst_n        (rst_setup_n),
         .in_valid     (setup_valid),
         .in_req       (setup_request),
         .in_corner0   (sram_rdata[0][191:0]),
@@ -331,7 +345,7 @@ module baringo (
 
     baringo_dispatch u_dispatch (
         .clk                 (clk),
-        .rst_n               (core_rst_n),
+        .rst_n               (rst_dispatch_n),
         .scan_en             (scan_en),
         .setup_start         (setup_start),
         .setup_start_slot    (setup_start_slot),
@@ -723,7 +737,7 @@ module baringo (
     // merge unit and result port
     baringo_merge u_merge (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (rst_merge_n),
         .order_push     (order_push),
         .order_tile     (order_tile),
         .order_ray_id   (order_ray_id),
