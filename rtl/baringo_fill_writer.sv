@@ -89,22 +89,26 @@ module baringo_fill_writer (
     assign drop_active = accept & ~take & fill_active;
 
     // The next expected beat is formed for a taken and for a dropped beat from registers, and the
-    // late handshake and compare select between them last.
+    // late handshake and compare select between them last. Each copy of the number takes it through
+    // its own compare.
     logic [3:0] expect_taken;
     logic [3:0] expect_dropped;
 
+    function automatic logic [3:0] expect_after(input logic valid, input logic beat_match,
+                                                input logic [3:0] kept, input logic [3:0] taken,
+                                                input logic [3:0] dropped);
+        if (!valid) begin
+            expect_after = kept;
+        end else if (beat_match) begin
+            expect_after = taken;
+        end else begin
+            expect_after = dropped;
+        end
+    endfunction
+
     assign expect_taken = !fill_ready ? expect_beat : ((expect_beat == 4'd9) ? 4'd0 : expect_beat + 4'd1);
     assign expect_dropped = !fill_ready ? expect_beat : 4'd0;
-
-    always_comb begin
-        if (!fill_valid) begin
-            expect_next = expect_beat;
-        end else if (match_for_state) begin
-            expect_next = expect_taken;
-        end else begin
-            expect_next = expect_dropped;
-        end
-    end
+    assign expect_next = expect_after(fill_valid, match, expect_beat, expect_taken, expect_dropped);
 
     // A taken beat goes to the holding register when that is free after this cycle, else to the spare
     // register. The spare is empty whenever the port is ready, so the holding register loads from the
@@ -228,8 +232,8 @@ module baringo_fill_writer (
             old_readers <= reader_on_fill_slot;
             fill_release <= fill_done | drop_active;
             expect_beat <= expect_next;
-            expect_for_ready <= expect_next;
-            expect_for_state <= expect_next;
+            expect_for_ready <= expect_after(fill_valid, match_for_ready, expect_beat, expect_taken, expect_dropped);
+            expect_for_state <= expect_after(fill_valid, match_for_state, expect_beat, expect_taken, expect_dropped);
             hold_valid <= hold_valid_next;
             spare_valid <= spare_valid_next;
             expect_zero <= accept ? ~(match_for_state & (expect_beat != 4'd9)) : expect_zero;
