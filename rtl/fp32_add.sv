@@ -62,9 +62,11 @@ module fp32_add (
   logic       a_exp_larger;
   logic [4:0] shift;
 
+  // The order is taken from nibble compares rather than from the borrow of the difference, which
+  // keeps the select of the 48 significand bits off a carry chain.
   assign diff_ab = {1'b0, exp_a} - {1'b0, exp_b};
   assign diff_ba = exp_b[4:0] - exp_a[4:0];
-  assign a_exp_larger = ~diff_ab[8];
+  assign a_exp_larger = (exp_a[7:4] > exp_b[7:4]) | ((exp_a[7:4] == exp_b[7:4]) & (exp_a[3:0] >= exp_b[3:0]));
   assign shift = a_exp_larger ? diff_ab[4:0] : diff_ba;
 
   // The near and shift-out flags are read from the signed difference, so they do not wait for the
