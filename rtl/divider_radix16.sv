@@ -2,9 +2,10 @@
 // fifteen multiples of the divisor, and each advance after that adds four quotient bits from fifteen
 // parallel compares. After QuotientWidth / 4 advances the quotient register holds
 // floor(dividend * 16^k / divisor), and the remainder flag gives the sticky bit for rounding. The
-// remainder and the divisor are kept in three equal copies, each read by five of the compares or
-// multiples, so no register bit drives more than a few gates. The load comes in three equal copies
-// as well, copy c loading remainder and divisor copy c.
+// remainder is kept in three equal copies, each read by five of the compares, and the divisor in
+// five, each read by three of the multiples, so no register bit drives more than a few gates. The
+// load comes in three equal copies as well, copy c loading remainder copy c and the divisor copies
+// c and c + 3.
 module divider_radix16 #(
   parameter int Width = 29,
   parameter int QuotientWidth = 28
@@ -20,16 +21,17 @@ module divider_radix16 #(
 
   localparam int Wide = Width + 4;
   localparam int Copies = 3;
+  localparam int DivisorCopies = 5;
 
   logic [Copies*Width-1:0] remainder;
-  logic [Copies*Width-1:0] held_divisor;
+  logic [DivisorCopies*Width-1:0] held_divisor;
   logic [15*Wide-1:0]      multiples;
   logic [3:0]              digit;
   logic [Width-1:0]        remainder_next;
 
   always_ff @(posedge clk) begin
     for (int k = 1; k <= 15; k++) begin
-      multiples[(k-1)*Wide +: Wide] <= Wide'(held_divisor[((k-1)%Copies)*Width +: Width]) * Wide'(k);
+      multiples[(k-1)*Wide +: Wide] <= Wide'(held_divisor[((k-1)%DivisorCopies)*Width +: Width]) * Wide'(k);
     end
   end
 
@@ -48,9 +50,13 @@ module divider_radix16 #(
     for (int c = 0; c < Copies; c++) begin
       if (load[c]) begin
         remainder[c*Width +: Width] <= dividend;
-        held_divisor[c*Width +: Width] <= divisor;
       end else if (advance) begin
         remainder[c*Width +: Width] <= remainder_next;
+      end
+    end
+    for (int c = 0; c < DivisorCopies; c++) begin
+      if (load[c % Copies]) begin
+        held_divisor[c*Width +: Width] <= divisor;
       end
     end
     if (load[0]) begin
