@@ -1,7 +1,13 @@
-# Settings of laypnr's own, sourced by the tile's layout stages
+# Settings of laypnr's own, sourced by the layout stages of both levels
 
 # Setup repair works longer and places again on new logic.
 set_effort high
 
 # Repair goes on past the worst end, so that a path that only the RTL can mend leaves the rest closed.
 set_opt_config -close_reachable 1
+
+# Layer preference of chosen nets, which estimates, repairs and the routers keep to; the layout's
+# scripts call it for their long wires by this name, whatever tool runs them.
+proc keep_on_layers {nets layers} {
+    if {[llength $nets]} { set_net_routing -layers $layers $nets }
+}
