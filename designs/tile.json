@@ -70,7 +70,8 @@
       "+test=ties",
       "+test=neighbours +test_mode",
       "+test=latency",
-      "+test=workload"
+      "+test=workload",
+      "+test=sweep"
     ]
   },
   "spec": "doc/plan.rst",

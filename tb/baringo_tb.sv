@@ -297,9 +297,10 @@ module baringo_tb;
   bit fill_fire = 1'b0;
   bit res_fire = 1'b0;
   int req_index = -1;
+  bit req_cut = 1'b0;
   int fill_tag = STATE_A;
 
-  int fall_edges = 0;
+  int fall_edges = 1000000;
   int rise_edges = 1000000;
   int compute_resets = 0;
   int fabric_resets = 0;
@@ -373,6 +374,8 @@ module baringo_tb;
     slot_pair_edge[slot] = cycle;
 
     entry.expected = state == STATE_B ? pair_table[req_index][479:384] : pair_table[req_index][383:288];
+    if (req_cut)
+      entry.expected = '0;
     entry.expected[19:0] = req_data[287:268];
     entry.index = req_index;
     entry.accepted = cycle;
@@ -483,21 +486,21 @@ module baringo_tb;
   always @(posedge clk) begin
     bit quiet;
     cycle++;
+    fall_edges++;
     if (rst_n)
       rise_edges++;
-    else
-      fall_edges++;
     req_fire = req_valid && seen_req_ready;
     fill_fire = fill_valid && seen_fill_ready;
     res_fire = seen_res_valid && res_ready;
 
     // No port may take a transfer from the fourth edge after rst_n falls until the sixth after it
-    // rises, or the fourth in test mode, where the synchronizer is bypassed.
-    quiet = (!rst_n && fall_edges >= 4) || (rst_n && rise_edges <= (test_mode ? 3 : 5));
+    // rises, or the fourth in test mode, where the synchronizer is bypassed. A reset of one cycle
+    // still reaches the reset pipeline, so the fourth edge counts from the fall in every case.
+    quiet = fall_edges >= 4 && (!rst_n || rise_edges <= (test_mode ? 3 : 5));
     if (quiet && (seen_req_ready || seen_fill_ready || seen_res_valid))
       report_error($sformatf("req_ready %0d fill_ready %0d res_valid %0d at edge %0d after rst_n %s, while the compute reset is in effect",
                              seen_req_ready, seen_fill_ready, seen_res_valid, rst_n ? rise_edges : fall_edges, rst_n ? "rose" : "fell"));
-    if (!rst_n && fall_edges == 4)
+    if (fall_edges == 4)
       flush_for_reset();
 
     // The writer is idle after a reset, so fill_ready rises after the first edge out of reset.
@@ -559,6 +562,7 @@ module baringo_tb;
     logic [31:0] index;
     logic [19:0] ray_id;
     logic [63:0] not_before;
+    logic cut;
   } pair_job_t;
 
   pair_job_t pair_jobs [$];
@@ -592,18 +596,23 @@ module baringo_tb;
           job = pair_jobs.pop_front();
           req_data = pair_table[job.index][287:0];
           req_data[287:268] = job.ray_id;
+          if (job.cut)
+            req_data[255:192] = '0;
           req_index = int'(job.index);
+          req_cut = job.cut;
           req_valid = 1'b1;
         end
       end
     end
   end
 
-  function automatic void queue_pair(int index, longint not_before = 0);
+  // A cut pair goes out with tmin and tmax both +0, so that it can only miss.
+  function automatic void queue_pair(int index, longint not_before = 0, bit cut = 1'b0);
     pair_job_t job;
     job.index = index;
     job.ray_id = pair_table[index][287:268] ^ ray_salt;
     job.not_before = not_before;
+    job.cut = cut;
     pair_jobs.push_back(job);
   endfunction
 
@@ -879,6 +888,7 @@ module baringo_tb;
   task automatic compute_reset(int hold);
     @(posedge clk);
     #(RESET_DELAY);
+    $display("compute reset of %0d cycles at cycle %0d, %0d pairs outstanding", hold, cycle, pending.size());
     rst_n = 1'b0;
     fall_edges = 0;
     repeat (hold)
@@ -1091,12 +1101,23 @@ module baringo_tb;
     check_counters("after the races");
   endtask
 
+  // Slots that a reset may have torn are loaded again.
+  task automatic repair_slots();
+    for (int s = 0; s < 64; s++)
+      if (slot_fill_a[s] >= 0 && slot_state[s] != STATE_A && slot_state[s] != STATE_B)
+        queue_fill(slot_fill_a[s], s, STATE_A);
+    wait_fills_sent();
+  endtask
+
   // Compute resets alone: in mid-traffic, inside a fill, and a fill broken by a skipped beat.
   task automatic run_compute_reset();
     int first_slot;
     int torn_slot;
     int broken_slot;
     int half;
+    int picks [$];
+    longint accepted;
+    longint results_before_cut;
     first_slot = int'(pair_table[0][267:262]);
 
     // mid-traffic, the AHB side read while the compute side is held, and a refill offered
@@ -1163,6 +1184,34 @@ module baringo_tb;
         queue_pair(i);
     drain();
     check_counters("after a fill with a skipped beat");
+
+    // A reset of one cycle while every tile walks its first pair since the last reset, each pair
+    // cut to an empty interval. The next pair on each tile must take its own interval, whatever
+    // the reset left in the tile's pipeline.
+    compute_reset(12);
+    repair_slots();
+    wait_ready();
+    picks.delete();
+    for (int i = 0; i < pair_count && picks.size() < TILES; i++)
+      if (pair_table[i][308] && !pair_table[i][341] && slot_state[int'(pair_table[i][267:262])] == STATE_A)
+        picks.push_back(i);
+    if (picks.size() < TILES)
+      fail($sformatf("the reset case has %0d hits at positive t on intact slots, fewer than the %0d tiles", picks.size(), TILES));
+    accepted = pairs_accepted;
+    results_before_cut = results_total;
+    foreach (picks[k])
+      queue_pair(picks[k], 0, 1'b1);
+    while (pairs_accepted < accepted + TILES)
+      @(posedge clk);
+    wait_cycles(120);
+    if (results_total != results_before_cut)
+      report_error("bench: a cut pair returned before the reset of one cycle");
+    compute_reset(1);
+    wait_ready();
+    foreach (picks[k])
+      queue_pair(picks[k]);
+    drain();
+    check_counters("after a reset of one cycle during the walks");
   endtask
 
   // Fabric resets alone with pairs in flight, and AHB transfers in the first hclk cycle after each.
@@ -1396,6 +1445,10 @@ module baringo_tb;
   task automatic run_latency();
     longint latency;
     longint worst;
+    longint base;
+    int first;
+    string spacing;
+    int round_shift [4] = '{0, 0, 1, 3};
     worst = 0;
     wait_cycles(200);
     for (int i = 0; i < pair_count; i++) begin
@@ -1410,6 +1463,25 @@ module baringo_tb;
     $display("FIGURE latency_cycles %0d", worst);
     if (worst > LATENCY_LIMIT)
       report_error($sformatf("latency of %0d cycles is over the limit of %0d", worst, LATENCY_LIMIT));
+
+    // Rounds of one pair a tile, each sent while the tiles walk the round before, at one and then
+    // two more cycles into the walk than the round before, so that the next pair reaches every
+    // tile at both parities of a cycle. Each tile must walk back to back, its results exactly
+    // one walk apart.
+    first = result_edges.size();
+    base = cycle + 2;
+    for (int round = 0; round < 4; round++)
+      for (int t = 0; t < TILES; t++)
+        queue_pair((round * TILES + t) % pair_count, round == 0 ? base : base + 100 + (round - 1) * WALK_CYCLES + round_shift[round]);
+    drain();
+    spacing = "";
+    for (int k = first + TILES; k < first + 4 * TILES; k++)
+      spacing = $sformatf("%s %0d", spacing, result_edges[k] - result_edges[k - TILES]);
+    $display("latency: results of the back-to-back rounds are%s cycles after those of the round before", spacing);
+    for (int k = first + TILES; k < first + 4 * TILES; k++)
+      if (result_edges[k] - result_edges[k - TILES] != WALK_CYCLES)
+        report_error($sformatf("results %0d and %0d of the back-to-back rounds are %0d cycles apart, not one walk of %0d",
+                               k - TILES - first, k - first, result_edges[k] - result_edges[k - TILES], WALK_CYCLES));
     check_counters("after the latency run");
   endtask
 
@@ -1491,6 +1563,7 @@ module baringo_tb;
       "neighbours": case_name = "neighbours";
       "latency": case_name = "latency";
       "workload": case_name = "workload";
+      "sweep": case_name = "sweep";
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     load_case(case_name);
