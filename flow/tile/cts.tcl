@@ -26,11 +26,19 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 corner_summary "after tree:"
 
-# repair
+# slew and load
+# scan_en is held by case analysis in both modes, which hides its buffer tree from repair, while
+# sign-off still holds it to the slew limit. The case analysis is lifted for this repair and the
+# constraints are read again after it. The margins cover what extraction at sign-off adds to the
+# estimates.
+set_opt_config -keep_sizing_vt 0
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 15 -cap_margin 10
+read_sdc $::env(SDC)
+
+# timing repair
 # Hold gets 6 ps over the constraints' own margin, since hold inside a tile reads a few ps worse
 # when the top is timed flat.
-set_opt_config -keep_sizing_vt 0
-repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 6
 if {[limit_slvt 0.26 40]} {

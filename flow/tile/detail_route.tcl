@@ -8,7 +8,23 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 layout_settings
 
 # Signal wires stay on M2 to M6, and M1 serves pin access only. M7 and above belong to the top.
+# A route that has not closed in 40 minutes is stopped with its violations left, so that the
+# check below fails it.
 set reports $::env(BUILD_DIR)/reports
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+set drc_report $reports/route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M6 \
+    -droute_time_limit 2400 -verbose 1
+
+# violations
+# The router lists each violation left in its report. A database with violations is kept under
+# its own name for inspection, and the stage fails.
+set in [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $in]]
+close $in
+puts "detailed route: $violations violations"
+if {$violations} {
+    write_db $::env(BUILD_DIR)/11_detail_route_violations.odb
+    error "detailed route left $violations violations, listed in $drc_report"
+}
 
 save_stage 11_detail_route

@@ -20,7 +20,9 @@ corner_summary "routed globally:"
 # repair on global routes
 global_route -start_incremental
 set_opt_config -keep_sizing_vt 0
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 15 -cap_margin 10
+read_sdc $::env(SDC)
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 6
 if {[limit_slvt 0.26 30]} {
