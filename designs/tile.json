@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 7,
+    "seconds": 11,
     "plusargs": [
       "+test=normal",
       "+test=backpressure",

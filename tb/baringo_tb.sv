@@ -10,6 +10,7 @@ module baringo_tb;
   localparam real THROUGHPUT_LIMIT = 21.34;
   localparam int TILES = 12;
   localparam int WALK_CYCLES = 256;
+  localparam int ROUND_GAP = 21;
   localparam int RESULT_TIMEOUT = 4000;
   localparam int PORT_TIMEOUT = 8000;
   localparam int SETTLE_CYCLES = 100;
@@ -1467,12 +1468,14 @@ module baringo_tb;
     // Rounds of one pair a tile, each sent while the tiles walk the round before, at one and then
     // two more cycles into the walk than the round before, so that the next pair reaches every
     // tile at both parities of a cycle. Each tile must walk back to back, its results exactly
-    // one walk apart.
+    // one walk apart. The pairs of a round go out further apart than the merge takes for a
+    // result, so that no result waits for another and a late walk start shows.
     first = result_edges.size();
     base = cycle + 2;
     for (int round = 0; round < 4; round++)
       for (int t = 0; t < TILES; t++)
-        queue_pair((round * TILES + t) % pair_count, round == 0 ? base : base + 100 + (round - 1) * WALK_CYCLES + round_shift[round]);
+        queue_pair((round * TILES + t) % pair_count,
+                   base + ROUND_GAP * t + (round == 0 ? 0 : 100 + (round - 1) * WALK_CYCLES + round_shift[round]));
     drain();
     spacing = "";
     for (int k = first + TILES; k < first + 4 * TILES; k++)
