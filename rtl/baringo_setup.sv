@@ -34,48 +34,44 @@ module baringo_setup (
   endfunction
 
   // Truncation to the pair scale, sign(v) * (sig >> (5 + E - e)); the five fraction bits below
-  // the 20-bit range are never needed, so the value bank leaves them out
+  // the 20-bit range are never needed, so the value bank leaves them out. Both units flush a zero or
+  // denormal result to a zero fraction, so the hidden bit alone zeroes such a value, and a shift of
+  // 19 or more clears the significand by itself.
   function automatic logic [19:0] quantize(input logic [26:0] value, input logic [7:0] exponent);
     logic [7:0]  distance;
     logic [18:0] magnitude;
     distance = exponent - value[25:18];
-    if ((value[25:18] == 8'd0) | (distance >= 8'd19)) begin
-      magnitude = 19'd0;
-    end else begin
-      magnitude = {1'b1, value[17:0]} >> distance[4:0];
-    end
+    magnitude = {value[25:18] != 8'd0, value[17:0]} >> distance;
     quantize = value[26] ? -{1'b0, magnitude} : {1'b0, magnitude};
   endfunction
 
-  // Ray parameter to 26 bits with four fraction bits, trunc(t * 2^(149 - E)) clamped
-  function automatic logic [25:0] convert_t(input logic [31:0] value, input logic [7:0] exponent);
-    logic [9:0]  right;
+  // Ray parameter to 26 bits with four fraction bits, trunc(t * 2^(149 - E)) clamped. Everything
+  // that does not depend on E is prepared when the parameter is copied in cycle 8: the significand
+  // with a zero bit below it (zero for a zero or denormal t), 2 - e, and the flags for saturation.
+  // With k = E + 2 - e the magnitude is that significand shifted right by k, which gives the plain
+  // case (k = right + 1), the one-bit left shift at right = -1 (k = 0) and zero from k = 25 on,
+  // and a negative k saturates.
+  function automatic logic [37:0] prepare_t(input logic [31:0] value);
+    logic        infinite;
+    logic        saturate_low;
+    logic [9:0]  offset;
+    logic [24:0] wide;
+    infinite = (value[30:23] == 8'hff);
+    saturate_low = value[31] & (~infinite | (value[22:0] == 23'd0));
+    offset = 10'd2 - {2'b00, value[30:23]};
+    wide = (value[30:23] == 8'd0) ? 25'd0 : {1'b1, value[22:0], 1'b0};
+    prepare_t = {infinite, saturate_low, value[31], offset, wide};
+  endfunction
+
+  function automatic logic [25:0] convert_t(input logic [37:0] prepared, input logic [7:0] exponent);
+    logic [9:0]  shift;
     logic [24:0] magnitude;
-    logic        saturate;
-    right = {2'b00, exponent} + 10'd1 - {2'b00, value[30:23]};
-    saturate = 1'b0;
-    magnitude = 25'd0;
-    if (value[30:23] == 8'hff) begin
-      saturate = 1'b1;
-    end else if (value[30:23] == 8'd0) begin
-      magnitude = 25'd0;
-    end else if (right[9] & (right != 10'h3ff)) begin
-      saturate = 1'b1;
-    end else if (right[9]) begin
-      magnitude = {1'b1, value[22:0], 1'b0};
-    end else if (right >= 10'd24) begin
-      magnitude = 25'd0;
+    shift = {2'b00, exponent} + prepared[34:25];
+    magnitude = prepared[24:0] >> shift[8:0];
+    if (prepared[37] | shift[9]) begin
+      convert_t = prepared[36] ? 26'h200_0000 : 26'h1ff_ffff;
     end else begin
-      magnitude = {1'b0, 1'b1, value[22:0]} >> right[4:0];
-    end
-    if (saturate) begin
-      if (value[31] & ((value[30:23] != 8'hff) | (value[22:0] == 23'd0))) begin
-        convert_t = 26'h200_0000;
-      end else begin
-        convert_t = 26'h1ff_ffff;
-      end
-    end else begin
-      convert_t = value[31] ? -{1'b0, magnitude} : {1'b0, magnitude};
+      convert_t = prepared[35] ? -{1'b0, magnitude} : {1'b0, magnitude};
     end
   endfunction
 
@@ -447,15 +443,15 @@ module baringo_setup (
   end
 
   // Late copies for the conversion in cycle 11, because the next pair may start in cycle 8
-  logic [31:0] late_tmin;
-  logic [31:0] late_tmax;
+  logic [37:0] late_tmin;
+  logic [37:0] late_tmax;
   logic [5:0]  late_slot;
   logic [19:0] late_ray_id;
 
   always_ff @(posedge clk) begin
     if (phase[8]) begin
-      late_tmin <= hold_tmin;
-      late_tmax <= hold_tmax;
+      late_tmin <= prepare_t(hold_tmin);
+      late_tmax <= prepare_t(hold_tmax);
       late_slot <= hold_slot;
       late_ray_id <= hold_ray_id;
     end
