@@ -24,9 +24,12 @@ module baringo_merge (
   localparam int Tiles = 12;
   localparam int QueueDepth = 32;
 
-  // Link input registers
+  // Link input registers. A data register loads in every cycle except while it holds the beat 1
+  // of a complete entry, which covers every beat that arrives, because a tile sends only into a
+  // free entry. So link_valid enables no data bits.
   logic [Tiles-1:0] beat_valid;
   logic [63:0]      beat_data [Tiles];
+  logic [Tiles-1:0] entry_keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -38,7 +41,7 @@ module baringo_merge (
 
   for (genvar t = 0; t < Tiles; t++) begin : g_input
     always_ff @(posedge clk) begin
-      if (link_valid[t]) begin
+      if (!entry_keep[t]) begin
         beat_data[t] <= link_data[64*t +: 64];
       end
     end
@@ -137,6 +140,7 @@ module baringo_merge (
   for (genvar t = 0; t < Tiles; t++) begin : g_entry
     assign entry_ready[t] = entry_full[t] | (beat_valid[t] & expect_second[t]);
     assign take[t] = load & head_select[t];
+    assign entry_keep[t] = entry_ready[t] & ~take[t];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -146,7 +150,7 @@ module baringo_merge (
         if (beat_valid[t]) begin
           expect_second[t] <= ~expect_second[t];
         end
-        entry_full[t] <= entry_ready[t] & ~take[t];
+        entry_full[t] <= entry_keep[t];
       end
     end
 
