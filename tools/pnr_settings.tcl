@@ -11,3 +11,8 @@ set_opt_config -close_reachable 1
 proc keep_on_layers {nets layers} {
     if {[llength $nets]} { set_net_routing -layers $layers $nets }
 }
+
+# Options of the placer's own for the top's global placement. Its timing mode spreads registers
+# along long late paths: at the top that strung the merge unit's dividers 400 um apart along the
+# band after the result links (-140 ps inside the merge unit), so the top places without it.
+proc placement_options {} { return {-skip_register_spreading} }
