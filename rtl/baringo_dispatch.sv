@@ -75,15 +75,23 @@ module baringo_dispatch (
         return prefix;
     endfunction
 
-    // first request at or above the rotation mask, else the first request
+    // First request at or above the rotation mask, else the first request. The mask holds ones from
+    // the start of the rotation upward, so a request i comes before a request j below it exactly when
+    // i is in the mask and j is not, and before a request j above it unless j is in the mask and i is
+    // not. Each grant is then one compare against every other request, with no priority chain.
     function automatic logic [11:0] rotate_pick(input logic [11:0] request, input logic [11:0] after_last);
-        logic [11:0] upper;
         logic [11:0] pick;
-        upper = request & after_last;
-        if (|upper) begin
-            pick = upper & ~(from_lowest(upper) << 1);
-        end else begin
-            pick = request & ~(from_lowest(request) << 1);
+        for (int j = 0; j < 12; j++) begin
+            logic blocked;
+            blocked = 1'b0;
+            for (int i = 0; i < 12; i++) begin
+                if (i < j) begin
+                    blocked = blocked | (request[i] & ~(after_last[j] & ~after_last[i]));
+                end else if (i > j) begin
+                    blocked = blocked | (request[i] & after_last[i] & ~after_last[j]);
+                end
+            end
+            pick[j] = request[j] & ~blocked;
         end
         return pick;
     endfunction
