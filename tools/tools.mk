@@ -32,12 +32,13 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* \
 # synthesis
 # $(call synthesize,TOP,SOURCES,SDC,OUT_DIR,MACRO_LIBS,BLACKBOXES)
 # SOURCES are files or .f lists. Writes OUT_DIR/synth.v, synth_cells.txt (count and area by cell),
-# synth_registers.tsv and synth.log with the timing reports; a failed run leaves no synth.v.
+# synth_registers.tsv, synth.log with the timing reports and the inner stages that guide the
+# equivalence check (OUT_DIR/stages); a failed run leaves no synth.v.
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_EFFORT ?= high
 SYNTH_FIGURES ?= leak_price 0.4
-synthesize = mkdir -p $(4) && rm -f $(4)/synth.v && \
-	SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
+synthesize = mkdir -p $(4) && rm -rf $(4)/synth.v $(4)/stages && \
+	SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' SYNTH_STAGES='$(4)/stages' \
 	SYNTH_MACRO_LIBS='$(5)' SYNTH_BLACKBOXES='$(6)' \
 	SYNTH_LIBS='$(strip $(KIT_SLOW_LIBS))' SYNTH_LEFS='$(strip $(KIT_LEFS))' \
 	SYNTH_DONT_USE='$(strip $(SYNTH_DONT_USE))' SYNTH_THREADS=$(THREADS) \
@@ -52,3 +53,18 @@ synthesize = mkdir -p $(4) && rm -f $(4)/synth.v && \
 PNR_SETTINGS = tools/pnr_settings.tcl
 place_and_route = PNR_SETTINGS=$(PNR_SETTINGS) $(PNR) -exit -threads $(THREADS) $(1) > $(2) 2>&1 \
 	|| { tail -n 30 $(2); exit 1; }
+
+# equivalence
+# $(call prove_equal,TOP,SOURCES,NETLIST,STAGES,OUT_DIR,CLOCKS,BLACKBOXES,MACRO_LIBS)
+# Proves NETLIST equal to the RTL in SOURCES (files or .f lists), with the inner stages of the
+# synthesis run that made it (STAGES) as hints. Black boxes (modules of SOURCES) and macros (cells
+# of MACRO_LIBS) are compared at their pins. Scan is held off and the scan outputs are left out on
+# both sides. OUT_DIR gets the reference, the job, eqcheck.out and report.json, and result.txt on a
+# proof; any other end fails.
+LEC_SCRIPT = tools/equivalence.tcl
+LEC_THREADS ?= 8
+LEC_WALL ?= 600
+prove_equal = LEC_TOP='$(1)' LEC_SOURCES='$(2)' LEC_NETLIST='$(3)' LEC_STAGES='$(4)' LEC_OUT='$(5)' \
+	LEC_CLOCKS='$(6)' LEC_BLACKBOXES='$(7)' LEC_MACRO_LIBS='$(8)' LEC_LIBS='$(strip $(KIT_SLOW_LIBS))' \
+	LEC_SCAN_OUTPUTS='scan_out' LEC_HELD='scan_en 0' LEC_THREADS=$(LEC_THREADS) LEC_WALL=$(LEC_WALL) \
+	LEC='$(LEC)' SYNTH='$(SYNTH)' tclsh $(LEC_SCRIPT)
