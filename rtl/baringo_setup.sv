@@ -93,13 +93,17 @@ module baringo_setup (
   endfunction
 
   // Pair phase, one bit per cycle of the schedule. in_ready stands for no pair in cycles 1 to 7 and
-  // is a register of its own, with copies for the wide selects of cycle 0.
+  // is a register of its own, with copies for the wide selects of cycle 0. The phase is copied for
+  // the write enables of the intermediate registers and the value bank, and six times for the
+  // output registers, so that no phase bit enables more than about a hundred bits.
   logic        start;
   logic [11:1] phase;
   logic        ready_next;
   logic [2:0]  operand_select_a;
   logic [2:0]  operand_select_b;
   logic [2:0]  ready_hold;
+  logic [11:2] bank_phase [3];
+  logic [5:0]  out_load;
 
   assign start = in_valid & in_ready;
   assign ready_next = ~start & ~|phase[6:1];
@@ -112,6 +116,10 @@ module baringo_setup (
       operand_select_a <= '0;
       operand_select_b <= '0;
       ready_hold <= '1;
+      for (int c = 0; c < 3; c++) begin
+        bank_phase[c] <= '0;
+      end
+      out_load <= '0;
     end else begin
       phase <= {phase[10:1], start};
       out_valid <= phase[11];
@@ -119,6 +127,10 @@ module baringo_setup (
       operand_select_a <= {3{~ready_next}};
       operand_select_b <= {3{~ready_next}};
       ready_hold <= {3{ready_next}};
+      for (int c = 0; c < 3; c++) begin
+        bank_phase[c] <= phase[10:1];
+      end
+      out_load <= {6{phase[10]}};
     end
   end
 
@@ -289,23 +301,29 @@ module baringo_setup (
   logic [31:0] operand_add_b [3];
 
   // Operand choices by schedule step: step 0 is a cycle with in_ready high, step k is cycle k of
-  // a pair. Each unit's adder and multiplier steers its operands with its own one-hot copy of the
-  // step, because the phase bits would otherwise each drive all 384 operand bits.
+  // a pair. Each operand of each unit is steered by its own one-hot copy of the step, because the
+  // phase bits would otherwise each drive all 384 operand bits.
   logic [31:0] add_a_choice [3][7];
   logic [31:0] add_b_choice [3][7];
   logic [31:0] mul_a_choice [3][7];
   logic [31:0] mul_b_choice [3][7];
-  logic [6:0]  add_step [3];
-  logic [6:0]  mul_step [3];
+  logic [6:0]  add_a_step [3];
+  logic [6:0]  add_b_step [3];
+  logic [6:0]  mul_a_step [3];
+  logic [6:0]  mul_b_step [3];
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < 3; u++) begin
       if (!rst_n) begin
-        add_step[u] <= 7'd1;
-        mul_step[u] <= 7'd1;
+        add_a_step[u] <= 7'd1;
+        add_b_step[u] <= 7'd1;
+        mul_a_step[u] <= 7'd1;
+        mul_b_step[u] <= 7'd1;
       end else begin
-        add_step[u] <= {phase[5:1], start, ready_next};
-        mul_step[u] <= {phase[5:1], start, ready_next};
+        add_a_step[u] <= {phase[5:1], start, ready_next};
+        add_b_step[u] <= {phase[5:1], start, ready_next};
+        mul_a_step[u] <= {phase[5:1], start, ready_next};
+        mul_b_step[u] <= {phase[5:1], start, ready_next};
       end
     end
   end
@@ -329,10 +347,10 @@ module baringo_setup (
       next_mul_a[u] = 32'd0;
       next_mul_b[u] = 32'd0;
       for (int k = 0; k < 7; k++) begin
-        next_add_a[u] = next_add_a[u] | (add_a_choice[u][k] & {32{add_step[u][k]}});
-        next_add_b[u] = next_add_b[u] | (add_b_choice[u][k] & {32{add_step[u][k]}});
-        next_mul_a[u] = next_mul_a[u] | (mul_a_choice[u][k] & {32{mul_step[u][k]}});
-        next_mul_b[u] = next_mul_b[u] | (mul_b_choice[u][k] & {32{mul_step[u][k]}});
+        next_add_a[u] = next_add_a[u] | (add_a_choice[u][k] & {32{add_a_step[u][k]}});
+        next_add_b[u] = next_add_b[u] | (add_b_choice[u][k] & {32{add_b_step[u][k]}});
+        next_mul_a[u] = next_mul_a[u] | (mul_a_choice[u][k] & {32{mul_a_step[u][k]}});
+        next_mul_b[u] = next_mul_b[u] | (mul_b_choice[u][k] & {32{mul_b_step[u][k]}});
       end
     end
   end
@@ -353,15 +371,15 @@ module baringo_setup (
 
   // Intermediate results
   always_ff @(posedge clk) begin
-    if (phase[2]) begin
+    if (bank_phase[0][2]) begin
       rel_z <= add_sum;
     end
-    if (phase[3]) begin
+    if (bank_phase[0][3]) begin
       rel_x[0] <= add_sum[0];
       rel_y[0] <= add_sum[1];
       rel_x[1] <= add_sum[2];
     end
-    if (phase[4]) begin
+    if (bank_phase[0][4]) begin
       rel_y[1] <= add_sum[0];
       rel_x[2] <= add_sum[1];
       rel_y[2] <= add_sum[2];
@@ -377,28 +395,32 @@ module baringo_setup (
   logic [26:0] ray_dir_z [3];
 
   always_ff @(posedge clk) begin
-    if (phase[6]) begin
+    if (bank_phase[0][6]) begin
       ray_dir_x[0] <= add_sum[0][31:5];
       ray_dir_y[0] <= add_sum[1][31:5];
       ray_dir_x[1] <= add_sum[2][31:5];
     end
-    if (phase[7]) begin
+    if (bank_phase[0][7]) begin
       ray_dir_y[1] <= add_sum[0][31:5];
       ray_dir_x[2] <= add_sum[1][31:5];
       ray_dir_y[2] <= add_sum[2][31:5];
+    end
+    if (bank_phase[1][7]) begin
       ray_base_z[0] <= mul_product[0][31:5];
       ray_base_z[1] <= mul_product[1][31:5];
       ray_base_z[2] <= mul_product[2][31:5];
     end
-    if (phase[8]) begin
+    if (bank_phase[0][8]) begin
       ray_base_x[0] <= add_sum[0][31:5];
       ray_base_y[0] <= add_sum[1][31:5];
       ray_base_x[1] <= add_sum[2][31:5];
+    end
+    if (bank_phase[1][8]) begin
       ray_dir_z[0] <= mul_product[0][31:5];
       ray_dir_z[1] <= mul_product[1][31:5];
       ray_dir_z[2] <= mul_product[2][31:5];
     end
-    if (phase[9]) begin
+    if (bank_phase[0][9]) begin
       ray_base_y[1] <= add_sum[0][31:5];
       ray_base_x[2] <= add_sum[1][31:5];
       ray_base_y[2] <= add_sum[2][31:5];
@@ -434,7 +456,7 @@ module baringo_setup (
   end
 
   always_ff @(posedge clk) begin
-    if (|phase[10:7]) begin
+    if (|bank_phase[2][10:7]) begin
       shared_exp <= largest(fold_inputs);
       for (int i = 0; i < 4; i++) begin
         exponent_copy[i] <= largest(fold_inputs);
@@ -449,7 +471,7 @@ module baringo_setup (
   logic [19:0] late_ray_id;
 
   always_ff @(posedge clk) begin
-    if (phase[8]) begin
+    if (bank_phase[2][8]) begin
       late_tmin <= prepare_t(hold_tmin);
       late_tmax <= prepare_t(hold_tmax);
       late_slot <= hold_slot;
@@ -457,30 +479,40 @@ module baringo_setup (
     end
   end
 
-  // Truncation and output registers
+  // Truncation and output registers, six groups of some 70 bits, each enabled by its own copy
   always_ff @(posedge clk) begin
-    if (phase[11]) begin
+    if (out_load[0]) begin
       out_beat0[19:0] <= quantize(ray_base_x[0], exponent_copy[0]);
       out_beat0[39:20] <= quantize(ray_base_y[0], exponent_copy[0]);
       out_beat0[59:40] <= quantize(ray_base_z[0], exponent_copy[0]);
       out_beat0[79:60] <= quantize(ray_base_x[1], exponent_copy[0]);
+    end
+    if (out_load[1]) begin
       out_beat0[99:80] <= quantize(ray_base_y[1], exponent_copy[0]);
       out_beat0[119:100] <= quantize(ray_base_z[1], exponent_copy[1]);
       out_beat0[139:120] <= quantize(ray_base_x[2], exponent_copy[1]);
       out_beat0[159:140] <= quantize(ray_base_y[2], exponent_copy[1]);
       out_beat0[179:160] <= quantize(ray_base_z[2], exponent_copy[1]);
+    end
+    if (out_load[2]) begin
       out_beat0[205:180] <= convert_t(late_tmin, exponent_copy[3]);
       out_beat0[231:206] <= convert_t(late_tmax, exponent_copy[3]);
+      out_ray_id <= late_ray_id;
+    end
+    if (out_load[3]) begin
       out_beat1[19:0] <= quantize(ray_dir_x[0], exponent_copy[2]);
       out_beat1[39:20] <= quantize(ray_dir_y[0], exponent_copy[2]);
       out_beat1[59:40] <= quantize(ray_dir_z[0], exponent_copy[2]);
       out_beat1[79:60] <= quantize(ray_dir_x[1], exponent_copy[2]);
+    end
+    if (out_load[4]) begin
       out_beat1[99:80] <= quantize(ray_dir_y[1], exponent_copy[2]);
       out_beat1[119:100] <= quantize(ray_dir_z[1], exponent_copy[3]);
       out_beat1[139:120] <= quantize(ray_dir_x[2], exponent_copy[3]);
+    end
+    if (out_load[5]) begin
       out_beat1[159:140] <= quantize(ray_dir_y[2], exponent_copy[3]);
       out_beat1[179:160] <= quantize(ray_dir_z[2], exponent_copy[3]);
-      out_ray_id <= late_ray_id;
       out_slot <= late_slot;
       out_exponent <= shared_exp;
     end
