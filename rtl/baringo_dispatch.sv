@@ -243,7 +243,6 @@ module baringo_dispatch (
     assign new_beat0 = head_bypass ? setup_beat0[231:0] : entry_beat0[head_ptr];
 
     assign order_push = dispatch;
-    assign order_tile = next_tile;
     assign order_ray_id = head_bypass ? setup_ray_id : entry_ray_id[head_ptr];
     assign order_exponent = head_bypass ? setup_exponent : entry_exponent[head_ptr];
 
@@ -417,7 +416,7 @@ module baringo_dispatch (
 
     // Tile rotation and the fast-word test are formed one cycle ahead from registered state. In that
     // cycle a tile can only become quieter, unless it is dispatched to, and the cycle after a dispatch
-    // never dispatches.
+    // never dispatches. order_tile is a copy of next_tile that serves the merge unit's queue alone.
     assign next_grant_ahead = rotate_pick(pair_credit_held & tile_mask, after_last_tile);
 
     always_ff @(posedge clk) begin
@@ -426,6 +425,7 @@ module baringo_dispatch (
             after_last_tile <= '1;
             next_grant <= '0;
             next_tile <= 4'd0;
+            order_tile <= 4'd0;
             next_valid <= 1'b0;
             fast_armed <= 1'b0;
         end else begin
@@ -442,6 +442,7 @@ module baringo_dispatch (
             end
             next_grant <= next_grant_ahead;
             next_tile <= tile_index(next_grant_ahead);
+            order_tile <= tile_index(next_grant_ahead);
             next_valid <= |next_grant_ahead;
             fast_armed <= |(next_grant_ahead & quiet);
         end

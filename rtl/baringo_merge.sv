@@ -100,7 +100,7 @@ module baringo_merge (
   logic             load_head;
   logic             load_select;
   logic             load_job;
-  logic [2:0]       load_t;
+  logic [8:0]       load_t;
   logic             load_u;
   logic             load_v;
 
@@ -187,7 +187,7 @@ module baringo_merge (
   // The head is loaded when the dividers are free and its entry is complete. No load follows a
   // load, so the decision for the next cycle is formed from this cycle's state as if nothing is
   // loaded now, and kept in register copies: for the queue and entries, the head, the entry
-  // multiplexers, the job fields, the three copies of the t divider, and the u and v dividers.
+  // multiplexers, the job fields, nine for the t divider, and the u and v dividers.
   logic             load_next;
   logic [Tiles-1:0] ready_after;
 
@@ -213,7 +213,7 @@ module baringo_merge (
       load_head <= load_next;
       load_select <= load_next;
       load_job <= load_next;
-      load_t <= {3{load_next}};
+      load_t <= {9{load_next}};
       load_u <= load_next;
       load_v <= load_next;
     end

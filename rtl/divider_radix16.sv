@@ -4,14 +4,14 @@
 // floor(dividend * 16^k / divisor), and the remainder flag gives the sticky bit for rounding. The
 // remainder is kept in three equal copies, each read by five of the compares, and the divisor in
 // five, each read by three of the multiples, so no register bit drives more than a few gates. The
-// load comes in three equal copies as well, copy c loading remainder copy c and the divisor copies
-// c and c + 3.
+// load comes in nine equal copies as well: bits 0 to 2 load the remainder copies, bits 3 to 7 the
+// divisor copies and bit 8 clears the quotient.
 module divider_radix16 #(
   parameter int Width = 29,
   parameter int QuotientWidth = 28
 ) (
   input  logic                     clk,
-  input  logic [2:0]               load,
+  input  logic [8:0]               load,
   input  logic                     advance,
   input  logic [Width-1:0]         dividend,
   input  logic [Width-1:0]         divisor,
@@ -55,11 +55,11 @@ module divider_radix16 #(
       end
     end
     for (int c = 0; c < DivisorCopies; c++) begin
-      if (load[c % Copies]) begin
+      if (load[Copies + c]) begin
         held_divisor[c*Width +: Width] <= divisor;
       end
     end
-    if (load[0]) begin
+    if (load[8]) begin
       quotient <= '0;
     end else if (advance) begin
       quotient <= {quotient[QuotientWidth-5:0], digit};
