@@ -7,6 +7,18 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 layout_settings
 
+# readiness
+# Detailed routing starts only from global routes whose timing is nearly met: setup at the slow
+# corner within 20 ps, under 3% of the period, and hold at the fast corner within 2 ps. Overflow
+# has already stopped the global route.
+estimate_parasitics -global_routing
+set setup [worst_slack -max -corner slow]
+set hold [worst_slack -min -corner fast]
+puts [format "global routes: slow setup %.1f ps, fast hold %.1f ps" $setup $hold]
+if {$setup < -20 || $hold < -2} {
+    error [format "timing at global route is not nearly met (slow setup %.1f ps, fast hold %.1f ps)" $setup $hold]
+}
+
 # Signal wires stay on M2 to M6, and M1 serves pin access only. M7 and above belong to the top.
 # A route that has not closed in 40 minutes is stopped with its violations left, so that the
 # check below fails it.
