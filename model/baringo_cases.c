@@ -1163,7 +1163,7 @@ static void micro_point(const bm_subtriangle *sub, int index, int kind, double o
 
 /* a ray at a surface point from either side, now and then with the surface behind its origin */
 static const char *aimed_ray(const bm_subtriangle *sub, int slot, const double target[3], double size,
-                             bm_request *request)
+                             double near, double far, bm_request *request)
 {
     double edge1[3], edge2[3], normal[3], jitter[3], unit[3], norm, distance, speed;
     double side = rng_int(2) ? 1.0 : -1.0;
@@ -1182,7 +1182,7 @@ static const char *aimed_ray(const bm_subtriangle *sub, int slot, const double t
     norm = length3(unit);
     for (k = 0; k < 3; k++)
         unit[k] /= norm;
-    distance = size * rng_range(0.3, 6.0);
+    distance = size * rng_range(near, far);
     speed = rng_range(0.25, 4.0);
     memset(request, 0, sizeof *request);
     request->slot = slot;
@@ -1238,11 +1238,11 @@ static void build_sweep(test_case *tc)
     bm_subtriangle sub;
     bm_request request;
     char text[NOTE_SIZE];
-    int slots[7], index, k, group;
-    double sizes[3] = { 0.0, 0.0, 0.0 };
+    int slots[8], index, k, group;
+    double sizes[3] = { 0.0, 0.0, 0.0 }, distant_size;
 
     case_begin(tc, "sweep", 0x1a7e0008);
-    shuffle_slots(slots, 7);
+    shuffle_slots(slots, 8);
 
     /* slot 0: far from the origin and large, slot 1: small, slot 2: folded by rough displacement */
     sizes[0] = rng_range(20.0, 400.0);
@@ -1264,7 +1264,7 @@ static void build_sweep(test_case *tc)
         double target[3];
         const char *kind;
         micro_point(&tc->sub[slots[0]][0], index, 0, target);
-        kind = aimed_ray(&tc->sub[slots[0]][0], slots[0], target, sizes[0], &request);
+        kind = aimed_ray(&tc->sub[slots[0]][0], slots[0], target, sizes[0], 0.3, 6.0, &request);
         snprintf(text, sizeof text, "centroid of %d%s%s", index, kind[0] ? ", " : "", kind);
         case_add_pair(tc, &request, text);
     }
@@ -1276,7 +1276,7 @@ static void build_sweep(test_case *tc)
         const char *ray_kind;
         index = rng_int(BM_MICRO);
         micro_point(&tc->sub[slots[slot]][0], index, kind, target);
-        ray_kind = aimed_ray(&tc->sub[slots[slot]][0], slots[slot], target, sizes[slot], &request);
+        ray_kind = aimed_ray(&tc->sub[slots[slot]][0], slots[slot], target, sizes[slot], 0.3, 6.0, &request);
         snprintf(text, sizeof text, "%s of %d%s%s", kind == 0 ? "centroid" : kind == 1 ? "vertex" : "edge",
                  index, ray_kind[0] ? ", " : "", ray_kind);
         note_ties(tc, case_add_pair(tc, &request, text));
@@ -1298,6 +1298,21 @@ static void build_sweep(test_case *tc)
             fprintf(stderr, "sweep: only %d tie rays found for group %d\n", found, group);
             exit(2);
         }
+    }
+
+    /* A subtriangle seen from far away has micro-triangles of small det, so that t, u and v
+     * show the lowest bits of the edge functions. */
+    distant_size = rng_range(0.5, 2.0);
+    make_scaled(&sub, 8.0, distant_size, distant_size * rng_range(0.1, 0.3), 0);
+    case_fill(tc, slots[7], 0, &sub);
+    for (k = 0; k < 48; k++) {
+        double target[3];
+        const char *kind;
+        index = rng_int(BM_MICRO);
+        micro_point(&tc->sub[slots[7]][0], index, 0, target);
+        kind = aimed_ray(&tc->sub[slots[7]][0], slots[7], target, distant_size, 40.0, 400.0, &request);
+        snprintf(text, sizeof text, "distant, centroid of %d%s%s", index, kind[0] ? ", " : "", kind);
+        case_add_pair(tc, &request, text);
     }
     case_order_fills(tc);
 }
