@@ -1213,6 +1213,19 @@ module baringo_tb;
       queue_pair(picks[k]);
     drain();
     check_counters("after a reset of one cycle during the walks");
+
+    // A reset of one cycle while cut pairs stream through the request queue and the setup unit.
+    // None of them may come out after it, and the pairs after it must see the block as new.
+    accepted = pairs_accepted;
+    for (int k = 0; k < 8; k++)
+      queue_pair(picks[k], 0, 1'b1);
+    while (pairs_accepted < accepted + 6)
+      @(posedge clk);
+    compute_reset(1);
+    foreach (picks[k])
+      queue_pair(picks[k]);
+    drain();
+    check_counters("after a reset of one cycle during setup");
   endtask
 
   // Fabric resets alone with pairs in flight, and AHB transfers in the first hclk cycle after each.
