@@ -52,6 +52,7 @@ module baringo (
     logic reset_pipe;
     logic core_rst_n;
     logic rst_status_n;
+    logic rst_crossing_n;
     logic rst_queue_n;
     logic rst_fill_n;
     logic rst_setup_n;
@@ -69,6 +70,7 @@ module baringo (
         reset_pipe <= rst_sync_n;
         core_rst_n <= reset_pipe;
         rst_status_n <= reset_pipe;
+        rst_crossing_n <= reset_pipe;
         rst_queue_n <= reset_pipe;
         rst_fill_n <= reset_pipe;
         rst_setup_n <= reset_pipe;
@@ -112,20 +114,21 @@ module baringo (
     );
 
     baringo_status u_status (
-        .clk           (clk),
-        .rst_n         (rst_status_n),
-        .ctrl_toggle   (ctrl_toggle),
-        .ctrl_word     (ctrl_word),
-        .ctrl_ack      (ctrl_ack),
-        .accept_enable (accept_enable),
-        .tile_mask     (tile_mask),
-        .pair_accepted (pair_accepted),
-        .result_done   (result_done),
-        .fill_done     (fill_done),
-        .fill_active   (fill_active),
-        .status_toggle (status_toggle),
-        .status_word   (status_word),
-        .status_ack    (status_ack)
+        .clk            (clk),
+        .rst_n          (rst_status_n),
+        .rst_crossing_n (rst_crossing_n),
+        .ctrl_toggle    (ctrl_toggle),
+        .ctrl_word      (ctrl_word),
+        .ctrl_ack       (ctrl_ack),
+        .accept_enable  (accept_enable),
+        .tile_mask      (tile_mask),
+        .pair_accepted  (pair_accepted),
+        .result_done    (result_done),
+        .fill_done      (fill_done),
+        .fill_active    (fill_active),
+        .status_toggle  (status_toggle),
+        .status_word    (status_word),
+        .status_ack     (status_ack)
     );
 
     // request queue

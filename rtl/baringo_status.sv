@@ -1,10 +1,12 @@
 // Compute-side end of the configuration crossings and the compute counters. CTRL arrives as one word
 // beside a toggle: the word is taken when the synchronized toggle moves, and the toggle's last seen
 // value goes back as the acknowledge. Status goes the other way, one copy each time the fabric side
-// has acknowledged the previous one.
+// has acknowledged the previous one. The crossing ends and the counters take two equal copies of
+// the compute reset, so that neither copy drives the whole unit.
 module baringo_status (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         rst_crossing_n,
 
     // CTRL from the fabric clock domain
     input  logic         ctrl_toggle,
@@ -48,7 +50,7 @@ module baringo_status (
     assign ctrl_arrive = ctrl_toggle_sync ^ ctrl_seen;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_crossing_n) begin
             ctrl_valid <= 1'b0;
             ctrl_enable <= 1'b0;
             ctrl_tiles <= 12'd0;
@@ -153,7 +155,7 @@ module baringo_status (
                      & ~(|pairs_carry_next) & ~(|fills_carry_next);
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_crossing_n) begin
             status_toggle <= 1'b0;
             settle <= 4'd0;
             status_free <= '0;
@@ -167,10 +169,10 @@ module baringo_status (
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n && status_free[0]) begin
+        if (rst_crossing_n && status_free[0]) begin
             status_word[35:0] <= {pairs_done[27:0], fill_active, in_flight_shown, idle};
         end
-        if (rst_n && status_free[1]) begin
+        if (rst_crossing_n && status_free[1]) begin
             status_word[71:36] <= {fills_done, pairs_done[31:28]};
         end
     end
