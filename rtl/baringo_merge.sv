@@ -101,8 +101,8 @@ module baringo_merge (
   logic             load_select;
   logic             load_job;
   logic [8:0]       load_t;
-  logic             load_u;
-  logic             load_v;
+  logic [3:0]       load_u;
+  logic [3:0]       load_v;
 
   logic [31:0]      head_after_pop;
   logic [31:0]      head_after_stay;
@@ -187,7 +187,7 @@ module baringo_merge (
   // The head is loaded when the dividers are free and its entry is complete. No load follows a
   // load, so the decision for the next cycle is formed from this cycle's state as if nothing is
   // loaded now, and kept in register copies: for the queue and entries, the head, the entry
-  // multiplexers, the job fields, nine for the t divider, and the u and v dividers.
+  // multiplexers, the job fields, nine for the t divider and four each for the u and v dividers.
   logic             load_next;
   logic [Tiles-1:0] ready_after;
 
@@ -206,16 +206,16 @@ module baringo_merge (
       load_select <= 1'b0;
       load_job <= 1'b0;
       load_t <= '0;
-      load_u <= 1'b0;
-      load_v <= 1'b0;
+      load_u <= '0;
+      load_v <= '0;
     end else begin
       load <= load_next;
       load_head <= load_next;
       load_select <= load_next;
       load_job <= load_next;
       load_t <= {9{load_next}};
-      load_u <= load_next;
-      load_v <= load_next;
+      load_u <= {4{load_next}};
+      load_v <= {4{load_next}};
     end
   end
 

@@ -3,13 +3,15 @@
 // digit of the current cycle is given combinationally, so the last digit can go straight into a
 // result register: after QuotientWidth / 2 - 1 advances quotient_next is
 // floor(dividend * 4^k / divisor), saturated to all ones when the dividend equals the divisor. The
-// remainder is kept in two equal copies, so that each register bit drives fewer compares.
+// remainder is kept in two equal copies, so that each register bit drives fewer compares, and the
+// load comes in four equal copies: one for each remainder copy, one for the divisor and one for the
+// quotient.
 module divider_radix4 #(
   parameter int Width = 18,
   parameter int QuotientWidth = 16
 ) (
   input  logic                     clk,
-  input  logic                     load,
+  input  logic [3:0]               load,
   input  logic                     advance,
   input  logic [Width-1:0]         dividend,
   input  logic [Width-1:0]         divisor,
@@ -45,13 +47,20 @@ module divider_radix4 #(
   assign quotient_next = {quotient, digit};
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      remainder <= {Copies{dividend}};
+    for (int c = 0; c < Copies; c++) begin
+      if (load[c]) begin
+        remainder[c*Width +: Width] <= dividend;
+      end else if (advance) begin
+        remainder[c*Width +: Width] <= remainder_next;
+      end
+    end
+    if (load[2]) begin
       held_divisor <= divisor;
       triple_divisor <= divisor;
+    end
+    if (load[3]) begin
       quotient <= '0;
     end else if (advance) begin
-      remainder <= {Copies{remainder_next}};
       quotient <= quotient_next[QuotientWidth-3:0];
     end
   end
