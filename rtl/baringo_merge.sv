@@ -195,7 +195,9 @@ module baringo_merge (
     assign ready_after[t] = entry_ready[t] | (link_valid[t] & (expect_second[t] ^ beat_valid[t]));
   end
 
-  assign load_next = ~load & ~(busy & ~finish) & (count_next != 6'd0) & |(ready_after & tile_after_stay);
+  // Without a load the head stays, unless the queue is empty; then no result is on its way, as
+  // every result belongs to a pair in the queue, so only a non-empty queue can load next.
+  assign load_next = ~load & ~(busy & ~finish) & (order_count != 6'd0) & |(ready_after & head_select);
   assign pop = load;
   assign advance = busy & (step != 4'd0) & (step != 4'd8);
 
