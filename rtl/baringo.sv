@@ -57,6 +57,8 @@ module baringo (
     logic rst_fill_n;
     logic rst_setup_n;
     logic rst_dispatch_n;
+    logic rst_rotation_n;
+    logic rst_stream_n;
     logic rst_merge_n;
 
     reset_sync u_reset_sync (
@@ -75,6 +77,8 @@ module baringo (
         rst_fill_n <= reset_pipe;
         rst_setup_n <= reset_pipe;
         rst_dispatch_n <= reset_pipe;
+        rst_rotation_n <= reset_pipe;
+        rst_stream_n <= reset_pipe;
         rst_merge_n <= reset_pipe;
     end
 
@@ -349,6 +353,8 @@ module baringo (
     baringo_dispatch u_dispatch (
         .clk                 (clk),
         .rst_n               (rst_dispatch_n),
+        .rst_rotation_n      (rst_rotation_n),
+        .rst_stream_n        (rst_stream_n),
         .scan_en             (scan_en),
         .setup_start         (setup_start),
         .setup_start_slot    (setup_start_slot),

@@ -4,9 +4,13 @@
 // in the next cycle, and each word three cycles after its SRAM read is launched. Words 0 and 1 are
 // launched together with the beats when the tile has no words outstanding, and every other word goes
 // through a round-robin pick over the tiles with a word due and a buffer credit, into a two-entry queue.
+// The word rotation and the per-tile streams take copies of the compute reset of their own, so that no
+// reset copy drives the whole unit.
 module baringo_dispatch (
     input  logic          clk,
     input  logic          rst_n,
+    input  logic          rst_rotation_n,
+    input  logic          rst_stream_n,
     input  logic          scan_en,
 
     // staging allocation at setup start
@@ -311,7 +315,7 @@ module baringo_dispatch (
     logic [11:0] rotate_grant [2];
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_rotation_n) begin
             pick_held <= 1'b0;
             rotate_due <= '0;
             for (int j = 0; j < 12; j++) begin
@@ -450,7 +454,7 @@ module baringo_dispatch (
 
     // per-tile word streams and buffer credits
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_stream_n) begin
             cur_valid <= '0;
             nxt_valid <= '0;
             for (int t = 0; t < 12; t++) begin
