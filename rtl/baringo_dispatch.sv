@@ -179,10 +179,18 @@ module baringo_dispatch (
     logic         pair_want;
     logic         slots_free;
     logic         dispatch;
+    logic         dispatch_bus;
+    logic         bypass_bus;
+    logic         beat1_bus;
+    logic         head_ready_bus;
+    logic         head_setup_bus;
+    logic         next_valid_bus;
+    logic         order_full_bus;
+    logic         launch_d1_bus;
+    logic         launch_d2_bus;
     logic         fast;
     logic         stream_launch;
     logic [5:0]   new_slot;
-    logic [231:0] new_beat0;
     logic [11:0]  eligible;
     logic [11:0]  word_grant;
     logic         pick;
@@ -230,8 +238,10 @@ module baringo_dispatch (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             order_full_held <= 1'b1;
+            order_full_bus <= 1'b1;
         end else begin
             order_full_held <= order_full;
+            order_full_bus <= order_full;
         end
     end
 
@@ -243,8 +253,13 @@ module baringo_dispatch (
     assign slots_free = ~launch_d1 & ~launch_d2;
     assign dispatch = pair_want & slots_free;
 
+    // The same decision is formed a second time from register copies for the 256-bit bus register,
+    // so that no single decision net steers the bus data as well as the streams and the queue.
+    assign bypass_bus = head_setup_bus & setup_out_valid;
+    assign dispatch_bus = ~beat1_bus & (head_ready_bus | bypass_bus) & next_valid_bus & ~order_full_bus
+                        & ~launch_d1_bus & ~launch_d2_bus;
+
     assign new_slot = head_slot;
-    assign new_beat0 = head_bypass ? setup_beat0[231:0] : entry_beat0[head_ptr];
 
     assign order_push = dispatch;
     assign order_ray_id = head_bypass ? setup_ray_id : entry_ray_id[head_ptr];
@@ -383,12 +398,16 @@ module baringo_dispatch (
             head_ptr <= 1'b0;
             head_ready <= 1'b0;
             head_setup <= 1'b0;
+            head_ready_bus <= 1'b0;
+            head_setup_bus <= 1'b0;
         end else begin
             entry_state[0] <= state_next[0];
             entry_state[1] <= state_next[1];
             head_ptr <= head_next;
             head_ready <= (state_next[head_next] == READY);
             head_setup <= (state_next[head_next] == SETUP);
+            head_ready_bus <= (state_next[head_next] == READY);
+            head_setup_bus <= (state_next[head_next] == SETUP);
             if (setup_start) begin
                 alloc_ptr <= ~alloc_ptr;
             end
@@ -431,6 +450,7 @@ module baringo_dispatch (
             next_tile <= 4'd0;
             order_tile <= 4'd0;
             next_valid <= 1'b0;
+            next_valid_bus <= 1'b0;
             fast_armed <= 1'b0;
         end else begin
             for (int t = 0; t < 12; t++) begin
@@ -448,6 +468,7 @@ module baringo_dispatch (
             next_tile <= tile_index(next_grant_ahead);
             order_tile <= tile_index(next_grant_ahead);
             next_valid <= |next_grant_ahead;
+            next_valid_bus <= |next_grant_ahead;
             fast_armed <= |(next_grant_ahead & quiet);
         end
     end
@@ -556,11 +577,17 @@ module baringo_dispatch (
             beat1_phase <= 1'b0;
             launch_d1 <= 1'b0;
             launch_d2 <= 1'b0;
+            beat1_bus <= 1'b0;
+            launch_d1_bus <= 1'b0;
+            launch_d2_bus <= 1'b0;
         end else begin
             fast_pending <= fast;
             beat1_phase <= dispatch;
             launch_d1 <= word_read_valid;
             launch_d2 <= launch_d1;
+            beat1_bus <= dispatch;
+            launch_d1_bus <= word_read_valid;
+            launch_d2_bus <= launch_d1;
         end
     end
 
@@ -588,17 +615,17 @@ module baringo_dispatch (
     end
 
     always_ff @(posedge clk) begin
-        if (launch_d2) begin
+        if (launch_d2_bus) begin
             bus_tile <= launch_d2_tile;
             bus_kind <= KIND_WORD;
             bus_word <= launch_d2_word;
             bus_data <= word_data[launch_d2_word];
-        end else if (dispatch) begin
+        end else if (dispatch_bus) begin
             bus_tile <= next_tile;
             bus_kind <= KIND_BEAT0;
             bus_word <= 3'd0;
-            bus_data <= {24'd0, new_beat0};
-        end else if (beat1_phase) begin
+            bus_data <= {24'd0, bypass_bus ? setup_beat0[231:0] : entry_beat0[head_ptr]};
+        end else if (beat1_bus) begin
             bus_tile <= beat1_tile;
             bus_kind <= KIND_BEAT1;
             bus_word <= 3'd0;
