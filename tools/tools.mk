@@ -37,12 +37,15 @@ SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* \
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_EFFORT ?= high
 SYNTH_FIGURES ?= leak_price 0.4
+# The top aims 10% under its clock: gatesyn stops once a clock is met and leaves register fan-out
+# trees to layout, so without the margin the top reached placement 100 to 250 ps short.
+SYNTH_FIGURES_baringo ?= leak_price 0.4 aim 0.9
 synthesize = mkdir -p $(4) && rm -rf $(4)/synth.v $(4)/stages && \
 	SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' SYNTH_STAGES='$(4)/stages' \
 	SYNTH_MACRO_LIBS='$(5)' SYNTH_BLACKBOXES='$(6)' \
 	SYNTH_LIBS='$(strip $(KIT_SLOW_LIBS))' SYNTH_LEFS='$(strip $(KIT_LEFS))' \
 	SYNTH_DONT_USE='$(strip $(SYNTH_DONT_USE))' SYNTH_THREADS=$(THREADS) \
-	SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_FIGURES='$(SYNTH_FIGURES)' \
+	SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_FIGURES='$(or $(SYNTH_FIGURES_$(1)),$(SYNTH_FIGURES))' \
 	SYNTH_SDC_DIR=/opt/signoff PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(SYNTH) --run-record $(4)/synth.run.json $(SYNTH_SCRIPT) > $(4)/synth.log 2>&1 \
 	|| { tail -n 30 $(4)/synth.log; rm -f $(4)/synth.v; exit 1; }
