@@ -1192,6 +1192,10 @@ static const char *aimed_ray(const bm_subtriangle *sub, int slot, const double t
         distance = -distance;
         request->tmin = -INFINITY;
         kind = "negative t";
+        if (rng_int(2)) {
+            request->tmin = (float)(distance / speed * rng_range(1.05, 3.0));
+            kind = "negative t, finite tmin";
+        }
     }
     point_ray(request, target, unit, distance, speed);
     return kind;
