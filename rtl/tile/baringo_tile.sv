@@ -36,6 +36,15 @@ module baringo_tile (
     // Scan chains are stitched in the layout.
     assign scan_out = 4'd0;
 
+    // reset register
+    // The reset comes from the top's reset pipeline across most of the die, so it is registered
+    // here before it fans out to the tile's control and clock gates.
+    logic rst_n_q;
+
+    always_ff @(posedge clk) begin
+        rst_n_q <= rst_n;
+    end
+
     // tile bus
     logic bus_here;
     logic write_base;
@@ -57,7 +66,7 @@ module baringo_tile (
 
     tile_pair_registers u_pair (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (rst_n_q),
         .scan_en         (scan_en),
         .write_base      (write_base),
         .write_direction (write_direction),
@@ -88,7 +97,7 @@ module baringo_tile (
 
     tile_displacement_buffer u_buffer (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (rst_n_q),
         .scan_en       (scan_en),
         .write         (write_word),
         .data          (bus_data[252:0]),
@@ -120,7 +129,7 @@ module baringo_tile (
 
     tile_walk_sequencer u_sequencer (
         .clk                 (clk),
-        .rst_n               (rst_n),
+        .rst_n               (rst_n_q),
         .pair_full           (pair_full),
         .next_words          (next_words),
         .next_arriving       (next_arriving),
@@ -174,7 +183,7 @@ module baringo_tile (
 
     tile_walk_constants u_constants (
         .clk                     (clk),
-        .rst_n                   (rst_n),
+        .rst_n                   (rst_n_q),
         .scan_en                 (scan_en),
         .load                    (pair_take),
         .next_base               (next_base),
@@ -210,7 +219,7 @@ module baringo_tile (
         .clk     (clk),
         .enable  (busy),
         .scan_en (scan_en),
-        .rst_n   (rst_n),
+        .rst_n   (rst_n_q),
         .gclk    (datapath_clk)
     );
 
@@ -367,7 +376,7 @@ module baringo_tile (
 
     tile_triangle_register u_triangle (
         .clk              (datapath_clk),
-        .rst_n            (rst_n),
+        .rst_n            (rst_n_q),
         .op_valid         (op_triangle_valid),
         .op_select_a      (op_select_a),
         .op_select_b      (op_select_b),
@@ -467,7 +476,7 @@ module baringo_tile (
 
     tile_depth_range u_depth (
         .clk                 (datapath_clk),
-        .rst_n               (rst_n),
+        .rst_n               (rst_n_q),
         .triangle_valid      (triangle_valid),
         .triangle_index      (triangle_index),
         .triangle_tag        (triangle_tag),
@@ -520,7 +529,7 @@ module baringo_tile (
     tile_closest_hit u_closest (
         .clk                        (clk),
         .datapath_clk               (datapath_clk),
-        .rst_n                      (rst_n),
+        .rst_n                      (rst_n_q),
         .scan_en                    (scan_en),
         .candidate_valid            (candidate_valid),
         .candidate_inside           (candidate_inside),
@@ -560,7 +569,7 @@ module baringo_tile (
 
     tile_result_sender u_sender (
         .clk                        (clk),
-        .rst_n                      (rst_n),
+        .rst_n                      (rst_n_q),
         .result_ready               (result_ready),
         .result_taken               (result_taken),
         .result_hit                 (result_hit),
@@ -586,7 +595,7 @@ module baringo_tile (
     logic disp_credit_q;
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n_q) begin
             pair_credit_q <= 1'b0;
             disp_credit_q <= 1'b0;
         end else begin
