@@ -13,12 +13,14 @@ set row_height 0.27
 
 # targets
 set utilization 0.68
-# The plan's tile of about 59 x 81 um sets the shape, so that four columns and three rows of tiles
-# fill the top's grid as planned.
-set width_over_height [expr {59.0 / 81.0}]
-# Port buffers and setup repair add 3 to 6% to the netlist's cells by detailed placement, and the
-# clock tree and hold repair about 3% more; taps are counted apart.
-set area_growth 1.045
+# The tile's width to height is the top's free parameter: at 0.79:1 (about 105.0 x 132.0 um) the
+# top's outline comes to 1.2:1 with the south band that its wires need. The top's floorplan script
+# derives the value.
+set width_over_height 0.79
+# The core is sized for the routed tile. Port buffers and setup repair add about 4% to the
+# netlist's cells by detailed placement, and the clock tree with its repair at both corners about
+# 8% more (68.2% placed, 73.3% routed at 1.045); taps are counted apart.
+set area_growth 1.125
 # A die edge on a multiple of 0.432 um keeps the pins on M5 tracks in every copy of the tile.
 set x_grid 0.432
 set x_margin 0.432

@@ -132,10 +132,15 @@ foreach item $order {
         set members [lrange $flops [expr {$run * $per_run}] [expr {($run + 1) * $per_run - 1}]]
         set target [expr {min(max($first_row + $run, 0), [llength $rows] - 1)}]
         set places {}
+        # A run that meets taps and earlier runs on its way can pass the core's east edge, so it
+        # starts a little further west before it moves to another row.
         for {set step 0} {$step < [llength $rows]} {incr step} {
             foreach candidate [list [expr {$target + $step}] [expr {$target - $step}]] {
                 if {$candidate < 0 || $candidate >= [llength $rows]} continue
-                set places [lay_run [lindex $rows $candidate] $start_x $members $pitch]
+                foreach shift {0.0 2.7 5.4 10.8} {
+                    set places [lay_run [lindex $rows $candidate] [expr {max($start_x - $shift, $core_x0)}] $members $pitch]
+                    if {[llength $places]} break
+                }
                 if {[llength $places]} { set y [lindex $rows $candidate]; break }
             }
             if {[llength $places]} break
