@@ -17,7 +17,6 @@ set row_height [ord::dbu_to_microns [$site getHeight]]
 
 # targets
 set top_utilization 0.62
-set outline_ratio 1.2
 set tile_columns 4
 set max_channel 9.72
 set sram_pin_channel 8.1
@@ -25,9 +24,36 @@ set halo 0.54
 set core_margin 2.16
 # Taps, port buffers and repair add about this much to the netlist's cells by detailed placement.
 set area_growth 1.12
-# The band holds the port logic, the setup unit, the dispatcher, the column feet and the merge unit,
-# most of the top, however much room the SRAM column and the strip leave beside the tiles.
-set band_share 0.6
+
+# Outline derivation
+# Take the tile as w x h (w h = A, 13,860 um2, a core sized for 68% once routed), channels c = 9.72 um,
+# the SRAM column S = 75.7 um wide (two 33.25 um SRAMs, their 0.54 um halos and the 8.1 um pin
+# channel) and the south band B high. Then
+#   core width = S + 4w + 3c        core height = B + 3h + 2c
+#   top placement area = core - 12 A - channels - SRAMs with halos (10 x 34.33 x 47.88 = 16,437 um2)
+# and the die is the core plus 2.16 um a side. The west column beside the tile grid is S (3h + 2c),
+# about 31,500 um2 whatever the band, so the room below the SRAMs and the pin channel give the top
+# about 15,000 um2 of placement area before the band adds B (S + 4w + 3c).
+#
+# The top's cells, about 10,400 um2 after the scan swap and 13,000 by detailed placement with taps,
+# port buffers, trunks and repair, need 21,000 um2 at 62%, which leaves the band 6,000 um2, 11.4 um.
+# The band's wires set a floor above that (band for the wires, below): 19.2 um, which takes the
+# placement area to 24,700 um2 and the top to 53%. A first layout with the 9.2 um band that 62% gave
+# on the first estimate of growth overflowed global routing on 22% of the die, up to 3,700% of a
+# gcell's tracks, all in the band, so the wires set the band and the utilization follows.
+#
+# 1.2:1 then fixes the tile width:
+#   S + 4w + 3c + 4.32 = 1.2 (B + 3 A / w + 2c + 4.32), w = 105.0 um, h = 132.0 um (0.79:1)
+# and the die comes to 528.8 x 439.0 um. Each micron of band adds about 520 um2 of placement area
+# (a point of the top's utilization) and widens the tile by 0.14 um. The plan's 0.73:1 tile gives a
+# grid too tall for 1.2:1 at any band, so that outline needs a strip beside the tiles, and its
+# utilization falls to about 29%.
+#
+# The band holds the column feet, the tile bus and the merge unit's link entries and dividers; the
+# room below the SRAMs holds the rest: AHB slave, request queue, fill writer, setup, dispatcher and
+# the merge unit's queue. The SRAMs stand at the north end of the west column, SRAMs 0 to 2 at their
+# south end just above the setup unit, so that the room lies next to the port pins and the band.
+# The result pins follow the request pins on the south edge, next to the merge unit.
 
 # snapping grids
 # Macros sit on whole sites and rows. SRAM pins lie on M4 tracks only when the macro's
@@ -85,22 +111,22 @@ set tiles_width [expr {($tile_columns - 1) * $column_pitch + $tile_width}]
 set tiles_height [expr {($tile_rows - 1) * $row_pitch + $tile_height}]
 
 # SRAM column
-# Each row holds a mirrored pair whose pin edges face the common pin channel.
+# Each row holds a mirrored pair whose pin edges face the common pin channel. The pairs are packed
+# at the north end of the core, a few cell rows apart.
 set sram_rows 5
 set core_llx $core_margin
 set core_lly $core_margin
 set west_sram_x [snap_up [expr {$core_llx + $halo}] $site_width]
 set east_sram_x [snap_up [expr {$west_sram_x + $sram_width + $sram_pin_channel}] $site_width]
 set column_east [expr {$east_sram_x + $sram_width + $halo}]
-# The rows spread over the tiles' height, but no further apart than a few cell rows between pairs,
-# so that SRAMs 0 to 2 stay near the band with larger tiles too.
-set sram_span [expr {$tiles_height - $sram_height - 2 * $halo}]
-set sram_pitch [snap_down [expr {min($sram_span / ($sram_rows - 1), $sram_height + 2 * $halo + 6.48)}] $sram_y_grid]
+set sram_pitch [snap_up [expr {$sram_height + 2 * $halo}] $sram_y_grid]
+set tiles_x [snap_up $column_east $tile_x_grid]
 
 # Macro boxes {name x y orientation} and channel boxes for a band of the given height.
 proc layout {band_height} {
     global tiles srams tile_columns tile_width tile_height column_pitch row_pitch tiles_x
     global core_lly west_sram_x east_sram_x sram_width sram_height sram_pitch halo sram_y_grid
+    global tiles_height sram_rows
     set tiles_y [expr {$core_lly + $band_height}]
     set macros {}
     set channels {}
@@ -120,9 +146,10 @@ proc layout {band_height} {
         }
         incr index
     }
+    set top_row_y [snap_down [expr {$tiles_y + $tiles_height - $halo - $sram_height}] $sram_y_grid]
     set index 0
     foreach sram $srams {
-        set y [snap_up [expr {$tiles_y + $halo + ($index / 2) * $sram_pitch}] $sram_y_grid]
+        set y [expr {$top_row_y - ($sram_rows - 1 - $index / 2) * $sram_pitch}]
         if {$index % 2 == 0} {
             lappend macros [list [$sram getName] $west_sram_x $y MY $sram_width $sram_height]
         } else {
@@ -162,20 +189,36 @@ proc placement_area {band_height core_ury} {
     return $area
 }
 
-# south logic band and west strip
-# The band grows until the top's cells fill its placement area to the target. A strip of logic
-# between the SRAM column and the tiles widens the outline to the target ratio as the band grows.
-set band_height $row_height
+# band for the wires
+# The band carries the tile bus from the dispatcher to every column foot and the result links from
+# the column feet back to the merge unit, so a cut through it is crossed by the bus and the links
+# of up to three columns. A micron of band gives these 27 tracks (M4 and M6 at 75%, the straps and
+# the cells' own wires taking the rest, and M2 and M3 staying with the cells), and the two channels
+# between tile rows lend about half of their M4 and M6 tracks, 355 in all, as the tiles' own pins
+# need the rest.
+set bus_pins 0
+set link_pins 0
+foreach mterm [$tile_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set name [$mterm getName]
+    if {[string match bus_* $name]} { incr bus_pins }
+    if {[regexp {^(link_|pair_credit|disp_credit)} $name]} { incr link_pins }
+}
+set band_tracks_per_um 27.4
+set channel_tracks 355.0
+set crossing_wires [expr {$bus_pins + ($tile_columns - 1) * $tile_rows * $link_pins}]
+set wired_band [snap_up [expr {($crossing_wires - $channel_tracks) / $band_tracks_per_um}] $row_height]
+
+# south band
+# The band grows a row at a time from the height that its wires need until the top's cells fill its
+# placement area to the target.
+set core_urx [expr {$core_llx + [snap_up [expr {$tiles_x + $tiles_width - $core_llx}] $site_width]}]
+set band_height $wired_band
 while 1 {
     set tiles_y [expr {$core_lly + $band_height}]
     set core_ury [expr {$core_lly + [snap_up [expr {$tiles_y + $tiles_height - $core_lly}] $row_height]}]
-    set narrow_width [expr {$column_east + $tiles_width + $core_margin}]
-    set strip [snap_down [expr {max(0.0, $outline_ratio * ($core_ury + $core_margin) - $narrow_width)}] $tile_x_grid]
-    set tiles_x [snap_up [expr {$column_east + $strip}] $tile_x_grid]
-    set core_urx [expr {$core_llx + [snap_up [expr {$tiles_x + $tiles_width - $core_llx}] $site_width]}]
     set placement [placement_area $band_height $core_ury]
-    set band_area [expr {$band_height * ($core_urx - $core_llx)}]
-    if {$placement >= $needed_area && $band_area >= $band_share * $needed_area} break
+    if {$placement >= $needed_area} break
     set band_height [expr {$band_height + $row_height}]
 }
 
@@ -211,12 +254,14 @@ foreach {key value} [list \
         die [format "0 0 %.3f %.3f" $die_urx $die_ury] core [format "%.3f %.3f %.3f %.3f" $core_llx $core_lly $core_urx $core_ury] \
         tiles [llength $tiles] tile_columns $tile_columns tile_rows $tile_rows \
         tile_size [list $tile_width $tile_height] column_pitch $column_pitch row_pitch $row_pitch \
-        sram_pin_channel $sram_pin_channel halo $halo band_height $band_height west_strip $strip \
+        sram_pin_channel $sram_pin_channel halo $halo band_height $band_height \
+        crossing_wires $crossing_wires wired_band $wired_band \
         cell_area [format %.1f $cell_area] needed_area [format %.1f $needed_area] \
         placement_area [format %.1f $placement]] {
     puts $record "$key $value"
 }
 close $record
-puts "floorplan: die [format %.3f $die_urx] x [format %.3f $die_ury] um, band [format %.2f $band_height] um, top cells [format %.0f $cell_area] um2"
+puts [format "floorplan: die %.3f x %.3f um (%.3f:1), band %.2f um, top cells %.0f um2 over %.0f um2" \
+    $die_urx $die_ury [expr {$die_urx / $die_ury}] $band_height $cell_area $placement]
 
 save_stage 1_floorplan

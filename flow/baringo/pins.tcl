@@ -68,41 +68,100 @@ proc on_track {value track} {
     expr {$offset + round(($value - $offset) / $pitch) * $pitch}
 }
 
+# tile rows
+# A run whose pins all lead to tiles of one row gets that row's channel as its target: the
+# channel south of the row, or the band under the first row.
+set tile_rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "baringo_tile"} continue
+    dict set tile_rows [ord::dbu_to_microns [[$inst getBBox] yMin]] 1
+    set tile_height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+}
+set tile_rows [lsort -real [dict keys $tile_rows]]
+proc target_of {block pins} {
+    global tile_rows tile_height
+    set rows {}
+    foreach pin $pins {
+        set row ""
+        foreach iterm [[[$block findBTerm $pin] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "baringo_tile"} { set row [ord::dbu_to_microns [[$inst getBBox] yMin]] }
+        }
+        if {$row eq ""} { return "" }
+        dict set rows $row 1
+    }
+    if {[dict size $rows] != 1} { return "" }
+    set index [lsearch -real $tile_rows [dict keys $rows]]
+    set floor [expr {$index ? [lindex $tile_rows [expr {$index - 1}]] + $tile_height : [ord::dbu_to_microns [[$block getCoreArea] yMin]]}]
+    expr {($floor + [lindex $tile_rows $index]) / 2.0}
+}
+
 # positions along each edge
-# Packed runs are laid first, from the end they hold to, and spread runs then share what is left.
+# Packed runs are laid first, from the end they hold to. The runs between them then follow in
+# order: a run with a target is centred on it as far as the runs before it allow, and runs
+# without one share what is left between their neighbours.
 set places {}
+proc lay {edge pins start step} {
+    global places edges
+    set position $start
+    foreach pin $pins {
+        lappend places $edge $pin [on_track $position [dict get $edges $edge track]]
+        set position [expr {$position + $step}]
+    }
+}
 dict for {edge edge_runs} $runs {
     set pitch [dict get $edges $edge pitch]
+    set gap [expr {4 * $pitch}]
     set low [dict get $edges $edge from]
     set high [dict get $edges $edge to]
-    set count [llength $edge_runs]
-    set starts {}
-    set ends {}
-    for {set i 0} {$i < $count} {incr i} {
-        lassign [lindex $edge_runs $i] before after pins
+    set middle {}
+    foreach run $edge_runs {
+        lassign $run before after pins
         set length [expr {([llength $pins] - 1) * $pitch}]
         if {$before && !$after} {
-            dict set starts $i [expr {$high - $length}]
-            set high [expr {$high - $length - 4 * $pitch}]
-        } elseif {!($before && $after)} {
-            dict set starts $i $low
-            set low [expr {$low + $length + 4 * $pitch}]
+            lay $edge $pins [expr {$high - $length}] $pitch
+            set high [expr {$high - $length - $gap}]
+        } elseif {!$before} {
+            lay $edge $pins $low $pitch
+            set low [expr {$low + $length + $gap}]
+        } else {
+            lappend middle $pins
         }
     }
-    for {set i 0} {$i < $count} {incr i} {
-        lassign [lindex $edge_runs $i] before after pins
-        if {[dict exists $starts $i]} {
-            set start [dict get $starts $i]
-            set step $pitch
-        } else {
-            set step [expr {($high - $low) / max([llength $pins] - 1, 1)}]
-            if {$step < $pitch} { error "pin order: $edge edge is too short for its spread run" }
-            set start $low
+
+    set cursor $low
+    set waiting {}
+    foreach pins [concat $middle [list {}]] {
+        set target [expr {[llength $pins] && $edge eq "west" ? [target_of $block $pins] : ""}]
+        if {[llength $pins] && $target eq ""} {
+            lappend waiting $pins
+            continue
         }
-        set position $start
-        foreach pin $pins {
-            lappend places $edge $pin [on_track $position [dict get $edges $edge track]]
-            set position [expr {$position + $step}]
+        # room the waiting runs need at the least pitch
+        set need 0.0
+        foreach run $waiting { set need [expr {$need + [llength $run] * $pitch + $gap}] }
+        if {[llength $pins]} {
+            set length [expr {([llength $pins] - 1) * $pitch}]
+            set start [expr {max($target - $length / 2.0, $cursor + $need)}]
+            set end [expr {$start - $gap}]
+        } else {
+            set end $high
+        }
+        set count [llength [concat {*}$waiting]]
+        if {$count} {
+            set runs_gap [expr {[llength $waiting] > 1 ? $gap : 0.0}]
+            set step [expr {($end - $cursor - ([llength $waiting] - 1) * $runs_gap) / max($count - 1, 1)}]
+            if {$step < $pitch} { error "pin order: $edge edge is too short for its spread runs" }
+            foreach run $waiting {
+                lay $edge $run $cursor $step
+                set cursor [expr {$cursor + [llength $run] * $step + $runs_gap}]
+            }
+            set waiting {}
+        }
+        if {[llength $pins]} {
+            if {$start + $length > $high} { error "pin order: $edge edge is too short for the run at $target um" }
+            lay $edge $pins $start $pitch
+            set cursor [expr {$start + $length + $gap}]
         }
     }
 }
