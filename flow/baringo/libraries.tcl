@@ -24,6 +24,14 @@ proc read_physical_views {} {
     read_lef $::env(TILE_LEF)
 }
 
+# Layout steps may add buffers and resize, but never scan flops, clock gates or flops of another Vt.
+proc layout_settings {} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
+    # Settings of the layout tool's own are kept with the tools.
+    if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} { source $::env(PNR_SETTINGS) }
+}
+
 proc save_stage {name} {
     set build $::env(BUILD_DIR)
     write_db $build/$name.odb

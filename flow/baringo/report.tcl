@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(BUILD_DIR)/7_detail_place.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+layout_settings
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

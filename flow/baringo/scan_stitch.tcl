@@ -8,7 +8,6 @@ set block [ord::get_db_block]
 # chains by clock
 # clk takes scan_in 48 to 62 and hclk takes 63. Tile chains 0 to 47 are wired in the RTL.
 set chain_ports {clk {48 49 50 51 52 53 54 55 56 57 58 59 60 61 62} hclk {63}}
-set max_chain_length 1000
 set strip_height 10.8
 
 proc driver_of {net} {
@@ -66,7 +65,7 @@ proc first_stage {inst domain} {
 
 # order by location
 # Registers are walked in horizontal strips, west to east and back, and each clock's walk is cut
-# into chains of equal length.
+# into chains of equal length. The target check holds each to the longest tile chain.
 proc walk_key {inst strip_height} {
     lassign [$inst getLocation] x y
     set strip [expr {int([ord::dbu_to_microns $y] / $strip_height)}]
@@ -86,7 +85,6 @@ dict for {clock ports} $chain_ports {
     set total [llength $members]
     if {$total == 0} { error "no scan registers on $clock" }
     set length [expr {int(ceil($total / double($count)))}]
-    if {$length > $max_chain_length} { puts "WARNING: $clock chains hold $length registers, more than $max_chain_length" }
 
     for {set c 0} {$c < $count} {incr c} {
         set chain [lrange $members [expr {$c * $length}] [expr {($c + 1) * $length - 1}]]
