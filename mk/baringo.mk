@@ -11,16 +11,16 @@ BARINGO_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 BARINGO_STAGES = floorplan pins power scan_swap global_place scan_stitch detail_place
 
 # synthesis
-# The tile is a black box here, timed by its own slow view once the tile flow has written it.
+# The tile is a black box here, timed by its own slow view, which the tile flow writes first.
 BARINGO_SOURCES ?= rtl/baringo.f
 BARINGO_RTL = $(foreach source,$(BARINGO_SOURCES),$(if $(filter %.f,$(source)),$(source) $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(source) 2>/dev/null),$(source)))
-BARINGO_synth_INPUTS = $(BARINGO_RTL) $(BARINGO_SDC) $(SYNTH_SCRIPT) $(BARINGO_SRAM_LIB)
+BARINGO_synth_INPUTS = $(BARINGO_RTL) $(BARINGO_SDC) $(SYNTH_SCRIPT) $(BARINGO_SRAM_LIB) $(BARINGO_TILE_LIB)
 
 $(BARINGO_DIR)/synth.v: $(BARINGO_DIR)/stamps/synth.sum
-	$(call synthesize,baringo,$(BARINGO_SOURCES),$(BARINGO_SDC),$(BARINGO_DIR),$(BARINGO_SRAM_LIB) $(wildcard $(BARINGO_TILE_LIB)),baringo_tile)
+	$(call synthesize,baringo,$(BARINGO_SOURCES),$(BARINGO_SDC),$(BARINGO_DIR),$(BARINGO_SRAM_LIB) $(BARINGO_TILE_LIB),baringo_tile)
 
 # stage inputs
-BARINGO_COMMON = $(BARINGO_FLOW)/libraries.tcl $(BARINGO_TILE_LIB)
+BARINGO_COMMON = $(BARINGO_FLOW)/libraries.tcl $(BARINGO_TILE_LIB) $(PNR_SETTINGS)
 BARINGO_floorplan_INPUTS = $(BARINGO_NETLIST) $(BARINGO_SDC) $(BARINGO_TILE_LEF) $(BARINGO_FLOW)/floorplan.tcl
 BARINGO_pins_INPUTS = $(BARINGO_DIR)/1_floorplan.odb $(BARINGO_FLOW)/pin_order.txt $(BARINGO_FLOW)/pins.tcl
 BARINGO_power_INPUTS = $(BARINGO_DIR)/2_pins.odb $(BARINGO_FLOW)/power.tcl
@@ -35,7 +35,7 @@ BARINGO_report_INPUTS = $(BARINGO_DIR)/7_detail_place.odb $(BARINGO_SDC) $(BARIN
 # stage reruns when an input's content changes and not when a file is merely touched.
 $(BARINGO_DIR)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha1sum $(if $(filter synth,$*),$(wildcard $(BARINGO_TILE_LIB)),$(BARINGO_COMMON)) $(BARINGO_$*_INPUTS) > $@.new
+	@sha1sum $(if $(filter synth,$*),,$(BARINGO_COMMON)) $(BARINGO_$*_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(eval $(BARINGO_DIR)/stamps/synth.sum: $(BARINGO_synth_INPUTS))
@@ -80,7 +80,7 @@ $(BARINGO_DIR)/baringo_placed.png: $(BARINGO_DIR)/7_detail_place.odb $(BARINGO_F
 	$(PICTURE) -exit $(BARINGO_FLOW)/picture.tcl > $(BARINGO_DIR)/logs/picture.log 2>&1
 
 .PHONY: baringo-synth baringo-floorplan baringo-pins baringo-power baringo-scan baringo-global-place \
-	baringo-stitch baringo-place baringo-report baringo-picture baringo-early check-targets
+	baringo-stitch baringo-place baringo-report baringo-picture baringo-power-sources baringo-early check-targets
 baringo-synth: $(BARINGO_DIR)/synth.v
 baringo-floorplan: $(BARINGO_DIR)/1_floorplan.odb
 baringo-pins: $(BARINGO_DIR)/2_pins.odb
@@ -92,25 +92,36 @@ baringo-place: $(BARINGO_DIR)/7_detail_place.odb
 baringo-report: $(BARINGO_DIR)/reports/placed_timing.rpt
 baringo-picture: $(BARINGO_DIR)/baringo_placed.png
 
-# constraints and taps of the placed top
-baringo-early: $(BARINGO_DIR)/7_detail_place.odb
+# The power stage writes the bumps' feed points, which the sign-off configuration carries; the
+# target check fails while they are off the grid's M9 straps.
+baringo-power-sources: $(BARINGO_DIR)/3_power.odb
+	tclsh scripts/power_sources.tcl signoff/baringo.toml $(BARINGO_DIR)/power_sources.txt
+
+# constraints and taps of the placed top, with the tile's views at every corner
+baringo-early: $(BARINGO_DIR)/7_detail_place.odb $(foreach corner,slow typical fast,$(BUILD)/tile/baringo_tile_$(corner).lib)
 	$(SIGNOFF) run signoff/baringo.toml --early $(BARINGO_DIR)/7_detail_place.def --out $(BARINGO_DIR)/early
 
 # floorplan and scan targets at both levels
-# The tile is checked on its routed database once it has one, else on its placed one; the slice
-# record holds each slice register's fixed place as "instance x y" in um.
-TILE_CHECK_DEF ?= $(firstword $(wildcard $(BUILD)/tile/final.def) $(BUILD)/tile/placed.def)
+# The tile is checked on its routed database once it has one newer than its placement, else on its
+# placed one; the slice record holds each slice register's fixed place as "instance x y" in um.
+TILE_CHECK_DEF ?= $(shell if [ $(BUILD)/tile/final.def -nt $(BUILD)/tile/8_detail_place.def ]; then echo $(BUILD)/tile/final.def; \
+	else echo $(BUILD)/tile/placed.def; fi)
 TILE_SLICES ?= $(BUILD)/tile/slices.txt
 BARINGO_CHECK_DEF ?= $(BARINGO_DIR)/7_detail_place.def
 
-check-targets:
+# The tile's run records its longest chain, which bounds the top's chains.
+CHAIN_RECORD = $(BUILD)/checks/tile_chains.txt
+
+check-targets: $(BUILD)/tile/placed.def $(BARINGO_DIR)/7_detail_place.odb
 	@mkdir -p $(BUILD)/checks
+	@rm -f $(CHAIN_RECORD)
 	@status=0; \
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE_CHECK_DEF) SLICE_FILE=$(TILE_SLICES) FLOW_DIR=flow/tile \
+	CHAIN_RECORD=$(CHAIN_RECORD) \
 	PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash scripts/check_targets.tcl \
 	    > $(BUILD)/checks/tile.log 2>&1 || status=1; \
 	CHECK_LEVEL=baringo CHECK_DEF=$(BARINGO_CHECK_DEF) FLOW_DIR=$(BARINGO_FLOW) TILE_LEF=$(BARINGO_TILE_LEF) \
-	PIN_ORDER=$(BARINGO_FLOW)/pin_order.txt SIGNOFF_CONFIG=signoff/baringo.toml \
+	PIN_ORDER=$(BARINGO_FLOW)/pin_order.txt SIGNOFF_CONFIG=signoff/baringo.toml CHAIN_RECORD=$(CHAIN_RECORD) \
 	PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_splash scripts/check_targets.tcl \
 	    > $(BUILD)/checks/baringo.log 2>&1 || status=1; \
 	grep -h -E '^(pass|FAIL|tile:|baringo:)|^Error' $(BUILD)/checks/tile.log $(BUILD)/checks/baringo.log; \
