@@ -25,10 +25,12 @@ proc finish {} {
 }
 
 # targets
+# Scan: a tile has exactly four chains of nearly equal length, and no top chain may be longer than
+# the longest tile chain, which the tile's run records for the top's.
 set targets {
     baringo {utilization 62.0 tolerance 2.0 ratio 1.2 ratio_tolerance 0.1 channel 10.0 top_layer M7
-             slvt 28.0 chain 1000 leftover 1.0 sram_gap {7.0 9.0}}
-    tile {utilization 68.0 tolerance 2.0 top_layer M6 slvt 28.0 chain 1000 slice_sites 1}
+             slvt 28.0 leftover 1.0 sram_gap {7.0 9.0}}
+    tile {utilization 68.0 tolerance 2.0 top_layer M6 slvt 28.0 chains 4 chain_spread 4 slice_sites 1}
 }
 set target [dict get $targets $level]
 
@@ -114,9 +116,20 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[layer_number [[$shape getTechLayer] getName]] > $top_layer} { dict set high [$net getName] 1 }
+    # Each path, junction and via of the wire names the layer it is on or reaches.
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            set layer [[$decoder getLayer] getName]
+        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set layer [[[$decoder getTechVia] getTopLayer] getName]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            set layer [[[$decoder getVia] getTopLayer] getName]
+        } else {
+            continue
+        }
+        if {[layer_number $layer] > $top_layer} { dict set high [$net getName] 1 }
     }
 }
 foreach bterm [$block getBTerms] {
@@ -248,19 +261,21 @@ proc walk_chain {port} {
     }
 }
 
+# Returns the chain's length, or -1 when it does not run from its input port to its output port.
 proc check_chain {name port expected_end clock} {
-    global target domain
+    global domain
     lassign [walk_chain $port] chain end
     if {$end ne $expected_end} {
-        fail chains "$name from $port ends at $end, not $expected_end"
-        return
+        if {[regexp {^(\S+)/scan_in} $end -> tile]} {
+            fail chains "$name from $port enters $tile after [llength $chain] registers"
+        } else {
+            fail chains "$name from $port ends at $end, not $expected_end"
+        }
+        return -1
     }
     set clocks [lsort -unique [lmap inst $chain { dict get $domain $inst }]]
     if {[llength $clocks] > 1 || ([llength $clocks] && $clocks ne $clock)} {
         fail chains "$name mixes or misplaces clocks: $clocks, expected $clock"
-    }
-    if {[llength $chain] > [dict get $target chain]} {
-        fail chains "$name holds [llength $chain] registers, more than [dict get $target chain]"
     }
     if {[llength $chain] && [first_stage [lindex $chain end]]} {
         fail chains "$name ends on the synchronizer stage [[lindex $chain end] getName]"
@@ -270,10 +285,21 @@ proc check_chain {name port expected_end clock} {
 
 set before $failures
 if {$level eq "baringo"} {
+    # longest tile chain, as the tile's run recorded it
+    need_file $::env(CHAIN_RECORD)
+    set file [open $::env(CHAIN_RECORD)]
+    set record [string trim [read $file]]
+    close $file
+    if {![regexp {^longest_tile_chain (\d+)$} $record -> limit]} {
+        fail inputs "cannot read '$record' in $::env(CHAIN_RECORD)"
+        finish
+    }
     set lengths {}
     for {set port 48} {$port < 64} {incr port} {
         set clock [expr {$port == 63 ? "hclk" : "clk"}]
-        lappend lengths [check_chain "chain $port" "scan_in\[$port\]" "scan_out\[$port\]" $clock]
+        set length [check_chain "chain $port" "scan_in\[$port\]" "scan_out\[$port\]" $clock]
+        if {$length > $limit} { fail chains "chain $port holds $length registers, more than the longest tile chain ($limit)" }
+        lappend lengths $length
     }
     # Tile chain 4t + c enters tile t at scan_in[c] and leaves it at scan_out[c].
     for {set port 0} {$port < 48} {incr port} {
@@ -291,10 +317,26 @@ if {$level eq "baringo"} {
         }
     }
 } else {
+    set ports [lsort -dictionary [lmap bterm [$block getBTerms] {
+        if {![string match {scan_in\[*} [$bterm getName]]} continue
+        $bterm getName
+    }]]
+    if {[llength $ports] != [dict get $target chains]} {
+        fail chains "[llength $ports] scan inputs, not [dict get $target chains]"
+    }
     set lengths {}
-    for {set port 0} {$port < 4} {incr port} {
+    for {set port 0} {$port < [dict get $target chains]} {incr port} {
         lappend lengths [check_chain "chain $port" "scan_in\[$port\]" "scan_out\[$port\]" clk]
     }
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    if {$shortest >= 0 && $longest - $shortest > [dict get $target chain_spread]} {
+        fail chains "chain lengths $lengths differ by [expr {$longest - $shortest}], more than [dict get $target chain_spread]"
+    }
+    # The top's check reads the longest chain from here.
+    set file [open $::env(CHAIN_RECORD) w]
+    puts $file "longest_tile_chain $longest"
+    close $file
 }
 set loose [llength [lmap {inst used} $scan_flops { if {$used} continue; set inst }]]
 if {$loose} { fail chains "$loose scan registers are on no chain" }
