@@ -71,3 +71,12 @@ prove_equal = LEC_TOP='$(1)' LEC_SOURCES='$(2)' LEC_NETLIST='$(3)' LEC_STAGES='$
 	LEC_CLOCKS='$(6)' LEC_BLACKBOXES='$(7)' LEC_MACRO_LIBS='$(8)' LEC_LIBS='$(strip $(KIT_SLOW_LIBS))' \
 	LEC_SCAN_OUTPUTS='scan_out' LEC_HELD='scan_en 0' LEC_THREADS=$(LEC_THREADS) LEC_WALL=$(LEC_WALL) \
 	LEC='$(LEC)' SYNTH='$(SYNTH)' tclsh $(LEC_SCRIPT)
+
+# simulation
+# $(call simulate_netlist,TOP,FILES,PARAMETERS,PLUSARGS,LOG) compiles and runs a bench over gate
+# netlists in four states, from an unknown start, with the kit's cell models and their specify
+# blocks off. PARAMETERS are NAME=VALUE settings of the bench's top. The run exits non-zero on
+# $error or $fatal.
+SIM_THREADS ?= 1
+simulate_netlist = $(SIM) sim $(2) --top $(1) $(foreach parameter,$(3),-G $(parameter)) -nospecify \
+	--threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) > $(5) 2>&1
