@@ -72,3 +72,19 @@ scan-shift-top: $(VERIFY_CELLS) $(VERIFY_MACROS) $(VERIFY_TILE_NETLIST) $(VERIFY
 	@echo "scan shift of $(VERIFY_TOP_NETLIST), with $(VERIFY_TILE_NETLIST) in every tile"
 	@$(call simulate_netlist,scan_shift_tb,$(SCAN_TOP_FILES),TOP_LEVEL=1,$(SCAN_TOP_ARGS),$(VERIFY_DIR)/scan_shift_top.log); \
 	status=$$?; $(call verify_result,$(VERIFY_DIR)/scan_shift_top.log,SCAN PASS)
+
+# four-state run
+# The top's netlist with the tile netlist in every tile starts from an unknown state, is reset,
+# and takes one fill and four pairs. Every control output must be known from the fourth clk edge
+# after rst_n falls (hclk outputs from the first hclk edge in reset), and the results and reads
+# must be known and right. FOUR_STATE_ARGS=+bad=compute_reset shows the check failing.
+FOUR_STATE_FILES = -f $(VERIFY_CELLS) $(VERIFY_MACROS) $(VERIFY_TILE_NETLIST) $(VERIFY_TOP_NETLIST) tb/four_state_tb.sv
+FOUR_STATE_ARGS ?=
+
+.PHONY: four-state
+four-state: $(VERIFY_CELLS) $(VERIFY_MACROS) $(VERIFY_TILE_NETLIST) $(VERIFY_TOP_NETLIST) tb/four_state_tb.sv \
+		tests/cases/latency.count.hex tests/cases/latency.fill.hex tests/cases/latency.pair.hex
+	@mkdir -p $(VERIFY_DIR)
+	@echo "four-state run of $(VERIFY_TOP_NETLIST), with $(VERIFY_TILE_NETLIST) in every tile"
+	@$(call simulate_netlist,four_state_tb,$(FOUR_STATE_FILES),,$(FOUR_STATE_ARGS),$(VERIFY_DIR)/four_state.log); \
+	status=$$?; $(call verify_result,$(VERIFY_DIR)/four_state.log,FOUR-STATE PASS)
