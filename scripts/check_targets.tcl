@@ -622,6 +622,50 @@ if {$level eq "baringo"} {
     }
 }
 
+# supplies
+# Every supply pin of every cell and macro must sit on the supply net of its own kind.
+set unconnected {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $unconnected]} {
+    fail supply "[llength $unconnected] supply pins on no supply net of their kind, such as [lrange $unconnected 0 2]"
+} else {
+    pass supply "every supply pin on its supply net"
+}
+
+# macros
+# A macro must be fixed, on the placement grid, inside the core and clear of every other macro.
+set macro_boxes {}
+set illegal {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [box_um [$inst getBBox]]
+    lassign $box x0 y0 x1 y1
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend illegal "[$inst getName] is [$inst getPlacementStatus]" }
+    if {$x0 < $core_x0 - 1e-6 || $y0 < $core_y0 - 1e-6 || $x1 > $core_x1 + 1e-6 || $y1 > $core_y1 + 1e-6} {
+        lappend illegal "[$inst getName] leaves the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % [$tech getManufacturingGrid] || $y % [$tech getManufacturingGrid]} { lappend illegal "[$inst getName] is off the manufacturing grid" }
+    foreach {name other} $macro_boxes {
+        if {[overlap $box $other]} { lappend illegal "[$inst getName] overlaps $name" }
+    }
+    lappend macro_boxes [$inst getName] $box
+}
+if {[llength $illegal]} {
+    fail macros "[llength $illegal] illegal macro placements: [lrange $illegal 0 2]"
+} else {
+    pass macros "[expr {[llength $macro_boxes] / 2}] macros fixed, on grid, inside the core and apart"
+}
+
 # slice registers
 # The tile flow records each slice register's fixed place; the layout may move none by more than a site.
 if {$level eq "tile"} {
