@@ -71,7 +71,8 @@
       "+test=neighbours +test_mode",
       "+test=latency",
       "+test=workload",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=extremes"
     ]
   },
   "spec": "doc/plan.rst",

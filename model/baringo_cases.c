@@ -14,7 +14,7 @@
 #define PHASES_DEFAULT 4
 
 static const char *const case_names[] = {
-    "normal", "race", "ties", "neighbours", "workload", "latency", "reset", "sweep"
+    "normal", "race", "ties", "neighbours", "workload", "latency", "reset", "sweep", "extremes"
 };
 #define CASE_COUNT ((int)(sizeof case_names / sizeof case_names[0]))
 
@@ -1321,6 +1321,82 @@ static void build_sweep(test_case *tc)
     case_order_fills(tc);
 }
 
+/* extremes: hits at exactly t = 0, and finite inputs whose setup overflows FP32 */
+
+static void build_extremes(test_case *tc)
+{
+    static bm_pair_eval eval;
+    bm_subtriangle sub;
+    bm_request request;
+    float direction[3];
+    double target[3], unit[3];
+    int slots[3], found, attempt, c, k;
+
+    case_begin(tc, "extremes", 0x1a7e0009);
+    shuffle_slots(slots, 3);
+
+    /* origin on a flat subtriangle in z = 0, so that T is exactly 0 */
+    make_flat(&sub, 0.0);
+    case_fill(tc, slots[0], 0, &sub);
+    for (found = 0, attempt = 0; found < 8 && attempt < 10000; attempt++) {
+        double w1 = rng_unit(), w2 = rng_unit();
+        if (w1 + w2 > 1.0)
+            continue;
+        memset(&request, 0, sizeof request);
+        request.slot = slots[0];
+        request.origin[0] = (float)((1.0 - w1 - w2) * sub.base[0][0] + w1 * sub.base[1][0] + w2 * sub.base[2][0]);
+        request.origin[1] = (float)((1.0 - w1 - w2) * sub.base[0][1] + w1 * sub.base[1][1] + w2 * sub.base[2][1]);
+        request.origin[2] = 0.0f;
+        direction[0] = (float)rng_range(-0.3, 0.3);
+        direction[1] = (float)rng_range(-0.3, 0.3);
+        direction[2] = rng_int(2) ? 1.0f : -1.0f;
+        set_direction(&request, direction);
+        request.tmin = rng_int(2) ? -INFINITY : -0.0f;
+        request.tmax = rng_int(2) ? INFINITY : 0.0f;
+        evaluate_pair(tc, &request, 0, &eval);
+        if (!eval.result.hit || !eval.link.t_zero)
+            continue;
+        case_add_pair(tc, &request, "origin on the surface, t = 0");
+        found++;
+    }
+    if (found < 8) {
+        fprintf(stderr, "extremes: only %d rays from the surface found\n", found);
+        exit(2);
+    }
+
+    /* corners near the top of the FP32 range seen from the far side: base - origin overflows */
+    make_scaled(&sub, 1.0e38, 1.0e37, 1.0e36, 0);
+    case_fill(tc, slots[1], 0, &sub);
+    for (k = 0; k < 6; k++) {
+        random_unit(unit);
+        memset(&request, 0, sizeof request);
+        request.slot = slots[1];
+        for (c = 0; c < 3; c++) {
+            request.origin[c] = (float)(-3.0e38 * (sub.base[0][c] < 0 ? -1.0 : 1.0) * rng_range(0.9, 1.0));
+            direction[c] = (float)unit[c];
+        }
+        set_direction(&request, direction);
+        request.tmin = 0.0f;
+        request.tmax = INFINITY;
+        case_add_pair(tc, &request, "base - origin overflows");
+    }
+
+    /* rays so slow that the shear Sz times a corner's z overflows */
+    make_realistic(&sub);
+    case_fill(tc, slots[2], 0, &sub);
+    for (k = 0; k < 6; k++) {
+        surface_point(&sub, rng_range(0.1, 0.4), rng_range(0.1, 0.4), target);
+        random_unit(unit);
+        memset(&request, 0, sizeof request);
+        request.slot = slots[2];
+        request.tmin = 0.0f;
+        request.tmax = INFINITY;
+        point_ray(&request, target, unit, rng_range(100.0, 1000.0), ldexp(1.0, -121 - rng_int(4)));
+        case_add_pair(tc, &request, "Sz times z overflows");
+    }
+    case_order_fills(tc);
+}
+
 static void build_case(test_case *tc, int which)
 {
     switch (which) {
@@ -1331,7 +1407,8 @@ static void build_case(test_case *tc, int which)
     case 4: build_realistic(tc, "workload", 0x1a7e0005, 48, 240); break;
     case 5: build_latency(tc); break;
     case 6: build_realistic(tc, "reset", 0x1a7e0007, 16, 48); break;
-    default: build_sweep(tc); break;
+    case 7: build_sweep(tc); break;
+    default: build_extremes(tc); break;
     }
 }
 

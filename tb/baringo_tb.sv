@@ -1580,6 +1580,7 @@ module baringo_tb;
       "latency": case_name = "latency";
       "workload": case_name = "workload";
       "sweep": case_name = "sweep";
+      "extremes": case_name = "extremes";
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     load_case(case_name);
