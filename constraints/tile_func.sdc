@@ -32,7 +32,7 @@ set outside [at_mean_arrival clk]
 #   output: wire 140 + setup of the column register 30 = 170 ps, 180 ps derated; the tile's outputs
 #           leave registers, so they need only clock to Q and a port buffer, and budget 300 ps keeps the
 #           same margin for the top.
-set bus_inputs [get_ports {bus_valid bus_tile[*] bus_kind[*] bus_word[*] bus_data[*] link_ack}]
+set bus_inputs [get_ports {bus_valid bus_tile[*] bus_kind[*] bus_data[*] link_ack}]
 set bus_outputs [get_ports {pair_credit disp_credit link_valid link_data[*]}]
 set_input_delay {*}$outside -max 300 $bus_inputs
 set_input_delay {*}$outside -min 0 $bus_inputs

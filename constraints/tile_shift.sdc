@@ -22,7 +22,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # every port at 1.5 ns, as at the top in shift mode
-set inputs [get_ports {rst_n tile_id[*] scan_en scan_in[*] bus_valid bus_tile[*] bus_kind[*] bus_word[*] bus_data[*] link_ack}]
+set inputs [get_ports {rst_n tile_id[*] scan_en scan_in[*] bus_valid bus_tile[*] bus_kind[*] bus_data[*] link_ack}]
 set outputs [get_ports {scan_out[*] pair_credit disp_credit link_valid link_data[*]}]
 set_input_delay {*}$outside -max 1500 $inputs
 set_input_delay {*}$outside -min 0 $inputs

@@ -656,13 +656,9 @@ own link, with credits in both directions.
      - in
      - 2
      - 0 pair beat 0, 1 pair beat 1, 2 displacement word
-   * - ``bus_word``
-     - in
-     - 3
-     - displacement word index (0 to 6)
    * - ``bus_data``
      - in
-     - 256
+     - 253
      - beat contents
    * - ``pair_credit``
      - out
@@ -688,8 +684,9 @@ own link, with credits in both directions.
 A tile takes a beat when ``bus_valid`` is 1 and ``bus_tile`` equals
 ``tile_id``. For each pair the dispatcher sends beat 0, beat 1 and then words
 0 to 6 in order, and the next pair's beats may follow as soon as the credits
-allow. A kind-2 beat carries the displacement word exactly as stored in SRAM
-3 + w.
+allow. A kind-2 beat carries bits 252:0 of the displacement word as stored
+in SRAM 3 + w, whose bits 255:253 are unused. The words of a pair arrive in
+order, so the tile counts them and the bus carries no word index.
 
 .. list-table:: Tile bus beats 0 and 1
    :header-rows: 1
@@ -731,7 +728,7 @@ allow. A kind-2 beat carries the displacement word exactly as stored in SRAM
    * - 231:206
      - tmaxq
      - 0
-   * - 255:232
+   * - 252:232
      - 0
      - 0
 

@@ -336,8 +336,7 @@ module baringo (
     logic         bus_valid;
     logic [3:0]   bus_tile;
     logic [1:0]   bus_kind;
-    logic [2:0]   bus_word;
-    logic [255:0] bus_data;
+    logic [252:0] bus_data;
     logic [11:0]  pair_credit;
     logic [11:0]  disp_credit;
     logic         order_push;
@@ -373,7 +372,6 @@ module baringo (
         .bus_valid           (bus_valid),
         .bus_tile            (bus_tile),
         .bus_kind            (bus_kind),
-        .bus_word            (bus_word),
         .bus_data            (bus_data),
         .pair_credit         (pair_credit),
         .disp_credit         (disp_credit),
@@ -391,8 +389,7 @@ module baringo (
     logic         column_bus_valid [4];
     logic [3:0]   column_bus_tile [4];
     logic [1:0]   column_bus_kind [4];
-    logic [2:0]   column_bus_word [4];
-    logic [255:0] column_bus_data [4];
+    logic [252:0] column_bus_data [4];
     logic [11:0]  tile_pair_credit;
     logic [11:0]  tile_disp_credit;
     logic [11:0]  tile_link_valid;
@@ -411,12 +408,10 @@ module baringo (
         .bus_valid        (bus_valid),
         .bus_tile         (bus_tile),
         .bus_kind         (bus_kind),
-        .bus_word         (bus_word),
         .bus_data         (bus_data),
         .column_bus_valid (column_bus_valid[0]),
         .column_bus_tile  (column_bus_tile[0]),
         .column_bus_kind  (column_bus_kind[0]),
-        .column_bus_word  (column_bus_word[0]),
         .column_bus_data  (column_bus_data[0]),
         .tile_pair_credit ({tile_pair_credit[8], tile_pair_credit[4], tile_pair_credit[0]}),
         .tile_disp_credit ({tile_disp_credit[8], tile_disp_credit[4], tile_disp_credit[0]}),
@@ -439,12 +434,10 @@ module baringo (
         .bus_valid        (bus_valid),
         .bus_tile         (bus_tile),
         .bus_kind         (bus_kind),
-        .bus_word         (bus_word),
         .bus_data         (bus_data),
         .column_bus_valid (column_bus_valid[1]),
         .column_bus_tile  (column_bus_tile[1]),
         .column_bus_kind  (column_bus_kind[1]),
-        .column_bus_word  (column_bus_word[1]),
         .column_bus_data  (column_bus_data[1]),
         .tile_pair_credit ({tile_pair_credit[9], tile_pair_credit[5], tile_pair_credit[1]}),
         .tile_disp_credit ({tile_disp_credit[9], tile_disp_credit[5], tile_disp_credit[1]}),
@@ -467,12 +460,10 @@ module baringo (
         .bus_valid        (bus_valid),
         .bus_tile         (bus_tile),
         .bus_kind         (bus_kind),
-        .bus_word         (bus_word),
         .bus_data         (bus_data),
         .column_bus_valid (column_bus_valid[2]),
         .column_bus_tile  (column_bus_tile[2]),
         .column_bus_kind  (column_bus_kind[2]),
-        .column_bus_word  (column_bus_word[2]),
         .column_bus_data  (column_bus_data[2]),
         .tile_pair_credit ({tile_pair_credit[10], tile_pair_credit[6], tile_pair_credit[2]}),
         .tile_disp_credit ({tile_disp_credit[10], tile_disp_credit[6], tile_disp_credit[2]}),
@@ -495,12 +486,10 @@ module baringo (
         .bus_valid        (bus_valid),
         .bus_tile         (bus_tile),
         .bus_kind         (bus_kind),
-        .bus_word         (bus_word),
         .bus_data         (bus_data),
         .column_bus_valid (column_bus_valid[3]),
         .column_bus_tile  (column_bus_tile[3]),
         .column_bus_kind  (column_bus_kind[3]),
-        .column_bus_word  (column_bus_word[3]),
         .column_bus_data  (column_bus_data[3]),
         .tile_pair_credit ({tile_pair_credit[11], tile_pair_credit[7], tile_pair_credit[3]}),
         .tile_disp_credit ({tile_disp_credit[11], tile_disp_credit[7], tile_disp_credit[3]}),
@@ -525,7 +514,6 @@ module baringo (
         .bus_valid   (column_bus_valid[0]),
         .bus_tile    (column_bus_tile[0]),
         .bus_kind    (column_bus_kind[0]),
-        .bus_word    (column_bus_word[0]),
         .bus_data    (column_bus_data[0]),
         .pair_credit (tile_pair_credit[0]),
         .disp_credit (tile_disp_credit[0]),
@@ -544,7 +532,6 @@ module baringo (
         .bus_valid   (column_bus_valid[1]),
         .bus_tile    (column_bus_tile[1]),
         .bus_kind    (column_bus_kind[1]),
-        .bus_word    (column_bus_word[1]),
         .bus_data    (column_bus_data[1]),
         .pair_credit (tile_pair_credit[1]),
         .disp_credit (tile_disp_credit[1]),
@@ -563,7 +550,6 @@ module baringo (
         .bus_valid   (column_bus_valid[2]),
         .bus_tile    (column_bus_tile[2]),
         .bus_kind    (column_bus_kind[2]),
-        .bus_word    (column_bus_word[2]),
         .bus_data    (column_bus_data[2]),
         .pair_credit (tile_pair_credit[2]),
         .disp_credit (tile_disp_credit[2]),
@@ -582,7 +568,6 @@ module baringo (
         .bus_valid   (column_bus_valid[3]),
         .bus_tile    (column_bus_tile[3]),
         .bus_kind    (column_bus_kind[3]),
-        .bus_word    (column_bus_word[3]),
         .bus_data    (column_bus_data[3]),
         .pair_credit (tile_pair_credit[3]),
         .disp_credit (tile_disp_credit[3]),
@@ -601,7 +586,6 @@ module baringo (
         .bus_valid   (column_bus_valid[0]),
         .bus_tile    (column_bus_tile[0]),
         .bus_kind    (column_bus_kind[0]),
-        .bus_word    (column_bus_word[0]),
         .bus_data    (column_bus_data[0]),
         .pair_credit (tile_pair_credit[4]),
         .disp_credit (tile_disp_credit[4]),
@@ -620,7 +604,6 @@ module baringo (
         .bus_valid   (column_bus_valid[1]),
         .bus_tile    (column_bus_tile[1]),
         .bus_kind    (column_bus_kind[1]),
-        .bus_word    (column_bus_word[1]),
         .bus_data    (column_bus_data[1]),
         .pair_credit (tile_pair_credit[5]),
         .disp_credit (tile_disp_credit[5]),
@@ -639,7 +622,6 @@ module baringo (
         .bus_valid   (column_bus_valid[2]),
         .bus_tile    (column_bus_tile[2]),
         .bus_kind    (column_bus_kind[2]),
-        .bus_word    (column_bus_word[2]),
         .bus_data    (column_bus_data[2]),
         .pair_credit (tile_pair_credit[6]),
         .disp_credit (tile_disp_credit[6]),
@@ -658,7 +640,6 @@ module baringo (
         .bus_valid   (column_bus_valid[3]),
         .bus_tile    (column_bus_tile[3]),
         .bus_kind    (column_bus_kind[3]),
-        .bus_word    (column_bus_word[3]),
         .bus_data    (column_bus_data[3]),
         .pair_credit (tile_pair_credit[7]),
         .disp_credit (tile_disp_credit[7]),
@@ -677,7 +658,6 @@ module baringo (
         .bus_valid   (column_bus_valid[0]),
         .bus_tile    (column_bus_tile[0]),
         .bus_kind    (column_bus_kind[0]),
-        .bus_word    (column_bus_word[0]),
         .bus_data    (column_bus_data[0]),
         .pair_credit (tile_pair_credit[8]),
         .disp_credit (tile_disp_credit[8]),
@@ -696,7 +676,6 @@ module baringo (
         .bus_valid   (column_bus_valid[1]),
         .bus_tile    (column_bus_tile[1]),
         .bus_kind    (column_bus_kind[1]),
-        .bus_word    (column_bus_word[1]),
         .bus_data    (column_bus_data[1]),
         .pair_credit (tile_pair_credit[9]),
         .disp_credit (tile_disp_credit[9]),
@@ -715,7 +694,6 @@ module baringo (
         .bus_valid   (column_bus_valid[2]),
         .bus_tile    (column_bus_tile[2]),
         .bus_kind    (column_bus_kind[2]),
-        .bus_word    (column_bus_word[2]),
         .bus_data    (column_bus_data[2]),
         .pair_credit (tile_pair_credit[10]),
         .disp_credit (tile_disp_credit[10]),
@@ -734,7 +712,6 @@ module baringo (
         .bus_valid   (column_bus_valid[3]),
         .bus_tile    (column_bus_tile[3]),
         .bus_kind    (column_bus_kind[3]),
-        .bus_word    (column_bus_word[3]),
         .bus_data    (column_bus_data[3]),
         .pair_credit (tile_pair_credit[11]),
         .disp_credit (tile_disp_credit[11]),

@@ -10,15 +10,13 @@ module baringo_column #(
     input  logic          bus_valid,
     input  logic [3:0]    bus_tile,
     input  logic [1:0]    bus_kind,
-    input  logic [2:0]    bus_word,
-    input  logic [255:0]  bus_data,
+    input  logic [252:0]  bus_data,
 
     // tile bus into the column
     output logic          column_bus_valid,
     output logic [3:0]    column_bus_tile,
     output logic [1:0]    column_bus_kind,
-    output logic [2:0]    column_bus_word,
-    output logic [255:0]  column_bus_data,
+    output logic [252:0]  column_bus_data,
 
     // from the column's tiles, row 0 first
     input  logic [2:0]    tile_pair_credit,
@@ -52,7 +50,6 @@ module baringo_column #(
     always_ff @(posedge bus_gclk) begin
         column_bus_tile <= bus_tile;
         column_bus_kind <= bus_kind;
-        column_bus_word <= bus_word;
         column_bus_data <= bus_data;
     end
 

@@ -41,8 +41,7 @@ module baringo_dispatch (
     output logic          bus_valid,
     output logic [3:0]    bus_tile,
     output logic [1:0]    bus_kind,
-    output logic [2:0]    bus_word,
-    output logic [255:0]  bus_data,
+    output logic [252:0]  bus_data,
 
     // credits from the column registers
     input  logic [11:0]   pair_credit,
@@ -618,18 +617,15 @@ module baringo_dispatch (
         if (launch_d2_bus) begin
             bus_tile <= launch_d2_tile;
             bus_kind <= KIND_WORD;
-            bus_word <= launch_d2_word;
-            bus_data <= word_data[launch_d2_word];
+            bus_data <= word_data[launch_d2_word][252:0];
         end else if (dispatch_bus) begin
             bus_tile <= next_tile;
             bus_kind <= KIND_BEAT0;
-            bus_word <= 3'd0;
-            bus_data <= {24'd0, bypass_bus ? setup_beat0[231:0] : entry_beat0[head_ptr]};
+            bus_data <= {21'd0, bypass_bus ? setup_beat0[231:0] : entry_beat0[head_ptr]};
         end else if (beat1_bus) begin
             bus_tile <= beat1_tile;
             bus_kind <= KIND_BEAT1;
-            bus_word <= 3'd0;
-            bus_data <= {76'd0, entry_beat1[head_ptr]};
+            bus_data <= {73'd0, entry_beat1[head_ptr]};
         end
     end
 

@@ -64,8 +64,8 @@ module scan_shift_tb;
       .bus_valid(1'b0),
       .bus_tile(4'd0),
       .bus_kind(2'd0),
-      .bus_word(3'd0),
-      .bus_data(256'd0),
+
+      .bus_data(253'd0),
       .pair_credit(),
       .disp_credit(),
       .link_valid(),

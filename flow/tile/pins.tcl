@@ -16,7 +16,7 @@ proc bits {name width} {
     return $names
 }
 set order [concat [bits scan_in 4] scan_en rst_n [bits tile_id 4] \
-    bus_valid [bits bus_tile 4] [bits bus_kind 2] [bits bus_word 3] [bits bus_data 256] \
+    bus_valid [bits bus_tile 4] [bits bus_kind 2] [bits bus_data 253] \
     clk link_ack pair_credit disp_credit link_valid [bits link_data 64] [bits scan_out 4]]
 
 set ports {}

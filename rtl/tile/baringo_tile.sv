@@ -19,11 +19,7 @@ module baringo_tile (
     input  logic         bus_valid,
     input  logic [3:0]   bus_tile,
     input  logic [1:0]   bus_kind,
-    // Words of a pair arrive in order, so the buffer counts them and needs no index.
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  logic [2:0]   bus_word,
-    /* verilator lint_on UNUSEDSIGNAL */
-    input  logic [255:0] bus_data,
+    input  logic [252:0] bus_data,
 
     output logic         pair_credit,
     output logic         disp_credit,
@@ -100,7 +96,7 @@ module baringo_tile (
         .rst_n         (rst_n_q),
         .scan_en       (scan_en),
         .write         (write_word),
-        .data          (bus_data[252:0]),
+        .data          (bus_data),
         .start         (start),
         .walk_words    (walk_words),
         .walk_base     (walk_base),

@@ -5,7 +5,7 @@ module tile_pair_registers (
     input  logic         scan_en,
     input  logic         write_base,
     input  logic         write_direction,
-    input  logic [255:0] bus_data,
+    input  logic [252:0] bus_data,
     input  logic         take,
 
     output logic         full,
