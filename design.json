@@ -70,7 +70,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 11,
+    "seconds": 17,
     "plusargs": [
       "+test=normal",
       "+test=backpressure",

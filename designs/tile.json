@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 11,
+    "seconds": 17,
     "plusargs": [
       "+test=normal",
       "+test=backpressure",

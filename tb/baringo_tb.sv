@@ -5,6 +5,9 @@ module baringo_tb;
 
   // limits
   localparam int MAX_PAIRS = 4096;
+  localparam int FILL_CARRIES = 12;
+  localparam int FILL_PACE = 11;
+  localparam int CARRY_PACE = 3;
   localparam int MAX_FILLS = 256;
   localparam int LATENCY_LIMIT = 310;
   localparam real THROUGHPUT_LIMIT = 21.34;
@@ -73,11 +76,22 @@ module baringo_tb;
     end
   end
 
-  // hclk starts out of phase with clk, the two are asynchronous
+  // hclk starts out of phase with clk, the two are asynchronous. While hclk_locked is set, hclk
+  // follows clk 0.1 ns late instead, so that the status rounds repeat with a fixed period.
+  bit hclk_locked = 1'b0;
+
   initial begin
     #0.3;
-    forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+    forever begin
+      #(hclk_period_ns / 2.0);
+      if (!hclk_locked)
+        hclk = ~hclk;
+    end
   end
+
+  always @(clk)
+    if (hclk_locked)
+      hclk <= #0.1 clk;
 
   // design ports
   logic rst_n = 1'b1;
@@ -1453,6 +1467,49 @@ module baringo_tb;
     fill_hold = 1'b0;
     wait_fills_sent();
     check_counters("after the register run");
+    check_fill_carries();
+  endtask
+
+  // A status copy taken while a byte carry of FILLS is pending would read 256 short. With hclk
+  // locked to clk the copies come at a fixed period, and carries one prime number of cycles apart
+  // (256 fills of 11 cycles and 3 more) meet every phase of it within that many carries.
+  task automatic check_fill_carries();
+    int slots [$];
+    int slot;
+    longint base;
+    logic [31:0] value;
+    logic [31:0] last;
+    int reads;
+    for (int s = 0; s < 64; s++)
+      if (slot_fill_a[s] >= 0)
+        slots.push_back(s);
+    ahb_wait();
+    @(negedge hclk);
+    hclk_locked = 1'b1;
+    wait_cycles(4);
+    poll_register("FILLS before the carries", ADDR_FILLS, 32'(fills_since_reset));
+
+    base = cycle + 4;
+    for (longint n = fills_since_reset; n < fills_since_reset + 256 * FILL_CARRIES; n++) begin
+      slot = slots[n % slots.size()];
+      queue_fill(slot_fill_a[slot], slot, STATE_A, base);
+      base += FILL_PACE + (n % 256 == 255 ? CARRY_PACE : 0);
+    end
+    last = 32'(fills_since_reset);
+    reads = 0;
+    while (fill_jobs.size() > 0 || fill_busy) begin
+      ahb_read(ADDR_FILLS, value);
+      reads++;
+      if (value < last || value > 32'(fills_since_reset))
+        report_error($sformatf("FILLS read %0d after %0d, with %0d fills taken: a copy taken across a byte carry",
+                               value, last, fills_since_reset));
+      last = value;
+    end
+    $display("registers: %0d reads of FILLS over %0d byte carries", reads, FILL_CARRIES);
+    poll_register("FILLS after the carries", ADDR_FILLS, 32'(fills_since_reset));
+    ahb_wait();
+    @(negedge clk);
+    hclk_locked = 1'b0;
   endtask
 
   // one pair at a time in an idle block
