@@ -16,6 +16,10 @@ VERIFY_TILE_CHAINS ?= $(BUILD)/tile/scan_chains.txt
 VERIFY_TOP_CHAINS ?= $(BUILD)/baringo/scan_chains.txt
 VERIFY_MACROS = sim/fakeram7_64x256.sv
 
+# The stitching stages write the chain reports beside their databases.
+$(BUILD)/tile/scan_chains.txt: $(BUILD)/tile/7_scan_stitch.odb
+$(BUILD)/baringo/scan_chains.txt: $(BUILD)/baringo/6_scan_stitch.odb
+
 $(BUILD)/tile/8_detail_place.v: $(BUILD)/tile/8_detail_place.odb flow/tile/netlist.tcl flow/tile/libraries.tcl
 	@mkdir -p $(BUILD)/tile/logs
 	@rm -f $@
