@@ -1,0 +1,149 @@
+# Clock trees of the top, the SRAMs' early branch, then setup and hold repair at the slow and fast corners
+
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(BUILD_DIR)/7_detail_place.odb
+take_routed_tile $::env(TILE_LEF)
+read_sdc $::env(SDC)
+wire_values
+layout_settings
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+
+# SRAM clock pins
+# The tree builder would put the SRAMs on the branch that it gives macros, beside the tiles, and
+# balance them by their zero insertion delay. Their clock pins are taken off before the tree and hung
+# on it afterwards.
+set srams [instances_of fakeram7_64x256]
+foreach inst $srams { [$inst findITerm clk] disconnect }
+puts "SRAM clock pins: [llength $srams] taken off the clock"
+
+# clock trees
+# clk and hclk get trees of their own. Each tile's clock pin counts with the insertion delay of its
+# timing view, so the tree drives it that much ahead of the top's registers. LVT buffers only, as
+# for the flops; the slew aim keeps the typical corner's clock pins under the kit's 60 ps, and the
+# skew bound keeps port registers within the 30 ps of the mean that sign-off allows.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
+    -max_slew 60 -max_skew 25
+report_cts -out_file $reports/cts.rpt
+
+# Port budgets count from the mean clock arrival, which the constraints find only once the tree
+# stands, so they are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# SRAM branch
+# The SRAMs get a branch of their own: a buffer beside each clock pin, all fed by one buffer at the
+# middle of the column, which hangs on the clk tree net whose arrival puts the SRAMs sram_lead ahead
+# of the mean register at the fast corner. The SRAM inputs need 55 ps of hold there (50 ps and the
+# 10% derate of the typical-only view), which the fan-out trees of the fill data and addresses
+# already meet by about 25 ps with no lead, while setup of the fill data into the far SRAMs is short
+# at the slow corner. So the lead is kept small, a hold margin rather than the hold itself.
+set sram_lead 20.0
+
+proc arrival_at {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+
+# Buffers of the clk tree outside the gates, with their output nets and arrivals.
+set tree {}
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+            lappend tree [list $inst [$output getNet] [arrival_at $pin fast]]
+            lappend queue [$output getNet]
+        }
+    }
+}
+set target [expr {[mean [dict values [dict get [::clock_arrival::sinks clk] fast]]] - $sram_lead}]
+
+# the branch, first hung on the clock port's net
+set clock_pins [lmap inst $srams { get_pins [$inst getName]/clk }]
+set port_net [[$block findBTerm clk] getNet]
+foreach inst $srams { [$inst findITerm clk] connect $port_net }
+set xs [lmap inst $srams { ord::dbu_to_microns [[[$inst findITerm clk] getBBox] xCenter] }]
+set ys [lmap inst $srams { ord::dbu_to_microns [[[$inst findITerm clk] getBBox] yCenter] }]
+set middle_x [mean $xs]
+set middle_y [mean $ys]
+set root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $clock_pins \
+    -location [list $middle_x $middle_y] -buffer_name sram_clock_root -net_name sram_clock_trunk]
+set root [$block findInst [get_full_name $root]]
+foreach inst $srams pin $clock_pins x $xs y $ys {
+    set x [expr {[$inst getOrient] eq "MY" ? $x + 1.0 : $x - 2.0}]
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list $x $y] \
+        -buffer_name sram_clock_buffer -net_name sram_clock]
+    lappend sram_buffers [$block findInst [get_full_name $buffer]]
+}
+
+# The feed is the tree buffer within 150 um of the root whose arrival, with the branch's own delay,
+# comes closest to the target. A first pass measures that delay and a second one uses it.
+set reach [ord::microns_to_dbu 150.0]
+lassign [$root getLocation] root_x root_y
+set branch_delay 0.0
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set best {}
+    foreach branch $tree {
+        lassign $branch driver net arrival
+        lassign [$driver getLocation] x y
+        if {abs($x - $root_x) + abs($y - $root_y) > $reach} continue
+        set miss [expr {abs($arrival + $branch_delay - $target)}]
+        if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $net $arrival] }
+    }
+    if {![llength $best]} { error "no clk tree buffer within reach of the SRAM branch" }
+    lassign $best miss net feed
+    set input [$root findITerm A]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set arrivals [lmap pin $clock_pins { arrival_at $pin fast }]
+    set branch_delay [expr {[mean $arrivals] - $feed}]
+    puts [format "SRAM branch pass %d: fed from %s at %.1f ps, SRAMs at %.1f to %.1f ps, %.1f ahead of the registers on average" \
+        $pass [$net getName] $feed [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        [expr {$target + $sram_lead - [mean $arrivals]}]]
+}
+foreach inst [concat $root $sram_buffers] { $inst setPlacementStatus PLACED }
+pull_off_tiles
+detailed_placement
+estimate_parasitics -placement
+corner_summary "after tree:"
+
+# slew and load
+# scan_en and test_mode are held by case analysis in both modes, which hides their buffer trees from
+# repair, while sign-off still holds them to the slew limit. The case analysis is lifted for this
+# repair and the constraints are read again after it. The margins cover what extraction adds.
+set_opt_config -keep_sizing_vt 0
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 15 -cap_margin 10
+read_sdc $::env(SDC)
+
+# timing repair
+# The fast corner is loaded, so hold is repaired where sign-off judges it.
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+corner_summary "after repair:"
+
+pull_off_tiles
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+corner_summary "placed:"
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+save_stage 8_cts

@@ -1,0 +1,40 @@
+# Detailed routing of the top
+
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(BUILD_DIR)/9_global_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+wire_values
+layout_settings
+
+estimate_parasitics -global_routing
+corner_summary "global routes:"
+
+# Signal wires stay on M2 to M7, and M1 serves pin access only. M8 and M9 carry the supply alone.
+# A route that has not closed in an hour is stopped with its violations left, so that the check
+# below fails it.
+set reports $::env(BUILD_DIR)/reports
+set drc_report $reports/route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_time_limit 3600 -verbose 1
+
+# violations and open nets
+# The router lists each violation left in its report. A net with two or more pins and no wire is
+# counted as unrouted. A database with either is kept under its own name for inspection, and the
+# stage fails.
+set in [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $in]]
+close $in
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+puts "detailed route: $violations violations, [llength $unrouted] unrouted nets"
+if {$violations || [llength $unrouted]} {
+    write_db $::env(BUILD_DIR)/10_detail_route_violations.odb
+    error "detailed route left $violations violations, listed in $drc_report, and [llength $unrouted] unrouted nets ([lrange $unrouted 0 9])"
+}
+
+save_stage 10_detail_route
