@@ -566,6 +566,14 @@ module baringo_tb;
                              req_ready, fill_ready, res_valid, $realtime));
   end
 
+  // Pairs sent to tile 5, counted at its bus port, for the run that disables it across a reset.
+  int tile_5_pairs = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_tile_5.bus_valid && dut.u_tile_5.bus_tile == 4'd5 && dut.u_tile_5.bus_kind == 2'd0)
+      tile_5_pairs++;
+  end
+
   // AHB response is always OKAY with no wait state
   always @(posedge hclk) begin
     if (fabric_started && (seen_hreadyout !== 1'b1 || seen_hresp !== 1'b0))
@@ -1133,6 +1141,7 @@ module baringo_tb;
     int picks [$];
     longint accepted;
     longint results_before_cut;
+    int tile_pairs;
     first_slot = int'(pair_table[0][267:262]);
 
     // mid-traffic, the AHB side read while the compute side is held, and a refill offered
@@ -1240,6 +1249,48 @@ module baringo_tb;
       queue_pair(picks[k]);
     drain();
     check_counters("after a reset of one cycle during setup");
+
+    // CTRL after a compute reset alone. The compute side must take CTRL again from the crossing,
+    // with no AHB write after the reset, and hold req_ready low until it has.
+    set_ctrl(32'h0FDF_0000);
+    expect_req_low = 1'b1;
+    accepted = pairs_accepted;
+    queue_pair(0);
+    compute_reset(12);
+    repair_slots();
+    wait_cycles(300);
+    if (pairs_accepted != accepted)
+      report_error("a pair was taken after a compute reset while CTRL.enable was 0");
+    expect_req_low = 1'b0;
+    ahb_write(ADDR_CTRL, 32'h0FDF_0001);
+    drain();
+
+    // tile 5 disabled through a compute reset, with pairs offered from the first cycle after it
+    compute_reset(12);
+    tile_pairs = tile_5_pairs;
+    picks.delete();
+    for (int i = 0; i < pair_count && picks.size() < 24; i++)
+      if (slot_state[int'(pair_table[i][267:262])] == STATE_A)
+        picks.push_back(i);
+    foreach (picks[k])
+      queue_pair(picks[k]);
+    while (!seen_req_ready && rise_edges < 2000)
+      @(posedge clk);
+    if (!seen_req_ready)
+      report_error("req_ready still low 2000 cycles after a compute reset alone, so CTRL did not cross again");
+    drain();
+    if (tile_5_pairs != tile_pairs)
+      report_error($sformatf("%0d pairs went to tile 5, which CTRL disabled before the compute reset", tile_5_pairs - tile_pairs));
+
+    // the same pairs with every tile enabled, to show that tile 5 is seen when it works
+    set_ctrl(CTRL_DEFAULT);
+    tile_pairs = tile_5_pairs;
+    foreach (picks[k])
+      queue_pair(picks[k]);
+    drain();
+    if (tile_5_pairs == tile_pairs)
+      report_error($sformatf("bench: tile 5 took none of %0d pairs with every tile enabled", picks.size()));
+    check_counters("after compute resets with tile 5 disabled");
   endtask
 
   // Fabric resets alone with pairs in flight, and AHB transfers in the first hclk cycle after each.
