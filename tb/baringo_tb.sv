@@ -1478,6 +1478,8 @@ module baringo_tb;
       wait_fills_sent();
       while (pending.size() > 0)
         @(posedge clk);
+      poll_register(enable == 0 ? "STATUS with every tile disabled, once the queued pairs have drained" :
+                    "STATUS with CTRL.enable 0, once the queued pairs have drained", ADDR_STATUS, STATUS_IDLE, STATUS_BITS);
       wait_cycles(300);
       if (pair_jobs.size() == 0 && !req_valid)
         report_error("every pair was taken while no tile was enabled");
