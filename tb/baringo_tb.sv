@@ -629,11 +629,12 @@ module baringo_tb;
     end
   end
 
-  // A cut pair goes out with tmin and tmax both +0, so that it can only miss.
-  function automatic void queue_pair(int index, longint not_before = 0, bit cut = 1'b0);
+  // A cut pair goes out with tmin and tmax both +0, so that it can only miss. A pair may take the
+  // ray ID of another pair of the case.
+  function automatic void queue_pair(int index, longint not_before = 0, bit cut = 1'b0, int ray_of = -1);
     pair_job_t job;
     job.index = index;
-    job.ray_id = pair_table[index][287:268] ^ ray_salt;
+    job.ray_id = pair_table[ray_of < 0 ? index : ray_of][287:268] ^ ray_salt;
     job.not_before = not_before;
     job.cut = cut;
     pair_jobs.push_back(job);
@@ -1352,7 +1353,11 @@ module baringo_tb;
   // Every register, byte lanes, tile enables and the drain with every tile disabled.
   task automatic run_registers();
     longint accepted;
+    longint second_edge;
     int busy_slot;
+    int first;
+    int second;
+    int last;
 
     // identity, aliases and unmapped words
     expect_register("ID", ADDR_ID, ID_VALUE);
@@ -1455,6 +1460,37 @@ module baringo_tb;
     check_tile_limit("tile 0 alone", 25, 5, 1);
     set_ctrl(32'h0800_0001);
     check_tile_limit("tile 11 alone", 30, 3, 1);
+
+    // One ray with two pairs on different tiles, the second finishing first. The first waits in
+    // tile 0's next-pair register behind a walk, and the second goes to an idle tile once every
+    // tile is enabled again. Its result must still come second.
+    first = -1;
+    second = -1;
+    for (int i = 0; i < pair_count; i++)
+      if (pair_table[i][308] && first < 0)
+        first = i;
+      else if (pair_table[i][308] && second < 0 && pair_table[i][383:308] != pair_table[first][383:308])
+        second = i;
+    set_ctrl(32'h0001_0001);
+    accepted = pairs_accepted;
+    queue_pair(0);
+    queue_pair(first);
+    while (pairs_accepted < accepted + 2)
+      @(posedge clk);
+    wait_cycles(60);
+    ahb_write(ADDR_CTRL, CTRL_DEFAULT);
+    wait_cycles(30);
+    queue_pair(second, 0, 1'b0, first);
+    while (pairs_accepted < accepted + 3)
+      @(posedge clk);
+    second_edge = last_accept_edge;
+    drain();
+    last = result_edges.size() - 1;
+    $display("registers: ray %05h, second pair taken %0d cycles before the first pair's result, results %0d cycles apart",
+             pair_table[first][287:268] ^ ray_salt, result_edges[last - 1] - second_edge, result_edges[last] - result_edges[last - 1]);
+    if (result_edges[last - 1] - second_edge <= LATENCY_LIMIT || result_edges[last] - result_edges[last - 1] >= WALK_CYCLES)
+      report_error($sformatf("bench: the second pair did not finish first on another tile (taken %0d cycles before the first result, results %0d cycles apart)",
+                             result_edges[last - 1] - second_edge, result_edges[last] - result_edges[last - 1]));
     set_ctrl(CTRL_DEFAULT);
 
     // every tile disabled with pairs queued: they drain, req_ready stays low
