@@ -316,6 +316,7 @@ module baringo_tb;
   int fill_tag = STATE_A;
 
   int fall_edges = 1000000;
+  longint reset_edge_transfers = 0;
   int rise_edges = 1000000;
   int compute_resets = 0;
   int fabric_resets = 0;
@@ -528,6 +529,8 @@ module baringo_tb;
       else if (res_was_stalled && rst_n && rise_edges > 8 && (!seen_res_valid || seen_res_data !== res_stalled_data))
         report_error($sformatf("res_valid or res_data changed before the transfer: held %024h, now valid %0d data %024h",
                                res_stalled_data, seen_res_valid, seen_res_data));
+      if (fall_edges <= 3 && (req_fire || fill_fire))
+        reset_edge_transfers++;
       if (req_fire)
         take_pair();
       if (fill_fire)
@@ -1292,6 +1295,9 @@ module baringo_tb;
     if (tile_5_pairs == tile_pairs)
       report_error($sformatf("bench: tile 5 took none of %0d pairs with every tile enabled", picks.size()));
     check_counters("after compute resets with tile 5 disabled");
+
+    // Transfers at the first three edges of a reset are taken and dropped, and none may return.
+    $display("reset: %0d pairs and beats taken at the first three edges of a compute reset", reset_edge_transfers);
   endtask
 
   // Fabric resets alone with pairs in flight, and AHB transfers in the first hclk cycle after each.
