@@ -1,5 +1,4 @@
-// Four-state run of the top from an unknown start: once the resets have acted, no control output
-// may be unknown, and a short piece of traffic must give known, correct results.
+// Four-state run of the top from an unknown start, with no control output unknown after reset
 `timescale 1ns/1ps
 
 module four_state_tb;
@@ -92,7 +91,6 @@ module four_state_tb;
   longint hclk_samples = 0;
   int results = 0;
   int reads = 0;
-  bit compute_reset = 1'b1;
   int fall_edges = 0;
   bit hclk_checked = 1'b0;
 
@@ -255,7 +253,6 @@ module four_state_tb;
     bad = "";
     void'($value$plusargs("bad=%s", bad));
     if (bad == "compute_reset") begin
-      compute_reset = 1'b0;
       rst_n = 1'b1;
     end else if (bad != "") begin
       $fatal(1, "four-state: unknown +bad=%s", bad);
