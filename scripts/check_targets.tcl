@@ -192,6 +192,10 @@ proc clock_root {iterm} {
     return ""
 }
 # Scan inputs and output ports reached from a net through buffers and inverters alone.
+# A tile's chain ports pass an AND gate with scan_en, which the flow names after the port.
+proc port_gate {inst} {
+    expr {[string match AND2* [[$inst getMaster] getName]] && [regexp {^scan_(in|out)_gate_\d+$} [$inst getName]]}
+}
 proc scan_sinks {net} {
     set found {}
     set queue [list $net]
@@ -203,7 +207,7 @@ proc scan_sinks {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI"} {
                 lappend found $iterm
-            } elseif {[kind [$inst getMaster]] eq "buffer" && $pin eq "A"} {
+            } elseif {$pin eq "A" && ([kind [$inst getMaster]] eq "buffer" || [port_gate $inst])} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
                 }

@@ -43,6 +43,28 @@ proc strip_walk {insts rising} {
 set by_x [lmap item [lsort -integer -index 0 [lmap inst $flops { list [lindex [centre $inst] 0] $inst }]] { lindex $item 1 }]
 set length [expr {int(ceil([llength $by_x] / double($chains)))}]
 
+# chain port gates
+# Each chain port passes an AND gate with scan_en, so that the chain ends carry no path in functional
+# mode, where they carry no data either, and the scan outputs stay low there as in the RTL. A gate
+# stands at its pin's x on the first row.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+proc port_gate {name input} {
+    global block scan_enable gate_master
+    set gate [odb::dbInst_create $block $gate_master $name]
+    [$gate findITerm A] connect $input
+    [$gate findITerm B] connect $scan_enable
+    set output [odb::dbNet_create $block ${name}_y]
+    [$gate findITerm Y] connect $output
+    return $gate
+}
+proc place_at_pin {gate bterm} {
+    set core [$::block getCoreArea]
+    set box [$bterm getBBox]
+    $gate setLocation [expr {max([$core xMin], ([$box xMin] + [$box xMax]) / 2)}] [$core yMin]
+    $gate setPlacementStatus PLACED
+}
+
 set report [open $::env(BUILD_DIR)/scan_chains.txt w]
 for {set c 0} {$c < $chains} {incr c} {
     set band [lrange $by_x [expr {$c * $length}] [expr {($c + 1) * $length - 1}]]
@@ -55,6 +77,9 @@ for {set c 0} {$c < $chains} {incr c} {
         set net [odb::dbNet_create $block "scan_in_$c"]
         $scan_in connect $net
     }
+    set gate [port_gate scan_in_gate_$c $net]
+    place_at_pin $gate $scan_in
+    set net [[$gate findITerm Y] getNet]
     set index 0
     foreach inst $chain {
         [$inst findITerm SI] connect $net
@@ -67,12 +92,14 @@ for {set c 0} {$c < $chains} {incr c} {
         incr index
     }
 
-    # The RTL ties the scan outputs low through buffers: the last register drives the port instead,
-    # and the tie and buffers that are left without loads go.
+    # The RTL ties the scan outputs low through buffers: the last register drives the port through
+    # its gate instead, and the tie and buffers that are left without loads go.
     set scan_out [$block findBTerm "scan_out\[$c\]"]
     set old [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $net
+    set gate [port_gate scan_out_gate_$c $net]
+    place_at_pin $gate $scan_out
+    $scan_out connect [[$gate findITerm Y] getNet]
     while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] <= 1} {
         set driver [driver_of $old]
         set next NULL
