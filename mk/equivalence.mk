@@ -6,7 +6,7 @@
 # are set here.
 TILE_LEC_BUILD = $(BUILD)/tile
 TILE_LEC_FLOW = flow/tile
-TILE_LEC_STAGE = 11_detail_route
+TILE_LEC_STAGE = 12_eco
 TILE_LEC_NETLIST = $(TILE_LEC_BUILD)/$(TILE_LEC_STAGE).v
 TILE_LEC_DIR = $(TILE_LEC_BUILD)/equivalence
 TILE_LEC_SOURCES = rtl/clock_gate.sv rtl/tile/tile.f
@@ -40,5 +40,5 @@ $(BARINGO_LEC_DIR)/result.txt: $(BARINGO_LEC_NETLIST) $(BARINGO_DIR)/synth.v $(B
 	$(call prove_equal,baringo,$(BARINGO_SOURCES),$(BARINGO_LEC_NETLIST),$(BARINGO_DIR)/stages,$(BARINGO_LEC_DIR),clk hclk,baringo_tile,$(BARINGO_SRAM_LIB) $(BARINGO_TILE_LIB))
 
 .PHONY: tile-equivalence baringo-equivalence
-tile-equivalence: tile-route $(TILE_LEC_DIR)/result.txt
+tile-equivalence: tile-eco $(TILE_LEC_DIR)/result.txt
 baringo-equivalence: baringo-place $(BARINGO_LEC_DIR)/result.txt

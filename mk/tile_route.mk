@@ -1,12 +1,13 @@
 # Tile: clock tree, routing and the final views, each stage restarting from the previous database
 
-TILE_ROUTE_STAGES = cts global_route detail_route finish
+TILE_ROUTE_STAGES = cts global_route detail_route eco finish
 
 TILE_ROUTE_COMMON = $(TILE_COMMON) $(TILE_SDC) $(TILE_FLOW)/corners.tcl
 TILE_cts_INPUTS = $(TILE_DIR)/8_detail_place.odb $(TILE_FLOW)/cts.tcl $(TILE_ROUTE_COMMON)
 TILE_global_route_INPUTS = $(TILE_DIR)/9_cts.odb $(TILE_FLOW)/global_route.tcl $(TILE_ROUTE_COMMON)
 TILE_detail_route_INPUTS = $(TILE_DIR)/10_global_route.odb $(TILE_FLOW)/detail_route.tcl $(TILE_ROUTE_COMMON)
-TILE_finish_INPUTS = $(TILE_DIR)/11_detail_route.odb $(TILE_FLOW)/finish.tcl $(TILE_ROUTE_COMMON)
+TILE_eco_INPUTS = $(TILE_DIR)/11_detail_route.odb $(TILE_FLOW)/eco.tcl $(TILE_ROUTE_COMMON)
+TILE_finish_INPUTS = $(TILE_DIR)/12_eco.odb $(TILE_FLOW)/finish.tcl $(TILE_ROUTE_COMMON)
 
 $(foreach stage,$(TILE_ROUTE_STAGES),$(eval $(TILE_DIR)/stamps/$(stage).md5: $(TILE_$(stage)_INPUTS)))
 
@@ -18,10 +19,16 @@ $(TILE_DIR)/10_global_route.odb: $(TILE_DIR)/stamps/global_route.md5
 $(TILE_DIR)/11_detail_route.odb: $(TILE_DIR)/stamps/detail_route.md5
 	$(call tile_stage,detail_route)
 
-.PHONY: tile-cts tile-global-route tile-route tile-final tile-views-final
+# The last timing misses are repaired on the routed database and only the nets that changed are
+# routed again.
+$(TILE_DIR)/12_eco.odb: $(TILE_DIR)/stamps/eco.md5
+	$(call tile_stage,eco)
+
+.PHONY: tile-cts tile-global-route tile-route tile-eco tile-final tile-views-final
 tile-cts: $(TILE_DIR)/9_cts.odb
 tile-global-route: $(TILE_DIR)/10_global_route.odb
 tile-route: $(TILE_DIR)/11_detail_route.odb
+tile-eco: $(TILE_DIR)/12_eco.odb
 
 # final database, DEF, netlist, abstract and parasitics
 $(TILE_DIR)/final.odb $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef \

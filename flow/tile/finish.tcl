@@ -1,7 +1,7 @@
 # Fill, final database, netlist and abstract of the routed tile, and its extracted parasitics
 
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(BUILD_DIR)/11_detail_route.odb
+read_db $::env(BUILD_DIR)/12_eco.odb
 
 # fill
 # Plain fillers of every Vt close the row gaps, each gap with its neighbours' implant. Decap cells

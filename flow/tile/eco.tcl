@@ -1,0 +1,74 @@
+# Timing ECO on the routed tile: repair on extracted parasitics, then reroute the touched nets
+
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(BUILD_DIR)/11_detail_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+layout_settings
+
+set block [ord::get_db_block]
+set build $::env(BUILD_DIR)
+set reports $build/reports
+
+# parasitics of the routes
+# One set of extraction rules serves both corners, as at sign-off.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/eco_routed.spef
+read_spef -corner slow $build/eco_routed.spef
+read_spef -corner fast $build/eco_routed.spef
+corner_summary "routed:"
+
+# pins of every net before the repair
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+set before [net_pins $block]
+
+# repair
+# Hold gets a few ps over the constraints' own margin, for what the reroute of the touched nets
+# adds.
+global_route -start_incremental
+repair_timing -setup -setup_margin 3
+repair_timing -hold -hold_margin 4
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set after [net_pins $block]
+set touched 0
+dict for {name terms} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} continue
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+}
+puts "eco: $touched nets to reroute"
+global_route -end_incremental
+estimate_parasitics -global_routing
+corner_summary "repaired:"
+
+set drc_report $reports/eco_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M6 \
+    -droute_time_limit 1200 -verbose 1
+set in [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $in]]
+close $in
+puts "eco route: $violations violations"
+if {$violations} {
+    write_db $build/12_eco_violations.odb
+    error "the ECO's route left $violations violations, listed in $drc_report"
+}
+
+save_stage 12_eco
