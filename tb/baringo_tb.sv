@@ -1566,8 +1566,8 @@ module baringo_tb;
   endtask
 
   // A status copy taken while a byte carry of FILLS is pending would read 256 short. With hclk
-  // locked to clk the copies come at a fixed period, and carries one prime number of cycles apart
-  // (256 fills of 11 cycles and 3 more) meet every phase of it within that many carries.
+  // locked to clk the copies come at a fixed period, and carries a prime number of cycles apart
+  // (256 fills of 11 cycles and 3 more) meet every phase of any period up to FILL_CARRIES cycles.
   task automatic check_fill_carries();
     int slots [$];
     int slot;
