@@ -47,7 +47,7 @@ $(VERIFY_CELLS): $(VERIFY_KIT_MODELS)
 # $(call verify_result,LOG,PASS_LINE)
 verify_result = last=$$(grep -v '^[[:space:]]*$$' $(1) | tail -n 1); \
 	if [ $$status -ne 0 ] || [ "$$last" != "$(2)" ]; then \
-	    grep -m 20 -e '^ERROR' -e '^FATAL' -e '^%Error' -e 'does not' -e 'unknown' $(1); \
+	    grep -m 20 -e 'scan: [^0-9]' -e 'four-state: [^0-9]' $(1); \
 	    echo "$(2) not reached (exit $$status), see $(1)"; exit 1; \
 	fi; \
 	grep -h -e '^scan: [0-9]' -e '^four-state: [0-9]' $(1); echo "$(2)"
