@@ -54,8 +54,9 @@ verify_result = last=$$(grep -v '^[[:space:]]*$$' $(1) | tail -n 1); \
 
 # scan shift
 # A pattern of 256 bits goes through every chain with scan_en and test_mode high, and every bit
-# must leave at scan_out after exactly as many edges as the chain has registers. The top's run
-# takes the tile netlist for all twelve tiles, so it covers all 64 chains.
+# must leave at scan_out after exactly as many edges as the chain has registers. Only the chain's
+# own clock runs, so a register of the other clock on a chain fails it. The top's run takes the
+# tile netlist for all twelve tiles, so it covers all 64 chains.
 .PHONY: scan-shift scan-shift-tile scan-shift-top
 scan-shift: scan-shift-tile scan-shift-top
 

@@ -10,16 +10,22 @@ module scan_shift_tb;
   localparam int PATTERN_BITS = 256;
   localparam real PERIOD_NS = 5.0;
 
-  logic clk = 1'b0;
-  logic hclk = 1'b0;
   logic scan_en = 1'b1;
   logic test_mode = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
-  // Both clocks shift at 200 MHz in phase, as on the tester.
-  always #(PERIOD_NS / 2.0) clk = ~clk;
-  always #(PERIOD_NS / 2.0) hclk = ~hclk;
+  // Clocks shift at 200 MHz, one domain at a time, so that a chain holding a register of the
+  // other clock does not shift. The enables change only while the tester clock is low.
+  logic tester_clk = 1'b0;
+  logic clk_on = 1'b0;
+  logic hclk_on = 1'b0;
+  wire clk;
+  wire hclk;
+
+  always #(PERIOD_NS / 2.0) tester_clk = ~tester_clk;
+  assign clk = tester_clk & clk_on;
+  assign hclk = tester_clk & hclk_on;
 
   if (TOP_LEVEL) begin : g_top
     baringo dut (
@@ -74,17 +80,17 @@ module scan_shift_tb;
     );
   end
 
-  // chain lengths
-  // From the layout's chain reports: lines "chain N ... length L ...". At the top, chain 4t + c
-  // runs through chain c of tile t.
+  // chain lengths and clocks
+  // From the layout's chain reports: lines "chain N [clock NAME] length L ...". At the top, chain
+  // 4t + c runs through chain c of tile t, on clk.
   int length [CHAINS];
+  bit on_hclk [CHAINS];
 
   task automatic read_chains(string file, bit tile_report);
     int handle;
     int chain;
     int count;
     string line;
-    string word;
     handle = $fopen(file, "r");
     if (handle == 0)
       $fatal(1, "scan: cannot open the chain report %s", file);
@@ -107,6 +113,9 @@ module scan_shift_tb;
         if (chain < 48 || chain >= CHAINS)
           $fatal(1, "scan: top chain %0d in %s", chain, file);
         length[chain] = count;
+        for (int i = 0; i + 11 <= line.len(); i++)
+          if (line.substr(i, i + 10) == "clock hclk ")
+            on_hclk[chain] = 1'b1;
       end
     end
     $fclose(handle);
@@ -131,6 +140,7 @@ module scan_shift_tb;
 
   int longest = 0;
   int shortest = 0;
+  int total_cycles = 0;
   int errors = 0;
   int checked = 0;
   int first_bad [CHAINS];
@@ -144,6 +154,7 @@ module scan_shift_tb;
 
     for (int c = 0; c < CHAINS; c++) begin
       length[c] = 0;
+      on_hclk[c] = 1'b0;
       first_bad[c] = -1;
       pattern[c] = make_pattern(c);
     end
@@ -167,33 +178,44 @@ module scan_shift_tb;
 
     // Bit k goes in before edge k + 1 and leaves the chain's last register after edge k + L,
     // inverted once for every register of the chain.
-    cycles = longest + PATTERN_BITS;
-    for (int n = 0; n < cycles; n++) begin
+    for (int domain = 0; domain < 2; domain++) begin
+      cycles = 0;
       for (int c = 0; c < CHAINS; c++)
-        scan_in[c] = n < PATTERN_BITS ? pattern[c][n] : 1'b0;
-      @(posedge clk);
-      #(PERIOD_NS / 2.0);
-      for (int c = 0; c < CHAINS; c++) begin
-        bit_index = n + 1 - length[c];
-        if (bit_index < 0 || bit_index >= PATTERN_BITS)
-          continue;
-        expected = pattern[c][bit_index] ^ length[c][0];
-        seen = scan_out[c];
-        checked++;
-        if (seen !== expected) begin
-          errors++;
-          if (first_bad[c] < 0) begin
-            first_bad[c] = bit_index;
-            $display("scan: chain %0d, bit %0d of %0d flops: scan_out %b, expected %b", c, bit_index, length[c], seen, expected);
+        if (on_hclk[c] == domain[0] && length[c] + PATTERN_BITS > cycles)
+          cycles = length[c] + PATTERN_BITS;
+      if (cycles == 0)
+        continue;
+      @(negedge tester_clk);
+      clk_on = domain == 0;
+      hclk_on = domain == 1;
+      for (int n = 0; n < cycles; n++) begin
+        for (int c = 0; c < CHAINS; c++)
+          scan_in[c] = n < PATTERN_BITS && on_hclk[c] == domain[0] ? pattern[c][n] : 1'b0;
+        @(posedge tester_clk);
+        #(PERIOD_NS / 2.0);
+        for (int c = 0; c < CHAINS; c++) begin
+          bit_index = n + 1 - length[c];
+          if (on_hclk[c] != domain[0] || bit_index < 0 || bit_index >= PATTERN_BITS)
+            continue;
+          expected = pattern[c][bit_index] ^ length[c][0];
+          seen = scan_out[c];
+          checked++;
+          if (seen !== expected) begin
+            errors++;
+            if (first_bad[c] < 0) begin
+              first_bad[c] = bit_index;
+              $display("scan: chain %0d, bit %0d of %0d flops: scan_out %b, expected %b", c, bit_index, length[c], seen, expected);
+            end
           end
         end
       end
+      total_cycles += cycles;
     end
 
     for (int c = 0; c < CHAINS; c++)
       if (first_bad[c] >= 0)
         $error("scan: chain %0d (%0d flops) does not shift, first wrong bit %0d", c, length[c], first_bad[c]);
-    $display("scan: %0d bits checked over %0d chains in %0d cycles, %0d wrong", checked, CHAINS, cycles, errors);
+    $display("scan: %0d bits checked over %0d chains in %0d cycles, %0d wrong", checked, CHAINS, total_cycles, errors);
     if (errors == 0 && checked == CHAINS * PATTERN_BITS)
       $display("SCAN PASS");
     else
