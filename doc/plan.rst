@@ -496,9 +496,10 @@ Dispatcher and tile bus
 
 The dispatcher hands pairs out in rotation, starting from the tile after the
 last one used, to the next enabled tile with a free next-pair register. The
-tile bus is one 256-bit broadcast bus with a valid bit and a tag (tile number,
-beat kind, word index). A tile takes a beat when the tag carries its own
-``tile_id``. A pair takes nine beats, two for the pair and seven displacement
+tile bus is one 253-bit broadcast bus with a valid bit and a tag (tile number
+and beat kind). A tile takes a beat when the tag carries its own ``tile_id``.
+Words arrive in order, so the tile counts them and the bus carries no word
+index. A pair takes nine beats, two for the pair and seven displacement
 words, which the dispatcher reads from SRAMs 3 to 9 as the credits come back.
 The dispatcher pushes the tile number, ray ID and E of every pair into the
 merge unit's dispatch-order queue, and waits while that queue is full.
@@ -636,7 +637,7 @@ Cell and area estimates
 The tables below estimate each unit from its register bits and multipliers.
 A scan flop (``SDFHx1``) takes 0.3645 um2, and we take 0.12 um2 for an average
 logic cell. These are planning estimates only. The trial synthesis replaces
-them, and the integration notes give its figures.
+them, and its figures follow the two tables.
 
 .. list-table:: Tile estimate
    :header-rows: 1
@@ -736,6 +737,50 @@ The statement of work sets the tile count N from the trial synthesis, so that
 the total comes nearest 296,000 cells. This plan, its floorplan and the
 throughput goal are for N = 12.
 
+Trial synthesis and tile count
+------------------------------
+
+Synthesis at the slow corner with the clock at 740.7 ps gave the counts
+below (the build of commit 93b3577). The placed figures are from the layout
+flow of the same build, after scan swap, repair and legalization, and count
+standard cells without taps, fillers and macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Synthesized cells
+     - Flops
+     - Cell area (um2)
+     - Placed cells
+   * - Tile
+     - 50,291
+     - 6,683
+     - 7,549
+     - 53,834
+   * - Top
+     - 58,786
+     - 16,116
+     - 9,218
+     - 79,039
+
+The tile is about 2.3 times the statement of work's 22,000 cells. Most of
+the difference is the exact arithmetic of the closest-hit compare and the
+range test. The 64 x 44 cross products of the compare and the 26 x 44 range
+products hold about 14,000 partial-product bits, which cost about 2.5 cells a
+bit at this clock. The top is about twice its estimate, mostly in repair
+buffers on the long tile wires and in the merge unit's dividers.
+
+Counted the plan's way (N placed tiles and the placed top), the total is
+12 x 53,834 + 79,039 = 725,047 cells. The sizing rule would take N down to
+its lowest value, 6, which still gives about 402,000 cells. At six tiles a
+pair takes 256/6 = 42.7 cycles, twice the throughput goal of 21.34 cycles a
+pair. We keep N = 12 and correct the planned size to the measured one, since
+the tile's size comes from the specified function and nothing in it can be
+cut. The locked cell limits (44,000 a tile and 60,000 at the top, each
+allowed 1.5 times in synthesis) admit both levels as synthesized.
+
 Outline packing
 ---------------
 
@@ -756,7 +801,7 @@ fixes the band at about 20 um. The die is then about 355 x 293 um, an aspect of
 1.21.
 
 The band height is also the crossing for the east-west wires: the tile bus
-(266 wires) and, at the cut between the third and fourth columns, nine result
+(260 wires) and, at the cut between the third and fourth columns, nine result
 links (594 wires) and the credits, about 870 in all. A 20 um band and the
 10 um channel south of the first tile row give about 1,370 horizontal tracks on
 M2 (channel only), M4 and M6, so the cut is about 64% full before the band's
@@ -770,6 +815,31 @@ the pin channel and the strip above the SRAM column) then grows to about
 part of that but not all, and the band cannot shrink below the height its
 wires need, so a tile of that size puts the top's 62% at risk. The trial
 synthesis settles this, and the outline is frozen from it at RTL freeze.
+
+The outline as laid out
+-----------------------
+
+The floorplan scripts derive the outline from the synthesized netlists. The
+tile's core is sized for 68% once routed, with 5% added to the scan
+netlist's cell area for repair, the clock tree and hold buffers, as the first
+routed tile measured, and its width to height is set at 0.79:1 so that the
+top comes to 1.2:1. That gives a tile of 100.656 x 126.630 um. The band is
+sized for the 872 wires that cross it, 18.9 um, and the tile grid has a
+column pitch of 110.16 um and a row pitch of 136.35 um, so the channels are
+9.5 and 9.72 um.
+The SRAM pairs face a pin channel of 8.1 um with halos of 0.54 um, and stand
+at the north end of the west column, with the setup unit and the request
+queue in the room below them. The top's die is 511.488 x 422.550 um
+(1.210:1).
+
+The top's placement area (the band, the room below the SRAMs and the pin
+channel) comes to 23,066 um2. At placement it holds 12,870 um2 of cells, so
+the top is at 55.8% against its goal of 62%. The die is set by the twelve
+tiles and the 1.2:1 aspect, and the west column beside the tiles is about
+420 um high while the SRAMs fill only about 250 um of it. The top's goal
+would need about 2,300 um2 less room there, which this arrangement cannot
+give without empty blocked rows. The miss is listed among the open items
+until a different arrangement of the SRAMs is tried.
 
 Port budgets of the tile
 ------------------------
@@ -811,10 +881,10 @@ outputs see 5 fF.
 Pins of the tile
 ----------------
 
-A tile has 349 signal pins, all on its south edge on M5: 266 bus inputs,
+A tile has 343 signal pins, all on its south edge on M5: 260 bus inputs,
 ``link_ack``, 67 outputs of the link and credits, 8 scan ports, ``scan_en``,
 ``clk``, ``rst_n`` and the four ``tile_id`` bits. At every third M5 track
-(0.144 um) they take 50 um of the 59 um edge.
+(0.144 um) they take 49.4 um of the tile's 100.656 um edge.
 
 Clocks, resets and modes
 ========================
@@ -885,9 +955,15 @@ Scan
 
 The flops are swapped to ``SDFHx1`` scan flops after the floorplan and
 stitched by location after global placement. The RTL has only the scan ports,
-with ``scan_out`` tied low. A tile has four chains of about 1,000 to 1,250
-flops on its own ``scan_in[3:0]`` and ``scan_out[3:0]``, and no chain crosses a
-tile boundary. The top brings out 64 chains:
+with ``scan_out`` tied low. A tile has four chains on its own
+``scan_in[3:0]`` and ``scan_out[3:0]``, and no chain crosses a tile boundary.
+With 6,683 flops in a tile a chain holds 1,670 or 1,671 of them. Each chain
+port passes an AND gate with ``scan_en``, so that the chain ends carry no
+path in functional mode. In that mode the 40% budget of the top's chain
+ports leaves a tile's chain end about 140 ps, which a register clocked
+40 ps after the tree's mean cannot meet. The top's own chains are
+kept no longer than the longest tile chain, so that no chain sets the shift
+time alone. The top brings out 64 chains:
 
 .. list-table::
    :header-rows: 1
@@ -898,12 +974,12 @@ tile boundary. The top brings out 64 chains:
    * - 4t + c
      - tile t (0 to 11), its chain c (0 to 3)
    * - 48 to 62
-     - top, clk domain (about 13,900 flops, under 1,000 a chain)
+     - top, clk domain (15,996 flops, 1,058 to 1,067 a chain)
    * - 63
-     - top, hclk domain
+     - top, hclk domain (118 flops)
 
 The ``reset_sync`` cells are not on a chain, and no chain ends on the first
-stage of a synchronizer. A load of 1,250 flops takes 6.25 us at 200 MHz.
+stage of a synchronizer. A load of 1,671 flops takes 8.4 us at 200 MHz.
 ``scan_en`` gets its own buffer tree.
 
 Floorplan
