@@ -25,16 +25,20 @@ ci-baringo-function:
 # full-size layout of each level as far as its flow goes
 ci-layout: tile-final tile-picture baringo-place baringo-report baringo-picture
 
-ci-early: tile-early baringo-early
+# The steps after the layout read its databases, so under make -j they wait for it, and they run one
+# after another, since each make recomputes the stages' stamps.
+ci-early: ci-layout
+	$(MAKE) --no-print-directory tile-early baringo-early
 
-ci-equivalence: tile-equivalence baringo-equivalence
+ci-equivalence: ci-early
+	$(MAKE) --no-print-directory tile-equivalence baringo-equivalence
 
 # floorplan and scan targets; a miss passes only where signoff/pending lists it
-ci-targets:
+ci-targets: ci-equivalence
 	-$(MAKE) --no-print-directory check-targets
 	tclsh scripts/target_gate.tcl signoff/pending $(BUILD)/checks/tile.log $(BUILD)/checks/baringo.log
 
-ci-slack:
+ci-slack: ci-targets
 	tclsh scripts/slack_gate.tcl signoff/pending \
 	    tile_routed_ss $(BUILD)/tile/reports/final_timing_SS.rpt \
 	    tile_routed_ff $(BUILD)/tile/reports/final_timing_FF.rpt \
