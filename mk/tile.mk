@@ -48,7 +48,7 @@ define tile_stage
 	@mkdir -p $(TILE_DIR)/logs
 	@rm -f $@
 	FLOW_DIR=$(TILE_FLOW) BUILD_DIR=$(TILE_DIR) PLATFORM_DIR=$(TILE_PLATFORM) NETLIST=$(TILE_NETLIST) \
-	SDC=$(TILE_SDC) THREADS=$(TILE_THREADS) \
+	SDC=$(TILE_SDC) SHIFT_SDC=$(TILE_SHIFT_SDC) THREADS=$(TILE_THREADS) \
 	$(call place_and_route,$(TILE_FLOW)/$(1).tcl,$(TILE_DIR)/logs/$(1).log)
 endef
 

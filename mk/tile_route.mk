@@ -6,7 +6,7 @@ TILE_ROUTE_COMMON = $(TILE_COMMON) $(TILE_SDC) $(TILE_FLOW)/corners.tcl
 TILE_cts_INPUTS = $(TILE_DIR)/8_detail_place.odb $(TILE_FLOW)/cts.tcl $(TILE_ROUTE_COMMON)
 TILE_global_route_INPUTS = $(TILE_DIR)/9_cts.odb $(TILE_FLOW)/global_route.tcl $(TILE_ROUTE_COMMON)
 TILE_detail_route_INPUTS = $(TILE_DIR)/10_global_route.odb $(TILE_FLOW)/detail_route.tcl $(TILE_ROUTE_COMMON)
-TILE_eco_INPUTS = $(TILE_DIR)/11_detail_route.odb $(TILE_FLOW)/eco.tcl $(TILE_ROUTE_COMMON)
+TILE_eco_INPUTS = $(TILE_DIR)/11_detail_route.odb $(TILE_FLOW)/eco.tcl $(TILE_SHIFT_SDC) $(TILE_ROUTE_COMMON)
 TILE_finish_INPUTS = $(TILE_DIR)/12_eco.odb $(TILE_FLOW)/finish.tcl $(TILE_ROUTE_COMMON)
 
 $(foreach stage,$(TILE_ROUTE_STAGES),$(eval $(TILE_DIR)/stamps/$(stage).md5: $(TILE_$(stage)_INPUTS)))

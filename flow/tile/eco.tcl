@@ -41,6 +41,14 @@ set before [net_pins $block]
 global_route -start_incremental
 repair_timing -setup -setup_margin 3
 repair_timing -hold -hold_margin 4
+corner_summary "repaired in functional mode:"
+
+# shift mode hold
+# The chain ports carry paths in shift mode only, and only its constraints see their hold. Setup in
+# shift mode has the 5 ns period to spare, so hold alone is repaired here.
+read_sdc $::env(SHIFT_SDC)
+repair_timing -hold -hold_margin 4
+corner_summary "repaired in shift mode:"
 detailed_placement
 check_placement -verbose
 
@@ -56,8 +64,6 @@ dict for {name terms} $after {
 }
 puts "eco: $touched nets to reroute"
 global_route -end_incremental
-estimate_parasitics -global_routing
-corner_summary "repaired:"
 
 set drc_report $reports/eco_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M6 \

@@ -46,7 +46,7 @@ set length [expr {int(ceil([llength $by_x] / double($chains)))}]
 # chain port gates
 # Each chain port passes an AND gate with scan_en, so that the chain ends carry no path in functional
 # mode, where they carry no data either, and the scan outputs stay low there as in the RTL. A gate
-# stands at its pin's x on the first row.
+# stands at its pin's x on the first row, and a scan output's gate drives its pin through a buffer.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 proc port_gate {name input} {
@@ -99,7 +99,12 @@ for {set c 0} {$c < $chains} {incr c} {
     $scan_out disconnect
     set gate [port_gate scan_out_gate_$c $net]
     place_at_pin $gate $scan_out
-    $scan_out connect [[$gate findITerm Y] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$c]
+    [$buffer findITerm A] connect [[$gate findITerm Y] getNet]
+    set port_net [odb::dbNet_create $block scan_out_port_$c]
+    [$buffer findITerm Y] connect $port_net
+    place_at_pin $buffer $scan_out
+    $scan_out connect $port_net
     while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] <= 1} {
         set driver [driver_of $old]
         set next NULL
