@@ -8,4 +8,4 @@ foreach vt {L R SL} {
 read_def $::env(PICTURE_DEF)
 
 # The supply straps would hide the cells.
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+save_image -width 700 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

@@ -1,0 +1,93 @@
+Runs
+====
+
+One row for each layout run that decided something, newest last. Setup and TNS are at SS, hold at
+FF for routed tiles and at SS for placed layouts, in ps. Overflow is the global router's, DRC the
+detailed router's violations at the end of its run. Area is the standard-cell area at the stage
+reached, without fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 14 9 9 9 9 7 13
+
+   * - Commit
+     - Level
+     - Stage reached
+     - Setup
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 6ddbb3d
+     - tile
+     - routed, sign-off
+     - -5.0
+     - -7.9
+     - -0.5
+     - 0
+     - 0
+     - 8,624
+   * - 6ddbb3d
+     - top
+     - placed
+     - +11.4
+     - 0
+     - -25.1
+     - n/a
+     - n/a
+     - 13,020
+   * - (uncommitted)
+     - tile
+     - global route, stopped
+     - -32.0
+     - 
+     - -1.1
+     - 0
+     - n/a
+     - 
+   * - 00b420e
+     - tile
+     - global route, stopped
+     - -22.4
+     - -87.2
+     - +0.4
+     - 0
+     - n/a
+     - 
+   * - (uncommitted)
+     - tile
+     - routed, ECO
+     - -13.2
+     - -25.5
+     - +4.1
+     - 0
+     - 0
+     - 
+   * - e904059
+     - tile
+     - routed, ECO, sign-off
+     - +17.0
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 8,680
+   * - e904059
+     - top
+     - placed
+     - -1.4
+     - -3.0
+     - -26.0
+     - n/a
+     - n/a
+     - 12,871
+   * - 7de12d9
+     - tile
+     - routed, ECO, sign-off
+     - +13.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 
