@@ -569,14 +569,6 @@ module baringo_tb;
                              req_ready, fill_ready, res_valid, $realtime));
   end
 
-  // Pairs sent to tile 5, counted at its bus port, for the run that disables it across a reset.
-  int tile_5_pairs = 0;
-
-  always @(posedge clk) begin
-    if (dut.u_tile_5.bus_valid && dut.u_tile_5.bus_tile == 4'd5 && dut.u_tile_5.bus_kind == 2'd0)
-      tile_5_pairs++;
-  end
-
   // AHB response is always OKAY with no wait state
   always @(posedge hclk) begin
     if (fabric_started && (seen_hreadyout !== 1'b1 || seen_hresp !== 1'b0))
@@ -1136,6 +1128,16 @@ module baringo_tb;
     wait_fills_sent();
   endtask
 
+  // closest gap between results, from result first on
+  function automatic longint closest_results(int first);
+    longint closest;
+    closest = 64'h7FFF_FFFF_FFFF_FFFF;
+    for (int k = first + 1; k < result_edges.size(); k++)
+      if (result_edges[k] - result_edges[k - 1] < closest)
+        closest = result_edges[k] - result_edges[k - 1];
+    return closest;
+  endfunction
+
   // Compute resets alone: in mid-traffic, inside a fill, and a fill broken by a skipped beat.
   task automatic run_compute_reset();
     int first_slot;
@@ -1145,7 +1147,8 @@ module baringo_tb;
     int picks [$];
     longint accepted;
     longint results_before_cut;
-    int tile_pairs;
+    longint closest;
+    int first;
     first_slot = int'(pair_table[0][267:262]);
 
     // mid-traffic, the AHB side read while the compute side is held, and a refill offered
@@ -1269,32 +1272,43 @@ module baringo_tb;
     ahb_write(ADDR_CTRL, 32'h0FDF_0001);
     drain();
 
-    // tile 5 disabled through a compute reset, with pairs offered from the first cycle after it
+    // Tile 5 alone through a compute reset, with pairs offered from the first cycle after it. On
+    // one tile their results must come at least a walk apart. A compute copy of CTRL that came back
+    // at its default would walk them side by side, and one that waited for a write would take none.
+    set_ctrl(32'h0020_0001);
     compute_reset(12);
-    tile_pairs = tile_5_pairs;
     picks.delete();
-    for (int i = 0; i < pair_count && picks.size() < 24; i++)
+    for (int i = 0; i < pair_count && picks.size() < 6; i++)
       if (slot_state[int'(pair_table[i][267:262])] == STATE_A)
         picks.push_back(i);
+    if (picks.size() < 6)
+      fail($sformatf("the reset case has %0d pairs on intact slots after the reset, fewer than 6", picks.size()));
+    first = result_edges.size();
     foreach (picks[k])
       queue_pair(picks[k]);
     while (!seen_req_ready && rise_edges < 2000)
       @(posedge clk);
     if (!seen_req_ready)
-      report_error("req_ready still low 2000 cycles after a compute reset alone, so CTRL did not cross again");
+      fail("req_ready still low 2000 cycles after a compute reset alone, so CTRL did not cross again");
     drain();
-    if (tile_5_pairs != tile_pairs)
-      report_error($sformatf("%0d pairs went to tile 5, which CTRL disabled before the compute reset", tile_5_pairs - tile_pairs));
+    closest = closest_results(first);
+    $display("reset: %0d pairs on tile 5 alone after a compute reset, results at least %0d cycles apart", picks.size(), closest);
+    if (closest < WALK_CYCLES)
+      report_error($sformatf("results %0d cycles apart with only tile 5 enabled before a compute reset, under one walk of %0d, so the tile enables did not cross again",
+                             closest, WALK_CYCLES));
 
-    // the same pairs with every tile enabled, to show that tile 5 is seen when it works
+    // the same pairs on every tile, to show that side-by-side walks are seen
     set_ctrl(CTRL_DEFAULT);
-    tile_pairs = tile_5_pairs;
+    first = result_edges.size();
     foreach (picks[k])
       queue_pair(picks[k]);
     drain();
-    if (tile_5_pairs == tile_pairs)
-      report_error($sformatf("bench: tile 5 took none of %0d pairs with every tile enabled", picks.size()));
-    check_counters("after compute resets with tile 5 disabled");
+    closest = closest_results(first);
+    $display("reset: the same pairs on every tile, results at least %0d cycles apart", closest);
+    if (closest >= WALK_CYCLES)
+      report_error($sformatf("bench: results of %0d pairs on twelve tiles at least %0d cycles apart, so one walk apart does not show one tile",
+                             picks.size(), closest));
+    check_counters("after compute resets with tile 5 alone");
 
     // Transfers at the first three edges of a reset are taken and dropped, and none may return.
     $display("reset: %0d pairs and beats taken at the first three edges of a compute reset", reset_edge_transfers);
