@@ -42,7 +42,9 @@ proc wire_values {} {
 # the tree, the routes and the written layout all rest on the routed tile.
 proc take_routed_tile {lef} {
     set db [ord::get_db]
-    set copy $::env(BUILD_DIR)/routed_tile.lef
+    # The copy stays out of the DEF's folder, whose LEF files the GDS merge reads too.
+    file mkdir $::env(BUILD_DIR)/routed_tile
+    set copy $::env(BUILD_DIR)/routed_tile/routed_tile.lef
     file copy -force $lef $copy
     read_lef $copy
     set routed [[$db findLib routed_tile] findMaster baringo_tile]
