@@ -65,15 +65,16 @@ Global routing stopped on overflow (GRT-0116), 68,995 tracks over at the stage's
     (44.5, 274.7) um, but at these settings the router counts 1336 tracks across it, so the
     route can't finish. Macros there: u_sram_2.u_macro, u_sram_3.u_macro.
 
-That area is the pin channel beside SRAMs 2 and 3. By our count its edges carry at most about
-2,260 tracks even at full capacity: M3, M5 and M7 across its 9.2 um top and bottom, and only M6 across its sides,
-since the SRAMs block M1 to M4. At full capacity the placed top still overflowed by 7,084 tracks,
+That area is the pin channel beside SRAMs 2 and 3. Even at full capacity the router counts only
+1,904 tracks across its edges: M3, M5 and M7 across its 9.2 um top and bottom, and only M6 across
+its sides, since the SRAMs block M1 to M4. At full capacity the placed top still overflowed by 7,084 tracks,
 almost all within 10 um of the channel in the three lower SRAM rows, and after the tree by 3,369.
 The nets there are the fill data (one bus to all ten SRAMs, with its repair trees), the read data of
 every SRAM on its way south to the setup unit and the dispatcher, and each channel segment's own
 pins; a segment holds up to 1,557 repair buffers. Routing signals on M1 as well left 4,158 tracks
 over. A 9.72 um channel between the SRAM column and the tiles, as the plan's outline has it, left
-6,137, since it does not widen the pin channel's own edges.
+6,137, since it does not widen the pin channel's own edges. The committed global route stage, with
+the layer settings below, stops on this placement with 3,569 tracks over after ten minutes.
 
 With the pin channel at 16.2 um (``sram_pin_channel`` in the floorplan script, the die 7.8 um
 wider) the placed top overflowed by 25 tracks, its tightest spot now in the band. That width fails
