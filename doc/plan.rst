@@ -741,7 +741,7 @@ Trial synthesis and tile count
 ------------------------------
 
 Synthesis at the slow corner with the clock at 740.7 ps gave the counts
-below (the build of commit 93b3577). The placed figures are from the layout
+below (the build of the commit that sized the tile's core with 9%). The placed figures are from the layout
 flow of the same build, after scan swap, repair and legalization, and count
 standard cells without taps, fillers and macros.
 
@@ -758,12 +758,12 @@ standard cells without taps, fillers and macros.
      - 50,291
      - 6,683
      - 7,549
-     - 53,834
+     - 53,845
    * - Top
      - 58,786
      - 16,116
      - 9,218
-     - 79,039
+     - 82,681
 
 The tile is about 2.3 times the statement of work's 22,000 cells. Most of
 the difference is the exact arithmetic of the closest-hit compare and the
@@ -773,8 +773,8 @@ bit at this clock. The top is about twice its estimate, mostly in repair
 buffers on the long tile wires and in the merge unit's dividers.
 
 Counted the plan's way (N placed tiles and the placed top), the total is
-12 x 53,834 + 79,039 = 725,047 cells. The sizing rule would take N down to
-its lowest value, 6, which still gives about 402,000 cells. At six tiles a
+12 x 53,845 + 82,681 = 728,821 cells. The sizing rule would take N down to
+its lowest value, 6, which still gives about 406,000 cells. At six tiles a
 pair takes 256/6 = 42.7 cycles, twice the throughput goal of 21.34 cycles a
 pair. We keep N = 12 and correct the planned size to the measured one, since
 the tile's size comes from the specified function and nothing in it can be
@@ -820,24 +820,25 @@ The outline as laid out
 -----------------------
 
 The floorplan scripts derive the outline from the synthesized netlists. The
-tile's core is sized for 68% once routed, with 5% added to the scan
-netlist's cell area for repair, the clock tree and hold buffers, as the first
-routed tile measured, and its width to height is set at 0.79:1 so that the
-top comes to 1.2:1. That gives a tile of 100.656 x 126.630 um. The band is
-sized for the 872 wires that cross it, 18.9 um, and the tile grid has a
-column pitch of 110.16 um and a row pitch of 136.35 um, so the channels are
-9.5 and 9.72 um.
+tile's core is sized for 68% once routed, with 9% added to the scan
+netlist's cell area for repair, the clock tree and hold buffers (routed
+tiles have measured 4.7% to 9.7%, the more the denser the core), and its
+width to height is set at 0.79:1 so that the top comes to 1.2:1. That gives
+a tile of 102.384 x 129.330 um, 69.8% full once routed. The band is sized
+for the 872 wires that cross it, 18.9 um, and the tile grid has a column
+pitch of 111.888 um and a row pitch of 139.05 um, so the channels are 9.5 and
+9.72 um.
 The SRAM pairs face a pin channel of 8.1 um with halos of 0.54 um, and stand
 at the north end of the west column, with the setup unit and the request
-queue in the room below them. The top's die is 511.488 x 422.550 um
-(1.210:1).
+queue in the room below them. The top's die is 518.400 x 430.650 um
+(1.204:1).
 
 The top's placement area (the band, the room below the SRAMs and the pin
-channel) comes to 23,066 um2. At placement it holds 12,870 um2 of cells, so
-the top is at 55.8% against its goal of 62%. The die is set by the twelve
+channel) comes to 23,749 um2. At placement it holds 13,157 um2 of cells, so
+the top is at 55.4% against its goal of 62%. The die is set by the twelve
 tiles and the 1.2:1 aspect, and the west column beside the tiles is about
-420 um high while the SRAMs fill only about 250 um of it. The top's goal
-would need about 2,300 um2 less room there, which this arrangement cannot
+430 um high while the SRAMs fill only about 250 um of it. The top's goal
+would need about 2,500 um2 less room there, which this arrangement cannot
 give without empty blocked rows. The miss is listed among the open items
 until a different arrangement of the SRAMs is tried.
 
@@ -884,7 +885,7 @@ Pins of the tile
 A tile has 343 signal pins, all on its south edge on M5: 260 bus inputs,
 ``link_ack``, 67 outputs of the link and credits, 8 scan ports, ``scan_en``,
 ``clk``, ``rst_n`` and the four ``tile_id`` bits. At every third M5 track
-(0.144 um) they take 49.4 um of the tile's 100.656 um edge.
+(0.144 um) they take 49.4 um of the tile's 102.384 um edge.
 
 Clocks, resets and modes
 ========================

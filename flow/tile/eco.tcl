@@ -35,20 +35,22 @@ proc net_pins {block} {
 }
 set before [net_pins $block]
 
-# repair
-# Hold gets a few ps over the constraints' own margin, for what the reroute of the touched nets
-# adds.
-global_route -start_incremental
-repair_timing -setup -setup_margin 3
-repair_timing -hold -hold_margin 4
-corner_summary "repaired in functional mode:"
-
 # shift mode hold
 # The chain ports carry paths in shift mode only, and only its constraints see their hold. Setup in
-# shift mode has the 5 ns period to spare, so hold alone is repaired here.
+# shift mode has the 5 ns period to spare, so hold alone is repaired, with a margin of 4 ps, and
+# first, so that the functional repair below sees its buffers on nets that functional paths share.
+global_route -start_incremental
 read_sdc $::env(SHIFT_SDC)
 repair_timing -hold -hold_margin 4
 corner_summary "repaired in shift mode:"
+
+# functional mode
+# The stages before routing leave 6 ps of hold margin, so only real hold misses are repaired here.
+# A margin just under zero keeps the repair from padding endpoints that meet hold narrowly.
+read_sdc $::env(SDC)
+repair_timing -setup -setup_margin 3
+repair_timing -hold -hold_margin -0.1
+corner_summary "repaired in functional mode:"
 detailed_placement
 check_placement -verbose
 
@@ -78,3 +80,11 @@ if {$violations} {
 }
 
 save_stage 12_eco
+
+# timing after the reroute, on a fresh extraction, for the log; the database is written first, since
+# extraction drops the router's patches
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/eco_rerouted.spef
+read_spef -corner slow $build/eco_rerouted.spef
+read_spef -corner fast $build/eco_rerouted.spef
+corner_summary "rerouted:"

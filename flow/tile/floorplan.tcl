@@ -17,10 +17,11 @@ set utilization 0.68
 # top's outline comes to 1.2:1 with the south band that its wires need. The top's floorplan script
 # derives the value.
 set width_over_height 0.79
-# The core is sized for the routed tile. The routed tile of commit 6ddbb3d held 4.7% more cell
-# area than its scan netlist (port buffers, repair, the clock tree and hold buffers), and 63.3% of
-# a core sized with 12.5%; taps are counted apart.
-set area_growth 1.05
+# The core is sized for the routed tile. Port buffers, repair, the clock tree and hold buffers add
+# the more cell area the denser the core: 4.7% over the scan netlist in a core sized with 12.5%
+# (63.3% routed, commit 6ddbb3d), and 9.7% in one sized with 5% (70.9% routed, commit 7de12d9).
+# Taps are counted apart.
+set area_growth 1.09
 # A die edge on a multiple of 0.432 um keeps the pins on M5 tracks in every copy of the tile.
 set x_grid 0.432
 set x_margin 0.432
