@@ -90,4 +90,47 @@ reached, without fill.
      - +8.7
      - 0
      - 0
+     - 8,883
+   * - a9f7505
+     - top
+     - global route, overflow
+     - -59.9
+     - -184
+     - +6.2
+     - 3,569
+     - n/a
      - 
+   * - (trial)
+     - top
+     - routed, violations
+     - -333.2
+     - -177,970
+     - -54.7
+     - 0
+     - 388
+     - 
+   * - 11d95b3
+     - tile
+     - routed, ECO
+     - +5.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 9,084
+   * - 11d95b3
+     - top
+     - placed
+     - +13.5
+     - 0
+     - -25.7
+     - n/a
+     - n/a
+     - 13,157
+
+The two top rows at a9f7505 come from runs/baringo-first-route.rst: the first is the placement as
+committed, whose setup and hold are after the clock tree stage and before global routing stopped on
+overflow; the second is a trial placement with the SRAM pin channel widened to 16.2 um, whose figures
+are at global route, and whose detailed route stopped at its time limit with 388 violations. The
+7de12d9 tile came out at 70.9% utilization routed, over the 68% plus 2 that the target check allows,
+which led to the 9% sizing of 11d95b3.
