@@ -144,10 +144,10 @@ Findings
        inputs, up to 13,000 cells.
      - SRAM clock pins on their own branch about 60 ps ahead of their drivers,
        and fill data from one registered source.
-     - Not run yet. The top's flow ends at placement, so there is neither a
-       hold analysis at FF on the SRAM inputs nor a cell count after the clock
-       tree. Both will come from the top's flow once it runs through the clock
-       tree.
+     - The top's clock tree stage (runs/baringo-first-route.rst): SRAM input
+       hold at FF is +24.5 ps with no lead and +40.1 ps with 16 ps of lead,
+       before repair, so the branch is aimed 20 ps ahead. The top is not routed
+       yet, so there is no hold figure at FF on extracted parasitics.
    * - DR-12
      - medium
      - A ready output from a synchronously reset register accepted a transfer

@@ -1020,10 +1020,16 @@ Clock tree
 
 The top's tree drives each tile's clock pin early by the tile's own insertion
 delay, taken from its timing view, so that tile registers and column registers
-see one edge. The SRAM clock pins sit on a branch of their own about 60 ps
-ahead of the registers that drive them. Their input hold of 55 ps (50 ps and
-the 10% derate of a typical-only view) is then met without hold buffers,
-which would otherwise cost about five buffers on each of 2,600 inputs.
+see one edge. The SRAM clock pins sit on a branch of their own, hung on the
+tree after it is built, so that the tree builder does not balance them with
+the registers. The plan was to clock them about 60 ps ahead of the registers
+that drive them, for their input hold of 55 ps (50 ps and the 10% derate of a
+typical-only view). The first trees of the top measured +24.5 ps of hold at
+the SRAM inputs at FF with no lead at all, because the fan-out trees of the
+fill data already delay them, while setup of the fill data into SRAMs 8 and
+9 at the far end of the column binds at SS. The branch is therefore aimed
+20 ps ahead at FF, and a larger lead would cost those setup paths as much
+again. These figures rest on the SRAM's typical-only view and are estimates.
 
 Power
 =====
