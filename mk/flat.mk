@@ -1,5 +1,5 @@
 # Flat timing of the top across the tiles: their routed netlists and parasitics by instance,
-# in each mode at SS setup and FF hold, one open-timer session a report
+# in each mode at SS and FF, one open-timer session a report
 
 FLAT_DIR = $(BUILD)/flat
 FLAT_SCRIPT = scripts/flat_timing.tcl

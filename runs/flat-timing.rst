@@ -1,0 +1,138 @@
+Flat timing across the hierarchy
+================================
+
+The flat timing run reads the top's netlist with each of the twelve tiles as the tile's own routed
+netlist, not as its timing view, and attaches the tile's SPEF to every instance with
+``read_spef -path u_tile_N``. The SRAMs are timed by their Liberty view and the cells by the kit's
+LVT, RVT and SLVT libraries at the corner of the session. Each mode's committed SDC is read in an
+OpenSTA session of its own, one corner a session. ``make flat-timing`` runs func and shift at SS and
+FF and writes ``build/flat/MODE_CORNER.rpt``. A report begins with what was read and how the clocks
+and the top's nets were treated, then gives the worst setup and hold slack, both TNS and the worst
+setup and hold across a tile boundary, followed by the five worst paths of each clock group for
+setup, hold, and setup and hold through the tile pins (clk left out).
+
+=====================  ====================================  ===============================
+Variable               Default                               This run
+=====================  ====================================  ===============================
+FLAT_TOP_NETLIST       ``build/baringo/final.v``             placed top, ``7_detail_place.v``
+FLAT_TOP_SPEF          ``build/baringo/final.spef``          empty (none)
+FLAT_TOP_TREE          1                                     0
+FLAT_TILE_NETLIST      ``build/tile/final.v``                routed tile, ``final.v``
+FLAT_TILE_SPEF         ``build/tile/final.spef``             routed tile, ``final.spef``
+=====================  ====================================  ===============================
+
+The copies of this run lie in /var/cache/baringo-flat/inputs (sha1 980451c795d5 for the tile's
+netlist, 40600c7e9a25 for its SPEF, f77af311c404 for the placed top's netlist, which the flow's
+netlist step wrote from ``7_detail_place.odb``).
+
+A run fails, and leaves no report, when an input is missing, when a report section finds no path,
+or when a SPEF leaves a net of its netlist without parasitics. Inside a tile, only an output with no
+load may lack parasitics (253 in each tile, all unused adder outputs), and only a net that crosses
+the tile's boundary may be annotated in part (343 in each tile). With the top's SPEF, a top driver
+without parasitics must also be one without a load.
+
+Results
+-------
+
+The top has neither a clock tree nor parasitics yet, so this run is a check of the script more
+than of the design. Every clock is ideal, the top's wires count as ideal and the tiles' own trees
+are not timed. The SDC's budgets then count from the clock edge itself (``-clock`` without a
+reference pin).
+
+The sessions of the table below took 7 to 9 minutes and about 12 GB apiece, most of it in the
+first full timing update of some 710,000 cells. Three ran side by side with one thread each, and
+shift at SS ran alone with four. The last call was::
+
+    make flat-timing BUILD=/var/cache/baringo-flat FLAT_THREADS=4 FLAT_TOP_SPEF= FLAT_TOP_TREE=0 \
+        FLAT_TOP_NETLIST=/var/cache/baringo-flat/inputs/baringo/7_detail_place.v \
+        FLAT_TILE_NETLIST=/var/cache/baringo-flat/inputs/tile/final.v \
+        FLAT_TILE_SPEF=/var/cache/baringo-flat/inputs/tile/final.spef
+
+==============  ========  ==========  =========  ==========  ===============  ==============  ========
+Mode, corner    Setup     TNS setup   Hold       TNS hold    Setup, crossing  Hold, crossing  Run time
+==============  ========  ==========  =========  ==========  ===============  ==============  ========
+func, SS        +22.7     0.0         -26.9      -3,458.5    +194.6           +91.1           505 s
+func, FF        +208.9    0.0         -52.0      -10,333.3   +418.9           +40.7           556 s
+shift, SS       +3,020.6  0.0         -26.9      -3,280.1    +3,066.7         +91.1           441 s
+shift, FF       +3,224.4  0.0         -52.0      -9,956.5    +3,282.1         +40.7           482 s
+==============  ========  ==========  =========  ==========  ===============  ==============  ========
+
+Times are in ps, and "crossing" means paths through a tile pin. Setup is met everywhere. At SS the
+closest path lies inside a tile (``u_tile_0/u_depth.determinant_q[11]`` to a range sum, +22.7 ps),
+and the closest crossing is the compute reset into ``u_tile_8/rst_n_q`` (+194.6 ps). The worst hold
+misses lie in the top's own logic, and no path through a tile pin misses hold:
+
+::
+
+    -52.0  hold  hclk         u_ahb.ctrl_enable$_SDFFE_PP1P_  to  u_ahb.ctrl_tiles[1]$_SDFFE_PP1P_  (FF)
+    -11.5  hold  asynchronous rst_n  to  u_reset_sync.u_first  (shift, FF)
+     -9.7  hold  clk          req_data[223]  to  u_queue.g_entry[2].data[223]$_DFF_P_  (func, FF)
+    +40.7  hold  crossing     u_tile_1/u_sender.link_data_q[62]$_DFFE_PP_  to  u_column_1.link_data[62]$_DFF_P_
+
+The hclk miss is a link of a scan chain (QN straight to the next register's SI), whose 25.7 ps
+cannot cover the clock's 75 ps of hold uncertainty, and the request inputs reach their registers
+with almost no delay. The placed top has had no hold repair yet, so none of this is a finding. The
+tile links to the column registers keep 40.7 ps, but with ideal clocks that figure leaves out the
+tiles' insertion delay, which the top's tree will have to match.
+
+Boundary nets
+-------------
+
+OpenSTA keeps the two pieces of a net that crosses a tile pin apart. We timed one tile in a
+wrapper to see it: the driver's level times the net, the piece on the other side of the pin is left
+out, and a load beyond the pin gets no wire delay and the driver's slew. A tile's port nets are
+short (0.29 fF at the median, 6.2 fF for clk), but once the top is routed its wires into the tiles
+would lose their delay too.
+
+The script therefore joins each such net once the top has its own SPEF. It writes the top's piece
+and every tile's piece of the net into one more SPEF, joined at the tile pins, and reads that last.
+In the wrapper the joined net gave the tile's output buffer a load of 10.2 fF (5.0 before) and
+8.5 ps of wire delay to the port. On a placement estimate of the top's wires (OpenROAD's
+``estimate_parasitics -placement -spef_file`` on the placed DEF, with a netlist written from the
+same database) it joined 4,105 nets, and the session passed the annotation check and read the
+constraints. That session was stopped before its reports, so no figure with top parasitics exists
+yet.
+
+Failures seen
+-------------
+
+A missing tile SPEF stops the script at once::
+
+    Error: flat_timing.tcl, 18 flat timing: no file /var/cache/baringo-flat/inputs/tile/missing.spef
+    exit 1
+
+Through make, a missing input stops the target before the timer starts::
+
+    make: *** No rule to make target '/var/cache/baringo-flat/inputs/tile/no_such.spef', needed by
+    '/var/cache/baringo-flat/missing/flat/func_SS.rpt'.  Stop.
+
+The SPEF of an older routed tile, read against the current tile's netlist, gave millions of reader
+warnings and then failed the annotation check, with no report left::
+
+    flat timing: parasitics read at 191 s
+    Error: flat_timing.tcl, 265 flat timing: 2228748 pins lack parasitics
+    unannotated u_tile_0/_058045_/Y
+
+That check took 14 minutes to count them all. It now stops at the first twenty, which has not been
+run on a bad input since.
+
+A first attempt propagated the clocks from the tiles' clock pins only, to time the tiles' own trees
+under an ideal top. OpenSTA's propagation from a pin counts the delay up to that pin, through the
+unbuffered top clock net, and the worst slacks came out near -11 ns (func at SS: setup -11,269.7 ps,
+hold -11,458.0 ps). Clocks are now ideal until the top has its tree.
+
+Two earlier sessions, which still propagated from the tile pins and wrote the report in pieces,
+stopped with Tcl errors after their timing was done (``can not find channel named "file4"`` and
+``expected integer but got "s"``). We did not find the cause. The report is now written at once at
+the end, and no session since has shown either error.
+
+Open
+----
+
+- No run with the top's SPEF and clock tree. The joined nets, the top's annotation check and the
+  second reading of the SPEF after the SDC have run only up to the constraints, on the estimate.
+- The flow's netlist step renames 16 nets of the top (``scan_out[62]`` becomes
+  ``net_scan_out_62_``) that a SPEF written from the same database keeps. If the routed top's
+  ``final.v`` and ``final.spef`` differ so, the annotation check will fail on those nets.
+- Tile clock insertion, and the skew between the top's registers and the tiles', is unchecked until
+  the top has its tree.
