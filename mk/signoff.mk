@@ -1,0 +1,20 @@
+# Sign-off: both levels rebuilt to GDS, the sign-off command whole at each level, and the project's
+# own checks on the routed layouts. It runs outside CI, and what fails is the next work.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT = $(BUILD)/signoff
+
+.PHONY: signoff signoff-tile signoff-baringo signoff-checks
+signoff: signoff-tile signoff-baringo signoff-checks
+
+signoff-tile: tile-final
+	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tile
+
+signoff-baringo: baringo-final
+	$(SIGNOFF) run signoff/baringo.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/baringo
+
+# The target check reads the routed top once there is one; the scan shift and four-state runs take
+# the routed netlists.
+signoff-checks: tile-final baringo-final
+	$(MAKE) --no-print-directory check-targets BARINGO_CHECK_DEF=$(BARINGO_DIR)/final.def
+	$(MAKE) --no-print-directory scan-shift four-state VERIFY_LAYOUT=routed
+	$(MAKE) --no-print-directory flat-timing
