@@ -44,7 +44,7 @@ figures are in runs/signoff.csv.
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
-The static IR drop is 0.38% on each rail against the tile's 0.4% share, with the supplies ideal at
-the tile's M6 pins, as the run before it measured on the previous layout; the top's grid and bumps
-add their own share once the top is routed. The drc check ran the deck on a sample of the die's
+The static IR drop is 0.33% on each rail (2.31 mV on VDD, 2.29 mV on VSS) against the tile's 0.4%
+share, with the supplies ideal at the tile's M6 pins; the top's grid and bumps add their own share
+once the top is routed. The drc check ran the deck on a sample of the die's
 windows, as the command does by default.
