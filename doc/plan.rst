@@ -440,7 +440,18 @@ Fill writer and SRAMs
 The fill writer takes one beat at a time into its holding register and writes
 beat k to SRAM k at address ``fill_slot``. The write data reaches all ten SRAMs
 from that one register. A read and a write to the same SRAM in one cycle give
-the read priority, and the write is retried in the next cycle. SRAM contents
+the read priority, and the write is retried in the next cycle.
+
+Each SRAM's wrapper registers its read data. The registers of SRAMs 0 to 2 hold
+their words for the setup unit. Those of SRAMs 3 to 9 hold a word only in the
+cycle after its read and zero in every other cycle; since the dispatcher reads
+one of these SRAMs at a time and takes each word in the cycle after it is
+loaded, the word of the cycle is the OR of the seven registers. That OR is
+formed down the SRAM column, from SRAM 9 to SRAM 3, so that one 253-bit word
+leaves the column towards the dispatcher in place of seven: with a select in
+the dispatcher, the seven words and the fill data came to 2,356 nets across
+the SRAM pin channel beside SRAMs 2 and 3, which has 1,904 tracks (the top's
+first route, in the project's records of runs). SRAM contents
 survive every reset. The macro has only a typical Liberty view, so every timing
 figure that rests on it is an estimate.
 
@@ -951,6 +962,14 @@ so that a reset reaches every gated register even while its gate is closed.
 Gates sit on each tile's datapath while the tile is idle, and on the pair
 registers, the displacement buffer and the request queue.
 
+A gate's enable is timed against the gate's own clock pin, which the tree
+drives ahead of its registers. The request queue's entry gates therefore take
+no port input: the entry at the tail is free whenever ``req_ready`` is high, so
+its gate opens on ``req_ready`` and the tail pointer alone and it takes
+``req_data`` in every such cycle, while the entry's valid bit records the push.
+With ``req_valid`` in the enable, the path from the port missed the gates by
+about 60 ps after the top's first clock tree.
+
 Scan
 ----
 
@@ -993,7 +1012,7 @@ routing and buffers only, under a placement blockage that admits buffers.
 The ten SRAMs stand in a column on the west side, two wide and five high. They
 are mirrored in pairs so that the west-edge M4 pins of both halves face one
 shared pin channel of about 8 um, which holds the registers of the SRAM
-wrappers. SRAMs 0 to 2 sit at the south end, next to the setup unit.
+wrappers and the OR of the word SRAMs' read data. SRAMs 0 to 2 sit at the south end, next to the setup unit.
 
 The top's logic runs in a band along the south edge: the AHB slave at the
 south-west corner, the request and fill pins and the setup unit in the west,

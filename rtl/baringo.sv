@@ -242,7 +242,9 @@ module baringo (
         .rdata (sram_rdata[2])
     );
 
-    sram_64x256 u_sram_3 (
+    sram_64x256 #(
+        .CLEAR_IDLE (1'b1)
+    ) u_sram_3 (
         .clk   (clk),
         .ce    (sram_ce[3]),
         .we    (sram_we[3]),
@@ -251,7 +253,9 @@ module baringo (
         .rdata (sram_rdata[3])
     );
 
-    sram_64x256 u_sram_4 (
+    sram_64x256 #(
+        .CLEAR_IDLE (1'b1)
+    ) u_sram_4 (
         .clk   (clk),
         .ce    (sram_ce[4]),
         .we    (sram_we[4]),
@@ -260,7 +264,9 @@ module baringo (
         .rdata (sram_rdata[4])
     );
 
-    sram_64x256 u_sram_5 (
+    sram_64x256 #(
+        .CLEAR_IDLE (1'b1)
+    ) u_sram_5 (
         .clk   (clk),
         .ce    (sram_ce[5]),
         .we    (sram_we[5]),
@@ -269,7 +275,9 @@ module baringo (
         .rdata (sram_rdata[5])
     );
 
-    sram_64x256 u_sram_6 (
+    sram_64x256 #(
+        .CLEAR_IDLE (1'b1)
+    ) u_sram_6 (
         .clk   (clk),
         .ce    (sram_ce[6]),
         .we    (sram_we[6]),
@@ -278,7 +286,9 @@ module baringo (
         .rdata (sram_rdata[6])
     );
 
-    sram_64x256 u_sram_7 (
+    sram_64x256 #(
+        .CLEAR_IDLE (1'b1)
+    ) u_sram_7 (
         .clk   (clk),
         .ce    (sram_ce[7]),
         .we    (sram_we[7]),
@@ -287,7 +297,9 @@ module baringo (
         .rdata (sram_rdata[7])
     );
 
-    sram_64x256 u_sram_8 (
+    sram_64x256 #(
+        .CLEAR_IDLE (1'b1)
+    ) u_sram_8 (
         .clk   (clk),
         .ce    (sram_ce[8]),
         .we    (sram_we[8]),
@@ -296,7 +308,9 @@ module baringo (
         .rdata (sram_rdata[8])
     );
 
-    sram_64x256 u_sram_9 (
+    sram_64x256 #(
+        .CLEAR_IDLE (1'b1)
+    ) u_sram_9 (
         .clk   (clk),
         .ce    (sram_ce[9]),
         .we    (sram_we[9]),
@@ -332,7 +346,7 @@ module baringo (
     );
 
     // dispatcher
-    logic [255:0] word_data [7];
+    logic [252:0] word_data;
     logic         bus_valid;
     logic [3:0]   bus_tile;
     logic [1:0]   bus_kind;
@@ -345,9 +359,18 @@ module baringo (
     logic [7:0]   order_exponent;
     logic         order_full;
 
-    for (genvar w = 0; w < 7; w++) begin : g_word
-        assign word_data[w] = sram_rdata[w + 3];
+    // The word SRAMs are read one at a time and their read registers hold zero when not read, so the
+    // word of the cycle is the OR of the seven. It is formed down the SRAM column, from SRAM 9 at its
+    // north end to SRAM 3, so that one word's wires leave the column in place of seven.
+    logic [252:0] word_chain [8];
+
+    assign word_chain[7] = '0;
+
+    for (genvar w = 6; w >= 0; w--) begin : g_word
+        assign word_chain[w] = word_chain[w + 1] | sram_rdata[w + 3][252:0];
     end
+
+    assign word_data = word_chain[0];
 
     baringo_dispatch u_dispatch (
         .clk                 (clk),

@@ -30,12 +30,12 @@ module baringo_dispatch (
     // tiles that may take new pairs
     input  logic [11:0]   tile_mask,
 
-    // reads of SRAMs 3 to 9
+    // reads of SRAMs 3 to 9, whose word arrives two cycles after its read, joined in the SRAM column
     output logic          word_read_valid,
     output logic [2:0]    word_read_index,
     output logic [5:0]    word_read_slot,
     output logic [6:0]    word_read_possible,
-    input  logic [255:0]  word_data [7],
+    input  logic [252:0]  word_data,
 
     // tile bus register
     output logic          bus_valid,
@@ -161,10 +161,8 @@ module baringo_dispatch (
     logic [5:0]   fast_slot;
     logic         launch_d1;
     logic [3:0]   launch_d1_tile;
-    logic [2:0]   launch_d1_word;
     logic         launch_d2;
     logic [3:0]   launch_d2_tile;
-    logic [2:0]   launch_d2_word;
     logic         beat1_phase;
     logic [3:0]   beat1_tile;
 
@@ -599,9 +597,7 @@ module baringo_dispatch (
             beat1_tile <= next_tile;
         end
         launch_d1_tile <= launch_tile;
-        launch_d1_word <= word_read_index;
         launch_d2_tile <= launch_d1_tile;
-        launch_d2_word <= launch_d1_word;
     end
 
     // tile bus register
@@ -617,7 +613,7 @@ module baringo_dispatch (
         if (launch_d2_bus) begin
             bus_tile <= launch_d2_tile;
             bus_kind <= KIND_WORD;
-            bus_data <= word_data[launch_d2_word][252:0];
+            bus_data <= word_data;
         end else if (dispatch_bus) begin
             bus_tile <= next_tile;
             bus_kind <= KIND_BEAT0;

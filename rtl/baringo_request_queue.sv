@@ -59,14 +59,17 @@ module baringo_request_queue (
     assign pair_accepted = push;
     assign push_held = fill_active & (req_data[267:262] == fill_slot);
 
-    // entry data behind one clock gate each
+    // Entry data behind one clock gate each. The entry at the tail is free whenever req_ready is high,
+    // so it takes req_data in every such cycle, and its valid bit alone records a push. The gate's
+    // enable thus comes from registers only: req_valid arrives late in the cycle from the port and
+    // would miss the gate's early clock.
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry
         logic         entry_gclk;
         logic [287:0] data;
 
         clock_gate u_gate (
             .clk     (clk),
-            .enable  (push & (tail == i[1:0])),
+            .enable  (req_ready & (tail == i[1:0])),
             .scan_en (scan_en),
             .rst_n   (rst_n),
             .gclk    (entry_gclk)

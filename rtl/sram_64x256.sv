@@ -1,5 +1,9 @@
-// 64 x 256 single-port SRAM with registered read data
-module sram_64x256 (
+// 64 x 256 single-port SRAM with registered read data. With CLEAR_IDLE set, the read data register
+// holds a word for the one cycle after its read and zero in every other cycle, so that the words of
+// several SRAMs read one at a time can be joined by an OR beside them.
+module sram_64x256 #(
+    parameter bit CLEAR_IDLE = 1'b0
+) (
     input  logic         clk,
     input  logic         ce,
     input  logic         we,
@@ -20,7 +24,7 @@ module sram_64x256 (
         .ce_in   (ce)
     );
 
-    // read data register, loaded only after a read
+    // read data register, loaded after a read, else held or cleared
     always_ff @(posedge clk) begin
         read_pending <= ce & ~we;
     end
@@ -28,6 +32,8 @@ module sram_64x256 (
     always_ff @(posedge clk) begin
         if (read_pending) begin
             rdata <= macro_rdata;
+        end else if (CLEAR_IDLE) begin
+            rdata <= '0;
         end
     end
 
