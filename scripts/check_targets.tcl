@@ -25,11 +25,13 @@ proc finish {} {
 }
 
 # targets
+# The SRAM pin channel is a channel like those between the tiles and keeps to their 10 um limit; an
+# SRAM pair closer than 7 um leaves no room for the wrappers' registers.
 # Scan: a tile has exactly four chains of nearly equal length, and no top chain may be longer than
 # the longest tile chain, which the tile's run records for the top's.
 set targets {
     baringo {utilization 62.0 tolerance 2.0 ratio 1.2 ratio_tolerance 0.1 channel 10.0 top_layer M7
-             slvt 28.0 leftover 1.0 sram_gap {7.0 9.0}}
+             slvt 28.0 leftover 1.0 sram_gap {7.0 10.0}}
     tile {utilization 68.0 tolerance 2.0 top_layer M6 slvt 28.0 chains 4 chain_spread 4 slice_sites 1}
 }
 set target [dict get $targets $level]

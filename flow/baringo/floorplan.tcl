@@ -19,7 +19,10 @@ set row_height [ord::dbu_to_microns [$site getHeight]]
 set top_utilization 0.62
 set tile_columns 4
 set max_channel 9.72
-set sram_pin_channel 8.1
+# The SRAM pin channel takes the channel limit: at 8.1 um the top's route with one word leaving the
+# column still overflowed beside SRAMs 0 and 1 (1,690 nets across 1,914 tracks), and each micron
+# adds about 230 tracks across its ends.
+set sram_pin_channel 9.72
 set halo 0.54
 set core_margin 2.16
 # Taps, port buffers and repair add about this much to the netlist's cells by detailed placement.
@@ -27,7 +30,7 @@ set area_growth 1.12
 
 # Outline derivation
 # Take the tile as w x h (w h = A, 13,860 um2, a core sized for 68% once routed), channels c = 9.72 um,
-# the SRAM column S = 75.7 um wide (two 33.25 um SRAMs, their 0.54 um halos and the 8.1 um pin
+# the SRAM column S = 77.3 um wide (two 33.25 um SRAMs, their 0.54 um halos and the 9.72 um pin
 # channel) and the south band B high. Then
 #   core width = S + 4w + 3c        core height = B + 3h + 2c
 #   top placement area = core - 12 A - channels - SRAMs with halos (10 x 34.33 x 47.88 = 16,437 um2)
@@ -204,7 +207,10 @@ foreach mterm [$tile_master getMTerms] {
     if {[string match bus_* $name]} { incr bus_pins }
     if {[regexp {^(link_|pair_credit|disp_credit)} $name]} { incr link_pins }
 }
-set band_tracks_per_um 27.4
+# The first estimate, 27.4 tracks a micron, gave an 18.9 um band whose route overflowed by two
+# tracks a gcell on 24 gcell edges at the east end of the merge unit, where the merge's own wires
+# share the band; the detailed router left 388 violations at the same place in an earlier trial.
+set band_tracks_per_um 24.0
 set channel_tracks 355.0
 set crossing_wires [expr {$bus_pins + ($tile_columns - 1) * $tile_rows * $link_pins}]
 set wired_band [snap_up [expr {($crossing_wires - $channel_tracks) / $band_tracks_per_um}] $row_height]
