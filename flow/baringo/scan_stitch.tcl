@@ -63,6 +63,21 @@ proc first_stage {inst domain} {
     return 0
 }
 
+# chain output gates
+# Each top chain's output passes an AND gate with scan_en and a buffer at its pin, so that the chain
+# ends carry no path in functional mode, where they carry no data and the RTL holds the scan outputs
+# low. Without them the last register of a clk chain in the band drove its west-edge port 65 ps late
+# in functional mode after the top's first clock tree.
+set scan_enable [[$block findBTerm scan_en] getNet]
+proc gate_at_pin {name master_name bterm} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
+    set core [$::block getCoreArea]
+    set box [$bterm getBBox]
+    $inst setLocation [$core xMin] [expr {max([$core yMin], ([$box yMin] + [$box yMax]) / 2)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
 # order by location
 # Registers are walked in horizontal strips, west to east and back, and each clock's walk is cut
 # into chains of equal length. The target check holds each to the longest tile chain.
@@ -128,7 +143,16 @@ dict for {clock ports} $chain_ports {
             }
             if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
         }
-        $scan_out connect $net
+        set gate [gate_at_pin scan_out_gate_$port AND2x2_ASAP7_75t_R $scan_out]
+        [$gate findITerm A] connect $net
+        [$gate findITerm B] connect $scan_enable
+        set gated [odb::dbNet_create $block scan_out_gate_${port}_y]
+        [$gate findITerm Y] connect $gated
+        set buffer [gate_at_pin scan_out_buffer_$port BUFx2_ASAP7_75t_R $scan_out]
+        [$buffer findITerm A] connect $gated
+        set port_net [odb::dbNet_create $block scan_out_port_$port]
+        [$buffer findITerm Y] connect $port_net
+        $scan_out connect $port_net
         puts $report "chain $port clock $clock length [llength $chain] first [[lindex $chain 0] getName] last [[lindex $chain end] getName]"
     }
 }
