@@ -512,9 +512,13 @@ Compute reset
 
 ``rst_n`` goes through a two-flop synchronizer, which asserts at once and
 releases after two ``clk`` edges, and then through two more ``clk`` flops,
-the reset pipeline. The pipeline's output resets every compute register
-synchronously, including the registers behind ``req_ready``, ``fill_ready``
-and ``res_valid``. With ``test_mode`` high the synchronizer is bypassed and
+the reset pipeline. The pipeline's output resets every compute register of
+the top synchronously, including the registers behind ``req_ready``,
+``fill_ready`` and ``res_valid``. The tiles take it through one more register
+at the foot of their column, so a tile enters and leaves reset one edge after
+the top; no pair can reach a tile that early after a release, since a pair
+first waits for a CTRL word and takes the request queue, the SRAM reads and
+the 12-cycle setup. With ``test_mode`` high the synchronizer is bypassed and
 the pipeline remains.
 
 When ``rst_n`` falls between edges 0 and 1:
@@ -627,7 +631,8 @@ own link, with credits in both directions.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset from the top's reset pipeline, active low
+     - synchronous reset from the register at the foot of the tile's column,
+       one cycle behind the top's reset pipeline, active low
    * - ``tile_id``
      - in
      - 4

@@ -934,7 +934,14 @@ Compute reset
 assert asynchronously and release two clk cycles after ``rst_n`` rises, and
 ``test_mode`` bypasses them. Two plain clk flops follow, the reset pipeline.
 Its output is the synchronous reset of every compute register, including the
-ready and valid output registers, and drives every tile's ``rst_n`` port. The
+ready and valid output registers. Each column register stage has one more
+register for its three tiles' ``rst_n``, so that the reset reaches a tile from
+its column's foot: from the pipeline register itself the far tiles were
+274 ps late at the slow corner on the top's global routes (about 600 ps of
+wire and buffers). The tiles therefore enter and leave reset one cycle after
+the top, before any pair can reach them. The tile's ``rst_n`` budget (450 ps
+outside the tile) was derived for the longer route from the pipeline register
+and is kept as a bound that the column register meets with room. The
 pipeline lets the reset fan out over the die in a full cycle, and it is the
 reason a transfer can still happen in the first three cycles after ``rst_n``
 falls. Such a transfer is dropped with all other work in flight, and no port

@@ -413,6 +413,7 @@ module baringo (
     logic [3:0]   column_bus_tile [4];
     logic [1:0]   column_bus_kind [4];
     logic [252:0] column_bus_data [4];
+    logic         column_tile_rst_n [4];
     logic [11:0]  tile_pair_credit;
     logic [11:0]  tile_disp_credit;
     logic [11:0]  tile_link_valid;
@@ -445,7 +446,8 @@ module baringo (
         .disp_credit      ({disp_credit[8], disp_credit[4], disp_credit[0]}),
         .link_valid       ({link_valid[8], link_valid[4], link_valid[0]}),
         .link_data        ({link_data[575:512], link_data[319:256], link_data[63:0]}),
-        .link_ack         ({link_ack[8], link_ack[4], link_ack[0]})
+        .link_ack         ({link_ack[8], link_ack[4], link_ack[0]}),
+        .tile_rst_n       (column_tile_rst_n[0])
     );
 
     baringo_column #(
@@ -471,7 +473,8 @@ module baringo (
         .disp_credit      ({disp_credit[9], disp_credit[5], disp_credit[1]}),
         .link_valid       ({link_valid[9], link_valid[5], link_valid[1]}),
         .link_data        ({link_data[639:576], link_data[383:320], link_data[127:64]}),
-        .link_ack         ({link_ack[9], link_ack[5], link_ack[1]})
+        .link_ack         ({link_ack[9], link_ack[5], link_ack[1]}),
+        .tile_rst_n       (column_tile_rst_n[1])
     );
 
     baringo_column #(
@@ -497,7 +500,8 @@ module baringo (
         .disp_credit      ({disp_credit[10], disp_credit[6], disp_credit[2]}),
         .link_valid       ({link_valid[10], link_valid[6], link_valid[2]}),
         .link_data        ({link_data[703:640], link_data[447:384], link_data[191:128]}),
-        .link_ack         ({link_ack[10], link_ack[6], link_ack[2]})
+        .link_ack         ({link_ack[10], link_ack[6], link_ack[2]}),
+        .tile_rst_n       (column_tile_rst_n[2])
     );
 
     baringo_column #(
@@ -523,13 +527,14 @@ module baringo (
         .disp_credit      ({disp_credit[11], disp_credit[7], disp_credit[3]}),
         .link_valid       ({link_valid[11], link_valid[7], link_valid[3]}),
         .link_data        ({link_data[767:704], link_data[511:448], link_data[255:192]}),
-        .link_ack         ({link_ack[11], link_ack[7], link_ack[3]})
+        .link_ack         ({link_ack[11], link_ack[7], link_ack[3]}),
+        .tile_rst_n       (column_tile_rst_n[3])
     );
 
     // tiles
     baringo_tile u_tile_0 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (column_tile_rst_n[0]),
         .tile_id     (4'd0),
         .scan_en     (scan_en),
         .scan_in     (scan_in[3:0]),
@@ -547,7 +552,7 @@ module baringo (
 
     baringo_tile u_tile_1 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (column_tile_rst_n[1]),
         .tile_id     (4'd1),
         .scan_en     (scan_en),
         .scan_in     (scan_in[7:4]),
@@ -565,7 +570,7 @@ module baringo (
 
     baringo_tile u_tile_2 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (column_tile_rst_n[2]),
         .tile_id     (4'd2),
         .scan_en     (scan_en),
         .scan_in     (scan_in[11:8]),
@@ -583,7 +588,7 @@ module baringo (
 
     baringo_tile u_tile_3 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (column_tile_rst_n[3]),
         .tile_id     (4'd3),
         .scan_en     (scan_en),
         .scan_in     (scan_in[15:12]),
@@ -601,7 +606,7 @@ module baringo (
 
     baringo_tile u_tile_4 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (column_tile_rst_n[0]),
         .tile_id     (4'd4),
         .scan_en     (scan_en),
         .scan_in     (scan_in[19:16]),
@@ -619,7 +624,7 @@ module baringo (
 
     baringo_tile u_tile_5 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (column_tile_rst_n[1]),
         .tile_id     (4'd5),
         .scan_en     (scan_en),
         .scan_in     (scan_in[23:20]),
@@ -637,7 +642,7 @@ module baringo (
 
     baringo_tile u_tile_6 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (column_tile_rst_n[2]),
         .tile_id     (4'd6),
         .scan_en     (scan_en),
         .scan_in     (scan_in[27:24]),
@@ -655,7 +660,7 @@ module baringo (
 
     baringo_tile u_tile_7 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (column_tile_rst_n[3]),
         .tile_id     (4'd7),
         .scan_en     (scan_en),
         .scan_in     (scan_in[31:28]),
@@ -673,7 +678,7 @@ module baringo (
 
     baringo_tile u_tile_8 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (column_tile_rst_n[0]),
         .tile_id     (4'd8),
         .scan_en     (scan_en),
         .scan_in     (scan_in[35:32]),
@@ -691,7 +696,7 @@ module baringo (
 
     baringo_tile u_tile_9 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (column_tile_rst_n[1]),
         .tile_id     (4'd9),
         .scan_en     (scan_en),
         .scan_in     (scan_in[39:36]),
@@ -709,7 +714,7 @@ module baringo (
 
     baringo_tile u_tile_10 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (column_tile_rst_n[2]),
         .tile_id     (4'd10),
         .scan_en     (scan_en),
         .scan_in     (scan_in[43:40]),
@@ -727,7 +732,7 @@ module baringo (
 
     baringo_tile u_tile_11 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (column_tile_rst_n[3]),
         .tile_id     (4'd11),
         .scan_en     (scan_en),
         .scan_in     (scan_in[47:44]),

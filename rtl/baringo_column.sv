@@ -30,8 +30,18 @@ module baringo_column #(
     output logic [2:0]    disp_credit,
     output logic [2:0]    link_valid,
     output logic [191:0]  link_data,
-    input  logic [2:0]    link_ack
+    input  logic [2:0]    link_ack,
+
+    // synchronous reset of the column's tiles, one cycle after the column's own
+    output logic          tile_rst_n
 );
+
+    // The tiles take their reset from this register at the foot of their column rather than from the
+    // top's reset pipeline register, which reached the far tiles only after about 600 ps of wire and
+    // buffers on the top's first global routes.
+    always_ff @(posedge clk) begin
+        tile_rst_n <= rst_n;
+    end
 
     // Only beats for this column's tiles are passed up, and the wide register is clocked for them only.
     logic beat_here;

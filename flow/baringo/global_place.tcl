@@ -39,8 +39,8 @@ proc pin_x {iterm} {
 # and kept by repair.
 set trunk_cell BUFx4f_ASAP7_75t_L
 
-# The compute reset reaches every tile from the one register of the reset pipeline: each column's
-# three tiles get a buffer of their own, which the column's trunk then carries up like a bus bit.
+# Each column's tiles take the compute reset from a register at the column's foot, and get a buffer
+# of their own there, which the column's trunk then carries up like a bus bit.
 set columns {}
 foreach inst [$block getInsts] {
     if {[is_tile $inst]} { dict lappend columns [[$inst getBBox] xMin] [$inst findITerm rst_n] }
@@ -50,11 +50,7 @@ dict for {x pins} $columns {
     lappend reset_columns [insert_buffer -buffer_cell $trunk_cell -load_pins [lmap iterm $pins { sta_pin $iterm }] \
         -buffer_name reset_column -net_name reset_column]
 }
-# The column buffers hang on a branch of their own at the pipeline register, not at the end of
-# the top's own reset tree, so that the reset reaches the far tiles within their budget.
-set reset_branch [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [lmap buffer $reset_columns { get_pins [get_full_name $buffer]/A }] \
-    -buffer_name reset_tiles -net_name reset_tiles]
-set_dont_touch [concat $reset_columns [list $reset_branch]]
+set_dont_touch $reset_columns
 
 set trunks {}
 foreach net [$block getNets] {
@@ -150,7 +146,7 @@ foreach trunk [lsort -real -index 2 $trunks] {
 if {[llength $trunks]} { set_dont_touch [lmap trunk $trunks { lindex $trunk 0 }] }
 puts "trunks: [llength $trunks] channel buffers"
 
-# The trunks and the reset branch keep to M6 and M7, the top's layers over the tiles, in
+# The trunks and the column reset buffers keep to M6 and M7, the top's layers over the tiles, in
 # estimates, repair and routing.
 set trunk_nets {}
 foreach buffer [concat [lmap trunk $trunks { lindex $trunk 0 }] [lmap buffer $reset_columns { get_full_name $buffer }]] {
@@ -290,14 +286,13 @@ foreach inst [$block getInsts] {
 puts "column feet: [dict size $placed] cells under their tile pins, $moved more moved into the band"
 
 # reset pipeline
-# The pipeline register's last stage feeds the top's own resets, all within the room and the band,
-# and the tiles' branch, whose far end lies two tile rows up the last column. It stands in the band
-# between the second and third columns, with the branch buffer beside it, so that both reach their
-# far ends within about 500 um.
+# The pipeline register's last stage feeds the resets of the four column feet, whose tile reset
+# registers then reach their tiles. It stands in the band between the second and third columns, so
+# that it reaches the first and last column within about 230 um.
 set middle [expr {([lindex $columns_x 1] + [lindex $columns_x 2]) / 2}]
-set pipeline [[[$block findInst [get_full_name $reset_branch]] findITerm A] getNet]
+set pipeline [$block findNet core_rst_n]
+if {$pipeline eq "NULL" || [driver_of $pipeline] eq "NULL"} { error "no driver of core_rst_n" }
 [[driver_of $pipeline] getInst] setLocation $middle [expr {$foot_y - 8 * $row_height}]
-[$block findInst [get_full_name $reset_branch]] setLocation $middle [expr {$foot_y - 6 * $row_height}]
 
 
 save_stage 5_global_place
