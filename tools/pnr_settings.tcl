@@ -16,3 +16,15 @@ proc keep_on_layers {nets layers} {
 # along long late paths: at the top that strung the merge unit's dividers 400 um apart along the
 # band after the result links (-140 ps inside the merge unit), so the top places without it.
 proc placement_options {} { return {-skip_register_spreading} }
+
+# Detailed routing can end with a few violations where its last passes keep undoing each other. The
+# router's own mending pass is tried on them, the routed design is checked again into REPORT, in the
+# router's report format, and the count of what remains is returned.
+proc mend_route {report} {
+    finish_route
+    drt::check_drc -output_file $report
+    set in [open $report]
+    set count [regexp -all -line {^violation type:} [read $in]]
+    close $in
+    return $count
+}
