@@ -54,10 +54,6 @@ interface specification.
      - Picks the next enabled tile with a free next-pair register, sends the
        pair in two beats on the tile bus, then streams the seven displacement
        words from SRAMs 3 to 9 as the tile returns credits
-   * - Relay
-     - top
-     - One register stage in the band on the tile bus and on every column's
-       credits, result beats and acknowledges
    * - Column registers
      - top
      - One register stage at the foot of each tile column, on the tile bus
@@ -509,17 +505,6 @@ pair only when there is room for its result.
 Dispatcher and tile bus
 -----------------------
 
-Between the dispatcher and merge unit in the west and the column register
-stages under the tiles, the relay (``baringo_relay``) adds one register stage
-in each direction: on the tile bus, and on every column's credits, result
-beats and acknowledges. On the top's global routes the single-cycle paths
-across the band, up to about 420 um from the dispatcher's bus register to the
-fourth column's feet, were the longest of the die (257 ps late at the slow
-corner on the bus, 201 ps on the credits and 217 ps into the merge unit's
-beat registers). The credits and the result link's acknowledge only come
-back later, which the credit loops allow, and the latency grows by one cycle
-each way.
-
 The dispatcher hands pairs out in rotation, starting from the tile after the
 last one used, to the next enabled tile with a free next-pair register. The
 tile bus is one 253-bit broadcast bus with a valid bit and a tag (tile number
@@ -613,21 +598,21 @@ the total.
      - 3
    * - Setup
      - 12
-   * - Dispatch, tile bus, relay and column registers to the first walk step
-     - 7
+   * - Dispatch, tile bus and column registers to the first walk step
+     - 6
    * - Lattice walk
      - 256
    * - Tile pipeline after the last walk step, with the partial-best merge
      - 12
-   * - Result link (two beats, column, relay and merge input registers)
-     - 5
+   * - Result link (two beats, column and merge input registers)
+     - 4
    * - Merge, rounding and result register
      - 11
    * - Total, against the limit of 310
-     - 306
+     - 304
 
 The dispatch row covers the dispatcher's choice, beat 0 and beat 1 through
-the relay and column registers, and words 0 and 1 behind them. The merge row is nine
+the column register, and words 0 and 1 behind them. The merge row is nine
 divider cycles for u and v (seven for t), one for rounding and one for the
 result register.
 

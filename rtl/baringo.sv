@@ -422,40 +422,6 @@ module baringo (
     logic [11:0]  link_valid;
     logic [767:0] link_data;
     logic [11:0]  link_ack;
-    logic         relay_bus_valid;
-    logic [3:0]   relay_bus_tile;
-    logic [1:0]   relay_bus_kind;
-    logic [252:0] relay_bus_data;
-    logic [11:0]  column_pair_credit;
-    logic [11:0]  column_disp_credit;
-    logic [11:0]  column_link_valid;
-    logic [767:0] column_link_data;
-    logic [11:0]  column_link_ack;
-
-    // relay registers in the band, between the dispatcher and merge unit and the column stages
-    baringo_relay u_relay (
-        .clk                (clk),
-        .rst_n              (core_rst_n),
-        .scan_en            (scan_en),
-        .bus_valid          (bus_valid),
-        .bus_tile           (bus_tile),
-        .bus_kind           (bus_kind),
-        .bus_data           (bus_data),
-        .relay_bus_valid    (relay_bus_valid),
-        .relay_bus_tile     (relay_bus_tile),
-        .relay_bus_kind     (relay_bus_kind),
-        .relay_bus_data     (relay_bus_data),
-        .column_pair_credit (column_pair_credit),
-        .column_disp_credit (column_disp_credit),
-        .column_link_valid  (column_link_valid),
-        .column_link_data   (column_link_data),
-        .pair_credit        (pair_credit),
-        .disp_credit        (disp_credit),
-        .link_valid         (link_valid),
-        .link_data          (link_data),
-        .link_ack           (link_ack),
-        .column_link_ack    (column_link_ack)
-    );
 
     baringo_column #(
         .COLUMN (2'd0)
@@ -463,10 +429,10 @@ module baringo (
         .clk              (clk),
         .rst_n            (core_rst_n),
         .scan_en          (scan_en),
-        .bus_valid        (relay_bus_valid),
-        .bus_tile         (relay_bus_tile),
-        .bus_kind         (relay_bus_kind),
-        .bus_data         (relay_bus_data),
+        .bus_valid        (bus_valid),
+        .bus_tile         (bus_tile),
+        .bus_kind         (bus_kind),
+        .bus_data         (bus_data),
         .column_bus_valid (column_bus_valid[0]),
         .column_bus_tile  (column_bus_tile[0]),
         .column_bus_kind  (column_bus_kind[0]),
@@ -476,11 +442,11 @@ module baringo (
         .tile_link_valid  ({tile_link_valid[8], tile_link_valid[4], tile_link_valid[0]}),
         .tile_link_data   ({tile_link_data[575:512], tile_link_data[319:256], tile_link_data[63:0]}),
         .tile_link_ack    ({tile_link_ack[8], tile_link_ack[4], tile_link_ack[0]}),
-        .pair_credit      ({column_pair_credit[8], column_pair_credit[4], column_pair_credit[0]}),
-        .disp_credit      ({column_disp_credit[8], column_disp_credit[4], column_disp_credit[0]}),
-        .link_valid       ({column_link_valid[8], column_link_valid[4], column_link_valid[0]}),
-        .link_data        ({column_link_data[575:512], column_link_data[319:256], column_link_data[63:0]}),
-        .link_ack         ({column_link_ack[8], column_link_ack[4], column_link_ack[0]}),
+        .pair_credit      ({pair_credit[8], pair_credit[4], pair_credit[0]}),
+        .disp_credit      ({disp_credit[8], disp_credit[4], disp_credit[0]}),
+        .link_valid       ({link_valid[8], link_valid[4], link_valid[0]}),
+        .link_data        ({link_data[575:512], link_data[319:256], link_data[63:0]}),
+        .link_ack         ({link_ack[8], link_ack[4], link_ack[0]}),
         .tile_rst_n       (column_tile_rst_n[0])
     );
 
@@ -490,10 +456,10 @@ module baringo (
         .clk              (clk),
         .rst_n            (core_rst_n),
         .scan_en          (scan_en),
-        .bus_valid        (relay_bus_valid),
-        .bus_tile         (relay_bus_tile),
-        .bus_kind         (relay_bus_kind),
-        .bus_data         (relay_bus_data),
+        .bus_valid        (bus_valid),
+        .bus_tile         (bus_tile),
+        .bus_kind         (bus_kind),
+        .bus_data         (bus_data),
         .column_bus_valid (column_bus_valid[1]),
         .column_bus_tile  (column_bus_tile[1]),
         .column_bus_kind  (column_bus_kind[1]),
@@ -503,11 +469,11 @@ module baringo (
         .tile_link_valid  ({tile_link_valid[9], tile_link_valid[5], tile_link_valid[1]}),
         .tile_link_data   ({tile_link_data[639:576], tile_link_data[383:320], tile_link_data[127:64]}),
         .tile_link_ack    ({tile_link_ack[9], tile_link_ack[5], tile_link_ack[1]}),
-        .pair_credit      ({column_pair_credit[9], column_pair_credit[5], column_pair_credit[1]}),
-        .disp_credit      ({column_disp_credit[9], column_disp_credit[5], column_disp_credit[1]}),
-        .link_valid       ({column_link_valid[9], column_link_valid[5], column_link_valid[1]}),
-        .link_data        ({column_link_data[639:576], column_link_data[383:320], column_link_data[127:64]}),
-        .link_ack         ({column_link_ack[9], column_link_ack[5], column_link_ack[1]}),
+        .pair_credit      ({pair_credit[9], pair_credit[5], pair_credit[1]}),
+        .disp_credit      ({disp_credit[9], disp_credit[5], disp_credit[1]}),
+        .link_valid       ({link_valid[9], link_valid[5], link_valid[1]}),
+        .link_data        ({link_data[639:576], link_data[383:320], link_data[127:64]}),
+        .link_ack         ({link_ack[9], link_ack[5], link_ack[1]}),
         .tile_rst_n       (column_tile_rst_n[1])
     );
 
@@ -517,10 +483,10 @@ module baringo (
         .clk              (clk),
         .rst_n            (core_rst_n),
         .scan_en          (scan_en),
-        .bus_valid        (relay_bus_valid),
-        .bus_tile         (relay_bus_tile),
-        .bus_kind         (relay_bus_kind),
-        .bus_data         (relay_bus_data),
+        .bus_valid        (bus_valid),
+        .bus_tile         (bus_tile),
+        .bus_kind         (bus_kind),
+        .bus_data         (bus_data),
         .column_bus_valid (column_bus_valid[2]),
         .column_bus_tile  (column_bus_tile[2]),
         .column_bus_kind  (column_bus_kind[2]),
@@ -530,11 +496,11 @@ module baringo (
         .tile_link_valid  ({tile_link_valid[10], tile_link_valid[6], tile_link_valid[2]}),
         .tile_link_data   ({tile_link_data[703:640], tile_link_data[447:384], tile_link_data[191:128]}),
         .tile_link_ack    ({tile_link_ack[10], tile_link_ack[6], tile_link_ack[2]}),
-        .pair_credit      ({column_pair_credit[10], column_pair_credit[6], column_pair_credit[2]}),
-        .disp_credit      ({column_disp_credit[10], column_disp_credit[6], column_disp_credit[2]}),
-        .link_valid       ({column_link_valid[10], column_link_valid[6], column_link_valid[2]}),
-        .link_data        ({column_link_data[703:640], column_link_data[447:384], column_link_data[191:128]}),
-        .link_ack         ({column_link_ack[10], column_link_ack[6], column_link_ack[2]}),
+        .pair_credit      ({pair_credit[10], pair_credit[6], pair_credit[2]}),
+        .disp_credit      ({disp_credit[10], disp_credit[6], disp_credit[2]}),
+        .link_valid       ({link_valid[10], link_valid[6], link_valid[2]}),
+        .link_data        ({link_data[703:640], link_data[447:384], link_data[191:128]}),
+        .link_ack         ({link_ack[10], link_ack[6], link_ack[2]}),
         .tile_rst_n       (column_tile_rst_n[2])
     );
 
@@ -544,10 +510,10 @@ module baringo (
         .clk              (clk),
         .rst_n            (core_rst_n),
         .scan_en          (scan_en),
-        .bus_valid        (relay_bus_valid),
-        .bus_tile         (relay_bus_tile),
-        .bus_kind         (relay_bus_kind),
-        .bus_data         (relay_bus_data),
+        .bus_valid        (bus_valid),
+        .bus_tile         (bus_tile),
+        .bus_kind         (bus_kind),
+        .bus_data         (bus_data),
         .column_bus_valid (column_bus_valid[3]),
         .column_bus_tile  (column_bus_tile[3]),
         .column_bus_kind  (column_bus_kind[3]),
@@ -557,11 +523,11 @@ module baringo (
         .tile_link_valid  ({tile_link_valid[11], tile_link_valid[7], tile_link_valid[3]}),
         .tile_link_data   ({tile_link_data[767:704], tile_link_data[511:448], tile_link_data[255:192]}),
         .tile_link_ack    ({tile_link_ack[11], tile_link_ack[7], tile_link_ack[3]}),
-        .pair_credit      ({column_pair_credit[11], column_pair_credit[7], column_pair_credit[3]}),
-        .disp_credit      ({column_disp_credit[11], column_disp_credit[7], column_disp_credit[3]}),
-        .link_valid       ({column_link_valid[11], column_link_valid[7], column_link_valid[3]}),
-        .link_data        ({column_link_data[767:704], column_link_data[511:448], column_link_data[255:192]}),
-        .link_ack         ({column_link_ack[11], column_link_ack[7], column_link_ack[3]}),
+        .pair_credit      ({pair_credit[11], pair_credit[7], pair_credit[3]}),
+        .disp_credit      ({disp_credit[11], disp_credit[7], disp_credit[3]}),
+        .link_valid       ({link_valid[11], link_valid[7], link_valid[3]}),
+        .link_data        ({link_data[767:704], link_data[511:448], link_data[255:192]}),
+        .link_ack         ({link_ack[11], link_ack[7], link_ack[3]}),
         .tile_rst_n       (column_tile_rst_n[3])
     );
 
