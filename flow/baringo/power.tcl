@@ -80,8 +80,10 @@ define_pdn_grid -macro -cells fakeram7_64x256 -name sram -voltage_domains Core
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # tiles
-# A tile brings its supplies out as M6 straps, which the M7 straps cross.
-define_pdn_grid -macro -cells baringo_tile -name tile -voltage_domains Core
+# A tile brings its supplies out as M6 straps, which the M7 straps cross. The standard-cell grid
+# keeps 0.3 um from the tiles: without that, M5 and M6 strap ends in the channels stopped 42 to 54 nm
+# from a tile's corners, under the spacing rule (eight violations at the top's first route).
+define_pdn_grid -macro -cells baringo_tile -name tile -voltage_domains Core -halo {0.3 0.3 0.3 0.3}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen -dont_add_pins
