@@ -210,7 +210,11 @@ foreach mterm [$tile_master getMTerms] {
 # The first estimate, 27.4 tracks a micron, gave an 18.9 um band whose route overflowed by two
 # tracks a gcell on 24 gcell edges at the east end of the merge unit, where the merge's own wires
 # share the band; the detailed router left 388 violations at the same place in an earlier trial.
-set band_tracks_per_um 24.0
+# At 24 tracks a micron (21.6 um) the global route of the placement with the tiles' reset from
+# the column feet still ended with 279 tracks over on 203 gcell edges in the band, its tightest spot
+# at the mouth of the channel between the second and third columns (132%); at 21 (24.84 um) it
+# ended with none.
+set band_tracks_per_um 21.0
 set channel_tracks 355.0
 set crossing_wires [expr {$bus_pins + ($tile_columns - 1) * $tile_rows * $link_pins}]
 set wired_band [snap_up [expr {($crossing_wires - $channel_tracks) / $band_tracks_per_um}] $row_height]
