@@ -290,9 +290,12 @@ puts "column feet: [dict size $placed] cells under their tile pins, $moved more 
 # registers then reach their tiles. It stands in the band between the second and third columns, so
 # that it reaches the first and last column within about 230 um.
 set middle [expr {([lindex $columns_x 1] + [lindex $columns_x 2]) / 2}]
-set pipeline [$block findNet core_rst_n]
-if {$pipeline eq "NULL" || [driver_of $pipeline] eq "NULL"} { error "no driver of core_rst_n" }
-[[driver_of $pipeline] getInst] setLocation $middle [expr {$foot_y - 8 * $row_height}]
+set pipeline {}
+foreach inst [$block getInsts] {
+    if {[string match {core_rst_n$*} [$inst getName]]} { lappend pipeline $inst }
+}
+if {[llength $pipeline] != 1} { error "expected one register of core_rst_n, found [llength $pipeline]" }
+[lindex $pipeline 0] setLocation $middle [expr {$foot_y - 8 * $row_height}]
 
 
 save_stage 5_global_place
