@@ -11,12 +11,12 @@ estimate_parasitics -global_routing
 corner_summary "global routes:"
 
 # Signal wires stay on M2 to M7, and M1 serves pin access only. M8 and M9 carry the supply alone.
-# A route that has not closed in an hour is stopped with its violations left, so that the check
+# A route that has not closed in 40 minutes is stopped with its violations left, so that the check
 # below fails it.
 set reports $::env(BUILD_DIR)/reports
 set drc_report $reports/route_drc.rpt
 detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
-    -droute_time_limit 3600 -verbose 1
+    -droute_time_limit 2400 -verbose 1
 
 # violations and open nets
 # The router lists each violation left in its report. A net with two or more pins and no wire is
@@ -25,6 +25,12 @@ detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_lay
 set in [open $drc_report]
 set violations [regexp -all -line {^violation type:} [read $in]]
 close $in
+# A few violations can stay where the router's last passes undo each other; its mending pass is
+# tried on them, and the check after it rewrites the report.
+if {$violations} {
+    puts "detailed route: $violations violations before mending"
+    set violations [mend_route $drc_report]
+}
 set unrouted {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
