@@ -107,7 +107,9 @@ baringo-early: $(BARINGO_DIR)/7_detail_place.odb $(foreach corner,slow typical f
 TILE_CHECK_DEF ?= $(shell if [ $(BUILD)/tile/final.def -nt $(BUILD)/tile/8_detail_place.def ]; then echo $(BUILD)/tile/final.def; \
 	else echo $(BUILD)/tile/placed.def; fi)
 TILE_SLICES ?= $(BUILD)/tile/slices.txt
-BARINGO_CHECK_DEF ?= $(BARINGO_DIR)/7_detail_place.def
+# The top is checked on its routed database once it has one newer than its placement.
+BARINGO_CHECK_DEF ?= $(shell if [ $(BARINGO_DIR)/final.def -nt $(BARINGO_DIR)/7_detail_place.def ]; then \
+	echo $(BARINGO_DIR)/final.def; else echo $(BARINGO_DIR)/7_detail_place.def; fi)
 
 # The tile's run records its longest chain, which bounds the top's chains.
 CHAIN_RECORD = $(BUILD)/checks/tile_chains.txt

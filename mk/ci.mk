@@ -22,8 +22,10 @@ ci-baringo-function:
 	$(SIGNOFF) run signoff/baringo.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_CORES) \
 	    --out $(CI_DIR)/baringo-function
 
-# full-size layout of each level as far as its flow goes
-ci-layout: tile-final tile-picture baringo-place baringo-report baringo-picture
+# full-size layout of each level through detailed routing, the timing ECO, fill, GDS and the
+# per-corner timing reports
+ci-layout: tile-final tile-picture baringo-place baringo-report baringo-picture baringo-final \
+	baringo-routed-picture
 
 # The steps after the layout read its databases, so under make -j they wait for it, and they run one
 # after another, since each make recomputes the stages' stamps.
@@ -42,4 +44,6 @@ ci-slack: ci-targets
 	tclsh scripts/slack_gate.tcl signoff/pending \
 	    tile_routed_ss $(BUILD)/tile/reports/final_timing_SS.rpt \
 	    tile_routed_ff $(BUILD)/tile/reports/final_timing_FF.rpt \
-	    baringo_placed_ss $(BUILD)/baringo/reports/placed_timing.rpt
+	    baringo_placed_ss $(BUILD)/baringo/reports/placed_timing.rpt \
+	    baringo_routed_ss $(BUILD)/baringo/reports/final_timing_SS.rpt \
+	    baringo_routed_ff $(BUILD)/baringo/reports/final_timing_FF.rpt

@@ -23,9 +23,9 @@ model = ["sim/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "baringo_tile"
-lef = "build/tile/baringo_tile.lef"
+lef = "build/tile/final/baringo_tile.lef"
 gds = "build/tile/baringo_tile.gds"
-lib = { slow = "build/tile/baringo_tile_slow.lib", typical = "build/tile/baringo_tile_typical.lib", fast = "build/tile/baringo_tile_fast.lib" }
+lib = { slow = "build/tile/final/baringo_tile_slow.lib", typical = "build/tile/final/baringo_tile_typical.lib", fast = "build/tile/final/baringo_tile_fast.lib" }
 
 # clock domain crossings
 [[crossing]]
