@@ -72,5 +72,5 @@ reason = "scan flops are swapped in after the floorplan and the top chains are s
 # on its M9 straps under each pad, as the power grid stage writes them.
 [power]
 mode = "func"
-sources.VDD = [["M9", 31.360, 19.000], ["M9", 31.360, 25.000], ["M9", 31.360, 31.000], ["M9", 23.360, 19.000], ["M9", 23.360, 25.000], ["M9", 23.360, 31.000], ["M9", 31.360, 69.000], ["M9", 31.360, 75.000], ["M9", 31.360, 81.000], ["M9", 23.360, 69.000], ["M9", 23.360, 75.000], ["M9", 23.360, 81.000], ["M9", 31.360, 119.000], ["M9", 31.360, 125.000], ["M9", 31.360, 131.000], ["M9", 23.360, 119.000], ["M9", 23.360, 125.000], ["M9", 23.360, 131.000], ["M9", 31.360, 169.000], ["M9", 31.360, 175.000], ["M9", 31.360, 181.000], ["M9", 23.360, 169.000], ["M9", 23.360, 175.000], ["M9", 23.360, 181.000], ["M9", 31.360, 219.000], ["M9", 31.360, 225.000], ["M9", 31.360, 231.000], ["M9", 23.360, 219.000], ["M9", 23.360, 225.000], ["M9", 23.360, 231.000], ["M9", 31.360, 269.000], ["M9", 31.360, 275.000], ["M9", 31.360, 281.000], ["M9", 23.360, 269.000], ["M9", 23.360, 275.000], ["M9", 23.360, 281.000], ["M9", 31.360, 319.000], ["M9", 31.360, 325.000], ["M9", 31.360, 331.000], ["M9", 23.360, 319.000], ["M9", 23.360, 325.000], ["M9", 23.360, 331.000], ["M9", 31.360, 369.000], ["M9", 31.360, 375.000], ["M9", 31.360, 381.000], ["M9", 23.360, 369.000], ["M9", 23.360, 375.000], ["M9", 23.360, 381.000], ["M9", 79.360, 19.000], ["M9", 79.360, 25.000], ["M9", 79.360, 31.000], ["M9", 71.360, 19.000], ["M9", 71.360, 25.000], ["M9", 71.360, 31.000], ["M9", 79.360, 69.000], ["M9", 79.360, 75.000], ["M9", 79.360, 81.000], ["M9", 71.360, 69.000], ["M9", 71.360, 75.000], ["M9", 71.360, 81.000], ["M9", 79.360, 119.000], ["M9", 79.360, 125.000], ["M9", 79.360, 131.000], ["M9", 71.360, 119.000], ["M9", 71.360, 125.000], ["M9", 71.360, 131.000], ["M9", 79.360, 169.000], ["M9", 79.360, 175.000], ["M9", 79.360, 181.000], ["M9", 71.360, 169.000], ["M9", 71.360, 175.000], ["M9", 71.360, 181.000], ["M9", 79.360, 219.000], ["M9", 79.360, 225.000], ["M9", 79.360, 231.000], ["M9", 71.360, 219.000], ["M9", 71.360, 225.000], ["M9", 71.360, 231.000], ["M9", 79.360, 269.000], ["M9", 79.360, 275.000], ["M9", 79.360, 281.000], ["M9", 71.360, 269.000], ["M9", 71.360, 275.000], ["M9", 71.360, 281.000], ["M9", 79.360, 319.000], ["M9", 79.360, 325.000], ["M9", 79.360, 331.000], ["M9", 71.360, 319.000], ["M9", 71.360, 325.000], ["M9", 71.360, 331.000], ["M9", 79.360, 369.000], ["M9", 79.360, 375.000], ["M9", 79.360, 381.000], ["M9", 71.360, 369.000], ["M9", 71.360, 375.000], ["M9", 71.360, 381.000], ["M9", 127.360, 19.000], ["M9", 127.360, 25.000], ["M9", 127.360, 31.000], ["M9", 119.360, 19.000], ["M9", 119.360, 25.000], ["M9", 119.360, 31.000], ["M9", 127.360, 69.000], ["M9", 127.360, 75.000], ["M9", 127.360, 81.000], ["M9", 119.360, 69.000], ["M9", 119.360, 75.000], ["M9", 119.360, 81.000], ["M9", 127.360, 119.000], ["M9", 127.360, 125.000], ["M9", 127.360, 131.000], ["M9", 119.360, 119.000], ["M9", 119.360, 125.000], ["M9", 119.360, 131.000], ["M9", 127.360, 169.000], ["M9", 127.360, 175.000], ["M9", 127.360, 181.000], ["M9", 119.360, 169.000], ["M9", 119.360, 175.000], ["M9", 119.360, 181.000], ["M9", 127.360, 219.000], ["M9", 127.360, 225.000], ["M9", 127.360, 231.000], ["M9", 119.360, 219.000], ["M9", 119.360, 225.000], ["M9", 119.360, 231.000], ["M9", 127.360, 269.000], ["M9", 127.360, 275.000], ["M9", 127.360, 281.000], ["M9", 119.360, 269.000], ["M9", 119.360, 275.000], ["M9", 119.360, 281.000], ["M9", 127.360, 319.000], ["M9", 127.360, 325.000], ["M9", 127.360, 331.000], ["M9", 119.360, 319.000], ["M9", 119.360, 325.000], ["M9", 119.360, 331.000], ["M9", 127.360, 369.000], ["M9", 127.360, 375.000], ["M9", 127.360, 381.000], ["M9", 119.360, 369.000], ["M9", 119.360, 375.000], ["M9", 119.360, 381.000], ["M9", 175.360, 19.000], ["M9", 175.360, 25.000], ["M9", 175.360, 31.000], ["M9", 175.360, 69.000], ["M9", 175.360, 75.000], ["M9", 175.360, 81.000], ["M9", 175.360, 119.000], ["M9", 175.360, 125.000], ["M9", 175.360, 131.000], ["M9", 175.360, 169.000], ["M9", 175.360, 175.000], ["M9", 175.360, 181.000], ["M9", 175.360, 219.000], ["M9", 175.360, 225.000], ["M9", 175.360, 231.000], ["M9", 175.360, 269.000], ["M9", 175.360, 275.000], ["M9", 175.360, 281.000], ["M9", 175.360, 319.000], ["M9", 175.360, 325.000], ["M9", 175.360, 331.000], ["M9", 175.360, 369.000], ["M9", 175.360, 375.000], ["M9", 175.360, 381.000], ["M9", 231.360, 19.000], ["M9", 231.360, 25.000], ["M9", 231.360, 31.000], ["M9", 223.360, 19.000], ["M9", 223.360, 25.000], ["M9", 223.360, 31.000], ["M9", 231.360, 69.000], ["M9", 231.360, 75.000], ["M9", 231.360, 81.000], ["M9", 223.360, 69.000], ["M9", 223.360, 75.000], ["M9", 223.360, 81.000], ["M9", 231.360, 119.000], ["M9", 231.360, 125.000], ["M9", 231.360, 131.000], ["M9", 223.360, 119.000], ["M9", 223.360, 125.000], ["M9", 223.360, 131.000], ["M9", 231.360, 169.000], ["M9", 231.360, 175.000], ["M9", 231.360, 181.000], ["M9", 223.360, 169.000], ["M9", 223.360, 175.000], ["M9", 223.360, 181.000], ["M9", 231.360, 219.000], ["M9", 231.360, 225.000], ["M9", 231.360, 231.000], ["M9", 223.360, 219.000], ["M9", 223.360, 225.000], ["M9", 223.360, 231.000], ["M9", 231.360, 269.000], ["M9", 231.360, 275.000], ["M9", 231.360, 281.000], ["M9", 223.360, 269.000], ["M9", 223.360, 275.000], ["M9", 223.360, 281.000], ["M9", 231.360, 319.000], ["M9", 231.360, 325.000], ["M9", 231.360, 331.000], ["M9", 223.360, 319.000], ["M9", 223.360, 325.000], ["M9", 223.360, 331.000], ["M9", 231.360, 369.000], ["M9", 231.360, 375.000], ["M9", 231.360, 381.000], ["M9", 223.360, 369.000], ["M9", 223.360, 375.000], ["M9", 223.360, 381.000], ["M9", 279.360, 19.000], ["M9", 279.360, 25.000], ["M9", 279.360, 31.000], ["M9", 271.360, 19.000], ["M9", 271.360, 25.000], ["M9", 271.360, 31.000], ["M9", 279.360, 69.000], ["M9", 279.360, 75.000], ["M9", 279.360, 81.000], ["M9", 271.360, 69.000], ["M9", 271.360, 75.000], ["M9", 271.360, 81.000], ["M9", 279.360, 119.000], ["M9", 279.360, 125.000], ["M9", 279.360, 131.000], ["M9", 271.360, 119.000], ["M9", 271.360, 125.000], ["M9", 271.360, 131.000], ["M9", 279.360, 169.000], ["M9", 279.360, 175.000], ["M9", 279.360, 181.000], ["M9", 271.360, 169.000], ["M9", 271.360, 175.000], ["M9", 271.360, 181.000], ["M9", 279.360, 219.000], ["M9", 279.360, 225.000], ["M9", 279.360, 231.000], ["M9", 271.360, 219.000], ["M9", 271.360, 225.000], ["M9", 271.360, 231.000], ["M9", 279.360, 269.000], ["M9", 279.360, 275.000], ["M9", 279.360, 281.000], ["M9", 271.360, 269.000], ["M9", 271.360, 275.000], ["M9", 271.360, 281.000], ["M9", 279.360, 319.000], ["M9", 279.360, 325.000], ["M9", 279.360, 331.000], ["M9", 271.360, 319.000], ["M9", 271.360, 325.000], ["M9", 271.360, 331.000], ["M9", 279.360, 369.000], ["M9", 279.360, 375.000], ["M9", 279.360, 381.000], ["M9", 271.360, 369.000], ["M9", 271.360, 375.000], ["M9", 271.360, 381.000], ["M9", 327.360, 19.000], ["M9", 327.360, 25.000], ["M9", 327.360, 31.000], ["M9", 319.360, 19.000], ["M9", 319.360, 25.000], ["M9", 319.360, 31.000], ["M9", 327.360, 69.000], ["M9", 327.360, 75.000], ["M9", 327.360, 81.000], ["M9", 319.360, 69.000], ["M9", 319.360, 75.000], ["M9", 319.360, 81.000], ["M9", 327.360, 119.000], ["M9", 327.360, 125.000], ["M9", 327.360, 131.000], ["M9", 319.360, 119.000], ["M9", 319.360, 125.000], ["M9", 319.360, 131.000], ["M9", 327.360, 169.000], ["M9", 327.360, 175.000], ["M9", 327.360, 181.000], ["M9", 319.360, 169.000], ["M9", 319.360, 175.000], ["M9", 319.360, 181.000], ["M9", 327.360, 219.000], ["M9", 327.360, 225.000], ["M9", 327.360, 231.000], ["M9", 319.360, 219.000], ["M9", 319.360, 225.000], ["M9", 319.360, 231.000], ["M9", 327.360, 269.000], ["M9", 327.360, 275.000], ["M9", 327.360, 281.000], ["M9", 319.360, 269.000], ["M9", 319.360, 275.000], ["M9", 319.360, 281.000], ["M9", 327.360, 319.000], ["M9", 327.360, 325.000], ["M9", 327.360, 331.000], ["M9", 319.360, 319.000], ["M9", 319.360, 325.000], ["M9", 319.360, 331.000], ["M9", 327.360, 369.000], ["M9", 327.360, 375.000], ["M9", 327.360, 381.000], ["M9", 319.360, 369.000], ["M9", 319.360, 375.000], ["M9", 319.360, 381.000], ["M9", 375.360, 19.000], ["M9", 375.360, 25.000], ["M9", 375.360, 31.000], ["M9", 375.360, 69.000], ["M9", 375.360, 75.000], ["M9", 375.360, 81.000], ["M9", 375.360, 119.000], ["M9", 375.360, 125.000], ["M9", 375.360, 131.000], ["M9", 375.360, 169.000], ["M9", 375.360, 175.000], ["M9", 375.360, 181.000], ["M9", 375.360, 219.000], ["M9", 375.360, 225.000], ["M9", 375.360, 231.000], ["M9", 375.360, 269.000], ["M9", 375.360, 275.000], ["M9", 375.360, 281.000], ["M9", 375.360, 319.000], ["M9", 375.360, 325.000], ["M9", 375.360, 331.000], ["M9", 375.360, 369.000], ["M9", 375.360, 375.000], ["M9", 375.360, 381.000], ["M9", 431.360, 19.000], ["M9", 431.360, 25.000], ["M9", 431.360, 31.000], ["M9", 423.360, 19.000], ["M9", 423.360, 25.000], ["M9", 423.360, 31.000], ["M9", 431.360, 69.000], ["M9", 431.360, 75.000], ["M9", 431.360, 81.000], ["M9", 423.360, 69.000], ["M9", 423.360, 75.000], ["M9", 423.360, 81.000], ["M9", 431.360, 119.000], ["M9", 431.360, 125.000], ["M9", 431.360, 131.000], ["M9", 423.360, 119.000], ["M9", 423.360, 125.000], ["M9", 423.360, 131.000], ["M9", 431.360, 169.000], ["M9", 431.360, 175.000], ["M9", 431.360, 181.000], ["M9", 423.360, 169.000], ["M9", 423.360, 175.000], ["M9", 423.360, 181.000], ["M9", 431.360, 219.000], ["M9", 431.360, 225.000], ["M9", 431.360, 231.000], ["M9", 423.360, 219.000], ["M9", 423.360, 225.000], ["M9", 423.360, 231.000], ["M9", 431.360, 269.000], ["M9", 431.360, 275.000], ["M9", 431.360, 281.000], ["M9", 423.360, 269.000], ["M9", 423.360, 275.000], ["M9", 423.360, 281.000], ["M9", 431.360, 319.000], ["M9", 431.360, 325.000], ["M9", 431.360, 331.000], ["M9", 423.360, 319.000], ["M9", 423.360, 325.000], ["M9", 423.360, 331.000], ["M9", 431.360, 369.000], ["M9", 431.360, 375.000], ["M9", 431.360, 381.000], ["M9", 423.360, 369.000], ["M9", 423.360, 375.000], ["M9", 423.360, 381.000], ["M9", 479.360, 19.000], ["M9", 479.360, 25.000], ["M9", 479.360, 31.000], ["M9", 471.360, 19.000], ["M9", 471.360, 25.000], ["M9", 471.360, 31.000], ["M9", 479.360, 69.000], ["M9", 479.360, 75.000], ["M9", 479.360, 81.000], ["M9", 471.360, 69.000], ["M9", 471.360, 75.000], ["M9", 471.360, 81.000], ["M9", 479.360, 119.000], ["M9", 479.360, 125.000], ["M9", 479.360, 131.000], ["M9", 471.360, 119.000], ["M9", 471.360, 125.000], ["M9", 471.360, 131.000], ["M9", 479.360, 169.000], ["M9", 479.360, 175.000], ["M9", 479.360, 181.000], ["M9", 471.360, 169.000], ["M9", 471.360, 175.000], ["M9", 471.360, 181.000], ["M9", 479.360, 219.000], ["M9", 479.360, 225.000], ["M9", 479.360, 231.000], ["M9", 471.360, 219.000], ["M9", 471.360, 225.000], ["M9", 471.360, 231.000], ["M9", 479.360, 269.000], ["M9", 479.360, 275.000], ["M9", 479.360, 281.000], ["M9", 471.360, 269.000], ["M9", 471.360, 275.000], ["M9", 471.360, 281.000], ["M9", 479.360, 319.000], ["M9", 479.360, 325.000], ["M9", 479.360, 331.000], ["M9", 471.360, 319.000], ["M9", 471.360, 325.000], ["M9", 471.360, 331.000], ["M9", 479.360, 369.000], ["M9", 479.360, 375.000], ["M9", 479.360, 381.000], ["M9", 471.360, 369.000], ["M9", 471.360, 375.000], ["M9", 471.360, 381.000]]
+sources.VDD = [["M9", 31.360, 19.000], ["M9", 31.360, 25.000], ["M9", 31.360, 31.000], ["M9", 23.360, 19.000], ["M9", 23.360, 25.000], ["M9", 23.360, 31.000], ["M9", 31.360, 69.000], ["M9", 31.360, 75.000], ["M9", 31.360, 81.000], ["M9", 23.360, 69.000], ["M9", 23.360, 75.000], ["M9", 23.360, 81.000], ["M9", 31.360, 119.000], ["M9", 31.360, 125.000], ["M9", 31.360, 131.000], ["M9", 23.360, 119.000], ["M9", 23.360, 125.000], ["M9", 23.360, 131.000], ["M9", 31.360, 169.000], ["M9", 31.360, 175.000], ["M9", 31.360, 181.000], ["M9", 23.360, 169.000], ["M9", 23.360, 175.000], ["M9", 23.360, 181.000], ["M9", 31.360, 219.000], ["M9", 31.360, 225.000], ["M9", 31.360, 231.000], ["M9", 23.360, 219.000], ["M9", 23.360, 225.000], ["M9", 23.360, 231.000], ["M9", 31.360, 269.000], ["M9", 31.360, 275.000], ["M9", 31.360, 281.000], ["M9", 23.360, 269.000], ["M9", 23.360, 275.000], ["M9", 23.360, 281.000], ["M9", 31.360, 319.000], ["M9", 31.360, 325.000], ["M9", 31.360, 331.000], ["M9", 23.360, 319.000], ["M9", 23.360, 325.000], ["M9", 23.360, 331.000], ["M9", 31.360, 369.000], ["M9", 31.360, 375.000], ["M9", 31.360, 381.000], ["M9", 23.360, 369.000], ["M9", 23.360, 375.000], ["M9", 23.360, 381.000], ["M9", 31.360, 419.000], ["M9", 31.360, 425.000], ["M9", 31.360, 431.000], ["M9", 23.360, 419.000], ["M9", 23.360, 425.000], ["M9", 23.360, 431.000], ["M9", 79.360, 19.000], ["M9", 79.360, 25.000], ["M9", 79.360, 31.000], ["M9", 71.360, 19.000], ["M9", 71.360, 25.000], ["M9", 71.360, 31.000], ["M9", 79.360, 69.000], ["M9", 79.360, 75.000], ["M9", 79.360, 81.000], ["M9", 71.360, 69.000], ["M9", 71.360, 75.000], ["M9", 71.360, 81.000], ["M9", 79.360, 119.000], ["M9", 79.360, 125.000], ["M9", 79.360, 131.000], ["M9", 71.360, 119.000], ["M9", 71.360, 125.000], ["M9", 71.360, 131.000], ["M9", 79.360, 169.000], ["M9", 79.360, 175.000], ["M9", 79.360, 181.000], ["M9", 71.360, 169.000], ["M9", 71.360, 175.000], ["M9", 71.360, 181.000], ["M9", 79.360, 219.000], ["M9", 79.360, 225.000], ["M9", 79.360, 231.000], ["M9", 71.360, 219.000], ["M9", 71.360, 225.000], ["M9", 71.360, 231.000], ["M9", 79.360, 269.000], ["M9", 79.360, 275.000], ["M9", 79.360, 281.000], ["M9", 71.360, 269.000], ["M9", 71.360, 275.000], ["M9", 71.360, 281.000], ["M9", 79.360, 319.000], ["M9", 79.360, 325.000], ["M9", 79.360, 331.000], ["M9", 71.360, 319.000], ["M9", 71.360, 325.000], ["M9", 71.360, 331.000], ["M9", 79.360, 369.000], ["M9", 79.360, 375.000], ["M9", 79.360, 381.000], ["M9", 71.360, 369.000], ["M9", 71.360, 375.000], ["M9", 71.360, 381.000], ["M9", 79.360, 419.000], ["M9", 79.360, 425.000], ["M9", 79.360, 431.000], ["M9", 71.360, 419.000], ["M9", 71.360, 425.000], ["M9", 71.360, 431.000], ["M9", 127.360, 19.000], ["M9", 127.360, 25.000], ["M9", 127.360, 31.000], ["M9", 119.360, 19.000], ["M9", 119.360, 25.000], ["M9", 119.360, 31.000], ["M9", 127.360, 69.000], ["M9", 127.360, 75.000], ["M9", 127.360, 81.000], ["M9", 119.360, 69.000], ["M9", 119.360, 75.000], ["M9", 119.360, 81.000], ["M9", 127.360, 119.000], ["M9", 127.360, 125.000], ["M9", 127.360, 131.000], ["M9", 119.360, 119.000], ["M9", 119.360, 125.000], ["M9", 119.360, 131.000], ["M9", 127.360, 169.000], ["M9", 127.360, 175.000], ["M9", 127.360, 181.000], ["M9", 119.360, 169.000], ["M9", 119.360, 175.000], ["M9", 119.360, 181.000], ["M9", 127.360, 219.000], ["M9", 127.360, 225.000], ["M9", 127.360, 231.000], ["M9", 119.360, 219.000], ["M9", 119.360, 225.000], ["M9", 119.360, 231.000], ["M9", 127.360, 269.000], ["M9", 127.360, 275.000], ["M9", 127.360, 281.000], ["M9", 119.360, 269.000], ["M9", 119.360, 275.000], ["M9", 119.360, 281.000], ["M9", 127.360, 319.000], ["M9", 127.360, 325.000], ["M9", 127.360, 331.000], ["M9", 119.360, 319.000], ["M9", 119.360, 325.000], ["M9", 119.360, 331.000], ["M9", 127.360, 369.000], ["M9", 127.360, 375.000], ["M9", 127.360, 381.000], ["M9", 119.360, 369.000], ["M9", 119.360, 375.000], ["M9", 119.360, 381.000], ["M9", 127.360, 419.000], ["M9", 127.360, 425.000], ["M9", 127.360, 431.000], ["M9", 119.360, 419.000], ["M9", 119.360, 425.000], ["M9", 119.360, 431.000], ["M9", 175.360, 19.000], ["M9", 175.360, 25.000], ["M9", 175.360, 31.000], ["M9", 175.360, 69.000], ["M9", 175.360, 75.000], ["M9", 175.360, 81.000], ["M9", 175.360, 119.000], ["M9", 175.360, 125.000], ["M9", 175.360, 131.000], ["M9", 175.360, 169.000], ["M9", 175.360, 175.000], ["M9", 175.360, 181.000], ["M9", 175.360, 219.000], ["M9", 175.360, 225.000], ["M9", 175.360, 231.000], ["M9", 175.360, 269.000], ["M9", 175.360, 275.000], ["M9", 175.360, 281.000], ["M9", 175.360, 319.000], ["M9", 175.360, 325.000], ["M9", 175.360, 331.000], ["M9", 175.360, 369.000], ["M9", 175.360, 375.000], ["M9", 175.360, 381.000], ["M9", 175.360, 419.000], ["M9", 175.360, 425.000], ["M9", 175.360, 431.000], ["M9", 231.360, 19.000], ["M9", 231.360, 25.000], ["M9", 231.360, 31.000], ["M9", 223.360, 19.000], ["M9", 223.360, 25.000], ["M9", 223.360, 31.000], ["M9", 231.360, 69.000], ["M9", 231.360, 75.000], ["M9", 231.360, 81.000], ["M9", 223.360, 69.000], ["M9", 223.360, 75.000], ["M9", 223.360, 81.000], ["M9", 231.360, 119.000], ["M9", 231.360, 125.000], ["M9", 231.360, 131.000], ["M9", 223.360, 119.000], ["M9", 223.360, 125.000], ["M9", 223.360, 131.000], ["M9", 231.360, 169.000], ["M9", 231.360, 175.000], ["M9", 231.360, 181.000], ["M9", 223.360, 169.000], ["M9", 223.360, 175.000], ["M9", 223.360, 181.000], ["M9", 231.360, 219.000], ["M9", 231.360, 225.000], ["M9", 231.360, 231.000], ["M9", 223.360, 219.000], ["M9", 223.360, 225.000], ["M9", 223.360, 231.000], ["M9", 231.360, 269.000], ["M9", 231.360, 275.000], ["M9", 231.360, 281.000], ["M9", 223.360, 269.000], ["M9", 223.360, 275.000], ["M9", 223.360, 281.000], ["M9", 231.360, 319.000], ["M9", 231.360, 325.000], ["M9", 231.360, 331.000], ["M9", 223.360, 319.000], ["M9", 223.360, 325.000], ["M9", 223.360, 331.000], ["M9", 231.360, 369.000], ["M9", 231.360, 375.000], ["M9", 231.360, 381.000], ["M9", 223.360, 369.000], ["M9", 223.360, 375.000], ["M9", 223.360, 381.000], ["M9", 231.360, 419.000], ["M9", 231.360, 425.000], ["M9", 231.360, 431.000], ["M9", 223.360, 419.000], ["M9", 223.360, 425.000], ["M9", 223.360, 431.000], ["M9", 279.360, 19.000], ["M9", 279.360, 25.000], ["M9", 279.360, 31.000], ["M9", 271.360, 19.000], ["M9", 271.360, 25.000], ["M9", 271.360, 31.000], ["M9", 279.360, 69.000], ["M9", 279.360, 75.000], ["M9", 279.360, 81.000], ["M9", 271.360, 69.000], ["M9", 271.360, 75.000], ["M9", 271.360, 81.000], ["M9", 279.360, 119.000], ["M9", 279.360, 125.000], ["M9", 279.360, 131.000], ["M9", 271.360, 119.000], ["M9", 271.360, 125.000], ["M9", 271.360, 131.000], ["M9", 279.360, 169.000], ["M9", 279.360, 175.000], ["M9", 279.360, 181.000], ["M9", 271.360, 169.000], ["M9", 271.360, 175.000], ["M9", 271.360, 181.000], ["M9", 279.360, 219.000], ["M9", 279.360, 225.000], ["M9", 279.360, 231.000], ["M9", 271.360, 219.000], ["M9", 271.360, 225.000], ["M9", 271.360, 231.000], ["M9", 279.360, 269.000], ["M9", 279.360, 275.000], ["M9", 279.360, 281.000], ["M9", 271.360, 269.000], ["M9", 271.360, 275.000], ["M9", 271.360, 281.000], ["M9", 279.360, 319.000], ["M9", 279.360, 325.000], ["M9", 279.360, 331.000], ["M9", 271.360, 319.000], ["M9", 271.360, 325.000], ["M9", 271.360, 331.000], ["M9", 279.360, 369.000], ["M9", 279.360, 375.000], ["M9", 279.360, 381.000], ["M9", 271.360, 369.000], ["M9", 271.360, 375.000], ["M9", 271.360, 381.000], ["M9", 279.360, 419.000], ["M9", 279.360, 425.000], ["M9", 279.360, 431.000], ["M9", 271.360, 419.000], ["M9", 271.360, 425.000], ["M9", 271.360, 431.000], ["M9", 327.360, 19.000], ["M9", 327.360, 25.000], ["M9", 327.360, 31.000], ["M9", 319.360, 19.000], ["M9", 319.360, 25.000], ["M9", 319.360, 31.000], ["M9", 327.360, 69.000], ["M9", 327.360, 75.000], ["M9", 327.360, 81.000], ["M9", 319.360, 69.000], ["M9", 319.360, 75.000], ["M9", 319.360, 81.000], ["M9", 327.360, 119.000], ["M9", 327.360, 125.000], ["M9", 327.360, 131.000], ["M9", 319.360, 119.000], ["M9", 319.360, 125.000], ["M9", 319.360, 131.000], ["M9", 327.360, 169.000], ["M9", 327.360, 175.000], ["M9", 327.360, 181.000], ["M9", 319.360, 169.000], ["M9", 319.360, 175.000], ["M9", 319.360, 181.000], ["M9", 327.360, 219.000], ["M9", 327.360, 225.000], ["M9", 327.360, 231.000], ["M9", 319.360, 219.000], ["M9", 319.360, 225.000], ["M9", 319.360, 231.000], ["M9", 327.360, 269.000], ["M9", 327.360, 275.000], ["M9", 327.360, 281.000], ["M9", 319.360, 269.000], ["M9", 319.360, 275.000], ["M9", 319.360, 281.000], ["M9", 327.360, 319.000], ["M9", 327.360, 325.000], ["M9", 327.360, 331.000], ["M9", 319.360, 319.000], ["M9", 319.360, 325.000], ["M9", 319.360, 331.000], ["M9", 327.360, 369.000], ["M9", 327.360, 375.000], ["M9", 327.360, 381.000], ["M9", 319.360, 369.000], ["M9", 319.360, 375.000], ["M9", 319.360, 381.000], ["M9", 327.360, 419.000], ["M9", 327.360, 425.000], ["M9", 327.360, 431.000], ["M9", 319.360, 419.000], ["M9", 319.360, 425.000], ["M9", 319.360, 431.000], ["M9", 375.360, 19.000], ["M9", 375.360, 25.000], ["M9", 375.360, 31.000], ["M9", 375.360, 69.000], ["M9", 375.360, 75.000], ["M9", 375.360, 81.000], ["M9", 375.360, 119.000], ["M9", 375.360, 125.000], ["M9", 375.360, 131.000], ["M9", 375.360, 169.000], ["M9", 375.360, 175.000], ["M9", 375.360, 181.000], ["M9", 375.360, 219.000], ["M9", 375.360, 225.000], ["M9", 375.360, 231.000], ["M9", 375.360, 269.000], ["M9", 375.360, 275.000], ["M9", 375.360, 281.000], ["M9", 375.360, 319.000], ["M9", 375.360, 325.000], ["M9", 375.360, 331.000], ["M9", 375.360, 369.000], ["M9", 375.360, 375.000], ["M9", 375.360, 381.000], ["M9", 375.360, 419.000], ["M9", 375.360, 425.000], ["M9", 375.360, 431.000], ["M9", 431.360, 19.000], ["M9", 431.360, 25.000], ["M9", 431.360, 31.000], ["M9", 423.360, 19.000], ["M9", 423.360, 25.000], ["M9", 423.360, 31.000], ["M9", 431.360, 69.000], ["M9", 431.360, 75.000], ["M9", 431.360, 81.000], ["M9", 423.360, 69.000], ["M9", 423.360, 75.000], ["M9", 423.360, 81.000], ["M9", 431.360, 119.000], ["M9", 431.360, 125.000], ["M9", 431.360, 131.000], ["M9", 423.360, 119.000], ["M9", 423.360, 125.000], ["M9", 423.360, 131.000], ["M9", 431.360, 169.000], ["M9", 431.360, 175.000], ["M9", 431.360, 181.000], ["M9", 423.360, 169.000], ["M9", 423.360, 175.000], ["M9", 423.360, 181.000], ["M9", 431.360, 219.000], ["M9", 431.360, 225.000], ["M9", 431.360, 231.000], ["M9", 423.360, 219.000], ["M9", 423.360, 225.000], ["M9", 423.360, 231.000], ["M9", 431.360, 269.000], ["M9", 431.360, 275.000], ["M9", 431.360, 281.000], ["M9", 423.360, 269.000], ["M9", 423.360, 275.000], ["M9", 423.360, 281.000], ["M9", 431.360, 319.000], ["M9", 431.360, 325.000], ["M9", 431.360, 331.000], ["M9", 423.360, 319.000], ["M9", 423.360, 325.000], ["M9", 423.360, 331.000], ["M9", 431.360, 369.000], ["M9", 431.360, 375.000], ["M9", 431.360, 381.000], ["M9", 423.360, 369.000], ["M9", 423.360, 375.000], ["M9", 423.360, 381.000], ["M9", 431.360, 419.000], ["M9", 431.360, 425.000], ["M9", 431.360, 431.000], ["M9", 423.360, 419.000], ["M9", 423.360, 425.000], ["M9", 423.360, 431.000], ["M9", 479.360, 19.000], ["M9", 479.360, 25.000], ["M9", 479.360, 31.000], ["M9", 471.360, 19.000], ["M9", 471.360, 25.000], ["M9", 471.360, 31.000], ["M9", 479.360, 69.000], ["M9", 479.360, 75.000], ["M9", 479.360, 81.000], ["M9", 471.360, 69.000], ["M9", 471.360, 75.000], ["M9", 471.360, 81.000], ["M9", 479.360, 119.000], ["M9", 479.360, 125.000], ["M9", 479.360, 131.000], ["M9", 471.360, 119.000], ["M9", 471.360, 125.000], ["M9", 471.360, 131.000], ["M9", 479.360, 169.000], ["M9", 479.360, 175.000], ["M9", 479.360, 181.000], ["M9", 471.360, 169.000], ["M9", 471.360, 175.000], ["M9", 471.360, 181.000], ["M9", 479.360, 219.000], ["M9", 479.360, 225.000], ["M9", 479.360, 231.000], ["M9", 471.360, 219.000], ["M9", 471.360, 225.000], ["M9", 471.360, 231.000], ["M9", 479.360, 269.000], ["M9", 479.360, 275.000], ["M9", 479.360, 281.000], ["M9", 471.360, 269.000], ["M9", 471.360, 275.000], ["M9", 471.360, 281.000], ["M9", 479.360, 319.000], ["M9", 479.360, 325.000], ["M9", 479.360, 331.000], ["M9", 471.360, 319.000], ["M9", 471.360, 325.000], ["M9", 471.360, 331.000], ["M9", 479.360, 369.000], ["M9", 479.360, 375.000], ["M9", 479.360, 381.000], ["M9", 471.360, 369.000], ["M9", 471.360, 375.000], ["M9", 471.360, 381.000], ["M9", 479.360, 419.000], ["M9", 479.360, 425.000], ["M9", 479.360, 431.000], ["M9", 471.360, 419.000], ["M9", 471.360, 425.000], ["M9", 471.360, 431.000]]
 sources.VSS = [["M9", 51.360, 44.000], ["M9", 51.360, 50.000], ["M9", 51.360, 56.000], ["M9", 43.360, 44.000], ["M9", 43.360, 50.000], ["M9", 43.360, 56.000], ["M9", 51.360, 94.000], ["M9", 51.360, 100.000], ["M9", 51.360, 106.000], ["M9", 43.360, 94.000], ["M9", 43.360, 100.000], ["M9", 43.360, 106.000], ["M9", 51.360, 144.000], ["M9", 51.360, 150.000], ["M9", 51.360, 156.000], ["M9", 43.360, 144.000], ["M9", 43.360, 150.000], ["M9", 43.360, 156.000], ["M9", 51.360, 194.000], ["M9", 51.360, 200.000], ["M9", 51.360, 206.000], ["M9", 43.360, 194.000], ["M9", 43.360, 200.000], ["M9", 43.360, 206.000], ["M9", 51.360, 244.000], ["M9", 51.360, 250.000], ["M9", 51.360, 256.000], ["M9", 43.360, 244.000], ["M9", 43.360, 250.000], ["M9", 43.360, 256.000], ["M9", 51.360, 294.000], ["M9", 51.360, 300.000], ["M9", 51.360, 306.000], ["M9", 43.360, 294.000], ["M9", 43.360, 300.000], ["M9", 43.360, 306.000], ["M9", 51.360, 344.000], ["M9", 51.360, 350.000], ["M9", 51.360, 356.000], ["M9", 43.360, 344.000], ["M9", 43.360, 350.000], ["M9", 43.360, 356.000], ["M9", 51.360, 394.000], ["M9", 51.360, 400.000], ["M9", 51.360, 406.000], ["M9", 43.360, 394.000], ["M9", 43.360, 400.000], ["M9", 43.360, 406.000], ["M9", 99.360, 44.000], ["M9", 99.360, 50.000], ["M9", 99.360, 56.000], ["M9", 99.360, 94.000], ["M9", 99.360, 100.000], ["M9", 99.360, 106.000], ["M9", 99.360, 144.000], ["M9", 99.360, 150.000], ["M9", 99.360, 156.000], ["M9", 99.360, 194.000], ["M9", 99.360, 200.000], ["M9", 99.360, 206.000], ["M9", 99.360, 244.000], ["M9", 99.360, 250.000], ["M9", 99.360, 256.000], ["M9", 99.360, 294.000], ["M9", 99.360, 300.000], ["M9", 99.360, 306.000], ["M9", 99.360, 344.000], ["M9", 99.360, 350.000], ["M9", 99.360, 356.000], ["M9", 99.360, 394.000], ["M9", 99.360, 400.000], ["M9", 99.360, 406.000], ["M9", 155.360, 44.000], ["M9", 155.360, 50.000], ["M9", 155.360, 56.000], ["M9", 147.360, 44.000], ["M9", 147.360, 50.000], ["M9", 147.360, 56.000], ["M9", 155.360, 94.000], ["M9", 155.360, 100.000], ["M9", 155.360, 106.000], ["M9", 147.360, 94.000], ["M9", 147.360, 100.000], ["M9", 147.360, 106.000], ["M9", 155.360, 144.000], ["M9", 155.360, 150.000], ["M9", 155.360, 156.000], ["M9", 147.360, 144.000], ["M9", 147.360, 150.000], ["M9", 147.360, 156.000], ["M9", 155.360, 194.000], ["M9", 155.360, 200.000], ["M9", 155.360, 206.000], ["M9", 147.360, 194.000], ["M9", 147.360, 200.000], ["M9", 147.360, 206.000], ["M9", 155.360, 244.000], ["M9", 155.360, 250.000], ["M9", 155.360, 256.000], ["M9", 147.360, 244.000], ["M9", 147.360, 250.000], ["M9", 147.360, 256.000], ["M9", 155.360, 294.000], ["M9", 155.360, 300.000], ["M9", 155.360, 306.000], ["M9", 147.360, 294.000], ["M9", 147.360, 300.000], ["M9", 147.360, 306.000], ["M9", 155.360, 344.000], ["M9", 155.360, 350.000], ["M9", 155.360, 356.000], ["M9", 147.360, 344.000], ["M9", 147.360, 350.000], ["M9", 147.360, 356.000], ["M9", 155.360, 394.000], ["M9", 155.360, 400.000], ["M9", 155.360, 406.000], ["M9", 147.360, 394.000], ["M9", 147.360, 400.000], ["M9", 147.360, 406.000], ["M9", 203.360, 44.000], ["M9", 203.360, 50.000], ["M9", 203.360, 56.000], ["M9", 195.360, 44.000], ["M9", 195.360, 50.000], ["M9", 195.360, 56.000], ["M9", 203.360, 94.000], ["M9", 203.360, 100.000], ["M9", 203.360, 106.000], ["M9", 195.360, 94.000], ["M9", 195.360, 100.000], ["M9", 195.360, 106.000], ["M9", 203.360, 144.000], ["M9", 203.360, 150.000], ["M9", 203.360, 156.000], ["M9", 195.360, 144.000], ["M9", 195.360, 150.000], ["M9", 195.360, 156.000], ["M9", 203.360, 194.000], ["M9", 203.360, 200.000], ["M9", 203.360, 206.000], ["M9", 195.360, 194.000], ["M9", 195.360, 200.000], ["M9", 195.360, 206.000], ["M9", 203.360, 244.000], ["M9", 203.360, 250.000], ["M9", 203.360, 256.000], ["M9", 195.360, 244.000], ["M9", 195.360, 250.000], ["M9", 195.360, 256.000], ["M9", 203.360, 294.000], ["M9", 203.360, 300.000], ["M9", 203.360, 306.000], ["M9", 195.360, 294.000], ["M9", 195.360, 300.000], ["M9", 195.360, 306.000], ["M9", 203.360, 344.000], ["M9", 203.360, 350.000], ["M9", 203.360, 356.000], ["M9", 195.360, 344.000], ["M9", 195.360, 350.000], ["M9", 195.360, 356.000], ["M9", 203.360, 394.000], ["M9", 203.360, 400.000], ["M9", 203.360, 406.000], ["M9", 195.360, 394.000], ["M9", 195.360, 400.000], ["M9", 195.360, 406.000], ["M9", 251.360, 44.000], ["M9", 251.360, 50.000], ["M9", 251.360, 56.000], ["M9", 243.360, 44.000], ["M9", 243.360, 50.000], ["M9", 243.360, 56.000], ["M9", 251.360, 94.000], ["M9", 251.360, 100.000], ["M9", 251.360, 106.000], ["M9", 243.360, 94.000], ["M9", 243.360, 100.000], ["M9", 243.360, 106.000], ["M9", 251.360, 144.000], ["M9", 251.360, 150.000], ["M9", 251.360, 156.000], ["M9", 243.360, 144.000], ["M9", 243.360, 150.000], ["M9", 243.360, 156.000], ["M9", 251.360, 194.000], ["M9", 251.360, 200.000], ["M9", 251.360, 206.000], ["M9", 243.360, 194.000], ["M9", 243.360, 200.000], ["M9", 243.360, 206.000], ["M9", 251.360, 244.000], ["M9", 251.360, 250.000], ["M9", 251.360, 256.000], ["M9", 243.360, 244.000], ["M9", 243.360, 250.000], ["M9", 243.360, 256.000], ["M9", 251.360, 294.000], ["M9", 251.360, 300.000], ["M9", 251.360, 306.000], ["M9", 243.360, 294.000], ["M9", 243.360, 300.000], ["M9", 243.360, 306.000], ["M9", 251.360, 344.000], ["M9", 251.360, 350.000], ["M9", 251.360, 356.000], ["M9", 243.360, 344.000], ["M9", 243.360, 350.000], ["M9", 243.360, 356.000], ["M9", 251.360, 394.000], ["M9", 251.360, 400.000], ["M9", 251.360, 406.000], ["M9", 243.360, 394.000], ["M9", 243.360, 400.000], ["M9", 243.360, 406.000], ["M9", 299.360, 44.000], ["M9", 299.360, 50.000], ["M9", 299.360, 56.000], ["M9", 299.360, 94.000], ["M9", 299.360, 100.000], ["M9", 299.360, 106.000], ["M9", 299.360, 144.000], ["M9", 299.360, 150.000], ["M9", 299.360, 156.000], ["M9", 299.360, 194.000], ["M9", 299.360, 200.000], ["M9", 299.360, 206.000], ["M9", 299.360, 244.000], ["M9", 299.360, 250.000], ["M9", 299.360, 256.000], ["M9", 299.360, 294.000], ["M9", 299.360, 300.000], ["M9", 299.360, 306.000], ["M9", 299.360, 344.000], ["M9", 299.360, 350.000], ["M9", 299.360, 356.000], ["M9", 299.360, 394.000], ["M9", 299.360, 400.000], ["M9", 299.360, 406.000], ["M9", 355.360, 44.000], ["M9", 355.360, 50.000], ["M9", 355.360, 56.000], ["M9", 347.360, 44.000], ["M9", 347.360, 50.000], ["M9", 347.360, 56.000], ["M9", 355.360, 94.000], ["M9", 355.360, 100.000], ["M9", 355.360, 106.000], ["M9", 347.360, 94.000], ["M9", 347.360, 100.000], ["M9", 347.360, 106.000], ["M9", 355.360, 144.000], ["M9", 355.360, 150.000], ["M9", 355.360, 156.000], ["M9", 347.360, 144.000], ["M9", 347.360, 150.000], ["M9", 347.360, 156.000], ["M9", 355.360, 194.000], ["M9", 355.360, 200.000], ["M9", 355.360, 206.000], ["M9", 347.360, 194.000], ["M9", 347.360, 200.000], ["M9", 347.360, 206.000], ["M9", 355.360, 244.000], ["M9", 355.360, 250.000], ["M9", 355.360, 256.000], ["M9", 347.360, 244.000], ["M9", 347.360, 250.000], ["M9", 347.360, 256.000], ["M9", 355.360, 294.000], ["M9", 355.360, 300.000], ["M9", 355.360, 306.000], ["M9", 347.360, 294.000], ["M9", 347.360, 300.000], ["M9", 347.360, 306.000], ["M9", 355.360, 344.000], ["M9", 355.360, 350.000], ["M9", 355.360, 356.000], ["M9", 347.360, 344.000], ["M9", 347.360, 350.000], ["M9", 347.360, 356.000], ["M9", 355.360, 394.000], ["M9", 355.360, 400.000], ["M9", 355.360, 406.000], ["M9", 347.360, 394.000], ["M9", 347.360, 400.000], ["M9", 347.360, 406.000], ["M9", 403.360, 44.000], ["M9", 403.360, 50.000], ["M9", 403.360, 56.000], ["M9", 395.360, 44.000], ["M9", 395.360, 50.000], ["M9", 395.360, 56.000], ["M9", 403.360, 94.000], ["M9", 403.360, 100.000], ["M9", 403.360, 106.000], ["M9", 395.360, 94.000], ["M9", 395.360, 100.000], ["M9", 395.360, 106.000], ["M9", 403.360, 144.000], ["M9", 403.360, 150.000], ["M9", 403.360, 156.000], ["M9", 395.360, 144.000], ["M9", 395.360, 150.000], ["M9", 395.360, 156.000], ["M9", 403.360, 194.000], ["M9", 403.360, 200.000], ["M9", 403.360, 206.000], ["M9", 395.360, 194.000], ["M9", 395.360, 200.000], ["M9", 395.360, 206.000], ["M9", 403.360, 244.000], ["M9", 403.360, 250.000], ["M9", 403.360, 256.000], ["M9", 395.360, 244.000], ["M9", 395.360, 250.000], ["M9", 395.360, 256.000], ["M9", 403.360, 294.000], ["M9", 403.360, 300.000], ["M9", 403.360, 306.000], ["M9", 395.360, 294.000], ["M9", 395.360, 300.000], ["M9", 395.360, 306.000], ["M9", 403.360, 344.000], ["M9", 403.360, 350.000], ["M9", 403.360, 356.000], ["M9", 395.360, 344.000], ["M9", 395.360, 350.000], ["M9", 395.360, 356.000], ["M9", 403.360, 394.000], ["M9", 403.360, 400.000], ["M9", 403.360, 406.000], ["M9", 395.360, 394.000], ["M9", 395.360, 400.000], ["M9", 395.360, 406.000], ["M9", 451.360, 44.000], ["M9", 451.360, 50.000], ["M9", 451.360, 56.000], ["M9", 443.360, 44.000], ["M9", 443.360, 50.000], ["M9", 443.360, 56.000], ["M9", 451.360, 94.000], ["M9", 451.360, 100.000], ["M9", 451.360, 106.000], ["M9", 443.360, 94.000], ["M9", 443.360, 100.000], ["M9", 443.360, 106.000], ["M9", 451.360, 144.000], ["M9", 451.360, 150.000], ["M9", 451.360, 156.000], ["M9", 443.360, 144.000], ["M9", 443.360, 150.000], ["M9", 443.360, 156.000], ["M9", 451.360, 194.000], ["M9", 451.360, 200.000], ["M9", 451.360, 206.000], ["M9", 443.360, 194.000], ["M9", 443.360, 200.000], ["M9", 443.360, 206.000], ["M9", 451.360, 244.000], ["M9", 451.360, 250.000], ["M9", 451.360, 256.000], ["M9", 443.360, 244.000], ["M9", 443.360, 250.000], ["M9", 443.360, 256.000], ["M9", 451.360, 294.000], ["M9", 451.360, 300.000], ["M9", 451.360, 306.000], ["M9", 443.360, 294.000], ["M9", 443.360, 300.000], ["M9", 443.360, 306.000], ["M9", 451.360, 344.000], ["M9", 451.360, 350.000], ["M9", 451.360, 356.000], ["M9", 443.360, 344.000], ["M9", 443.360, 350.000], ["M9", 443.360, 356.000], ["M9", 451.360, 394.000], ["M9", 451.360, 400.000], ["M9", 451.360, 406.000], ["M9", 443.360, 394.000], ["M9", 443.360, 400.000], ["M9", 443.360, 406.000], ["M9", 499.360, 44.000], ["M9", 499.360, 50.000], ["M9", 499.360, 56.000], ["M9", 499.360, 94.000], ["M9", 499.360, 100.000], ["M9", 499.360, 106.000], ["M9", 499.360, 144.000], ["M9", 499.360, 150.000], ["M9", 499.360, 156.000], ["M9", 499.360, 194.000], ["M9", 499.360, 200.000], ["M9", 499.360, 206.000], ["M9", 499.360, 244.000], ["M9", 499.360, 250.000], ["M9", 499.360, 256.000], ["M9", 499.360, 294.000], ["M9", 499.360, 300.000], ["M9", 499.360, 306.000], ["M9", 499.360, 344.000], ["M9", 499.360, 350.000], ["M9", 499.360, 356.000], ["M9", 499.360, 394.000], ["M9", 499.360, 400.000], ["M9", 499.360, 406.000]]
