@@ -1,7 +1,7 @@
 # Fill, final database and netlist of the routed top, and its extracted parasitics
 
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(BUILD_DIR)/11_eco.odb
+read_db $::env(BUILD_DIR)/10_detail_route.odb
 
 # fill
 # Plain fillers of every Vt close the row gaps. Decap cells are left out, since their metal could
