@@ -107,7 +107,7 @@ Findings
      - Budget of 304 cycles with a radix-16 divider for t, 12 cycles of setup
        and 12 of tile tail.
      - ``+test=latency`` passes with a worst latency of 302 cycles in an idle
-       block, against the goal of 310.
+       block, against the goal of 310 (bench at 28afde7).
    * - DR-8
      - high
      - With bumps as single points 50 um apart, the kit's figures scale to a
