@@ -1,6 +1,8 @@
 # Baringo top level
 include = "signoff/baringo.limits.toml"
 design = "design.json"
+# Twelve tiles and a 100,000-cell top: every tool of the sign-off gets three times its time.
+patience = 3
 
 [files]
 synth = "build/baringo/synth.v"
