@@ -29,6 +29,27 @@ lef = "build/tile/final/baringo_tile.lef"
 gds = "build/tile/baringo_tile.gds"
 lib = { slow = "build/tile/final/baringo_tile_slow.lib", typical = "build/tile/final/baringo_tile_typical.lib", fast = "build/tile/final/baringo_tile_fast.lib" }
 
+# structure
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the AHB-Lite slave has zero wait states and never signals an error, so HREADYOUT is always 1 and HRESP always OKAY (the interface specification, Configuration registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[8]", "haddr[9]", "haddr[10]", "haddr[11]", "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]"]
+reason = "the register map decodes HADDR bits 7:0 and repeats every 256 bytes (the interface specification, Configuration registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a transfer is taken on HTRANS bit 1 (NONSEQ or SEQ); bit 0 only tells SEQ from NONSEQ and BUSY from IDLE, which a zero-wait slave of single registers treats alike"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[1]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no register has a writable bit there: CTRL takes bit 0 and bits 27:16, and STATUS, PAIRS and FILLS are read only (the interface specification, Configuration registers)"
+
 # clock domain crossings
 [[crossing]]
 scheme = "reset"

@@ -3,6 +3,38 @@
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(BUILD_DIR)/10_detail_route.odb
 
+# dangling constants
+# Synthesis drives the top's own scan outputs low through a tie cell and a buffer each, and the
+# stitching stage takes the ports from those buffers. The buffers then drive nets of no load that
+# still carry the ports' names, which sign-off reads as a second driver of each port. Such chains,
+# buffers and ties whose outputs reach nothing, go with their nets and wires.
+set block [ord::get_db_block]
+proc has_load {net} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return 1 }
+    }
+    return 0
+}
+set removed 0
+foreach start [lmap net [$block getNets] { $net getName }] {
+    set chain [list $start]
+    while {[llength $chain]} {
+        set chain [lassign $chain name]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [has_load $net]} continue
+        set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+        if {[llength $drivers] != 1 || ![regexp {^(BUF|TIE)} [[[lindex $drivers 0] getMaster] getName]]} continue
+        set inst [lindex $drivers 0]
+        set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [[$iterm getNet] getName] : [continue]} }]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        lappend chain {*}$inputs
+    }
+}
+puts "finish: $removed buffers and ties without loads removed"
+
 # fill
 # Plain fillers of every Vt close the row gaps. Decap cells are left out, since their metal could
 # break spacing to the wires already routed.
