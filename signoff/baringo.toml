@@ -83,6 +83,13 @@ scheme = "qualified"
 from = ["u_status.status_word*"]
 reason = "the status word is held from before its toggle steps until the acknowledge returns, and hclk takes it on the synchronized toggle's edge"
 
+[[crossing]]
+scheme = "static"
+from = ["u_tile_*.scan_out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "each tile gates its chain outputs with scan_en inside, so in functional mode they are held low and the top's tile chain ports never change; the chains carry data in shift mode only"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
