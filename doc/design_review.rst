@@ -61,10 +61,13 @@ Findings
        a thin logic band, result links of at most 70 wires, the top's
        utilization taken over its own placement area, and the outline packed
        from the trial synthesis.
-     - The floorplan check on the placed top passes the outline (528.768 x
-       439.020 um, 1.204:1), channels of up to 9.72 um and five mirrored SRAM
-       pairs facing an 8.1 um pin channel. It misses the top's utilization,
-       52.7% of its own placement area against 62%, which stays an open item.
+     - The floorplan check on the routed top (the flow at 671d96b) passes the
+       outline (519.696 x 436.590 um, 1.190:1), channels of up to 9.72 um and
+       five mirrored SRAM pairs facing a 9.72 um pin channel, and the top
+       routes with no violation. The band had to grow to 24.84 um before its
+       wires routed (runs/baringo-route.rst). It misses the top's utilization,
+       46.1% of its own placement area at placement against 62%, which stays an
+       open item.
    * - DR-4
      - high
      - A pair accepted in the middle of a fill could read old and new words.
@@ -146,8 +149,10 @@ Findings
        and fill data from one registered source.
      - The top's clock tree stage (runs/baringo-first-route.rst): SRAM input
        hold at FF is +24.5 ps with no lead and +40.1 ps with 16 ps of lead,
-       before repair, so the branch is aimed 20 ps ahead. The top is not routed
-       yet, so there is no hold figure at FF on extracted parasitics.
+       before repair, so the branch is aimed 20 ps ahead. On the routed top's
+       extraction (the flow at 671d96b) the worst SRAM input hold at FF is
+       +22.7 ps (fill data into SRAM 0), with the SRAM clock pins 3.6 ps ahead
+       of the top's mean register.
    * - DR-12
      - medium
      - A ready output from a synchronously reset register accepted a transfer
@@ -229,10 +234,11 @@ Lesser points
      - low
      - The pin channel must take every signal pin of the ten macros.
      - The macro has 521 signal pins, and the pin channel is sized for them.
-     - The floorplan check on the placed top passes. Five mirrored SRAM pairs
-       face pin channels of 8.1 um, inside the 7 to 9 um it allows, with the
-       halos clear. Whether all 521 signal pins of each macro route through the
-       channel shows only once the top is routed, which it is not yet.
+     - An 8.1 um pin channel did not route: with the dispatcher's word select
+       beside it, 2,356 nets had to cross 1,904 tracks beside SRAMs 2 and 3.
+       The word is now joined by an OR down the column and the channel is
+       9.72 um, and the routed top (the flow at 671d96b) has every SRAM pin
+       routed with no violation (runs/baringo-route.rst).
    * - L-8
      - low
      - A compiler that contracts a product and a subtraction into a fused

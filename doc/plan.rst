@@ -792,6 +792,11 @@ the tile's size comes from the specified function and nothing in it can be
 cut. The locked cell limits (44,000 a tile and 60,000 at the top, each
 allowed 1.5 times in synthesis) admit both levels as synthesized.
 
+The top of the current build (the flow at 671d96b, with the word OR in the
+SRAM column and the wider band) synthesizes to 56,874 cells and places
+77,330, so the total counted the same way is 12 x 53,845 + 77,330 = 723,470
+cells.
+
 Outline packing
 ---------------
 
@@ -1061,6 +1066,13 @@ fill data already delay them, while setup of the fill data into SRAMs 8 and
 9 at the far end of the column binds at SS. The branch is therefore aimed
 20 ps ahead at FF, and a larger lead would cost those setup paths as much
 again. These figures rest on the SRAM's typical-only view and are estimates.
+
+On the routed top's extraction (the flow at 671d96b) the top's registers see
+the clock between 595.9 and 671.0 ps at SS (75.0 ps apart), the tile
+registers 41.6 ps before the top's mean (the tile pins plus the insertion of
+the tile's view), and the SRAM clock pins 2.2 ps ahead of it; the worst SRAM
+input hold at FF is +22.7 ps. The spread at the top's registers is what
+leaves hold 27.8 ps short at FF between the setup unit and the dispatcher.
 
 Power
 =====

@@ -127,8 +127,46 @@ reached, without fill.
      - n/a
      - n/a
      - 13,157
+   * - c3b597e
+     - top
+     - global route, stopped
+     - -63.9
+     - -70.9
+     - +4.5
+     - 74
+     - n/a
+     - 
+   * - de2b088
+     - top
+     - detailed route, stopped
+     - -274.3
+     - -184,216
+     - -63.8
+     - 2
+     - 14
+     - 
+   * - caf7a61
+     - top
+     - global route, stopped
+     - 
+     - 
+     - 
+     - 80 edges
+     - n/a
+     - 
+   * - 671d96b
+     - top
+     - routed, GDS
+     - -89.4
+     - -4,164
+     - -27.8
+     - 0
+     - 0
+     - 13,133
 
-The two top rows at a9f7505 come from runs/baringo-first-route.rst: the first is the placement as
+The c3b597e to 671d96b rows come from runs/baringo-route.rst: setup and hold after the clock tree
+stage for c3b597e, on the global routes for de2b088, and on the extraction of the routed top for
+671d96b, whose timing ECO came out of the flow. The two top rows at a9f7505 come from runs/baringo-first-route.rst: the first is the placement as
 committed, whose setup and hold are after the clock tree stage and before global routing stopped on
 overflow; the second is a trial placement with the SRAM pin channel widened to 16.2 um, whose figures
 are at global route, and whose detailed route stopped at its time limit with 388 violations. The

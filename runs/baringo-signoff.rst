@@ -1,0 +1,74 @@
+Top sign-off
+============
+
+The whole sign-off command ran on the routed top of the build of 671d96b's flow (the clean detailed
+route, before the finishing stage removed the unloaded constant buffers), with six jobs, patience 3
+and ``--record``, from 19:33. The session's time ran out before the command finished: after 93
+minutes it had judged every check below but routing, drc, levels, goals, faults and record, and its
+layout check had run the deck on 154 of the 458 windows of the die that it samples, with no result
+yet. So the top has no verdict from a whole run.
+
+Checks judged, in the order they finished (lines as the command printed them, cut to their figures)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 95 s
+    FAIL  structure    3 of 6 items passed, 103 s
+    PASS  design       14 of 14 items passed, 112 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        16 of 16 items passed, 286 s
+    PASS  equiv        6 of 6 items passed, 351 s
+    PASS  coverage     3 of 3 items passed, 392 s
+    FAIL  crossings    7 of 8 items passed, 413 s
+    PASS  grid         7 of 7 items passed, 865 s
+    PASS  gatesim      24 of 24 items passed, 988 s
+    PASS  mutants      2 of 2 items passed, 1784 s
+    PASS  placement    4 of 4 items passed, 1994 s
+    PASS  macros       11 of 11 items passed, 2095 s
+    FAIL  rtl          5 of 6 items passed, 2158 s
+    PASS  lvs          7 of 7 items passed, 2550 s
+    FAIL  electrical   7 of 13 items passed, 2706 s
+    PASS  parasitics   3 of 3 items passed, 2709 s
+    FAIL  slack        35 of 45 items passed, 2713 s
+    PASS  corners      11 of 11 items passed, 2713 s
+    PASS  power        4 of 4 items passed, 2874 s
+    PASS  exceptions   3 of 3 items passed, 4972 s
+    PASS  clocks       16 of 16 items passed, 4973 s
+    FAIL  constrained  17 of 19 items passed, 4973 s
+    PASS  sdc          21 of 21 items passed, 4974 s
+    FAIL  ir           1 of 2 items passed, 5558 s
+
+The failures, with the lines that gave them::
+
+    fail constant_output: 2 constant outputs not listed under [[allow]]: hreadyout, hresp
+    fail unread_input: 44 unread inputs not listed under [[allow]]: haddr[10], haddr[11], ...
+    fail drivers: 16 nets with drivers that can fight: scan_out[48], scan_out[49], ...
+    fail unlisted/func: 48 crossings with no [[crossing]] entry: u_tile_0.scan_out[3]
+         (asynchronous) to scan_out[3] (clk), ...
+    fail registers: 344 of 16366 registers' next states differ from the RTL:
+         u_setup.bank_phase[0][2], u_setup.bank_phase[0][4], ...
+    fail slew/func/SS: 51 pins over; worst u_column_3.column_bus_data[232]$_DFF_P_/D 0.5138 ns
+         (at most 0.32)
+    fail setup/func/SS: -0.079799 ns, u_dispatch.bus_data[171] to u_column_3.column_bus_data[171];
+         158 of 37826 endpoints miss
+    fail hold/func/FF: -0.022838 ns, u_setup.out_beat0[77] to u_dispatch.g_stage[0].beat1[71]/SI;
+         485 of 37821 endpoints miss
+    fail removal/shift/SS: -0.11421 ns, rst_n to u_reset_sync.u_second/SETN
+    fail hold/shift/SS: -0.031043 ns, rst_n to reset_pipe$_DFF_P_/D
+    fail endpoints/func: 48 endpoints are unconstrained: scan_out[0], scan_out[10], ...
+    fail drop/VSS: 1.7264 % (at most 1.6), 12.1 mV at sram_clock_buffer37011 (37.125, 334.26)
+
+What was done about each:
+
+- structure and crossings: the finishing stage now removes the unloaded constant buffers that
+  gave the 16 ports a second driver, and the configuration lists the AHB slave's constant outputs
+  and unread inputs and the tiles' chain outputs (static in functional mode), each with its reason
+  (e3131c0, 4877ae1). On CI's build of e3131c0 with the configuration of 4877ae1,
+  ``--only structure,crossings`` gives ``PASS structure 7 of 7`` and ``PASS crossings 9 of 9``.
+- rtl, slack, electrical, constrained and ir stand in signoff/pending with their figures and
+  causes. The rtl difference lies between the check's reading of the RTL and synthesis: the same
+  run proves the final netlist against synthesis (equiv) and passes the gate-level bench, and the
+  project's equivalence of the routed netlist with the RTL passes.
+- VDD's static drop passed; VSS's worst point is a buffer of the SRAM clock branch in the SRAM
+  column, where the grid has only the channel's M5 and M6 straps under M7 to M9.
