@@ -129,10 +129,39 @@ the end, and no session since has shown either error.
 Open
 ----
 
-- No run with the top's SPEF and clock tree. The joined nets, the top's annotation check and the
-  second reading of the SPEF after the SDC have run only up to the constraints, on the estimate.
-- The flow's netlist step renames 16 nets of the top (``scan_out[62]`` becomes
-  ``net_scan_out_62_``) that a SPEF written from the same database keeps. If the routed top's
-  ``final.v`` and ``final.spef`` differ so, the annotation check will fail on those nets.
-- Tile clock insertion, and the skew between the top's registers and the tiles', is unchecked until
-  the top has its tree.
+These were open when the placed top was timed, and the routed top's run below settles them: it
+reads the top's SPEF with its clock tree, its annotation check passes, and the tile registers' clock
+against the top's is part of every path.
+
+The routed top
+--------------
+
+``make flat-timing`` ran with its defaults on the routed top of the build of 671d96b's flow: the
+top's ``final.v`` and ``final.spef`` with its clock tree, and the routed tile's netlist and SPEF in
+every tile, four threads, 59 minutes for the four sessions on a machine shared with a sign-off run.
+Every tile pin's net was annotated in full, 4,116 boundary nets were joined across the tile pins
+with no top driver left annotated in part, and only the 3,924 unused tile outputs had no
+parasitics. The 16 renamed nets of the open point above did not stop the annotation check.
+
+=======  =========  ==========  ========  ========  ===============  ===============
+Mode     Corner     Setup       TNS       Hold      Setup, boundary  Hold, boundary
+=======  =========  ==========  ========  ========  ===============  ===============
+func     SS         -89.5       -5,623.5  -22.4     -50.8            +19.5
+func     FF         +163.9      0         -27.8     +278.9           -11.8
+shift    SS         +1,880.9    0         -121.5    +1,880.9         +19.5
+shift    FF         +2,719.8    0         -77.9     +2,719.8         -11.8
+=======  =========  ==========  ========  ========  ===============  ===============
+
+The top's own misses show here as in its own timing (the tile bus across the band at SS, the setup
+unit's registers into the dispatcher at FF, rst_n at the reset synchronizer in shift mode). Two
+misses are seen only flat, across the tile boundary:
+
+- setup -50.8 ps at SS from u_column_0.column_bus_tile[2] into tile 8's displacement-buffer clock
+  gate (u_tile_8/u_buffer.g_slot[3].u_gate.u_icg): the gate's clock comes early inside the tile, so
+  its enable has less than the 300 ps that the tile's bus budget leaves, and tile 8 is two rows up
+  its column;
+- hold -11.8 ps at FF from u_tile_2/u_sender.link_data_q[37] to u_column_2.link_data[37], where the
+  tile registers see their clock 27 ps before the top's mean at FF.
+
+Both are listed under flat-timing in signoff/pending. The sign-off command times the tiles by their
+views and sees neither.
