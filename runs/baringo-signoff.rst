@@ -3,10 +3,10 @@ Top sign-off
 
 The whole sign-off command ran on the routed top of the build of 671d96b's flow (the clean detailed
 route, before the finishing stage removed the unloaded constant buffers), with six jobs, patience 3
-and ``--record``, from 19:33. The session's time ran out before the command finished: after 93
-minutes it had judged every check below but routing, drc, levels, goals, faults and record, and its
-layout check had run the deck on 154 of the 458 windows of the die that it samples, with no result
-yet. So the top has no verdict from a whole run.
+and ``--record``, from 19:33. It was still running when the work landed, after about 125 minutes:
+it had judged every check below, and drc, levels, goals, faults and record were not done. Its layout
+check had run the deck on 255 of the 458 windows of the die that it samples, with no result yet. So
+the top has no verdict from a whole run, and runs/signoff.csv holds no figure of the top.
 
 Checks judged, in the order they finished (lines as the command printed them, cut to their figures)::
 
@@ -38,6 +38,7 @@ Checks judged, in the order they finished (lines as the command printed them, cu
     FAIL  constrained  17 of 19 items passed, 4973 s
     PASS  sdc          21 of 21 items passed, 4974 s
     FAIL  ir           1 of 2 items passed, 5558 s
+    PASS  routing      6 of 6 items passed, 6524 s
 
 The failures, with the lines that gave them::
 
