@@ -599,7 +599,7 @@ the total.
    * - Setup
      - 12
    * - Dispatch, tile bus and column registers to the first walk step
-     - 6
+     - 7
    * - Lattice walk
      - 256
    * - Tile pipeline after the last walk step, with the partial-best merge
@@ -609,10 +609,13 @@ the total.
    * - Merge, rounding and result register
      - 11
    * - Total, against the limit of 310
-     - 304
+     - 305
 
 The dispatch row covers the dispatcher's choice, beat 0 and beat 1 through
-the column register, and words 0 and 1 behind them. The merge row is nine
+the column register, and words 0 and 1 behind them. A word reaches the bus
+register four cycles after its SRAM read is launched: the macro, the read
+register beside it, and the word register at the SRAM column's foot, where the
+seven read registers' OR ends. The merge row is nine
 divider cycles for u and v (seven for t), one for rounding and one for the
 result register.
 

@@ -361,7 +361,9 @@ module baringo (
 
     // The word SRAMs are read one at a time and their read registers hold zero when not read, so the
     // word of the cycle is the OR of the seven. It is formed down the SRAM column, from SRAM 9 at its
-    // north end to SRAM 3, so that one word's wires leave the column in place of seven.
+    // north end to SRAM 3, so that one word's wires leave the column in place of seven, and registered
+    // at the column's foot: from SRAM 8's read register through the OR to the dispatcher's bus
+    // register the routed top missed setup by 85 ps at the slow corner.
     logic [252:0] word_chain [8];
 
     assign word_chain[7] = '0;
@@ -370,7 +372,9 @@ module baringo (
         assign word_chain[w] = word_chain[w + 1] | sram_rdata[w + 3][252:0];
     end
 
-    assign word_data = word_chain[0];
+    always_ff @(posedge clk) begin
+        word_data <= word_chain[0];
+    end
 
     baringo_dispatch u_dispatch (
         .clk                 (clk),

@@ -1,7 +1,7 @@
 // Dispatcher: keeps setup results in two staging entries, sends each pair to the next enabled tile
 // with a free next-pair register in rotation, and streams the pair's seven displacement words from
 // SRAMs 3 to 9 as the tile frees buffer space. The bus register takes one beat a cycle: beat 0, beat 1
-// in the next cycle, and each word three cycles after its SRAM read is launched. Words 0 and 1 are
+// in the next cycle, and each word four cycles after its SRAM read is launched. Words 0 and 1 are
 // launched together with the beats when the tile has no words outstanding, and every other word goes
 // through a round-robin pick over the tiles with a word due and a buffer credit, into a two-entry queue.
 // The word rotation and the per-tile streams take copies of the compute reset of their own, so that no
@@ -30,7 +30,8 @@ module baringo_dispatch (
     // tiles that may take new pairs
     input  logic [11:0]   tile_mask,
 
-    // reads of SRAMs 3 to 9, whose word arrives two cycles after its read, joined in the SRAM column
+    // reads of SRAMs 3 to 9, whose word arrives three cycles after its read: joined in the SRAM column and
+    // registered at its foot
     output logic          word_read_valid,
     output logic [2:0]    word_read_index,
     output logic [5:0]    word_read_slot,
@@ -163,6 +164,8 @@ module baringo_dispatch (
     logic [3:0]   launch_d1_tile;
     logic         launch_d2;
     logic [3:0]   launch_d2_tile;
+    logic         launch_d3;
+    logic [3:0]   launch_d3_tile;
     logic         beat1_phase;
     logic [3:0]   beat1_tile;
 
@@ -185,6 +188,7 @@ module baringo_dispatch (
     logic         order_full_bus;
     logic         launch_d1_bus;
     logic         launch_d2_bus;
+    logic         launch_d3_bus;
     logic         fast;
     logic         stream_launch;
     logic [5:0]   new_slot;
@@ -246,15 +250,16 @@ module baringo_dispatch (
     assign head_bypass = head_setup & setup_out_valid;
     assign pair_want = ~beat1_phase & (head_ready | head_bypass) & next_valid & ~order_full_held;
 
-    // beat 0 and beat 1 take the next two bus cycles, so no word may land in them
-    assign slots_free = ~launch_d1 & ~launch_d2;
+    // beat 0 and beat 1 take the next two bus cycles, so no word may land in them: a word launched two
+    // or three cycles ago would
+    assign slots_free = ~launch_d2 & ~launch_d3;
     assign dispatch = pair_want & slots_free;
 
     // The same decision is formed a second time from register copies for the 256-bit bus register,
     // so that no single decision net steers the bus data as well as the streams and the queue.
     assign bypass_bus = head_setup_bus & setup_out_valid;
     assign dispatch_bus = ~beat1_bus & (head_ready_bus | bypass_bus) & next_valid_bus & ~order_full_bus
-                        & ~launch_d1_bus & ~launch_d2_bus;
+                        & ~launch_d2_bus & ~launch_d3_bus;
 
     assign new_slot = head_slot;
 
@@ -574,17 +579,21 @@ module baringo_dispatch (
             beat1_phase <= 1'b0;
             launch_d1 <= 1'b0;
             launch_d2 <= 1'b0;
+            launch_d3 <= 1'b0;
             beat1_bus <= 1'b0;
             launch_d1_bus <= 1'b0;
             launch_d2_bus <= 1'b0;
+            launch_d3_bus <= 1'b0;
         end else begin
             fast_pending <= fast;
             beat1_phase <= dispatch;
             launch_d1 <= word_read_valid;
             launch_d2 <= launch_d1;
+            launch_d3 <= launch_d2;
             beat1_bus <= dispatch;
             launch_d1_bus <= word_read_valid;
             launch_d2_bus <= launch_d1;
+            launch_d3_bus <= launch_d2;
         end
     end
 
@@ -598,6 +607,7 @@ module baringo_dispatch (
         end
         launch_d1_tile <= launch_tile;
         launch_d2_tile <= launch_d1_tile;
+        launch_d3_tile <= launch_d2_tile;
     end
 
     // tile bus register
@@ -605,13 +615,13 @@ module baringo_dispatch (
         if (!rst_n) begin
             bus_valid <= 1'b0;
         end else begin
-            bus_valid <= launch_d2 | dispatch | beat1_phase;
+            bus_valid <= launch_d3 | dispatch | beat1_phase;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (launch_d2_bus) begin
-            bus_tile <= launch_d2_tile;
+        if (launch_d3_bus) begin
+            bus_tile <= launch_d3_tile;
             bus_kind <= KIND_WORD;
             bus_data <= word_data;
         end else if (dispatch_bus) begin
