@@ -16,6 +16,10 @@ set_clock_uncertainty -hold 75 [get_clocks hclk]
 # Scan shift is off and the reset synchronizer is in circuit, so only the capture paths are timed here.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+# Each tile gates its chain outputs with scan_en inside, as the top gates its own, so they stay low
+# while scan_en is. The tile's timing view keeps the chain's clock-to-output arc for shift mode, which
+# would otherwise time the tile chain ports here as functional paths.
+set_case_analysis 0 [get_pins {u_tile_*/scan_out[*]}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -125,10 +125,12 @@ corner_summary "after tree:"
 
 # slew and load
 # scan_en and test_mode are held by case analysis in both modes, which hides their buffer trees from
-# repair, while sign-off still holds them to the slew limit. The case analysis is lifted for this
+# repair, while sign-off still holds them to the slew limit. The same goes for the wires from the tile
+# chain outputs, held low in functional mode, to their ports. The case analysis is lifted for this
 # repair and the constraints are read again after it. The margins cover what extraction adds.
 set_opt_config -keep_sizing_vt 0
 unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_pins {u_tile_*/scan_out[*]}]
 repair_design -slew_margin 15 -cap_margin 10
 read_sdc $::env(SDC)
 

@@ -9,4 +9,10 @@ read_spef $::env(BUILD_DIR)/final.spef
 set ::env(SDC_NO_DRIVERS) 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+
+# The functional constraints hold scan_en low, which would leave the chain outputs without an arc (the
+# tile gates them with scan_en) and the chain inputs without a check. The view serves the top in both
+# modes, so scan_en is left free in it: it carries the functional arcs and the chains' too, and the
+# top's case analysis on its scan_en port then holds the tile's pin in each mode.
+unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name baringo_tile_$::env(VIEW_NAME) $::env(VIEW_LIB)
