@@ -28,3 +28,12 @@ proc mend_route {report} {
     close $in
     return $count
 }
+
+# Timing repair on a routed design: the tool's loop of repair on extracted parasitics, reroute of what
+# changed and extraction again, which keeps a round only where it gains and puts back cells whose
+# reroute leaves violations. ROUTE_ARGS go to the detailed router, RULES are the kit's extraction rules.
+# The session's parasitics afterwards are the loop's working ones; the caller extracts for reports.
+proc repair_on_routes {setup_margin hold_margin route_args rules} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] -route_args $route_args
+}
