@@ -6,6 +6,7 @@ BARINGO_TILE_LEF ?= $(BUILD)/tile/baringo_tile.lef
 BARINGO_TILE_LIB ?= $(BUILD)/tile/baringo_tile_slow.lib
 BARINGO_NETLIST ?= $(BARINGO_DIR)/synth.v
 BARINGO_SDC = constraints/baringo_func.sdc
+BARINGO_SHIFT_SDC = constraints/baringo_shift.sdc
 BARINGO_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 BARINGO_STAGES = floorplan pins power scan_swap global_place scan_stitch detail_place

@@ -5,13 +5,14 @@ BARINGO_ROUTED_TILE = $(BUILD)/tile/final
 BARINGO_ROUTED_TILE_LEF = $(BARINGO_ROUTED_TILE)/baringo_tile.lef
 BARINGO_ROUTED_TILE_LIBS = $(foreach view,slow typical fast,$(BARINGO_ROUTED_TILE)/baringo_tile_$(view).lib)
 
-BARINGO_ROUTE_STAGES = cts global_route detail_route finish
+BARINGO_ROUTE_STAGES = cts global_route detail_route routed_repair finish
 BARINGO_ROUTE_COMMON = $(BARINGO_FLOW)/libraries.tcl $(BARINGO_FLOW)/corners.tcl $(PNR_SETTINGS) $(BARINGO_SDC) \
 	$(BARINGO_ROUTED_TILE_LEF) $(BARINGO_ROUTED_TILE_LIBS)
 BARINGO_ROUTE_cts_INPUTS = $(BARINGO_DIR)/7_detail_place.odb $(BARINGO_FLOW)/cts.tcl
 BARINGO_ROUTE_global_route_INPUTS = $(BARINGO_DIR)/8_cts.odb $(BARINGO_FLOW)/global_route.tcl
 BARINGO_ROUTE_detail_route_INPUTS = $(BARINGO_DIR)/9_global_route.odb $(BARINGO_FLOW)/detail_route.tcl
-BARINGO_ROUTE_finish_INPUTS = $(BARINGO_DIR)/10_detail_route.odb $(BARINGO_FLOW)/finish.tcl
+BARINGO_ROUTE_routed_repair_INPUTS = $(BARINGO_DIR)/10_detail_route.odb $(BARINGO_FLOW)/routed_repair.tcl $(BARINGO_SHIFT_SDC)
+BARINGO_ROUTE_finish_INPUTS = $(BARINGO_DIR)/11_routed_repair.odb $(BARINGO_FLOW)/finish.tcl
 
 # content stamps, as for the stages up to placement
 $(BARINGO_DIR)/stamps/%.md5: FORCE
@@ -26,7 +27,7 @@ define baringo_route_session
 	@mkdir -p $(BARINGO_DIR)/logs $(BARINGO_DIR)/reports
 	FLOW_DIR=$(BARINGO_FLOW) BUILD_DIR=$(BARINGO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TILE_LEF=$(BARINGO_ROUTED_TILE_LEF) TILE_LIB=$(BARINGO_ROUTED_TILE)/baringo_tile_slow.lib \
-	SDC=$(BARINGO_SDC) THREADS=$(THREADS) $(3) \
+	SDC=$(BARINGO_SDC) SHIFT_SDC=$(BARINGO_SHIFT_SDC) THREADS=$(THREADS) $(3) \
 	$(call place_and_route,$(BARINGO_FLOW)/$(1).tcl,$(BARINGO_DIR)/logs/$(2).log)
 endef
 
@@ -39,6 +40,9 @@ $(BARINGO_DIR)/9_global_route.odb: $(BARINGO_DIR)/stamps/global_route.md5
 $(BARINGO_DIR)/10_detail_route.odb: $(BARINGO_DIR)/stamps/detail_route.md5
 	@rm -f $@
 	$(call baringo_route_session,detail_route,detail_route)
+$(BARINGO_DIR)/11_routed_repair.odb: $(BARINGO_DIR)/stamps/routed_repair.md5
+	@rm -f $@
+	$(call baringo_route_session,routed_repair,routed_repair)
 
 # final database, DEF, netlist and parasitics
 $(BARINGO_DIR)/final.odb $(BARINGO_DIR)/final.def $(BARINGO_DIR)/final.v $(BARINGO_DIR)/final.spef &: \
@@ -77,10 +81,11 @@ $(BARINGO_DIR)/baringo_routed.png: $(BARINGO_DIR)/final.def $(BARINGO_FLOW)/pict
 	PICTURE_DEF=$(BARINGO_DIR)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	$(PICTURE) -exit $(BARINGO_FLOW)/picture.tcl > $(BARINGO_DIR)/logs/routed_picture.log 2>&1
 
-.PHONY: baringo-cts baringo-global-route baringo-route baringo-final baringo-routed-picture
+.PHONY: baringo-cts baringo-global-route baringo-route baringo-routed-repair baringo-final baringo-routed-picture
 baringo-cts: $(BARINGO_DIR)/8_cts.odb
 baringo-global-route: $(BARINGO_DIR)/9_global_route.odb
 baringo-route: $(BARINGO_DIR)/10_detail_route.odb
+baringo-routed-repair: $(BARINGO_DIR)/11_routed_repair.odb
 baringo-final: $(BARINGO_DIR)/final.def $(BARINGO_GDS) \
 	$(foreach corner,SS TT FF,$(BARINGO_DIR)/reports/final_timing_$(corner).rpt)
 baringo-routed-picture: $(BARINGO_DIR)/baringo_routed.png

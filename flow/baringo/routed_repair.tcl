@@ -1,0 +1,52 @@
+# Timing repair of the routed top on extracted parasitics: hold in shift mode first, then setup and
+# hold in functional mode, each round rerouted and extracted again
+
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(BUILD_DIR)/10_detail_route.odb
+set ::clock_tree_built 1
+wire_values
+layout_settings
+
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+# The reroutes keep to the detailed route's layers, and all of them together get at most 30 minutes.
+set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 1800}
+
+# Estimates before routing leave the routed top short of hold where the tree's branches came out
+# apart (the setup unit into the dispatcher's staging registers, -27.8 ps at the fast corner) and
+# short of setup on the tile bus across the band. A repair after routing that rerouted all it touched
+# at once did not route again (the top's route record), so this one goes in rounds, each rerouted,
+# extracted and judged, and a round that loses is undone.
+
+# shift mode
+# Only its constraints see the hold of the chains and of rst_n past the bypassed reset synchronizer,
+# and the tile chain outputs' wires to their ports. Its 5 ns period leaves setup to spare, so this
+# pass mends hold, slew and load; it goes first so that the functional pass sees its buffers.
+read_sdc $::env(SHIFT_SDC)
+repair_on_routes 0 4 $route_args $rules
+corner_summary "repaired in shift mode:"
+
+# functional mode
+# The functional constraints replace the shift mode's clocks, case analysis and port delays; both
+# modes' exceptions bound only the crossings between clk and hclk.
+read_sdc $::env(SDC)
+repair_on_routes 3 3 $route_args $rules
+corner_summary "repaired in functional mode:"
+
+# violations and open nets, as after the detailed route
+set drc_report $reports/routed_repair_drc.rpt
+set violations [mend_route $drc_report]
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+puts "routed repair: $violations violations, [llength $unrouted] unrouted nets"
+if {$violations || [llength $unrouted]} {
+    write_db $build/11_routed_repair_violations.odb
+    error "the repair's reroutes left $violations violations, listed in $drc_report, and [llength $unrouted] unrouted nets ([lrange $unrouted 0 9])"
+}
+
+save_stage 11_routed_repair
