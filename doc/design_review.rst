@@ -110,8 +110,7 @@ Findings
      - Budget of 305 cycles with a radix-16 divider for t, 12 cycles of setup
        and 12 of tile tail.
      - ``+test=latency`` passes with a worst latency of 303 cycles in an idle
-       block, against the goal of 310 (bench with the word register at the
-       SRAM column's foot).
+       block, against the goal of 310 (bench at 750d7e2).
    * - DR-8
      - high
      - With bumps as single points 50 um apart, the kit's figures scale to a
