@@ -90,6 +90,11 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "each tile gates its chain outputs with scan_en inside, so in functional mode they are held low and the top's tile chain ports never change; the chains carry data in shift mode only"
 
+# equal registers
+[[retimed]]
+registers = ["u_setup.bank_phase*"]
+reason = "each copy of the setup unit's pair phase loads phase[k-1] and resets with it, so it equals phase[k] from reset on, and the netlist may enable the value bank and intermediate registers from either; the check starts them from unrelated states and reads that as a difference, while the project's equivalence check proves the routed netlist equal to the RTL"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
