@@ -37,3 +37,11 @@ proc repair_on_routes {setup_margin hold_margin route_args rules} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] -route_args $route_args
 }
+
+# Wire estimates from the kit's extraction rules in place of the platform's flat values per layer,
+# which the top's scripts still read first for the layers that carry only supplies. On the routed top
+# of 671d96b's flow the flat values read the worst slow-corner setup slack as -19.7 ps on placement
+# estimates, and the rules -92.9, against -89.4 extracted.
+proc estimate_from_rules {rules} {
+    set_extraction_rules_file -flow $rules
+}
