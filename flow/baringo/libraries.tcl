@@ -30,6 +30,9 @@ proc layout_settings {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
     # Settings of the layout tool's own are kept with the tools.
     if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} { source $::env(PNR_SETTINGS) }
+    # Estimates follow the kit's extraction rules, so that placement and the repairs before routing
+    # see the long wires of the band and the SRAM column as the routed top has them.
+    estimate_from_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 
 proc save_stage {name} {
