@@ -20,6 +20,15 @@ set_case_analysis 0 [get_ports test_mode]
 # while scan_en is. The tile's timing view keeps the chain's clock-to-output arc for shift mode, which
 # would otherwise time the tile chain ports here as functional paths.
 set_case_analysis 0 [get_pins {u_tile_*/scan_out[*]}]
+set tile_scan_in {}
+for {set i 0} {$i < 48} {incr i} {
+    lappend tile_scan_in [get_ports "scan_in\[$i\]"]
+}
+# The tile chain ports, scan_in[0] to scan_in[47], reach only the tiles' scan flops' SI pins, which
+# the flops ignore while scan_en is low: the tile's equivalence proof against its RTL, which reads no
+# chain input, holds scan_en at 0. The tile's timing view still checks its chain inputs against clk,
+# for shift mode, whose constraints time them; here they are no functional paths.
+set_false_path -from $tile_scan_in
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
