@@ -22,9 +22,22 @@ detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_lay
 # The router lists each violation left in its report. A net with two or more pins and no wire is
 # counted as unrouted. A database with either is kept under its own name for inspection, and the
 # stage fails.
-set in [open $drc_report]
-set violations [regexp -all -line {^violation type:} [read $in]]
-close $in
+proc route_violations {report} {
+    set in [open $report]
+    set count [regexp -all -line {^violation type:} [read $in]]
+    close $in
+    return $count
+}
+set violations [route_violations $drc_report]
+# Where the count stops falling, the router ends its call with violations left; a further call goes
+# on from its wires. On the build of 750d7e2's RTL the first call left 77 violations over the SRAMs'
+# pin edges, and a second one closed the route in under a minute.
+for {set call 2} {$violations && $call <= 3} {incr call} {
+    puts "detailed route: $violations violations, call $call"
+    detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
+        -droute_time_limit 1200 -verbose 1
+    set violations [route_violations $drc_report]
+}
 # A few violations can stay where the router's last passes undo each other; its mending pass is
 # tried on them, and the check after it rewrites the report.
 if {$violations} {
