@@ -139,3 +139,39 @@ proc corner_summary {label} {
         [llength [[ord::get_db_block] getInsts]]]
     puts $line
 }
+
+# Legalization does not honour the channels' soft blockages, so after the tree and its repair it left
+# logic there (40 cells on the routed top of 05bf05b's flow). As at placement, the cells outside the
+# channels are legalized first with the channels hard and the buffers in them held, then those
+# buffers alone with the rest held.
+proc legalize_clear_of_channels {} {
+    source $::env(FLOW_DIR)/channels.tcl
+    set block [ord::get_db_block]
+    set channels [harden_channels]
+    set inside {}
+    set outside {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set in_channel 0
+        foreach channel $channels {
+            lassign $channel x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set in_channel 1; break }
+        }
+        if {$in_channel && [regexp {^(BUF|HB|CKBUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+            lappend inside $inst
+        } else {
+            lappend outside $inst
+        }
+    }
+    foreach inst $inside { $inst setPlacementStatus LOCKED }
+    detailed_placement
+    soften_channels $channels
+    foreach inst $inside { $inst setPlacementStatus PLACED }
+    foreach inst $outside { $inst setPlacementStatus LOCKED }
+    detailed_placement
+    foreach inst $outside { $inst setPlacementStatus PLACED }
+    puts "legalization: [llength $inside] buffers held in the channels"
+}

@@ -119,7 +119,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 foreach inst [concat $root $sram_buffers] { $inst setPlacementStatus PLACED }
 pull_off_tiles
-detailed_placement
+legalize_clear_of_channels
 estimate_parasitics -placement
 corner_summary "after tree:"
 
@@ -141,7 +141,7 @@ repair_timing -hold -hold_margin 5
 corner_summary "after repair:"
 
 pull_off_tiles
-detailed_placement
+legalize_clear_of_channels
 check_placement -verbose
 estimate_parasitics -placement
 corner_summary "placed:"
