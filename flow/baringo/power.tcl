@@ -66,6 +66,22 @@ strap M6 0.288 5.4
 strap M7 0.544 10.8
 strap M8 1.6 8.0
 strap M9 1.6 8.0
+# The SRAM pin channel between the mirrored SRAM pairs holds their clock buffers, read registers and
+# the word's OR, and the pitch above gives it one VSS strap, in its middle: the top's sign-off read
+# 1.726% of drop on VSS there, at an SRAM clock buffer 4 um from that strap, against 1.6%. The
+# channel gets a VSS strap 1.15 um inside each side as well; VDD already has two straps in it.
+set west_edges {}
+set east_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+    if {[$inst getOrient] eq "MY"} { lappend west_edges [[$inst getBBox] xMax] } else { lappend east_edges [[$inst getBBox] xMin] }
+}
+if {![llength $west_edges] || ![llength $east_edges]} { error "power: no SRAM pin channel found" }
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set channel_west [expr {[ord::dbu_to_microns [tcl::mathfunc::max {*}$west_edges]] + 1.15 - $core_x}]
+set channel_east [expr {[ord::dbu_to_microns [tcl::mathfunc::min {*}$east_edges]] - 1.15 - 0.12 - $core_x}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -nets VSS -offset $channel_west -pitch [expr {$channel_east - $channel_west}] \
+    -number_of_straps 2
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
