@@ -20,11 +20,14 @@ set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limi
 # extracted and judged, and a round that loses is undone.
 
 # shift mode
-# Only its constraints see the hold of the chains and of rst_n past the bypassed reset synchronizer,
-# and the tile chain outputs' wires to their ports. Its 5 ns period leaves setup to spare, so this
-# pass mends hold, slew and load; it goes first so that the functional pass sees its buffers.
+# Only its constraints see the hold of the chains and of rst_n past the bypassed reset synchronizer.
+# Its 5 ns period leaves setup to spare, so this pass mends hold alone. Slew and load are left to the
+# functional pass, and on the tile chain outputs' wires, which switch in this mode only, to the
+# clock tree stage's repair, which lifts their case analysis. (Mending slew and load here took over
+# 17 rounds of a minute each on the build of 275d281's flow, hold having closed in the first two.)
+# The pass goes first so that the functional one sees its buffers.
 read_sdc $::env(SHIFT_SDC)
-repair_on_routes 0 4 $route_args $rules
+repair_on_routes 0 4 $route_args $rules 1
 corner_summary "repaired in shift mode:"
 
 # functional mode
