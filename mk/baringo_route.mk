@@ -41,8 +41,9 @@ $(BARINGO_DIR)/10_detail_route.odb: $(BARINGO_DIR)/stamps/detail_route.md5
 	@rm -f $@
 	$(call baringo_route_session,detail_route,detail_route)
 $(BARINGO_DIR)/11_routed_repair.odb: $(BARINGO_DIR)/stamps/routed_repair.md5
-	@rm -f $@
-	$(call baringo_route_session,routed_repair,routed_repair)
+	@rm -f $@ $(BARINGO_DIR)/11_shift_repair.odb
+	$(call baringo_route_session,routed_repair,routed_repair_shift,REPAIR_MODE=shift)
+	$(call baringo_route_session,routed_repair,routed_repair_func,REPAIR_MODE=func)
 
 # final database, DEF, netlist and parasitics
 $(BARINGO_DIR)/final.odb $(BARINGO_DIR)/final.def $(BARINGO_DIR)/final.v $(BARINGO_DIR)/final.spef &: \

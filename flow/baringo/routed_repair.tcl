@@ -1,9 +1,45 @@
-# Timing repair of the routed top on extracted parasitics: hold in shift mode first, then setup and
-# hold in functional mode, each round rerouted and extracted again
+# Timing repair of the routed top on extracted parasitics, in one session for each mode: hold in
+# shift mode first (REPAIR_MODE=shift), then setup and hold in functional mode (REPAIR_MODE=func),
+# each round rerouted and extracted again
 
 source $::env(FLOW_DIR)/corners.tcl
-read_db $::env(BUILD_DIR)/10_detail_route.odb
+
+# Estimates before routing leave the routed top short of hold where the tree's branches came out
+# apart (the setup unit into the dispatcher's staging registers, -27.8 ps at the fast corner) and
+# short of setup on the tile bus across the band. A repair after routing that rerouted all it touched
+# at once did not route again (the top's route record), so this one goes in rounds, each rerouted,
+# extracted and judged, and a round that loses is undone.
+#
+# shift mode: only its constraints see the hold of the chains and of rst_n past the bypassed reset
+# synchronizer. Its 5 ns period leaves setup to spare, so this pass mends hold alone. Slew and load
+# are left to the functional pass, and on the tile chain outputs' wires, which switch in this mode
+# only, to the clock tree stage's repair, which lifts their case analysis. (Mending slew and load
+# here took 42 rounds of about a minute on the build of 275d281's flow, hold having closed in the
+# first two.) The pass goes first so that the functional one sees its buffers.
+#
+# Each mode has a session of its own, since constraints read later add to those read before: after
+# the shift mode's, the functional constraints kept rst_n's shift-mode input delay, and the repair
+# began at -1,645 ps.
+switch -- $::env(REPAIR_MODE) {
+    shift {
+        set from 10_detail_route
+        set to 11_shift_repair
+        set sdc $::env(SHIFT_SDC)
+        set margins {0 4}
+        set timing_only 1
+    }
+    func {
+        set from 11_shift_repair
+        set to 11_routed_repair
+        set sdc $::env(SDC)
+        set margins {3 3}
+        set timing_only 0
+    }
+    default { error "routed repair: REPAIR_MODE is shift or func, not '$::env(REPAIR_MODE)'" }
+}
+read_db $::env(BUILD_DIR)/$from.odb
 set ::clock_tree_built 1
+read_sdc $sdc
 wire_values
 layout_settings
 
@@ -13,32 +49,11 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # The reroutes keep to the detailed route's layers, and all of them together get at most 30 minutes.
 set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 1800}
 
-# Estimates before routing leave the routed top short of hold where the tree's branches came out
-# apart (the setup unit into the dispatcher's staging registers, -27.8 ps at the fast corner) and
-# short of setup on the tile bus across the band. A repair after routing that rerouted all it touched
-# at once did not route again (the top's route record), so this one goes in rounds, each rerouted,
-# extracted and judged, and a round that loses is undone.
-
-# shift mode
-# Only its constraints see the hold of the chains and of rst_n past the bypassed reset synchronizer.
-# Its 5 ns period leaves setup to spare, so this pass mends hold alone. Slew and load are left to the
-# functional pass, and on the tile chain outputs' wires, which switch in this mode only, to the
-# clock tree stage's repair, which lifts their case analysis. (Mending slew and load here took over
-# 17 rounds of a minute each on the build of 275d281's flow, hold having closed in the first two.)
-# The pass goes first so that the functional one sees its buffers.
-read_sdc $::env(SHIFT_SDC)
-repair_on_routes 0 4 $route_args $rules 1
-corner_summary "repaired in shift mode:"
-
-# functional mode
-# The functional constraints replace the shift mode's clocks, case analysis and port delays; both
-# modes' exceptions bound only the crossings between clk and hclk.
-read_sdc $::env(SDC)
-repair_on_routes 3 3 $route_args $rules
-corner_summary "repaired in functional mode:"
+repair_on_routes {*}$margins $route_args $rules $timing_only
+corner_summary "repaired in $::env(REPAIR_MODE) mode:"
 
 # violations and open nets, as after the detailed route
-set drc_report $reports/routed_repair_drc.rpt
+set drc_report $reports/${to}_drc.rpt
 set violations [mend_route $drc_report]
 set unrouted {}
 foreach net [[ord::get_db_block] getNets] {
@@ -48,8 +63,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "routed repair: $violations violations, [llength $unrouted] unrouted nets"
 if {$violations || [llength $unrouted]} {
-    write_db $build/11_routed_repair_violations.odb
+    write_db $build/${to}_violations.odb
     error "the repair's reroutes left $violations violations, listed in $drc_report, and [llength $unrouted] unrouted nets ([lrange $unrouted 0 9])"
 }
 
-save_stage 11_routed_repair
+save_stage $to
