@@ -33,12 +33,9 @@ proc mend_route {report} {
 # changed and extraction again, which keeps a round only where it gains and puts back cells whose
 # reroute leaves violations. ROUTE_ARGS go to the detailed router, RULES are the kit's extraction rules.
 # The session's parasitics afterwards are the loop's working ones; the caller extracts for reports.
-# With TIMING_ONLY set, the repair leaves slew and load alone.
-proc repair_on_routes {setup_margin hold_margin route_args rules {timing_only 0}} {
-    set options {}
-    if {$timing_only} { lappend options -skip_design }
+proc repair_on_routes {setup_margin hold_margin route_args rules} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules] -route_args $route_args {*}$options
+        -extract_args [list -ext_model_file $rules] -route_args $route_args
 }
 
 # Wire estimates from the kit's extraction rules in place of the platform's flat values per layer,

@@ -11,21 +11,11 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # port buffers
-# The port buffer pass skips ports under case analysis, so scan_en and test_mode get theirs by hand,
-# and so do the tile chain outputs scan_out[0] to scan_out[47], which the functional constraints hold
-# low at the tile pins and which switch in shift mode.
+# The port buffer pass skips inputs under case analysis, so scan_en and test_mode get theirs by hand.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 foreach port {scan_en test_mode} {
     insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R \
         -buffer_name ${port}_port_buffer -net_name ${port}_buffered
-}
-set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-for {set chain 0} {$chain < 48} {incr chain} {
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    if {$port eq "NULL"} { error "port buffers: no port scan_out\[$chain\]" }
-    set port_y [ord::dbu_to_microns [[$port getBBox] yCenter]]
-    insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R -location [list [expr {$core_x + 1.0}] $port_y] \
-        -buffer_name tile_scan_out_buffer -net_name tile_scan_out_buffered
 }
 
 # tile scan wires
