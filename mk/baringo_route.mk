@@ -6,12 +6,15 @@ BARINGO_ROUTED_TILE_LEF = $(BARINGO_ROUTED_TILE)/baringo_tile.lef
 BARINGO_ROUTED_TILE_LIBS = $(foreach view,slow typical fast,$(BARINGO_ROUTED_TILE)/baringo_tile_$(view).lib)
 
 BARINGO_ROUTE_STAGES = cts global_route detail_route routed_repair finish
+# settings of the layout tool's own that only the repair after routing reads
+PNR_REPAIR = tools/pnr_repair.tcl
 BARINGO_ROUTE_COMMON = $(BARINGO_FLOW)/libraries.tcl $(BARINGO_FLOW)/corners.tcl $(PNR_SETTINGS) $(BARINGO_SDC) \
 	$(BARINGO_ROUTED_TILE_LEF) $(BARINGO_ROUTED_TILE_LIBS)
 BARINGO_ROUTE_cts_INPUTS = $(BARINGO_DIR)/7_detail_place.odb $(BARINGO_FLOW)/cts.tcl $(BARINGO_FLOW)/channels.tcl
 BARINGO_ROUTE_global_route_INPUTS = $(BARINGO_DIR)/8_cts.odb $(BARINGO_FLOW)/global_route.tcl
 BARINGO_ROUTE_detail_route_INPUTS = $(BARINGO_DIR)/9_global_route.odb $(BARINGO_FLOW)/detail_route.tcl
-BARINGO_ROUTE_routed_repair_INPUTS = $(BARINGO_DIR)/10_detail_route.odb $(BARINGO_FLOW)/routed_repair.tcl $(BARINGO_SHIFT_SDC)
+BARINGO_ROUTE_routed_repair_INPUTS = $(BARINGO_DIR)/10_detail_route.odb $(BARINGO_FLOW)/routed_repair.tcl $(BARINGO_SHIFT_SDC) \
+	$(PNR_REPAIR)
 BARINGO_ROUTE_finish_INPUTS = $(BARINGO_DIR)/11_routed_repair.odb $(BARINGO_FLOW)/finish.tcl
 
 # content stamps, as for the stages up to placement
@@ -27,7 +30,7 @@ define baringo_route_session
 	@mkdir -p $(BARINGO_DIR)/logs $(BARINGO_DIR)/reports
 	FLOW_DIR=$(BARINGO_FLOW) BUILD_DIR=$(BARINGO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TILE_LEF=$(BARINGO_ROUTED_TILE_LEF) TILE_LIB=$(BARINGO_ROUTED_TILE)/baringo_tile_slow.lib \
-	SDC=$(BARINGO_SDC) SHIFT_SDC=$(BARINGO_SHIFT_SDC) THREADS=$(THREADS) $(3) \
+	SDC=$(BARINGO_SDC) SHIFT_SDC=$(BARINGO_SHIFT_SDC) PNR_REPAIR=$(PNR_REPAIR) THREADS=$(THREADS) $(3) \
 	$(call place_and_route,$(BARINGO_FLOW)/$(1).tcl,$(BARINGO_DIR)/logs/$(2).log)
 endef
 

@@ -25,15 +25,13 @@ switch -- $::env(REPAIR_MODE) {
         set from 10_detail_route
         set to 11_shift_repair
         set sdc $::env(SHIFT_SDC)
-        set margins {0 4}
-        set timing_only 1
+        set hold_only 1
     }
     func {
         set from 11_shift_repair
         set to 11_routed_repair
         set sdc $::env(SDC)
-        set margins {3 3}
-        set timing_only 0
+        set hold_only 0
     }
     default { error "routed repair: REPAIR_MODE is shift or func, not '$::env(REPAIR_MODE)'" }
 }
@@ -49,7 +47,12 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # The reroutes keep to the detailed route's layers, and all of them together get at most 30 minutes.
 set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 1800}
 
-repair_on_routes {*}$margins $route_args $rules $timing_only
+source $::env(PNR_REPAIR)
+if {$hold_only} {
+    repair_hold_on_routes 4 $route_args $rules
+} else {
+    repair_on_routes 3 3 $route_args $rules
+}
 corner_summary "repaired in $::env(REPAIR_MODE) mode:"
 
 # violations and open nets, as after the detailed route
