@@ -1077,6 +1077,23 @@ the tile's view), and the SRAM clock pins 2.2 ps ahead of it; the worst SRAM
 input hold at FF is +22.7 ps. The spread at the top's registers is what
 leaves hold 27.8 ps short at FF between the setup unit and the dispatcher.
 
+Repair after routing
+--------------------
+
+Every stage that times the top estimates its wires from the kit's extraction
+rules, so that placement and the repairs before routing buffer the band's and
+the SRAM column's long nets for the wires that routing gives them. On the
+routed top of 671d96b's flow the platform's flat values per layer had read the
+worst setup slack at SS as -19.7 ps on placement estimates, and the rules
+-92.9 ps, against -89.4 ps extracted.
+
+The routed top is then repaired on extracted parasitics in rounds, each
+rerouted, extracted and judged by the layout tool, and a round that loses is
+undone: first hold alone in shift mode, whose constraints alone see the chains
+and ``rst_n`` past the bypassed reset synchronizer, then setup, hold, slew and
+load in functional mode, each mode in a session of its own. The top's record of
+closure runs gives the figures.
+
 Power
 =====
 
@@ -1094,6 +1111,12 @@ a tile. At 2.5 W/mm2 a tile draws about 12 mW (19 mA), and the whole block
 about 0.29 W with its SRAMs, some 11 mA a bump. The widths of the M8 and M9
 straps are sized from the trial power estimate, and the IR analysis at both
 levels checks the shares.
+
+The SRAM pin channel holds the SRAMs' clock branch, their read registers and
+the word's OR, and the strap pitch gives it one VSS strap in its middle, so it
+gets an M5 VSS strap 1.15 um inside each side as well: the first sign-off of
+the routed top read 1.726% of drop on VSS at an SRAM clock buffer 4 um from
+the middle strap.
 
 Flops and the clock tree use LVT cells, SLVT goes only where timing needs it
 (at most 28% of the cells at each level), and RVT is used elsewhere.
