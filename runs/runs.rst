@@ -163,6 +163,42 @@ reached, without fill.
      - 0
      - 0
      - 13,133
+   * - 129b75d
+     - top
+     - detailed route, stopped
+     - -140.0
+     - -9,715
+     - -26.9
+     - 0
+     - 77
+     - 
+   * - 275d281
+     - top
+     - routed repair, stopped
+     - -94.8
+     - -2,981
+     - -10.9
+     - 0
+     - 0
+     - 
+   * - 4a37dfd
+     - top
+     - detailed route, stopped
+     - -68.6
+     - -1,814
+     - -22.5
+     - 0
+     - 500
+     - 
+   * - 2f10f36
+     - top
+     - routed, repaired, GDS
+     - -49.6
+     - -416
+     - -0.6
+     - 0
+     - 0
+     - 13,600
 
 The c3b597e to 671d96b rows come from runs/baringo-route.rst: setup and hold after the clock tree
 stage for c3b597e, on the global routes for de2b088, and on the extraction of the routed top for
@@ -172,3 +208,9 @@ overflow; the second is a trial placement with the SRAM pin channel widened to 1
 are at global route, and whose detailed route stopped at its time limit with 388 violations. The
 7de12d9 tile came out at 70.9% utilization routed, over the 68% plus 2 that the target check allows,
 which led to the 9% sizing of 11d95b3.
+
+The 129b75d to 2f10f36 rows come from runs/baringo-closure.rst: setup and hold on the global routes
+for 129b75d, 275d281 and 4a37dfd (whose detailed route was stopped at about 500 violations, and
+whose repair after routing at 275d281 was stopped on the leftover shift-mode constraints), and on the
+extraction of the routed and repaired top for 2f10f36, whose area is the target check's 49.5% of the
+27,475 um2 placement area.

@@ -1,0 +1,152 @@
+Top closure: the word register, estimates from the extraction rules and repair after routing
+=============================================================================================
+
+The routed top of the top's route record (the flow of 671d96b) missed setup by 89.4 ps at SS and
+hold by 27.8 ps at FF, with its sign-off open on slack, electrical, rtl, constrained and ir. This
+record follows the runs that came after it, each on a build of the commit named. Setup and TNS are
+at SS, hold at FF, in ps, all with eight threads.
+
+Where the routed top's time went
+--------------------------------
+
+The layout tool's report of failing paths on the routed top, by register, at SS:
+
+=======================================  =====================================================
+u_dispatch.bus_data to u_column_3        -55.8 after the trial repair below; 449 um from the
+                                         bus register, which stood at (75.2, 125.3) um in the
+                                         SRAM column, to column 3's foot; 353 ps in buffers and
+                                         236 ps in wire, where the best wires would take 149 ps
+                                         (1,306 ps a millimetre against 331); -58.2 ps of skew
+u_dispatch.next_valid to SRAM 8's        -42.5; 473 um, -64.5 ps of skew (the SRAMs' early
+address                                  branch)
+=======================================  =====================================================
+
+The slow wires came from buffers sized for the wrong wires: the repairs before routing had timed
+the band's long nets on the platform's flat values per layer. The same routed top, timed four ways:
+
+===========================================  ==========  ===========  =====================
+Parasitics                                   Worst       TNS          Bus to column 3, bit
+                                                                      171
+===========================================  ==========  ===========  =====================
+Placement estimate, the platform's values    -19.7       -131         +90.9
+Placement estimate, the extraction rules     -92.9       -4,754       +6.8
+Global-route estimate, the extraction rules  -150.3      -12,899      -141.7
+Extraction                                   -89.4       -4,164       -89.4
+===========================================  ==========  ===========  =====================
+
+From SRAM 8's read register through the word's OR and the bus register's select the path took
+678 ps, -85.2 ps of slack.
+
+Trial: repair on the routed top (c80914d)
+-----------------------------------------
+
+The layout tool's repair in judged rounds on the routed top of 671d96b's flow, functional mode
+only, took 854 s: setup -89.4 to -55.8, TNS -4,164 to -754, hold -27.8 to -0.1, 1,541 cells added,
+no router violation. A round with 1,840 new repeaters reached -307.1 and was undone. Evening out the
+clock tree on the routed top first was undone too (setup -110.4). The bus paths did not close.
+
+The word register at the SRAM column's foot (750d7e2)
+-----------------------------------------------------
+
+The word of SRAMs 3 to 9 is registered where their OR ends, and the dispatcher takes it a cycle
+later: the bench passes all twelve runs, latency 303 cycles (302 before, budget 305 of 310),
+21.333 cycles a pair.
+
+Estimates from the extraction rules (691b5c4) and the router's second call (555d223)
+-------------------------------------------------------------------------------------
+
+Every timing stage of the top now estimates its wires from the kit's extraction rules. The first
+build with them was of 129b75d's flow with the clock tree stage's legalization of d0e1466; its clock
+tree stage read the tile chain inputs' false path in an earlier form, written to the tile pins:
+
+===========================================  ================================================
+Placed, after repair                         +2.9 setup
+Clock tree stage, after repair               -47.7 setup (u_fill.u_hold_gate.u_icg/ENA),
+                                             +5.9 hold, SLVT 9.8%, 99,216 instances
+Global route                                 -140.0 setup, TNS -9,715, -26.9 hold
+Detailed route, first call                   77 violations after seven rounds, over the SRAMs'
+                                             pin edges (most over u_sram_3); the mending pass
+                                             left 76, and the stage failed
+Detailed route, second call                  0 violations in 52 s
+===========================================  ================================================
+
+The tile chain ports (d8a65b2, 129b75d)
+---------------------------------------
+
+The tile's views now carry its chain arcs, so that the top's sign-off times the tile chain ports in
+shift mode (48 were unconstrained). Read through them in functional mode, the tile chain outputs
+timed as functional paths of up to 2.2 ns, and the chain inputs into the tiles at -570 ps after the
+clock tree (-80 ps after its repair, on u_tile_11/scan_in[0]): the outputs are held low by case
+analysis at the tile pins, which is what the tiles' gates do with scan_en low, and the inputs are
+false paths in functional mode, with the reason in the constraints.
+
+With the ports handled so, the SRAM channel's VSS straps and the clock tree stage's legalization
+clear of the channels (the build of 275d281's flow):
+
+===========================================  ================================================
+Placed, after repair                         +8.1 setup
+Clock tree stage, after repair               -5.1 setup, +6.0 hold, SLVT 16.9%, 100,703
+                                             instances
+Global route                                 -94.8 setup, TNS -2,981, -10.9 hold
+Detailed route                               57 violations after the first call, none after
+                                             the second
+Repair after routing, shift mode             hold -97.4 to -3.2 in two rounds, then 40 rounds
+                                             on slew and load (108,560 instances)
+Repair after routing, functional mode        began at -1,645 setup: the session still held
+                                             rst_n's shift-mode input delay; stopped
+===========================================  ================================================
+
+The routed repair now mends only hold in shift mode, and each mode has a session of its own
+(4697b5b). The tile chain output ports had no buffers (the port buffer pass skips ports under case
+analysis) and slews of up to 4.1 ns in shift mode; they now get one by hand (4a37dfd).
+
+The routed top (the flow of 2f10f36)
+------------------------------------
+
+The build of 275d281's flow up to the detailed route (the stages before the repair read the same
+files at 2f10f36), then the repair in one session for each mode, the finishing stage and the
+timing sessions of one corner each:
+
+===========================================  ================================================
+Placed cells                                 72,284 at the top, without taps (77,330 before);
+                                             12 x 53,845 + 72,284 = 718,424 counted the plan's
+                                             way
+Repair after routing, shift mode             hold -97.4 to +4.2 in two rounds, no router
+                                             violation, 101,105 instances
+Repair after routing, functional mode        -65.3 setup (TNS -983) at its start; one round
+                                             kept, nine undone (one at -384.0 and one at -91.6,
+                                             most of whose cells did not route); 101,447
+                                             instances, no router violation
+Extracted, SS                                -49.6 setup (TNS -415.7), +18.7 hold
+Extracted, TT                                +49.4 setup, +10.3 hold
+Extracted, FF                                +97.8 setup, -0.6 hold (TNS -9.2)
+Clock at SS                                  top registers 513.5 to 611.3 ps (97.9 spread,
+                                             mean 542.8, was 623.2); tile registers 13.8 ps
+                                             before the top's mean; SRAM clock pins 15.1 ps
+                                             ahead of it
+Routed target check                          49.5% utilization, SLVT 16.9% of 87,000 cells,
+                                             32 tie cells in the channels (40 logic cells
+                                             before)
+===========================================  ================================================
+
+The worst paths at SS on the extraction:
+
+=============================================================  =========
+u_dispatch.bus_data[50] to u_column_3.column_bus_data[50]      -49.6
+scan_in[55] to u_column_3.column_bus_data[196] (SI)             -36.0
+u_dispatch.bus_tile[0] to u_column_3.u_bus_gate.u_icg           -22.4
+u_dispatch.bus_data[12] to u_column_3.column_bus_data[12]      -20.3
+u_setup.exponent_copy[3][4] to u_setup.out_beat0[231]          -19.3
+=============================================================  =========
+
+At the functional repair's start the tool's report put the bus path's wire at 348 ps and its
+buffers at 263 ps, where the best wires would take 143 ps, with 54 ps of skew against it: the bus
+register still stands in the SRAM column, about 450 um from column 3's feet, and the band is too
+full for the repair to rebuild those wires. The second path is a top chain input timed in
+functional mode, which reaches only its first flop's SI pin, as the tile chain inputs do that the
+constraints now take out of functional timing; the same reason would serve it, in a build that the
+session did not leave time for.
+
+On the same routed netlists (make scan-shift-top four-state VERIFY_LAYOUT=routed): the scan shift
+through all 64 chains passes (16,384 bits over 2,301 cycles, none wrong), and so does the four-state
+run (415 clk and 123 hclk samples of the control outputs, 4 results, 5 reads, no unknown).
