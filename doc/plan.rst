@@ -1164,3 +1164,17 @@ listed here as a weakness of the bench:
   on sends that leave no next stream, and the tile's range tag and oldest
   vertex registers follow their inputs on idle cycles. Each agrees again
   before any valid triangle or stream reads it.
+
+RTL freeze
+==========
+
+The RTL is frozen as it stands at 750d7e2, which registered the SRAM column's
+word at its foot, the last change that the routed top's reports called for
+before this declaration. The pin-order file of the top
+(flow/baringo/pin_order.txt) is frozen with it. From the freeze on, an RTL or
+pin-order change needs a reason from a report, a review or a failing test,
+written in its commit, and CI runs the sign-off command's coverage check with
+the bench. The routed top's remaining setup miss on the tile bus across the
+band (the top's record of closure runs) is such a report: a relay stage in the
+band with a floorplan that gives its registers room would be the change it
+calls for.

@@ -2,7 +2,8 @@
 # go, early sign-off, equivalence and the project's own target checks
 
 CI_DIR = $(BUILD)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Coverage joined at RTL freeze.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_CORES ?= 4
 
 .PHONY: ci ci-model ci-function ci-tile-function ci-baringo-function ci-layout ci-early \
