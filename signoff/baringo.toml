@@ -84,11 +84,11 @@ from = ["u_status.status_word*"]
 reason = "the status word is held from before its toggle steps until the acknowledge returns, and hclk takes it on the synchronized toggle's edge"
 
 [[crossing]]
-scheme = "static"
-from = ["u_tile_*.scan_out"]
-to = ["scan_out"]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
 modes = ["func"]
-reason = "each tile gates its chain outputs with scan_en inside, so in functional mode they are held low and the top's tile chain ports never change; the chains carry data in shift mode only"
+reason = "the tile chain ports reach only the tiles' scan flops' SI pins, which the flops ignore while scan_en is low, so in functional mode they carry nothing into clk (the tile's equivalence proof with scan_en held at 0 against RTL that reads no chain input); the constraints time them in shift mode, where they shift on clk"
 
 # equal registers
 [[retimed]]
