@@ -61,13 +61,13 @@ Findings
        a thin logic band, result links of at most 70 wires, the top's
        utilization taken over its own placement area, and the outline packed
        from the trial synthesis.
-     - The floorplan check on the routed top (the flow at 671d96b) passes the
+     - The floorplan check on the routed top (the flow at 2f10f36) passes the
        outline (519.696 x 436.590 um, 1.190:1), channels of up to 9.72 um and
        five mirrored SRAM pairs facing a 9.72 um pin channel, and the top
        routes with no violation. The band had to grow to 24.84 um before its
        wires routed (runs/baringo-route.rst). It misses the top's utilization,
-       46.1% of its own placement area at placement against 62%, which stays an
-       open item.
+       49.5% of its own placement area on the routed top against 62%, which
+       stays an open item (runs/baringo-closure.rst).
    * - DR-4
      - high
      - A pair accepted in the middle of a fill could read old and new words.

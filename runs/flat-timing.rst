@@ -165,3 +165,30 @@ misses are seen only flat, across the tile boundary:
 
 Both are listed under flat-timing in signoff/pending. The sign-off command times the tiles by their
 views and sees neither.
+
+The repaired top
+----------------
+
+The same script on the routed and repaired top of the build of 2f10f36's flow, with the routed tile
+in every tile, run by hand in the layout tool's timer (it takes OpenSTA's commands) with four
+threads, since ``make flat-timing``'s OpenSTA session for func at SS had not finished after 23
+minutes on a machine shared with a sign-off run and a CI run; each session below took about a
+minute. The make target itself still runs OpenSTA. Every check of the script passed: 4,116
+boundary nets joined, no top driver annotated in part, 3,924 unused tile outputs without
+parasitics.
+
+=======  =========  ==========  ========  ========  ===============  ===============
+Mode     Corner     Setup       TNS       Hold      Setup, boundary  Hold, boundary
+=======  =========  ==========  ========  ========  ===============  ===============
+func     SS         -49.6       -418.8    +18.7     +61.5            +34.1
+func     FF         +101.1      0         -5.1      +343.5           +9.3
+shift    SS         +1,668.4    0         +18.7     +1,668.4         +34.1
+shift    FF         +2,006.9    0         -5.1      +2,006.9         +9.3
+=======  =========  ==========  ========  ========  ===============  ===============
+
+No path across a tile boundary misses now. The top's shallower tree puts the tile registers 13.8 ps
+before the top's mean at SS, where they were 41.6 ps before; the run does not tell how much of the
+boundary's hold at FF (+9.3 ps, -11.8 before) the repair after routing gave. The top's own misses are those of its own timing: the tile bus to column 3's feet
+and scan_in[55] into column 3's foot at SS, and the request data inputs into the request queue's
+entries at FF (req_data[264], -5.1 ps), whose registers see the clock 86 ps after the mean arrival
+that the port budgets count from. rst_n passes in shift mode since the routed repair's shift pass.
