@@ -117,9 +117,10 @@ Findings
        2.1 to 3.4% drop at 1.3 to 2.5 W/mm2, against a top share of 1.5%.
      - Bumps modelled as points under each 16 um pad, the limit split 0.4%
        tile and 1.6% top, and the M8 and M9 straps sized from the trial power.
-     - Not run yet at the top, which is placed only. Sign-off's static IR check
-       of each routed layout covers it, and no result of it is cited here for
-       the tile.
+     - Sign-off's static IR check with the bumps as feed points: the tile 0.33%
+       on each rail (runs/tile-signoff.rst); the routed top VDD 0.86% and VSS
+       1.59% against 1.6%, after the SRAM pin channel got a VSS strap near each
+       side (1.726% before; runs/baringo-signoff.rst).
    * - DR-9
      - medium
      - A synchronous reset never reached registers behind a closed clock gate,

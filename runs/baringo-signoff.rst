@@ -73,3 +73,79 @@ What was done about each:
   project's equivalence of the routed netlist with the RTL passes.
 - VDD's static drop passed; VSS's worst point is a buffer of the SRAM clock branch in the SRAM
   column, where the grid has only the channel's M5 and M6 straps under M7 to M9.
+
+The repaired top (the flow of 2f10f36)
+---------------------------------------
+
+The whole sign-off command ran on the routed and repaired top of the build of 2f10f36's flow (the
+same final DEF, byte for byte, as CI's build of 719ebbc), with six jobs, from 00:48. At 02:01, with
+its layout deck at 89 of 458 windows and a CI run sharing the machine, it was stopped so that the
+deck could have the machine to itself before the work landed: its judged checks are below, and the
+rest ran in two runs of their own from 02:01, ``--only drc`` with eleven jobs and ``--only`` the
+other unjudged checks with four. The configuration changed between them only in its crossing
+entries, and a third partial run, ``--only crossings``, judged those.
+
+The whole run, in the order the checks finished::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 93 s
+    PASS  structure    7 of 7 items passed, 102 s
+    PASS  design       14 of 14 items passed, 105 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        16 of 16 items passed, 276 s
+    PASS  equiv        6 of 6 items passed, 314 s
+    PASS  placement    4 of 4 items passed, 331 s
+    PASS  coverage     3 of 3 items passed, 394 s
+    PASS  gatesim      24 of 24 items passed, 1247 s
+    FAIL  crossings    7 of 9 items passed, 1274 s
+    FAIL  rtl          6 of 7 items passed, 1343 s
+    PASS  grid         7 of 7 items passed, 1455 s
+    PASS  mutants      2 of 2 items passed, 1722 s
+    PASS  parasitics   3 of 3 items passed, 2149 s
+    OPEN  electrical   3 of 13 items passed, 2149 s
+    OPEN  slack        42 of 45 items passed, 2156 s
+    PASS  corners      11 of 11 items passed, 2159 s
+    PASS  lvs          7 of 7 items passed, 2642 s
+
+Its failures and open items::
+
+    fail unlisted/func: 48 crossings with no [[crossing]] entry: scan_in[39] (asynchronous) to
+         u_tile_9.scan_in[3] (clk)
+    fail static/u_tile_*.scan_out: scan_out: matches no crossing that an earlier entry has not
+         taken
+    fail pending/*: nothing fails under the pending row baringo:rtl: remove the row
+    fail slew/func/SS: 120 pins over; worst u_column_3.pair_credit[0]$_DFF_P_/SE 1.058 ns
+         (at most 0.32), u_tile_3/scan_out[1] 0.993 ns (at most 0.32)
+    fail capacitance/shift/SS: 7 pins over; worst u_tile_3/scan_out[3] 132.5 fF (at most 92.16)
+    fail port_buffers: 48 ports meet logic with no buffer or pad between: scan_out[0], ...
+    fail setup/func/SS: -0.048893 ns, scan_in[55] to u_column_3.column_bus_data[196]$_DFF_P_/SI;
+         28 of 38342 endpoints miss, by 0.2969 ns in all
+    fail hold/func/FF: -0.00665 ns, req_data[58] to u_queue.g_entry[1].data[58]$_DFF_P_/D;
+         336 of 38337 endpoints miss, by 0.8849 ns in all
+    fail hold/shift/FF: -0.00665 ns, the same path; 336 of 38385 endpoints miss
+
+What was done about each:
+
+- rtl: the setup unit's phase copies now stand under [[retimed]] (0064a44), and the check passed
+  every comparison; its only failure was the stale pending row, which is gone (3ea586a).
+- crossings: the tile chain inputs, which the functional constraints no longer time, have an
+  entry with their reason, and the tile chain outputs' entry, which matched nothing once those
+  pins are held low, is gone (77a4939). ``--only crossings`` on that configuration::
+
+      PASS  crossings    9 of 9 items passed
+
+- slack and electrical stand in signoff/pending with these figures and their causes. The shift
+  mode's rst_n removal and hold (-114.2 and -31.0 ps on the build of 671d96b's flow) now pass.
+- constrained passed in the early runs of CI and of the final configuration; its figure on the
+  routed top is below.
+
+The other checks, ``--only power,ir,macros,routing,clocks,sdc,constrained,exceptions,levels,goals,faults,record``::
+
+    PASS  macros       11 of 11 items passed, 1854 s
+    PASS  power        4 of 4 items passed, 1859 s
+    FAIL  ir           2 of 3 items passed, 2464 s
+        fail pending/*: nothing fails under the pending row baringo:ir: remove the row
+
+Static drop: VDD 0.86% and VSS 1.59% (11.1 mV at SRAM 8's own VSS pin, (19.3, 409.7) um),
+against 1.6%; the row is gone (a85a7e6). The VSS drop was 1.726% before the SRAM pin channel got
+its two VSS straps.
