@@ -1070,12 +1070,16 @@ fill data already delay them, while setup of the fill data into SRAMs 8 and
 20 ps ahead at FF, and a larger lead would cost those setup paths as much
 again. These figures rest on the SRAM's typical-only view and are estimates.
 
-On the routed top's extraction (the flow at 671d96b) the top's registers see
+On the routed top's extraction (the flow at 671d96b) the top's registers saw
 the clock between 595.9 and 671.0 ps at SS (75.0 ps apart), the tile
 registers 41.6 ps before the top's mean (the tile pins plus the insertion of
-the tile's view), and the SRAM clock pins 2.2 ps ahead of it; the worst SRAM
-input hold at FF is +22.7 ps. The spread at the top's registers is what
-leaves hold 27.8 ps short at FF between the setup unit and the dispatcher.
+the tile's view), and the SRAM clock pins 2.2 ps ahead of it; that spread
+left hold 27.8 ps short at FF between the setup unit and the dispatcher. On
+the repaired top of 2f10f36's flow the tree is shallower: the top's registers
+see the clock between 513.5 and 611.3 ps at SS (mean 542.8 ps, 97.9 ps apart),
+the tile registers 13.8 ps before the top's mean and the SRAM clock pins 15.1
+ps ahead of it, and the repair after routing pads the hold paths that the
+spread leaves short (+18.7 ps at SS, -0.6 ps at FF on request inputs).
 
 Repair after routing
 --------------------
