@@ -136,8 +136,6 @@ What was done about each:
 
 - slack and electrical stand in signoff/pending with these figures and their causes. The shift
   mode's rst_n removal and hold (-114.2 and -31.0 ps on the build of 671d96b's flow) now pass.
-- constrained passed in the early runs of CI and of the final configuration; its figure on the
-  routed top is below.
 
 The other checks, ``--only power,ir,macros,routing,clocks,sdc,constrained,exceptions,levels,goals,faults,record``::
 
@@ -146,6 +144,22 @@ The other checks, ``--only power,ir,macros,routing,clocks,sdc,constrained,except
     FAIL  ir           2 of 3 items passed, 2464 s
         fail pending/*: nothing fails under the pending row baringo:ir: remove the row
 
+    PASS  exceptions   3 of 3 items passed, 4694 s
+    FAIL  constrained  19 of 20 items passed, 4695 s
+        fail pending/*: nothing fails under the pending row baringo:constrained: remove the row
+    FAIL  clocks       13 of 16 items passed, 4695 s
+        fail port_skew/func/SS/clk: 0.067066 ns (at most 0.037035),
+             u_dispatch.g_stage[0].beat1[161]$_DFF_P_/CLK at 0.6107, mean 0.5437; 2 of 1814 port
+             registers over
+        fail port_skew/func/TT/clk: 0.047774 ns (at most 0.037035), 2 of 1814 port registers over
+        fail port_skew/func/FF/clk: 0.039034 ns (at most 0.037035),
+             u_queue.g_entry[0].data[216]$_DFF_P_/CLK at 0.388, mean 0.3489; 26 of 1814 over
+    PASS  sdc          21 of 21 items passed, 4695 s
+
 Static drop: VDD 0.86% and VSS 1.59% (11.1 mV at SRAM 8's own VSS pin, (19.3, 409.7) um),
 against 1.6%; the row is gone (a85a7e6). The VSS drop was 1.726% before the SRAM pin channel got
-its two VSS straps.
+its two VSS straps. Constrained passes with the tile views' chain arcs: its only failure was its
+stale pending row, now gone. Clocks fails where the build of 671d96b's flow passed: the repaired
+top's shallower tree spreads its registers wider (97.9 ps at SS, was 75.0), and the dispatcher's
+staging registers and the request queue's entries, behind clock gates, come out late against the
+port registers' mean; it stands in signoff/pending as baringo:clocks.
