@@ -163,3 +163,30 @@ stale pending row, now gone. Clocks fails where the build of 671d96b's flow pass
 top's shallower tree spreads its registers wider (97.9 ps at SS, was 75.0), and the dispatcher's
 staging registers and the request queue's entries, behind clock gates, come out late against the
 port registers' mean; it stands in signoff/pending as baringo:clocks.
+
+The same run went on::
+
+    PASS  routing      6 of 6 items passed, 5599 s
+    FAIL  levels       0 of 1 items passed, 0 s
+        fail baringo_tile: no run of its own has judged this GDS
+    ERROR goals        0 of 2 items passed, 0 s
+        error bench_cycles_per_pair: this run measured no figure bench_cycles_per_pair
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for baringo: run once with --record, and commit it
+
+Levels: the tile's whole run (SIGNOFF PASS) judged the RTL before the top's word register
+(750d7e2) and a GDS that has since been streamed again from the same final DEF (the DEF is byte
+for byte the same, the GDS bytes are not). Goals: the partial run measured no bench figures. Record:
+no whole run of the top has completed with ``--record``. All three stand in signoff/pending.
+
+``--only drc`` with eleven jobs, from 02:08::
+
+    PASS  drc          3 of 3 items passed, 5593 s
+        note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256
+        note: the deck ran on 458 of the die's 2288 windows; --seed draws others
+        note: 358910 markers lie in 15 rules that stock blocks break too, and are not judged
+
+So every check of the top has now been judged on the repaired build, across the stopped whole run
+and its three partial runs: the layout deck, LVS, IR, power, crossings, rtl and constrained pass,
+and slack, electrical and clocks stay open, with levels, goals and record, which need whole runs.
