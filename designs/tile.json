@@ -47,6 +47,7 @@
       "rtl/baringo_request_queue.sv",
       "rtl/baringo_fill_writer.sv",
       "rtl/baringo_dispatch.sv",
+      "rtl/baringo_bus_relay.sv",
       "rtl/baringo_column.sv",
       "rtl/baringo_status.sv",
       "rtl/baringo_ahb.sv",

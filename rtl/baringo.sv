@@ -57,6 +57,7 @@ module baringo (
     logic rst_fill_n;
     logic rst_setup_n;
     logic rst_dispatch_n;
+    logic rst_relay_n;
     logic rst_rotation_n;
     logic rst_stream_n;
     logic rst_merge_n;
@@ -77,6 +78,7 @@ module baringo (
         rst_fill_n <= reset_pipe;
         rst_setup_n <= reset_pipe;
         rst_dispatch_n <= reset_pipe;
+        rst_relay_n <= reset_pipe;
         rst_rotation_n <= reset_pipe;
         rst_stream_n <= reset_pipe;
         rst_merge_n <= reset_pipe;
@@ -412,6 +414,26 @@ module baringo (
         .reader_on_fill_slot (dispatch_reader)
     );
 
+    // tile bus relay in the band, between the bus register and the column registers
+    logic         relay_valid;
+    logic [3:0]   relay_tile;
+    logic [1:0]   relay_kind;
+    logic [252:0] relay_data;
+
+    baringo_bus_relay u_relay (
+        .clk         (clk),
+        .rst_n       (rst_relay_n),
+        .scan_en     (scan_en),
+        .bus_valid   (bus_valid),
+        .bus_tile    (bus_tile),
+        .bus_kind    (bus_kind),
+        .bus_data    (bus_data),
+        .relay_valid (relay_valid),
+        .relay_tile  (relay_tile),
+        .relay_kind  (relay_kind),
+        .relay_data  (relay_data)
+    );
+
     // column registers, tile t in column t % 4 and row t / 4
     logic         column_bus_valid [4];
     logic [3:0]   column_bus_tile [4];
@@ -433,10 +455,10 @@ module baringo (
         .clk              (clk),
         .rst_n            (core_rst_n),
         .scan_en          (scan_en),
-        .bus_valid        (bus_valid),
-        .bus_tile         (bus_tile),
-        .bus_kind         (bus_kind),
-        .bus_data         (bus_data),
+        .bus_valid        (relay_valid),
+        .bus_tile         (relay_tile),
+        .bus_kind         (relay_kind),
+        .bus_data         (relay_data),
         .column_bus_valid (column_bus_valid[0]),
         .column_bus_tile  (column_bus_tile[0]),
         .column_bus_kind  (column_bus_kind[0]),
@@ -460,10 +482,10 @@ module baringo (
         .clk              (clk),
         .rst_n            (core_rst_n),
         .scan_en          (scan_en),
-        .bus_valid        (bus_valid),
-        .bus_tile         (bus_tile),
-        .bus_kind         (bus_kind),
-        .bus_data         (bus_data),
+        .bus_valid        (relay_valid),
+        .bus_tile         (relay_tile),
+        .bus_kind         (relay_kind),
+        .bus_data         (relay_data),
         .column_bus_valid (column_bus_valid[1]),
         .column_bus_tile  (column_bus_tile[1]),
         .column_bus_kind  (column_bus_kind[1]),
@@ -487,10 +509,10 @@ module baringo (
         .clk              (clk),
         .rst_n            (core_rst_n),
         .scan_en          (scan_en),
-        .bus_valid        (bus_valid),
-        .bus_tile         (bus_tile),
-        .bus_kind         (bus_kind),
-        .bus_data         (bus_data),
+        .bus_valid        (relay_valid),
+        .bus_tile         (relay_tile),
+        .bus_kind         (relay_kind),
+        .bus_data         (relay_data),
         .column_bus_valid (column_bus_valid[2]),
         .column_bus_tile  (column_bus_tile[2]),
         .column_bus_kind  (column_bus_kind[2]),
@@ -514,10 +536,10 @@ module baringo (
         .clk              (clk),
         .rst_n            (core_rst_n),
         .scan_en          (scan_en),
-        .bus_valid        (bus_valid),
-        .bus_tile         (bus_tile),
-        .bus_kind         (bus_kind),
-        .bus_data         (bus_data),
+        .bus_valid        (relay_valid),
+        .bus_tile         (relay_tile),
+        .bus_kind         (relay_kind),
+        .bus_data         (relay_data),
         .column_bus_valid (column_bus_valid[3]),
         .column_bus_tile  (column_bus_tile[3]),
         .column_bus_kind  (column_bus_kind[3]),
