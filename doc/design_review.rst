@@ -107,10 +107,10 @@ Findings
      - medium
      - The latency budget gave the merge 13 cycles against a 14-cycle divider
        and dispatch 6 against 7 or 8, for 309 to 316 cycles.
-     - Budget of 305 cycles with a radix-16 divider for t, 12 cycles of setup
-       and 12 of tile tail.
-     - ``+test=latency`` passes with a worst latency of 303 cycles in an idle
-       block, against the goal of 310 (bench at 750d7e2).
+     - Budget of 306 cycles with a radix-16 divider for t, 12 cycles of setup
+       and 12 of tile tail, and the tile bus relay.
+     - ``+test=latency`` passes with a worst latency of 304 cycles in an idle
+       block, against the goal of 310 (bench at 313cebc).
    * - DR-8
      - high
      - With bumps as single points 50 um apart, the kit's figures scale to a

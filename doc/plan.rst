@@ -54,6 +54,10 @@ interface specification.
      - Picks the next enabled tile with a free next-pair register, sends the
        pair in two beats on the tile bus, then streams the seven displacement
        words from SRAMs 3 to 9 as the tile returns credits
+   * - Tile bus relay
+     - top
+     - One register stage on the tile bus in the band, between the
+       dispatcher's bus register and the column registers
    * - Column registers
      - top
      - One register stage at the foot of each tile column, on the tile bus
@@ -515,6 +519,15 @@ words, which the dispatcher reads from SRAMs 3 to 9 as the credits come back.
 The dispatcher pushes the tile number, ray ID and E of every pair into the
 merge unit's dispatch-order queue, and waits while that queue is full.
 
+Every beat passes one relay register in the band (``baringo_bus_relay``)
+between the dispatcher's bus register, which stands beside the SRAM column,
+and the column registers. On the routed top without it the bus covered about
+450 um from the bus register to the fourth column's feet in one cycle and
+missed setup by 49.6 ps at SS (the build of 2f10f36's flow). The relay delays
+every beat by one cycle for every tile alike, so beats keep their order, and
+the credits, which count buffer places in the tiles, need no change: a beat
+in the relay already holds its credit.
+
 Clearing a tile's enable stops dispatch to it from its next dispatch on, and
 the tile finishes the work it holds. If CTRL.enable is 0 or every tile enable
 is 0, no new pairs are accepted, and the pairs already accepted still drain on
@@ -598,8 +611,8 @@ the total.
      - 3
    * - Setup
      - 12
-   * - Dispatch, tile bus and column registers to the first walk step
-     - 7
+   * - Dispatch, tile bus relay and column registers to the first walk step
+     - 8
    * - Lattice walk
      - 256
    * - Tile pipeline after the last walk step, with the partial-best merge
@@ -609,10 +622,10 @@ the total.
    * - Merge, rounding and result register
      - 11
    * - Total, against the limit of 310
-     - 305
+     - 306
 
 The dispatch row covers the dispatcher's choice, beat 0 and beat 1 through
-the column register, and words 0 and 1 behind them. A word reaches the bus
+the relay and the column register, and words 0 and 1 behind them. A word reaches the bus
 register four cycles after its SRAM read is launched: the macro, the read
 register beside it, and the word register at the SRAM column's foot, where the
 seven read registers' OR ends. The merge row is nine
@@ -1179,6 +1192,7 @@ before this declaration. The pin-order file of the top
 pin-order change needs a reason from a report, a review or a failing test,
 written in its commit, and CI runs the sign-off command's coverage check with
 the bench. The routed top's remaining setup miss on the tile bus across the
-band (the top's record of closure runs) is such a report: a relay stage in the
-band with a floorplan that gives its registers room would be the change it
-calls for.
+band (the top's record of closure runs, -49.6 ps at SS on the build of
+2f10f36's flow) was such a report, and the one RTL change since the freeze
+answers it: the tile bus relay (313cebc), one register stage in the band, with
+its reason in the commit (latency 304 cycles).
