@@ -20,15 +20,17 @@ set_case_analysis 0 [get_ports test_mode]
 # while scan_en is. The tile's timing view keeps the chain's clock-to-output arc for shift mode, which
 # would otherwise time the tile chain ports here as functional paths.
 set_case_analysis 0 [get_pins {u_tile_*/scan_out[*]}]
-set tile_scan_in {}
-for {set i 0} {$i < 48} {incr i} {
-    lappend tile_scan_in [get_ports "scan_in\[$i\]"]
+set chain_scan_in {}
+for {set i 0} {$i < 64} {incr i} {
+    lappend chain_scan_in [get_ports "scan_in\[$i\]"]
 }
-# The tile chain ports, scan_in[0] to scan_in[47], reach only the tiles' scan flops' SI pins, which
-# the flops ignore while scan_en is low: the tile's equivalence proof against its RTL, which reads no
-# chain input, holds scan_en at 0. The tile's timing view still checks its chain inputs against clk,
-# for shift mode, whose constraints time them; here they are no functional paths.
-set_false_path -from $tile_scan_in
+# Every chain input, the tile chain ports scan_in[0] to scan_in[47] and the top's own chains
+# scan_in[48] to scan_in[63], reaches only the SI pin of its chain's first scan flop, which the flop
+# ignores while scan_en is low: the equivalence proofs of the tile and of the top against their RTL,
+# which reads no chain input, hold scan_en at 0. The tile's timing view still checks its chain inputs
+# against clk, and the shift-mode constraints time every chain input; here they are no functional
+# paths.
+set_false_path -from $chain_scan_in
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -86,9 +86,8 @@ reason = "the status word is held from before its toggle steps until the acknowl
 [[crossing]]
 scheme = "other"
 from = ["scan_in"]
-to = ["u_tile_*.scan_in"]
 modes = ["func"]
-reason = "the tile chain ports reach only the tiles' scan flops' SI pins, which the flops ignore while scan_en is low, so in functional mode they carry nothing into clk (the tile's equivalence proof with scan_en held at 0 against RTL that reads no chain input); the constraints time them in shift mode, where they shift on clk"
+reason = "every chain input, into a tile chain or one of the top's own chains, reaches only the SI pin of its chain's first scan flop, which the flop ignores while scan_en is low, so in functional mode it carries nothing into clk or hclk (the equivalence proofs of the tile and the top hold scan_en at 0 against RTL that reads no chain input); the constraints time them in shift mode, where they shift on their chain's clock"
 
 # equal registers
 [[retimed]]
