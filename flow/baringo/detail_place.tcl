@@ -18,6 +18,69 @@ foreach port {scan_en test_mode} {
         -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
+# tile chain outputs
+# The functional constraints hold the tile chain outputs low at the tile pins, so the port buffer pass
+# skips scan_out[0] to scan_out[47] too, and repair leaves a net alone that reaches a port: on the
+# routed top of 2f10f36's flow the wires from the tiles to these ports ran unbuffered, with slews of up
+# to 0.99 ns and loads over the tile pins' limit in shift mode. Each gets a buffer of its own, whose
+# input net to the tile the clock tree stage's repair buffers with the case analysis lifted. A port
+# beside the SRAMs (the chains of the third tile row, whose channel meets the west edge at the SRAM
+# column) has its buffer at the column's east side instead, at the channel's mouth, so that the one
+# wire over the SRAMs, about 80 um, is driven from there and repair puts nothing in the SRAM pin
+# channel (a buffer at each port put the repair's buffers there, and the detailed route stood at 500
+# violations, 4a37dfd).
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend sram_boxes [$inst getBBox] }
+}
+# The rows between two SRAMs (2.9 um) hold no room for a buffer either.
+set sram_gap [ord::microns_to_dbu 3.0]
+set sram_east [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $sram_boxes { $box xMax }]]]
+set beside_srams 0
+for {set chain 0} {$chain < 48} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "tile chain outputs: no port scan_out\[$chain\]" }
+    set port_y [[$port getBBox] yCenter]
+    set x [expr {$core_x + 1.0}]
+    set cell BUFx4_ASAP7_75t_R
+    foreach box $sram_boxes {
+        if {$port_y >= [$box yMin] - $sram_gap && $port_y <= [$box yMax] + $sram_gap} {
+            set x [expr {$sram_east + 1.5}]
+            set cell BUFx6f_ASAP7_75t_R
+            incr beside_srams
+            break
+        }
+    }
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $cell \
+        -location [list $x [ord::dbu_to_microns $port_y]] \
+        -buffer_name tile_scan_out_buffer -net_name tile_scan_out_buffered
+}
+puts "tile chain outputs: 48 port buffers, $beside_srams of them east of the SRAM column"
+
+# tile chain inputs beside the SRAMs
+# Their port buffers would stand in the SRAMs, and the gaps between the SRAM rows are blocked, so
+# they go to the same place as the outputs' buffers, east of the column at the channel's mouth.
+set moved 0
+for {set chain 0} {$chain < 48} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "tile chain inputs: no port scan_in\[$chain\]" }
+    set port_y [[$port getBBox] yCenter]
+    set beside 0
+    foreach box $sram_boxes {
+        if {$port_y >= [$box yMin] - $sram_gap && $port_y <= [$box yMax] + $sram_gap} { set beside 1 }
+    }
+    if {!$beside} continue
+    set loads [[$port getNet] getITerms]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        error "tile chain inputs: scan_in\[$chain\] has no port buffer of its own"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    $buffer setLocation [ord::microns_to_dbu [expr {$sram_east + 1.5}]] $port_y
+    incr moved
+}
+puts "tile chain inputs: $moved port buffers moved east of the SRAM column"
+
 # tile scan wires
 # A tile chain runs from its port on the west edge along the band or a channel to its tile, up to
 # 500 um away, within 40% of the clock in functional mode, so its wires keep to M6 and M7.
@@ -45,7 +108,7 @@ keep_on_layers [lmap net [dict keys $scan_nets] { get_nets [$net getName] }] M6-
 puts "scan wires: [dict size $scan_nets] nets on M6 and M7"
 
 # band wires
-# The tile bus runs from the dispatcher along the band to the four column feet, and the links run
+# The tile bus runs from the dispatcher along the band through its relay to the four column feet, and the links run
 # back from them to the merge unit, up to 450 um, so these keep to M4 and above. The nets that
 # reach a tile belong to the trunks, which keep to M6 and M7, and wide nets such as the resets and
 # clock gate enables are left to the router.
@@ -57,7 +120,7 @@ proc touches_tile {net} {
 }
 set band_nets {}
 foreach inst [$block getInsts] {
-    if {![regexp {^u_column_\d+\.} [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![regexp {^(u_column_\d+|u_relay)\.} [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
     foreach pin {D QN} {
         set queue [list [[$inst findITerm $pin] getNet]]
         while {[llength $queue]} {
