@@ -47,11 +47,14 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # The reroutes keep to the detailed route's layers, and all of them together get at most 30 minutes.
 set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 1800}
 
+# Hold is mended to 10 ps: on the build of 2f10f36's flow this repair left the request queue's data
+# inputs at -0.6 ps at FF where sign-off read -6.7 ps in both modes and the flat timing -5.1, so the
+# margin covers the 5 to 7 ps by which this session's timing reads those paths better.
 source $::env(PNR_REPAIR)
 if {$hold_only} {
-    repair_hold_on_routes 4 $route_args $rules
+    repair_hold_on_routes 10 $route_args $rules
 } else {
-    repair_on_routes 3 3 $route_args $rules
+    repair_on_routes 3 10 $route_args $rules
 }
 corner_summary "repaired in $::env(REPAIR_MODE) mode:"
 
