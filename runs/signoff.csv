@@ -1,8 +1,8 @@
 name,figure,value
 tile,bench_cycles_per_pair,21.3333
-tile,bench_latency_cycles,302
-tile,bench_workload_from_ns,1013.32
-tile,bench_workload_to_ns,4238.15
+tile,bench_latency_cycles,304
+tile,bench_workload_from_ns,1014.8
+tile,bench_workload_to_ns,4239.63
 tile,cell_area_um2,9028.58
 tile,core_area_um2,13019.9
 tile,die_area_um2,13241.3
@@ -10,7 +10,7 @@ tile,excepted_endpoints,0
 tile,exceptions,2
 tile,hold_slack_ns,0.009545
 tile,period_ns,0.7407
-tile,power_mw,31.0076
+tile,power_mw,30.9933
 tile,setup_slack_ns,0.009426
 tile,synth_cells,50291
 tile,timed_endpoints,26818
