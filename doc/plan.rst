@@ -1033,7 +1033,13 @@ time alone. The top brings out 64 chains:
 
 The ``reset_sync`` cells are not on a chain, and no chain ends on the first
 stage of a synchronizer. A load of 1,671 flops takes 8.4 us at 200 MHz.
-``scan_en`` gets its own buffer tree.
+``scan_en`` gets its own buffer tree, which the clock tree stage's slew and
+load repair builds with the case analysis of both modes lifted. Each tile
+chain output has a buffer at the top: at its west-edge port, or, for the
+third tile row, whose channel meets the west edge beside the SRAMs, east of
+the SRAM column at the channel's mouth, where the third row's chain input
+buffers stand too, so that the wire over the SRAMs is driven from there and
+the repair puts nothing in the SRAM pin channel.
 
 Floorplan
 =========
@@ -1094,6 +1100,20 @@ the tile registers 13.8 ps before the top's mean and the SRAM clock pins 15.1
 ps ahead of it, and the repair after routing pads the hold paths that the
 spread leaves short (+18.7 ps at SS, -0.6 ps at FF on request inputs).
 
+The tree builder hangs each clock gate on the tree as if it were a register,
+so a gated branch comes out later by the gate and its own depth (the
+dispatcher's first staging entry 67.1 ps after the port registers' mean at SS
+on 2f10f36's flow, against the 37.0 ps that sign-off allows). The flow of
+3b00ec6 moves a gate whose registers miss the mean by more than 8 ps to the
+tree net within 150 um that measures best on placement estimates. On its
+routed top the registers spread less (563.7 to 631.8 ps at SS, 68.1 ps apart)
+but the tree is deeper (mean 588.1 ps), the tile registers stand 25.1 ps
+before the top's mean and the SRAM clock pins 6.7 ps ahead of it, and the
+relay's gate, moved to within 1.4 ps of the mean on the estimates, came out
+the latest branch (631.8 ps): the long wires to the new feeds read worse
+once routed. The top's record of closure runs gives the figures; the moves
+are to be judged on the global routes, or left to the tree builder.
+
 Repair after routing
 --------------------
 
@@ -1108,8 +1128,10 @@ The routed top is then repaired on extracted parasitics in rounds, each
 rerouted, extracted and judged by the layout tool, and a round that loses is
 undone: first hold alone in shift mode, whose constraints alone see the chains
 and ``rst_n`` past the bypassed reset synchronizer, then setup, hold, slew and
-load in functional mode, each mode in a session of its own. The top's record of
-closure runs gives the figures.
+load in functional mode, each mode in a session of its own. Hold is mended to
+10 ps in both modes, which covers the 5 to 7 ps by which sign-off and the flat
+timing read the request inputs worse than the layout tool (2f10f36's flow).
+The top's record of closure runs gives the figures.
 
 Power
 =====

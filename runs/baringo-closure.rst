@@ -150,3 +150,81 @@ session did not leave time for.
 On the same routed netlists (make scan-shift-top four-state VERIFY_LAYOUT=routed): the scan shift
 through all 64 chains passes (16,384 bits over 2,301 cycles, none wrong), and so does the four-state
 run (415 clk and 123 hclk samples of the control outputs, 4 results, 5 reads, no unknown).
+
+The tile bus relay and the chain ports (313cebc to 3b00ec6)
+-----------------------------------------------------------
+
+The build of 2f10f36's flow left four items open at sign-off that its reports could name: the tile
+bus across the band (-49.6 ps), a top chain input timed in functional mode (-48.9 ps at sign-off),
+slews of up to 1.058 ns on scan_en's tree and the tile chain outputs' wires, and the port skew of
+gated branches (67.1 ps against 37.0). One build answered them all: the tile bus relay in the RTL
+(313cebc), the false path on every chain input (abb784e), buffers on the tile chain ports
+(0a4780f), estimates made again with the case analysis lifted before the clock tree stage's slew
+repair, and clock gates moved to earlier tree nets (b429db5), and hold mended to 10 ps after routing
+(3b00ec6).
+
+Why the slew repair had missed scan_en: the clock tree stage lifted the case analysis but kept
+estimates made while those nets were constant, which gave them no wire. The same database (the
+clock tree stage of 2f10f36's flow, rebuilt here) estimated again with the case analysis lifted
+read 1.739 ns at u_column_3.pair_credit[0]/SE, driven by a BUFx3 at (76.4, 6.8) um with 21 loads
+from x 76 to 496 um, and 0.77 ns at u_tile_11/scan_out[2]; the layout tool's violator list had been
+empty before.
+
+The global routes of the rebuilt top, each from the same synthesis of 313cebc:
+
+===========================================  ================================================
+First build (gates moved after the SRAM      global route overflowed on 6 gcell edges at the
+branch)                                      pin edges of SRAMs 2 and 3 (y 240 to 247 um),
+                                             tightest 139%; stopped before detailed routing
+Rows cut out of the gaps between SRAM rows   16 edges, the same place (145%); the SRAM branch
+                                             came out 14.9 ps behind the registers and the
+                                             lower pin channel took 450 hold buffers
+The same with the gates moved first          13 edges (144%); SRAMs 13.7 ps behind
+Gaps kept, gates moved first (b429db5)       no overflow, tightest 135%; detailed route 0
+                                             violations
+===========================================  ================================================
+
+The guides of the overflowing routes showed 153 nets on M6 across SRAM 2's pin edge between y 239
+and 250 um: SRAM 2's read data bound for the setup unit's gates below SRAM 0 (x about 24 um), and
+read data of SRAMs 3, 5 and 6 detoured over SRAM 2 from the full pin channel. The channel stands at
+about 90% of its tracks there (2,120 nets across 2,359 tracks), so small changes of placement decide
+whether it routes; the gap rows were not the cause and stay.
+
+The routed top of 3b00ec6's flow, extracted:
+
+===========================================  ================================================
+Repair after routing, shift mode             hold to +19.4 at SS and +10.1 at FF, no router
+                                             violation
+Repair after routing, functional mode        311 endpoints missing setup at its end, 509
+                                             at its start, worst -86.3 at SS; five of its
+                                             rounds undone by its own judgement
+Extracted, SS                                -86.3 setup, +19.3 hold
+Extracted, TT                                +50.5 setup, +15.0 hold
+Extracted, FF                                +113.6 setup, +10.0 hold
+Clock at SS                                  top registers 563.7 to 631.8 ps (68.1 spread,
+                                             mean 588.1); tile registers 25.1 ps before the
+                                             top's mean; SRAM clock pins 6.7 ps ahead of it
+Cells                                        86,689 at the top after routing, with 22 macros
+Routed target check                          49.1% utilization, SLVT 10.2% of 86,689 cells,
+                                             32 tie cells in the channels
+===========================================  ================================================
+
+The worst paths at SS on the extraction:
+
+=============================================================  =========
+u_relay.relay_data[93] to u_column_3.column_bus_data[93]        -86.3
+u_relay.relay_data[22] to u_column_3.column_bus_data[22]        -78.8
+u_dispatch.order_full_held to u_merge.head[26]                  -77.6
+u_setup.exponent_copy[3][1] to u_setup.out_beat1[117]           -74.0
+u_dispatch.order_full_held to u_merge.head[31]                  -74.0
+=============================================================  =========
+
+Hold is met at every corner in the flow's timing. Setup is worse than before, and the cause is the
+clock tree, not the wires: on the worst path the relay register sees the clock at 664.8 ps (late,
+with the 5% derate) and column 3's foot at 528.5 ps (early), 136 ps apart, where its data takes
+654 ps. The relay's gate, moved at the clock tree stage from -15.3 to -1.4 ps off the mean on the
+estimates, came out the latest branch once routed (631.8 ps, 43.7 after the mean), and the gates
+hung on higher tree nets made the whole tree deeper (mean 588.1 ps, was 542.8), so that the derates
+cost more on every path. Moving gates on placement estimates is therefore not kept as a fix of the
+port skew: the next build should leave the gates where the tree builder puts them, or move them
+only within a short reach and judge the move on the global routes.

@@ -190,3 +190,37 @@ no whole run of the top has completed with ``--record``. All three stand in sign
 So every check of the top has now been judged on the repaired build, across the stopped whole run
 and its three partial runs: the layout deck, LVS, IR, power, crossings, rtl and constrained pass,
 and slack, electrical and clocks stay open, with levels, goals and record, which need whole runs.
+
+Whole run of the routed top of 3b00ec6's flow
+---------------------------------------------
+
+``signoff run signoff/baringo.toml -j 10 --record`` on the build of 3b00ec6's flow, after the tile's
+own whole run (SIGNOFF PASS, under build/signoff/tile) on the same RTL; 7,956 s. Excerpt::
+
+    PASS  lock, size, structure, design, bench, equiv, crossings, placement, coverage, gatesim,
+          rtl, grid, mutants, power, lvs, macros, parasitics, corners, exceptions, constrained,
+          sdc, routing, drc (23 checks)
+    OPEN  electrical   7 of 13 items passed, 3058 s
+        fail slew/func/SS: 31 pins over; worst tile_scan_out_buffer20760/A 0.4591 ns (at most 0.32),
+             u_queue.u_request_gate.u_icg/SE 0.3969 ns (at most 0.32)
+        fail slew/func/TT: 5 pins over;  fail slew/func/FF: 4 pins over (shift mode the same)
+    OPEN  slack        44 of 45 items passed, 3070 s
+        fail setup/func/SS: -0.093671 ns (at least 0), u_relay.relay_data[22]$_DFF_P_/QN to
+             u_column_3.column_bus_data[22]$_DFF_P_/D; 288 of 38849 endpoints miss, by 7.463 ns in all
+    FAIL  ir           0 of 2 items passed, 3259 s
+        fail drop/VDD: 1.6703 % (at most 1.6), 11.7 mV at u_tile_1 (242.568, 90.537)
+        fail drop/VSS: 1.8624 % (at most 1.6), 13 mV at u_tile_8 (130.68, 368.253)
+    FAIL  clocks, levels, goals, record: each only for its stale pending row ("nothing fails under
+          the pending row ...: remove the row")
+    figures: bench_latency_cycles=304 bench_cycles_per_pair=21.333 synth_cells=58089
+        power_mw=478.77 setup_slack_ns=-0.093671 hold_slack_ns=0.00127 timed_endpoints=78091
+
+Against the run of 2f10f36's flow: hold now passes in both modes (was -6.7 ps at FF), the port skew
+passes (clocks), the slew misses fell from 120 pins and 1.058 ns to 31 pins and 0.459 ns and the load
+misses are gone, levels passes with the tile's own run, goals and record pass, and runs/signoff.csv
+holds the top's row. Setup is worse (-93.7 ps, was -48.9), for the clock tree's reasons given in the
+record of closure runs. IR fails for the first time: every tile now counts with its own run's power
+(31.0 mW each), which the runs before did not have, and the top's grid over the tiles reads 1.67%
+on VDD and 1.86% on VSS against 1.6%. Pending rows were brought to this run. On the same routed
+netlists the scan shift passes (16,384 bits over 64 chains, 0 wrong) and so does the four-state run
+(429 clk and 127 hclk samples, 0 errors).

@@ -192,3 +192,22 @@ boundary's hold at FF (+9.3 ps, -11.8 before) the repair after routing gave. The
 and scan_in[55] into column 3's foot at SS, and the request data inputs into the request queue's
 entries at FF (req_data[264], -5.1 ps), whose registers see the clock 86 ps after the mean arrival
 that the port budgets count from. rst_n passes in shift mode since the routed repair's shift pass.
+
+The routed top of 3b00ec6's flow
+--------------------------------
+
+The same script, by hand in the layout tool's timer with three threads a session (about 80 s each),
+on the routed top of the build of 3b00ec6's flow with the routed tile in every tile:
+
+=======  =========  ==========  ========  ========  ===============  ===============
+Mode     Corner     Setup       TNS       Hold      Setup, boundary  Hold, boundary
+=======  =========  ==========  ========  ========  ===============  ===============
+func     SS         -91.1       -8,331.6  +15.4     +35.7            +32.7
+func     FF         +122.4      0         -0.5      +322.6           +12.2
+shift    SS         +2,215.5    0         +15.4     +2,215.5         +32.7
+shift    FF         +2,760.0    0         -0.5      +2,760.0         +12.2
+=======  =========  ==========  ========  ========  ===============  ===============
+
+No path across a tile boundary misses. The setup misses are the top's own (the tile bus relay into
+column 3's feet and the merge and setup paths), and the hold miss at FF is on request data inputs
+into the request queue (req_data[50], -0.5 ps, TNS -4.8), which the sign-off run reads at +1.27 ps.

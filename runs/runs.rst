@@ -199,6 +199,42 @@ reached, without fill.
      - 0
      - 0
      - 13,600
+   * - 313cebc
+     - top
+     - global route, overflow
+     - 
+     - 
+     - 
+     - 6 edges
+     - 
+     - 
+   * - (trial)
+     - top
+     - global route, overflow
+     - 
+     - 
+     - 
+     - 16 edges
+     - 
+     - 
+   * - (trial)
+     - top
+     - global route, overflow
+     - 
+     - 
+     - 
+     - 13 edges
+     - 
+     - 
+   * - 3b00ec6
+     - top
+     - routed, repaired, GDS
+     - -86.3
+     - -8,136
+     - +10.0
+     - 0
+     - 0
+     - 13,500
 
 The c3b597e to 671d96b rows come from runs/baringo-route.rst: setup and hold after the clock tree
 stage for c3b597e, on the global routes for de2b088, and on the extraction of the routed top for
@@ -214,3 +250,10 @@ for 129b75d, 275d281 and 4a37dfd (whose detailed route was stopped at about 500 
 whose repair after routing at 275d281 was stopped on the leftover shift-mode constraints), and on the
 extraction of the routed and repaired top for 2f10f36, whose area is the target check's 49.5% of the
 27,475 um2 placement area.
+
+The 313cebc to 3b00ec6 rows come from runs/baringo-closure.rst, the section on the tile bus relay:
+the build of 313cebc's RTL with the gates moved after the SRAM branch, two trials with the rows cut
+out of the gaps between SRAM rows (the second with the gates moved first), all three stopped at
+global route on overflow at SRAM 2's and SRAM 3's pin edges, and the routed top of 3b00ec6's flow,
+whose setup is at SS and hold at FF on its extraction and whose area is the target check's 49.1% of
+the 27,475 um2 placement area.
