@@ -38,12 +38,15 @@ estimate_parasitics -placement
 
 # SRAM branch
 # The SRAMs get a branch of their own: a buffer beside each clock pin, all fed by one buffer at the
-# middle of the column, which hangs on the clk tree net whose arrival puts the SRAMs sram_lead ahead
-# of the mean register at the fast corner. The SRAM inputs need 55 ps of hold there (50 ps and the
+# middle of the column, which hangs on the clk tree net whose arrival puts the SRAMs at the mean
+# register at the slow corner. The SRAM inputs need 55 ps of hold at the fast corner (50 ps and the
 # 10% derate of the typical-only view), which the fan-out trees of the fill data and addresses
-# already meet by about 25 ps with no lead, while setup of the fill data into the far SRAMs is short
-# at the slow corner. So the lead is kept small, a hold margin rather than the hold itself.
-set sram_lead 20.0
+# already meet by about 25 ps with no lead, while setup of the addresses and fill data into the far
+# SRAMs binds at the slow corner. A lead aimed at the fast corner on placement estimates grew once
+# routed: 20 ps came out 45.6 ps at SS on the routed top of the relay's RTL, and 10 ps came out 63.0,
+# with the SRAM addresses up to 107 ps short of setup. So the branch is aimed at the slow corner, with
+# no lead, and the repair after routing pads the hold paths that it leaves short.
+set sram_lead 0.0
 
 proc arrival_at {pin scene} {
     with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
@@ -56,144 +59,15 @@ proc arrival_at {pin scene} {
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
 
 # gated branches
-# The tree builder hangs each clock gate on the tree as if it were a register and builds the gated
-# branch below it, so the registers behind a gate see the clock later by the gate and its branch's
-# depth: on the build of 2f10f36's flow the dispatcher's first staging entry came out 67.1 ps after the
-# port registers' mean at SS (sign-off allows 37.0), and the request queue's entries up to 39.0 ps
-# after it at FF, where their request data inputs missed hold. A gate whose registers miss the mean of
-# all clk registers by more than gate_tolerance at either corner is tried on the tree nets within
-# reach whose arrivals promise the smallest miss at the worse corner, and stays on the one that
-# measures best; the branch's wires and the corners' different ratios of wire to cell delay make the
-# promise only a guide.
-set gate_tolerance 8.0
-set gate_reach [ord::microns_to_dbu 150.0]
-set gate_trials 4
-
-proc clean_name {name} { string map {\\ {}} $name }
-
-# Registers behind a gate, through the buffers of its branch.
-proc gated_registers {gate} {
-    set found {}
-    set queue [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-                foreach output [$inst getITerms] {
-                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-                }
-            } else {
-                lappend found "[clean_name [$inst getName]]/[[$iterm getMTerm] getName]"
-            }
-        }
-    }
-    return $found
-}
-
-# A gate's miss from the mean of all clk registers, at both corners, on fresh estimates.
-proc gate_miss {pins} {
-    estimate_parasitics -placement
-    set miss {}
-    dict for {scene sinks} [::clock_arrival::sinks clk] {
-        if {$scene ni {slow fast}} continue
-        set all {}
-        set own {}
-        dict for {pin arrival} $sinks {
-            lappend all $arrival
-            dict set own [clean_name [get_full_name $pin]] $arrival
-        }
-        set mine [lmap pin $pins { if {[dict exists $own $pin]} { dict get $own $pin } else continue }]
-        if {![llength $mine]} { error "gated branches: no clk arrival at the gate's registers" }
-        dict set miss $scene [expr {[mean $mine] - [mean $all]}]
-    }
-    return $miss
-}
-
-proc worse {miss} { tcl::mathfunc::max [expr {abs([dict get $miss slow])}] [expr {abs([dict get $miss fast])}] }
-
-# Tree buffers outside the gates with their arrivals at both corners.
-proc tree_buffers {} {
-    set block [ord::get_db_block]
-    set tree {}
-    set queue [list [[$block findBTerm clk] getNet]]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
-            # the SRAMs' own branch feeds no gate
-            if {[string match sram_clock* [$inst getName]]} continue
-            foreach output [$inst getITerms] {
-                if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} continue
-                set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
-                set arrival {}
-                foreach scene {slow fast} { dict set arrival $scene [arrival_at $pin $scene] }
-                lappend tree [list $inst [$output getNet] $arrival]
-                lappend queue [$output getNet]
-            }
-        }
-    }
-    return $tree
-}
-
-proc balance_gated_branches {} {
-    estimate_parasitics -placement
-    set tree [tree_buffers]
-    foreach gate [instances_of ICGx1_ASAP7_75t_R] {
-        set name [clean_name [$gate getName]]
-        set pins [gated_registers $gate]
-        if {![llength $pins]} continue
-        set miss [gate_miss $pins]
-        if {[worse $miss] <= $::gate_tolerance} continue
-        set clock_pin [$gate findITerm CLK]
-        set feed_net [$clock_pin getNet]
-        set feed {}
-        foreach branch $tree {
-            lassign $branch driver net arrival
-            if {$net eq $feed_net} { set feed $arrival }
-        }
-        if {![llength $feed]} {
-            puts "gated branches: $name hangs on [$feed_net getName], outside the tree's buffers; left"
-            continue
-        }
-        # candidates by the miss they promise
-        lassign [$gate getLocation] gate_x gate_y
-        set candidates {}
-        foreach branch $tree {
-            lassign $branch driver net arrival
-            if {$net eq $feed_net} continue
-            lassign [$driver getLocation] x y
-            if {abs($x - $gate_x) + abs($y - $gate_y) > $::gate_reach} continue
-            set promise {}
-            foreach scene {slow fast} {
-                dict set promise $scene [expr {[dict get $miss $scene] + [dict get $arrival $scene] - [dict get $feed $scene]}]
-            }
-            lappend candidates [list [worse $promise] $net]
-        }
-        set best [list [worse $miss] $feed_net $miss]
-        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$::gate_trials - 1}]] {
-            set net [lindex $candidate 1]
-            $clock_pin disconnect
-            $clock_pin connect $net
-            set measured [gate_miss $pins]
-            if {[worse $measured] < [lindex $best 0]} { set best [list [worse $measured] $net $measured] }
-        }
-        lassign $best - net measured
-        $clock_pin disconnect
-        $clock_pin connect $net
-        puts [format "gated branches: %s, %d registers, %+.1f ps at SS and %+.1f at FF from the mean; %s, %+.1f and %+.1f" \
-            $name [llength $pins] [dict get $miss slow] [dict get $miss fast] \
-            [expr {$net eq $feed_net ? "left on [$net getName]" : "hung on [$net getName]"}] \
-            [dict get $measured slow] [dict get $measured fast]]
-    }
-}
-
-# The gates move before the SRAM branch is hung, since a gate hung on a tree net loads it with up to
-# 150 um of wire: moved after it, on the build of 313cebc's RTL, they left the SRAMs 14.9 ps behind
-# the registers in place of 20 ahead, and the SRAM inputs took 450 hold buffers in the pin channel.
-balance_gated_branches
+# The tree builder balances the branches behind clock gates against the rest only coarsely: on the
+# build of 2f10f36's flow the dispatcher's first staging entry came out 67.1 ps after the port
+# registers' mean at SS, against the 37.0 that sign-off allows. The standing tree is evened out once
+# more, judged by worst slack, before the SRAMs' branch is hung. Moving gates to earlier tree nets on
+# placement estimates (the flow of b429db5) deepened the tree by 45 ps and left the relay's gate the
+# latest branch once routed, so gates stay where the tree builder puts them.
+source $::env(PNR_REPAIR)
+even_clock_tree 25
+corner_summary "tree evened:"
 
 # Buffers of the clk tree outside the gates, with their output nets and arrivals.
 set tree {}
@@ -206,12 +80,12 @@ while {[llength $queue]} {
         foreach output [$inst getITerms] {
             if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
             set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
-            lappend tree [list $inst [$output getNet] [arrival_at $pin fast]]
+            lappend tree [list $inst [$output getNet] [arrival_at $pin slow]]
             lappend queue [$output getNet]
         }
     }
 }
-set target [expr {[mean [dict values [dict get [::clock_arrival::sinks clk] fast]]] - $sram_lead}]
+set target [expr {[mean [dict values [dict get [::clock_arrival::sinks clk] slow]]] - $sram_lead}]
 
 # the branch, first hung on the clock port's net
 set clock_pins [lmap inst $srams { get_pins [$inst getName]/clk }]
@@ -251,7 +125,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     $input disconnect
     $input connect $net
     estimate_parasitics -placement
-    set arrivals [lmap pin $clock_pins { arrival_at $pin fast }]
+    set arrivals [lmap pin $clock_pins { arrival_at $pin slow }]
     set branch_delay [expr {[mean $arrivals] - $feed}]
     puts [format "SRAM branch pass %d: fed from %s at %.1f ps, SRAMs at %.1f to %.1f ps, %.1f ahead of the registers on average" \
         $pass [$net getName] $feed [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
@@ -276,9 +150,11 @@ unset_case_analysis [get_pins {u_tile_*/scan_out[*]}]
 # Estimates made while a net was held constant give it no wire, so the repair saw none of these
 # nets' slew: on the build of 2f10f36's flow scan_en's tree kept a BUFx3 driving 21 pins from x 76 to
 # 496 um (1.74 ns at column 3's foot on the estimates once redone, 1.058 ns at sign-off). The estimates
-# are made again with the case analysis lifted.
+# are made again with the case analysis lifted. No later stage repairs these nets, and a 15% slew margin
+# left SE pins of the column registers at up to 0.478 ns once routed (the relay's RTL), so the margin
+# is 40%.
 estimate_parasitics -placement
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 40 -cap_margin 10
 read_sdc $::env(SDC)
 
 # timing repair

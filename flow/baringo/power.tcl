@@ -50,6 +50,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+
 # standard-cell grid
 # Rails on M1 and M2 rise by stacked vias to M5 and M6, which are dense enough to give every
 # channel and the SRAM pin channel straps of both supplies. M7 carries the tiles' current too.
@@ -63,7 +65,26 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 strap M5 0.12 5.4
 strap M6 0.288 5.4
-strap M7 0.544 10.8
+
+# M7 in pairs over the tile middles
+# The sign-off drop analysis feeds each tile's current into its M6 straps at the tile's middle. With
+# M7 pairs every 10.8 um those points lay up to 5.8 um of M6 (0.288 um wide) from the nearest M7 strap
+# of their net, and the routed top of the relay's RTL read 11.7 mV on VDD and 13.0 mV on VSS there,
+# where the top's own cells read under 2 mV on average. The pitch is a tenth of the tile pitch, so
+# that every tile column sees the same pattern, and one VDD and one VSS strap stand 0.2 um apart
+# astride each tile's middle.
+set middles [lsort -real -unique [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "baringo_tile"} continue
+    ord::dbu_to_microns [[$inst getBBox] xCenter]
+}]]
+if {[llength $middles] < 2} { error "power: fewer than two tile columns found" }
+set tile_pitch [expr {[lindex $middles 1] - [lindex $middles 0]}]
+set m7_pitch [expr {$tile_pitch / 10.0}]
+set m7_width 0.544
+set m7_gap 0.2
+set first_centre [expr {[lindex $middles 0] - ($m7_gap + $m7_width) / 2.0 - $core_x}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_gap -pitch $m7_pitch \
+    -offset [expr {fmod($first_centre, $m7_pitch)}]
 strap M8 1.6 8.0
 strap M9 1.6 8.0
 # The SRAM pin channel between the mirrored SRAM pairs holds their clock buffers, read registers and
@@ -77,7 +98,6 @@ foreach inst [$block getInsts] {
     if {[$inst getOrient] eq "MY"} { lappend west_edges [[$inst getBBox] xMax] } else { lappend east_edges [[$inst getBBox] xMin] }
 }
 if {![llength $west_edges] || ![llength $east_edges]} { error "power: no SRAM pin channel found" }
-set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set channel_west [expr {[ord::dbu_to_microns [tcl::mathfunc::max {*}$west_edges]] + 1.15 - $core_x}]
 set channel_east [expr {[ord::dbu_to_microns [tcl::mathfunc::min {*}$east_edges]] - 1.15 - 0.12 - $core_x}]
 add_pdn_stripe -grid top -layer M5 -width 0.12 -nets VSS -offset $channel_west -pitch [expr {$channel_east - $channel_west}] \
@@ -103,6 +123,22 @@ define_pdn_grid -macro -cells baringo_tile -name tile -voltage_domains Core -hal
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen -dont_add_pins
+
+# Each tile middle needs an M7 strap of each net beside it.
+foreach net_name {VDD VSS} {
+    set centres {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+            lappend centres [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+        }
+    }
+    foreach middle $middles {
+        set nearest [tcl::mathfunc::min {*}[lmap x $centres { expr {abs($x - $middle)} }]]
+        puts [format "power: %s M7 strap %.3f um from the tile middle at %.3f um" $net_name $nearest $middle]
+        if {$nearest > 0.5} { error "power: the nearest $net_name M7 strap lies [format %.3f $nearest] um from the tile middle at $middle um" }
+    }
+}
 
 # bumps
 # Each rail has a 16 um pad every 50 um in both directions, the two arrays offset by half that.

@@ -54,7 +54,11 @@ source $::env(PNR_REPAIR)
 if {$hold_only} {
     repair_hold_on_routes 10 $route_args $rules
 } else {
-    repair_on_routes 3 10 $route_args $rules
+    # The routed tree's branches come out apart by up to 146 ps at SS on the relay's RTL (the relay's
+    # and the dispatcher's gated branches late), so the tree is evened out on the routes before the
+    # data paths are repaired.
+    even_routed_clock_tree 25 $route_args $rules
+    repair_all_gains_on_routes 3 10 $route_args $rules
 }
 corner_summary "repaired in $::env(REPAIR_MODE) mode:"
 
