@@ -1103,16 +1103,21 @@ spread leaves short (+18.7 ps at SS, -0.6 ps at FF on request inputs).
 The tree builder hangs each clock gate on the tree as if it were a register,
 so a gated branch comes out later by the gate and its own depth (the
 dispatcher's first staging entry 67.1 ps after the port registers' mean at SS
-on 2f10f36's flow, against the 37.0 ps that sign-off allows). The flow of
-3b00ec6 moves a gate whose registers miss the mean by more than 8 ps to the
-tree net within 150 um that measures best on placement estimates. On its
-routed top the registers spread less (563.7 to 631.8 ps at SS, 68.1 ps apart)
-but the tree is deeper (mean 588.1 ps), the tile registers stand 25.1 ps
-before the top's mean and the SRAM clock pins 6.7 ps ahead of it, and the
-relay's gate, moved to within 1.4 ps of the mean on the estimates, came out
-the latest branch (631.8 ps): the long wires to the new feeds read worse
-once routed. The top's record of closure runs gives the figures; the moves
-are to be judged on the global routes, or left to the tree builder.
+on 2f10f36's flow, against the 37.0 ps that sign-off allows). Moving late gates
+to earlier tree nets on placement estimates (3b00ec6's flow) made the tree
+deeper and left the relay's gate the latest branch once routed, so the gates
+stay where the tree builder puts them, and the layout tool evens out the
+standing tree once more before the SRAM branch is hung.
+
+The SRAM branch was first aimed 20 ps ahead of the registers at FF on placement
+estimates, but such a lead grows at SS and once routed (45.6 ps, and 63.0 ps
+for an aim of 10 ps, with the SRAM addresses up to 107 ps short of setup). It
+is therefore aimed at the registers' mean at SS with no lead. On the routed top
+of 9d86cc3's flow the top's registers see the clock between 535.0 and 625.4 ps
+at SS (mean 560.3 ps, 90.4 ps apart), the tile registers 1.2 ps before the
+top's mean and the SRAM clock pins 8.1 ps after it (1.7 ps ahead at FF), and
+hold is met by 3.6 ps at FF in the flow's timing. The top's record of closure
+runs gives the figures.
 
 Repair after routing
 --------------------
@@ -1128,7 +1133,9 @@ The routed top is then repaired on extracted parasitics in rounds, each
 rerouted, extracted and judged by the layout tool, and a round that loses is
 undone: first hold alone in shift mode, whose constraints alone see the chains
 and ``rst_n`` past the bypassed reset synchronizer, then setup, hold, slew and
-load in functional mode, each mode in a session of its own. Hold is mended to
+load in functional mode, each mode in a session of its own. The functional
+session first evens out the routed clock tree (a round that loses slack is
+undone), and its rounds of repair are kept for any gain. Hold is mended to
 10 ps in both modes, which covers the 5 to 7 ps by which sign-off and the flat
 timing read the request inputs worse than the layout tool (2f10f36's flow).
 The top's record of closure runs gives the figures.
@@ -1150,6 +1157,15 @@ a tile. At 2.5 W/mm2 a tile draws about 12 mW (19 mA), and the whole block
 about 0.29 W with its SRAMs, some 11 mA a bump. The widths of the M8 and M9
 straps are sized from the trial power estimate, and the IR analysis at both
 levels checks the shares.
+
+The drop analysis feeds each tile's current into every one of its M6 straps
+at the tile's middle. The M7 straps therefore run in pairs at a tenth of the
+tile pitch (11.189 um), with one strap of each net 0.2 um either side of every
+tile middle. With pairs every 10.8 um, those points lay up to 5.8 um of M6 from
+an M7 strap of their net, and the tiles read 11.7 mV on VDD and 13.0 mV on VSS
+against 1.7 to 1.9 mV for the top's own cells (the top's first whole sign-off
+with the tiles' own power). The M8 and M9 mesh is 1.6 um straps on an 8 um
+pitch for each rail.
 
 The SRAM pin channel holds the SRAMs' clock branch, their read registers and
 the word's OR, and the strap pitch gives it one VSS strap in its middle, so it

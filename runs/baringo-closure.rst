@@ -228,3 +228,61 @@ hung on higher tree nets made the whole tree deeper (mean 588.1 ps, was 542.8), 
 cost more on every path. Moving gates on placement estimates is therefore not kept as a fix of the
 port skew: the next build should leave the gates where the tree builder puts them, or move them
 only within a short reach and judge the move on the global routes.
+
+The tree without gate moves, M7 pairs over the tile middles, the SRAM branch at SS (8f37739, 9d86cc3)
+-----------------------------------------------------------------------------------------------------
+
+Three builds of the top on the relay's RTL, each from the same synthesis and the same routed tile,
+tried what the build of 3b00ec6's flow had left open: slack, slew and the static drop.
+
+The first build dropped the gate moves and let the layout tool even out the standing tree before the
+SRAM branch was hung. Its routed top still spread the clock over 129.1 ps at SS (514.7 to 643.8 ps):
+the relay's registers came out up to 49.8 ps after the mean, the dispatcher's staging registers up
+to 65.7 ps and the request queue's up to 37.9 ps, and the SRAM branch, aimed 20 ps ahead at FF on
+placement estimates, came out 45.6 ps ahead at SS. A partial sign-off run of it (``--only
+power,ir,slack,electrical,clocks``) read::
+
+    OPEN  slack   setup/func/SS: -0.084702 ns, u_relay.relay_data[39] to
+                  u_column_3.column_bus_data[39]; 124 of 38849 endpoints miss, by 3.022 ns in all
+    OPEN  electrical  slew/func/SS: 44 pins over; worst remap73312/B2 0.606 ns (at most 0.32)
+    PASS  clocks  16 of 16 items passed
+    OPEN  ir      drop/VDD: 1.6697 %, 11.7 mV at u_tile_1 (242.568, 90.537)
+                  drop/VSS: 1.8624 %, 13 mV at u_tile_8 (130.68, 368.253)
+
+The drop analysis' own files showed why the tiles read worst. It feeds each tile's current into
+every one of its M6 supply straps at the tile's middle (1.85 mA a strap on VDD), and the M7 straps,
+10.8 um apart for each net, crossed those straps 5.78 and 5.02 um either side of the middle of
+u_tile_1: 0.93 mA through some 7.6 ohm of 0.288 um M6 on each side, about 7 mV, where the top's own
+cells read 1.7 to 1.9 mV on average. The M7 straps now run in pairs at a tenth of the tile pitch
+(11.189 um), one strap of each net 0.2 um either side of every tile middle, which keeps the same
+share of M7 for power and is checked in the power stage.
+
+Two further trials on the first build's routed database did not stay. The tool's evening of the
+routed tree took setup from -77.3 to -64.8 ps but hold at FF to -9.8 ps, and the repair after
+routing with scan_en's case analysis lifted for a slew pass in shift mode ended at -2,113.8 ps of
+setup with test_mode lifted too, and at -1,811 ps with scan_en alone (24,000 pins at or over a
+limit), so the shift session mends hold alone as before and the clock tree stage's repair of the
+held nets takes a 40% slew margin in place of 15%.
+
+The second build had the new grid, the SRAM branch aimed 10 ps ahead at FF and the 40% margin. The
+SRAMs came out 63.0 ps ahead of the mean at SS and their addresses missed setup by up to 106.9 ps;
+a partial run on it read ``ir`` passing (VDD 1.32%, VSS 1.558%, worst at SRAM 8 in the west column
+at 10.9 mV) and 10 slew pins at SS (worst 0.487 ns). The third build (9d86cc3) aims the SRAM branch
+at the slow corner's mean with no lead.
+
+===========================================  ============  ============  ============
+Routed top, flow's extraction                 first build   second build  third build
+===========================================  ============  ============  ============
+Setup at SS (ps)                              -77.3         -106.9        -53.8
+TNS at SS (ps)                                -2,738        -14,064       -5,033
+Hold at SS / FF (ps)                          +21.9 / +10.1 +10.4 / +3.9  +11.0 / +3.6
+Clock spread at SS, top registers (ps)        129.1         142.6         90.4
+SRAM clock pins ahead of the mean at SS (ps)  45.6          63.0          -8.1
+Cells after routing                           100,200       105,149       105,201
+===========================================  ============  ============  ============
+
+On the third build the worst paths run from the dispatcher's ``next_valid`` into the addresses of
+SRAMs 8 and 9 (-53.8 ps, 621.2 ps of launch clock against 532.6 at the SRAM), the dispatcher's bus
+data (-40.4 ps) and the setup unit's beat 1 (-39.5 ps). The SRAM address path crosses the die
+through some twenty cells, so it wants a register nearer the SRAM column, an RTL change that this
+build did not make.

@@ -235,6 +235,33 @@ reached, without fill.
      - 0
      - 0
      - 13,500
+   * - trial
+     - top
+     - routed, repaired, GDS (first build)
+     - -77.3
+     - -2,738
+     - +10.1
+     - 0
+     - 0
+     - -
+   * - trial
+     - top
+     - routed, repaired, GDS (second build)
+     - -106.9
+     - -14,064
+     - +3.9
+     - 0
+     - 0
+     - -
+   * - 9d86cc3
+     - top
+     - routed, repaired, GDS
+     - -53.8
+     - -5,033
+     - +3.6
+     - 0
+     - 0
+     - 13,820
 
 The c3b597e to 671d96b rows come from runs/baringo-route.rst: setup and hold after the clock tree
 stage for c3b597e, on the global routes for de2b088, and on the extraction of the routed top for
@@ -257,3 +284,9 @@ out of the gaps between SRAM rows (the second with the gates moved first), all t
 global route on overflow at SRAM 2's and SRAM 3's pin edges, and the routed top of 3b00ec6's flow,
 whose setup is at SS and hold at FF on its extraction and whose area is the target check's 49.1% of
 the 27,475 um2 placement area.
+
+The two trial rows and the 9d86cc3 row come from runs/baringo-closure.rst, the section on the tree without gate
+moves: the first and second builds on the way to 9d86cc3's flow (the first with the old M7 grid and
+the SRAM branch 20 ps ahead at FF, the second with the new grid and a 10 ps lead), and the routed top
+of 9d86cc3's flow, each with setup at SS and hold at FF on the flow's extraction. The third build's
+area is the target check's 50.3% of the 27,475 um2 placement area; the first two were not measured.
