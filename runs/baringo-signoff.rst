@@ -224,3 +224,46 @@ record of closure runs. IR fails for the first time: every tile now counts with 
 on VDD and 1.86% on VSS against 1.6%. Pending rows were brought to this run. On the same routed
 netlists the scan shift passes (16,384 bits over 64 chains, 0 wrong) and so does the four-state run
 (429 clk and 127 hclk samples, 0 errors).
+
+Whole run of the routed top of 9d86cc3's flow
+---------------------------------------------
+
+``signoff run signoff/baringo.toml -j 12 --record`` on the build of 9d86cc3's flow (the same final
+DEF, byte for byte, as CI's build of f25173e), after the tile's own whole run on the same RTL
+(SIGNOFF PASS, under build/signoff/tile); 3,711 s. A first attempt with CI sharing the machine was
+killed by the kernel for memory after 387 s, and the run was started again alone. Excerpt::
+
+    PASS  lock, size, structure, design, bench, equiv, crossings, placement, coverage, rtl, gatesim,
+          mutants, lvs, grid, power, macros, parasitics, corners, ir, exceptions, constrained, sdc,
+          drc, routing, levels, goals (26 checks)
+    PASS  ir           2 of 2 items passed, 1838 s
+    OPEN  electrical   7 of 13 items passed, 1668 s
+        fail slew/func/SS: 9 pins over; worst remap37518/B2 0.4596 ns (at most 0.32),
+             remap37455/B2 0.4132 ns (at most 0.32)
+        fail slew/func/TT: 5 pins over;  fail slew/func/FF: 3 pins over (shift mode the same)
+    OPEN  slack        42 of 45 items passed, 1672 s
+        fail setup/func/SS: -0.070455 ns (at least 0), u_dispatch.next_valid$_DFF_P_/QN to
+             u_sram_8.u_macro/addr_in[0]; 227 of 38849 endpoints miss, by 5.525 ns in all
+        fail hold/func/FF: -0.002263 ns (at least 0), req_data[195] to
+             u_queue.g_entry[2].data[195]$_DFF_P_/D; 30 of 38844 endpoints miss, by 0.02298 ns in all
+        fail hold/shift/FF: the same
+    FAIL  clocks       11 of 16 items passed, 3197 s
+        fail port_skew/func/SS/clk: 0.040963 ns (at most 0.037035),
+             u_queue.g_entry[1].data[191]$_DFF_P_/CLK at 0.612, mean 0.5711; 66 of 1801 over
+        fail slew/func/TT: 74.001 ps (at most 60), u_dispatch.g_stage[0].exponent[3]$_DFF_P_/CLK;
+             12 of 16633 pins over
+        fail port_skew/func/TT/clk: 0.046525 ns; fail port_skew/func/FF/clk: 0.049658 ns
+        fail slew/shift/TT: the same as in functional mode
+    figures: synth_cells=58089 power_mw=479.06 setup_slack_ns=-0.070455 hold_slack_ns=-0.002263
+        timed_endpoints=78091 exceptions=16
+    SIGNOFF FAIL baringo (not signed off): 26 passed; failed: clocks; open: slack, electrical
+
+Against the run of 3b00ec6's flow: the static drop passes (VDD 1.32% at u_tile_6, VSS 1.56% at
+SRAM 8 in the west column, were 1.67% and 1.86%), setup improves from -93.7 to -70.5 ps (288 to 227
+endpoints, -7.463 to -5.525 ns in all) and the slew misses fall from 31 to 9 pins; the layout deck,
+LVS and routing pass on the new M7 grid. Hold now misses by 2.3 ps at FF on request inputs (was
++1.27 ps), and clocks fails: without the gate moves the request queue's entries and the dispatcher's
+stages come out late again (port skew 41.0 ps at SS against 37.0) and 12 staging registers see a
+74 ps clock slew at TT. The clocks row went into signoff/pending after this run. On the same routed
+netlists the scan shift passes (16,384 bits over 64 chains, 0 wrong), the four-state run passes (429
+clk and 127 hclk samples, 0 errors), and the flat timing is in runs/flat-timing.rst.

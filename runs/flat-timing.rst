@@ -211,3 +211,24 @@ shift    FF         +2,760.0    0         -0.5      +2,760.0         +12.2
 No path across a tile boundary misses. The setup misses are the top's own (the tile bus relay into
 column 3's feet and the merge and setup paths), and the hold miss at FF is on request data inputs
 into the request queue (req_data[50], -0.5 ps, TNS -4.8), which the sign-off run reads at +1.27 ps.
+
+The routed top of 9d86cc3's flow
+--------------------------------
+
+``make flat-timing`` (the open timer, three threads a session) on the routed top of the build of
+9d86cc3's flow with the routed tile in every tile:
+
+=======  =========  ==========  ========  ========  ===============  ===============
+Mode     Corner     Setup       TNS       Hold      Setup, boundary  Hold, boundary
+=======  =========  ==========  ========  ========  ===============  ===============
+func     SS         -53.8       -4,903.8  +11.0     +6.2             +54.4
+func     FF         +125.8      0         -1.9      +315.0           +8.6
+shift    SS         +2,354.4    0         +27.1     +2,354.4         +54.4
+shift    FF         +2,841.9    0         +3.8      +2,851.3         +8.6
+=======  =========  ==========  ========  ========  ===============  ===============
+
+No path across a tile boundary misses, though the setup margin into and out of the tiles is down to
+6.2 ps at SS now that the tile registers stand 1.2 ps before the top's mean (25.1 before). The setup
+misses are the top's own, the same as in its own timing (the SRAM addresses from the dispatcher, the
+dispatcher's bus data and the setup unit's beat 1), and the hold miss at FF is again on request
+data inputs into the request queue (req_data[222], -1.9 ps, TNS -63.9 in functional mode).
