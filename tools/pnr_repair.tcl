@@ -26,3 +26,8 @@ proc repair_all_gains_on_routes {setup_margin hold_margin route_args rules} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -all_gains \
         -extract_args [list -ext_model_file $rules] -route_args $route_args
 }
+
+# Extraction handed straight to the timer, for measuring between steps on a routed design.
+proc extract_for_timing {rules} {
+    extract_parasitics -ext_model_file $rules -for_timing
+}
