@@ -24,10 +24,14 @@ puts "SRAM clock pins: [llength $srams] taken off the clock"
 # clk and hclk get trees of their own. Each tile's clock pin counts with the insertion delay of its
 # timing view, so the tree drives it that much ahead of the top's registers. LVT buffers only, as
 # for the flops; the slew aim keeps the typical corner's clock pins under the kit's 60 ps, and the
-# skew bound keeps port registers within the 30 ps of the mean that sign-off allows.
+# skew bound keeps port registers within the 37.0 ps of the mean that sign-off allows.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+#
+# Leaf clusters span at most 60 um: on the routed top of 9d86cc3's flow one leaf of the dispatcher's
+# first staging entry reached from (67, 79) to (107, 18) um, and sign-off read 74.0 ps of clock slew
+# at TT on its far registers against the kit's 60.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
-    -max_slew 60 -max_skew 25
+    -max_slew 60 -max_skew 25 -sink_clustering_max_diameter 60
 report_cts -out_file $reports/cts.rpt
 
 # Port budgets count from the mean clock arrival, which the constraints find only once the tree
@@ -36,17 +40,24 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# SRAM branch
-# The SRAMs get a branch of their own: a buffer beside each clock pin, all fed by one buffer at the
-# middle of the column, which hangs on the clk tree net whose arrival puts the SRAMs at the mean
-# register at the slow corner. The SRAM inputs need 55 ps of hold at the fast corner (50 ps and the
-# 10% derate of the typical-only view), which the fan-out trees of the fill data and addresses
-# already meet by about 25 ps with no lead, while setup of the addresses and fill data into the far
-# SRAMs binds at the slow corner. A lead aimed at the fast corner on placement estimates grew once
-# routed: 20 ps came out 45.6 ps at SS on the routed top of the relay's RTL, and 10 ps came out 63.0,
-# with the SRAM addresses up to 107 ps short of setup. So the branch is aimed at the slow corner, with
-# no lead, and the repair after routing pads the hold paths that it leaves short.
-set sram_lead 0.0
+# SRAM branches
+# The SRAMs get branches of their own: a buffer beside each clock pin, fed by one buffer at the middle
+# of its group, which hangs on the clk tree net whose arrival puts the group where it is aimed at the
+# slow corner. The SRAM inputs need 55 ps of hold at the fast corner (50 ps and the 10% derate of the
+# typical-only view). A lead aimed at the fast corner on placement estimates grew once routed (20 ps
+# came out 45.6 ps at SS on the routed top of the relay's RTL, 10 ps came out 63.0), so the branches
+# are aimed at the slow corner.
+#
+# The routed top of 9d86cc3's flow, with every SRAM at the registers' mean (8.1 ps behind it at SS),
+# read its worst setup on the addresses of the upper three SRAM rows: the dispatcher's next_valid and
+# order_full_held cross the die into SRAMs 4 to 9 and missed by 31 to 54 ps at SS (-70.5 at
+# sign-off), while those SRAMs' read data had 99 to 357 ps of setup to spare and their inputs 76 to
+# 107 ps of hold at FF. The two lower rows, beside the band, are bound by hold instead: their write
+# data from the fill writer had 10 to 28 ps at FF. So the lower rows stay at the mean and the upper
+# rows lag it by 60 ps at SS, which the read data of SRAMs 4 to 6 (99 ps) and the hold of the upper
+# rows' inputs (76 ps at FF, some 40 ps less with the lag) can give.
+set sram_near_rows 2
+set sram_lag 60.0
 
 proc arrival_at {pin scene} {
     with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
@@ -85,53 +96,80 @@ while {[llength $queue]} {
         }
     }
 }
-set target [expr {[mean [dict values [dict get [::clock_arrival::sinks clk] slow]]] - $sram_lead}]
+set mean_arrival [mean [dict values [dict get [::clock_arrival::sinks clk] slow]]]
 
-# the branch, first hung on the clock port's net
-set clock_pins [lmap inst $srams { get_pins [$inst getName]/clk }]
-set port_net [[$block findBTerm clk] getNet]
-foreach inst $srams { [$inst findITerm clk] connect $port_net }
-set xs [lmap inst $srams { ord::dbu_to_microns [[[$inst findITerm clk] getBBox] xCenter] }]
-set ys [lmap inst $srams { ord::dbu_to_microns [[[$inst findITerm clk] getBBox] yCenter] }]
-set middle_x [mean $xs]
-set middle_y [mean $ys]
-set root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $clock_pins \
-    -location [list $middle_x $middle_y] -buffer_name sram_clock_root -net_name sram_clock_trunk]
-set root [$block findInst [get_full_name $root]]
-foreach inst $srams pin $clock_pins x $xs y $ys {
-    set x [expr {[$inst getOrient] eq "MY" ? $x + 1.0 : $x - 2.0}]
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list $x $y] \
-        -buffer_name sram_clock_buffer -net_name sram_clock]
-    lappend sram_buffers [$block findInst [get_full_name $buffer]]
+# rows of the column, from the bottom
+set rows [lsort -real -unique [lmap inst $srams { ord::dbu_to_microns [[$inst getBBox] yMin] }]]
+set near_limit [lindex $rows [expr {$sram_near_rows - 1}]]
+set near {}
+set far {}
+foreach inst $srams {
+    if {[ord::dbu_to_microns [[$inst getBBox] yMin]] <= $near_limit} { lappend near $inst } else { lappend far $inst }
 }
+puts "SRAM rows: [llength $rows]; [llength $near] SRAMs in the lower $sram_near_rows at the mean, [llength $far] lagging $sram_lag ps"
 
-# The feed is the tree buffer within 150 um of the root whose arrival, with the branch's own delay,
-# comes closest to the target. A first pass measures that delay and a second one uses it.
-set reach [ord::microns_to_dbu 150.0]
-lassign [$root getLocation] root_x root_y
-set branch_delay 0.0
-for {set pass 1} {$pass <= 2} {incr pass} {
-    set best {}
-    foreach branch $tree {
-        lassign $branch driver net arrival
-        lassign [$driver getLocation] x y
-        if {abs($x - $root_x) + abs($y - $root_y) > $reach} continue
-        set miss [expr {abs($arrival + $branch_delay - $target)}]
-        if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $net $arrival] }
+# hang_sram_branch GROUP NAME TARGET: the group's branch, first hung on the clock port's net, then fed
+# from the tree buffer within 150 um of its root whose arrival, with the branch's own delay, comes
+# closest to TARGET (ps at SS).
+proc hang_sram_branch {group name target} {
+    global block tree
+    set clock_pins [lmap inst $group { get_pins [$inst getName]/clk }]
+    set port_net [[$block findBTerm clk] getNet]
+    foreach inst $group { [$inst findITerm clk] connect $port_net }
+    set xs [lmap inst $group { ord::dbu_to_microns [[[$inst findITerm clk] getBBox] xCenter] }]
+    set ys [lmap inst $group { ord::dbu_to_microns [[[$inst findITerm clk] getBBox] yCenter] }]
+    set root [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $clock_pins \
+        -location [list [mean $xs] [mean $ys]] -buffer_name ${name}_root -net_name ${name}_trunk]
+    set root [$block findInst [get_full_name $root]]
+    set buffers {}
+    foreach inst $group pin $clock_pins x $xs y $ys {
+        set x [expr {[$inst getOrient] eq "MY" ? $x + 1.0 : $x - 2.0}]
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list $x $y] \
+            -buffer_name ${name}_buffer -net_name $name]
+        lappend buffers [$block findInst [get_full_name $buffer]]
     }
-    if {![llength $best]} { error "no clk tree buffer within reach of the SRAM branch" }
-    lassign $best miss net feed
+    # The branch's delay depends on the feed's place, so each pass measures it anew; up to four passes,
+    # and the feed that came closest is kept.
+    set reach [ord::microns_to_dbu 150.0]
+    lassign [$root getLocation] root_x root_y
+    set branch_delay 0.0
+    set tried {}
     set input [$root findITerm A]
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set best {}
+        foreach branch $tree {
+            lassign $branch driver net arrival
+            lassign [$driver getLocation] x y
+            if {abs($x - $root_x) + abs($y - $root_y) > $reach} continue
+            set miss [expr {abs($arrival + $branch_delay - $target)}]
+            if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $net $arrival] }
+        }
+        if {![llength $best]} { error "no clk tree buffer within reach of the SRAM branch $name" }
+        lassign $best miss net feed
+        if {[dict exists $tried $net]} break
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set arrivals [lmap pin $clock_pins { arrival_at $pin slow }]
+        set branch_delay [expr {[mean $arrivals] - $feed}]
+        dict set tried $net [expr {abs([mean $arrivals] - $target)}]
+        puts [format "SRAM branch %s pass %d: fed from %s at %.1f ps, SRAMs at %.1f to %.1f ps, %.1f after the aim" \
+            $name $pass [$net getName] $feed [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+            [expr {[mean $arrivals] - $target}]]
+    }
+    set kept [lindex [lsort -real -stride 2 -index 1 $tried] 0]
+    if {[$input getNet] ne $kept} {
+        $input disconnect
+        $input connect $kept
+        estimate_parasitics -placement
+    }
     set arrivals [lmap pin $clock_pins { arrival_at $pin slow }]
-    set branch_delay [expr {[mean $arrivals] - $feed}]
-    puts [format "SRAM branch pass %d: fed from %s at %.1f ps, SRAMs at %.1f to %.1f ps, %.1f ahead of the registers on average" \
-        $pass [$net getName] $feed [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-        [expr {$target + $sram_lead - [mean $arrivals]}]]
+    puts [format "SRAM branch %s: fed from %s, SRAMs %.1f after the aim" $name [$kept getName] [expr {[mean $arrivals] - $target}]]
+    foreach inst [concat $root $buffers] { $inst setPlacementStatus PLACED }
 }
-foreach inst [concat $root $sram_buffers] { $inst setPlacementStatus PLACED }
+hang_sram_branch $near sram_clock $mean_arrival
+hang_sram_branch $far sram_clock_upper [expr {$mean_arrival + $sram_lag}]
+puts [format "SRAM branches: registers' mean %.1f ps at SS" $mean_arrival]
 
 estimate_parasitics -placement
 pull_off_tiles

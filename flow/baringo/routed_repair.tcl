@@ -47,18 +47,24 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 # The reroutes keep to the detailed route's layers, and all of them together get at most 30 minutes.
 set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 1800}
 
-# Hold is mended to 10 ps: on the build of 2f10f36's flow this repair left the request queue's data
-# inputs at -0.6 ps at FF where sign-off read -6.7 ps in both modes and the flat timing -5.1, so the
-# margin covers the 5 to 7 ps by which this session's timing reads those paths better.
+# Margins: sign-off extracts the routed top with its own extractor, and this session's extraction
+# reads it better. On the routed top of 9d86cc3's flow, the flow's timing read with sign-off's
+# parasitics in place of its own gave setup -70.5 ps at SS where its own gave -53.8 (TNS -5,701
+# against -5,033), and sign-off read hold at FF -2.3 ps where this repair had left +3.6 (the
+# request queue's data inputs; 10 ps had been asked for). Setup and hold are therefore mended to
+# 15 ps.
 source $::env(PNR_REPAIR)
 if {$hold_only} {
-    repair_hold_on_routes 10 $route_args $rules
+    repair_hold_on_routes 15 $route_args $rules
 } else {
     # The routed tree's branches come out apart by up to 146 ps at SS on the relay's RTL (the relay's
     # and the dispatcher's gated branches late), so the tree is evened out on the routes before the
     # data paths are repaired.
+    # Gates of port registers that came out late are hung one level higher first (gate_moves.tcl).
+    source $::env(FLOW_DIR)/gate_moves.tcl
+    puts "gate moves: [move_late_gates 10.0 $rules $route_args] gates moved"
     even_routed_clock_tree 25 $route_args $rules
-    repair_all_gains_on_routes 3 10 $route_args $rules
+    repair_all_gains_on_routes 15 15 $route_args $rules
 }
 corner_summary "repaired in $::env(REPAIR_MODE) mode:"
 
