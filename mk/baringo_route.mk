@@ -14,7 +14,7 @@ BARINGO_ROUTE_cts_INPUTS = $(BARINGO_DIR)/7_detail_place.odb $(BARINGO_FLOW)/cts
 BARINGO_ROUTE_global_route_INPUTS = $(BARINGO_DIR)/8_cts.odb $(BARINGO_FLOW)/global_route.tcl
 BARINGO_ROUTE_detail_route_INPUTS = $(BARINGO_DIR)/9_global_route.odb $(BARINGO_FLOW)/detail_route.tcl
 BARINGO_ROUTE_routed_repair_INPUTS = $(BARINGO_DIR)/10_detail_route.odb $(BARINGO_FLOW)/routed_repair.tcl \
-	$(BARINGO_FLOW)/gate_moves.tcl $(BARINGO_SHIFT_SDC) \
+	$(BARINGO_FLOW)/gate_moves.tcl $(BARINGO_FLOW)/routed_eco.tcl $(BARINGO_SHIFT_SDC) \
 	$(PNR_REPAIR)
 BARINGO_ROUTE_finish_INPUTS = $(BARINGO_DIR)/11_routed_repair.odb $(BARINGO_FLOW)/finish.tcl
 

@@ -122,3 +122,137 @@ proc move_late_gates {late_limit rules route_args} {
     port_spread "after" $registers
     return [llength $moves]
 }
+
+# Clock gates whose enable misses setup, hung on a later tree net
+#
+# A gate's enable is checked at the gate's own clock pin, which stands some 190 ps up the tree from
+# its registers, and an enable that comes from an input port has only what the port's budget leaves:
+# on the build of 9725587's flow sign-off read fill_valid into the fill writer's hold gate at
+# -14.0 ps, through three cells and a 77 ps setup of the gate at a 50 ps enable edge. The gate's clock
+# input moves to a nearby net of the tree whose edge comes SHIFT ps later, within 6 ps, either
+# straight or through a buffer of its own (BUFx12f, which came to 32 ps in front of this gate on the
+# build of 9725587's flow); that puts the check that much later. The gate's port registers come as
+# much later, and the move is made only where they stay within LATE_LIMIT ps of the mean. Their input
+# paths gain on setup what they lose on hold. No net of the tree near that gate had an edge 20 ps
+# after its own (the nearest were 16.4 ps before and 1.4 and 32.8 after), and the buffer alone, fed
+# from the gate's own net, took its registers to 29.4 ps after the mean in this session's timing, some
+# 39 at sign-off, whose extraction read the request queue's registers 10 ps later than this session's
+# on the same build.
+set enable_buffer BUFx12f_ASAP7_75t_L
+set enable_buffer_delay 32.0
+proc enable_slack {gate} {
+    with_output_to_variable text { report_checks -path_delay max -to [get_pins [$gate getName]/ENA] -format end }
+    if {![regexp {\s([-0-9.]+)\s+\((MET|VIOLATED)\)} $text -> slack]} { return "" }
+    return $slack
+}
+
+# Outputs of the clk tree's buffers outside the gates, with their places and SS arrivals.
+proc tree_outputs {} {
+    set block [ord::get_db_block]
+    set found {}
+    set queue [list [[$block findBTerm clk] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            lassign [$inst getLocation] x y
+            lappend found [list [$output getNet] $x $y [clock_arrival [get_pins [$inst getName]/Y] slow]]
+            lappend queue [$output getNet]
+        }
+    }
+    return $found
+}
+
+proc delay_late_enables {shift late_limit rules route_args} {
+    extract_for_timing $rules
+    set registers [port_registers]
+    set means [port_spread "before enable moves" $registers]
+    set gates {}
+    foreach inst $registers {
+        set gate [gate_above $inst]
+        if {$gate ne ""} { dict lappend gates $gate $inst }
+    }
+    set outputs [tree_outputs]
+    set reach [ord::microns_to_dbu 40.0]
+    set moves {}
+    dict for {gate members} $gates {
+        set slack [enable_slack $gate]
+        if {$slack eq "" || $slack >= 0} continue
+        set late [expr {[tcl::mathop::+ {*}[lmap inst $members { register_arrival $inst slow }]] / [llength $members] \
+            - [dict get $means slow]}]
+        set clock_input [$gate findITerm CLK]
+        set driver [clock_driver $clock_input]
+        set now [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
+        lassign [$gate getLocation] gx gy
+        set best {}
+        foreach output $outputs {
+            lassign $output net x y arrival
+            if {abs($x - $gx) + abs($y - $gy) > $reach} continue
+            foreach buffered {0 1} {
+                if {!$buffered && $net eq [$clock_input getNet]} continue
+                set later [expr {$arrival - $now + ($buffered ? $::enable_buffer_delay : 0.0)}]
+                set miss [expr {abs($later - $shift)}]
+                if {![llength $best] || $miss < [lindex $best 0]} { set best [list $miss $net $later $buffered] }
+            }
+        }
+        set text [format "enable moves: %s, enable slack %.1f ps at SS, port registers %.1f ps after the mean" \
+            [$gate getName] $slack $late]
+        if {![llength $best] || [lindex $best 0] > 6.0 || $late + [lindex $best 2] > $late_limit} {
+            puts "$text; not moved[expr {[llength $best] ? [format " (nearest edge %.1f ps off)" [lindex $best 0]] : ""}]"
+            continue
+        }
+        lassign $best miss net later buffered
+        puts [format "%s; moved to %s%s, %.1f ps later" $text [$net getName] [expr {$buffered ? " through a buffer" : ""}] $later]
+        lappend moves [list $gate $clock_input $net $buffered]
+    }
+    if {![llength $moves]} { return 0 }
+    global_route -start_incremental
+    set block [ord::get_db_block]
+    set added {}
+    foreach move $moves {
+        lassign $move gate clock_input net buffered
+        set old [$clock_input getNet]
+        set changed [list $old $net]
+        if {$buffered} {
+            lassign [$gate getLocation] x y
+            set buffer [insert_buffer -buffer_cell $::enable_buffer -load_pins [get_pins [$gate getName]/CLK] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name enable_delay -net_name enable_delay]
+            set inst [$block findInst [get_full_name $buffer]]
+            lappend added $inst
+            lappend changed [$clock_input getNet]
+            set clock_input [$inst findITerm A]
+        }
+        $clock_input disconnect
+        $clock_input connect $net
+        foreach changed_net $changed {
+            set wire [$changed_net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    if {[llength $added]} {
+        set new {}
+        foreach inst $added { dict set new $inst 1 }
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new $inst]} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        detailed_placement
+        foreach inst $held { $inst setPlacementStatus PLACED }
+        global_connect
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    extract_for_timing $rules
+    port_spread "after enable moves" $registers
+    foreach move $moves {
+        set gate [lindex $move 0]
+        puts [format "enable moves: %s, enable slack %.1f ps at SS after" [$gate getName] [enable_slack $gate]]
+    }
+    return [llength $moves]
+}

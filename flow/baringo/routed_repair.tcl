@@ -50,12 +50,14 @@ set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limi
 # Margins: sign-off extracts the routed top with its own extractor, and this session's extraction
 # reads it better. On the routed top of 9d86cc3's flow, the flow's timing read with sign-off's
 # parasitics in place of its own gave setup -70.5 ps at SS where its own gave -53.8 (TNS -5,701
-# against -5,033), and sign-off read hold at FF -2.3 ps where this repair had left +3.6 (the
-# request queue's data inputs; 10 ps had been asked for). Setup and hold are therefore mended to
-# 15 ps.
+# against -5,033), so setup is mended to 15 ps. Hold is mended to 10 ps: on that build sign-off read
+# -2.3 ps at FF on the request queue's data inputs where this repair had left +3.6, with the queue's
+# gated branches 41.0 ps late, which the flow now avoids; on the build of 9725587's flow, with 15 ps
+# asked, sign-off read +9.9 ps of hold, and the fill writer's data inputs, whose hold padding (five
+# buffers, 142 ps at SS) sets their setup too, missed setup by 3.0 ps.
 source $::env(PNR_REPAIR)
 if {$hold_only} {
-    repair_hold_on_routes 15 $route_args $rules
+    repair_hold_on_routes 10 $route_args $rules
 } else {
     # The routed tree's branches come out apart by up to 146 ps at SS on the relay's RTL (the relay's
     # and the dispatcher's gated branches late), so the tree is evened out on the routes before the
@@ -64,7 +66,15 @@ if {$hold_only} {
     source $::env(FLOW_DIR)/gate_moves.tcl
     puts "gate moves: [move_late_gates 10.0 $rules $route_args] gates moved"
     even_routed_clock_tree 25 $route_args $rules
-    repair_all_gains_on_routes 15 15 $route_args $rules
+    repair_all_gains_on_routes 15 10 $route_args $rules
+    # Nets that the repair left over the slew limit get a buffer halfway (routed_eco.tcl), and the
+    # repair runs once more on what that leaves; its rounds are undone where they break a limit again.
+    source $::env(FLOW_DIR)/routed_eco.tcl
+    puts "slew ECO: [buffer_slow_nets $rules $route_args] nets buffered"
+    # Gates whose enable, from an input port, still misses setup are hung some 20 ps later, where
+    # their port registers stay within 26 ps of the mean in this session's timing (gate_moves.tcl).
+    puts "enable moves: [delay_late_enables 20.0 26.0 $rules $route_args] gates moved"
+    repair_all_gains_on_routes 15 10 $route_args $rules
 }
 corner_summary "repaired in $::env(REPAIR_MODE) mode:"
 
