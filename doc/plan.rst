@@ -1111,13 +1111,24 @@ standing tree once more before the SRAM branch is hung.
 
 The SRAM branch was first aimed 20 ps ahead of the registers at FF on placement
 estimates, but such a lead grows at SS and once routed (45.6 ps, and 63.0 ps
-for an aim of 10 ps, with the SRAM addresses up to 107 ps short of setup). It
-is therefore aimed at the registers' mean at SS with no lead. On the routed top
-of 9d86cc3's flow the top's registers see the clock between 535.0 and 625.4 ps
-at SS (mean 560.3 ps, 90.4 ps apart), the tile registers 1.2 ps before the
-top's mean and the SRAM clock pins 8.1 ps after it (1.7 ps ahead at FF), and
-hold is met by 3.6 ps at FF in the flow's timing. The top's record of closure
-runs gives the figures.
+for an aim of 10 ps, with the SRAM addresses up to 107 ps short of setup). Aimed
+at the registers' mean (9d86cc3's flow), the addresses of the upper three SRAM
+rows still missed setup by up to 70.5 ps at sign-off, since the dispatcher's
+address and valid bits cross the die to reach them, while their read data had
+99 ps and more to spare and their inputs 76 ps and more of hold at FF. The
+SRAMs therefore hang on two branches: the two lower rows, whose write data from
+the fill writer has little hold to spare, at the registers' mean at SS, and the
+upper three rows 60 ps after it. Each branch is fed from the tree buffer whose
+measured arrival comes closest to its aim, over up to four passes.
+
+The tree's leaf clusters span at most 60 um: a leaf of 100 um had read 74 ps of
+clock slew at TT, against the kit's 60. With that bound the tree builder's own
+skew fell from 33.5 to 16.1 ps, and on the routed top of b8f5ab9's flow the
+top's registers see the clock between 550.9 and 636.6 ps at SS (mean 574.6 ps),
+the tile registers 15.7 ps before the mean and the SRAMs 36.0 ps after it on
+average. The port registers came within 18.4 ps of their mean in the flow's
+timing, and sign-off read 28.0 ps at SS against 37.0 on 9725587's build, whose
+clock tree is the same. The top's record of closure runs gives the figures.
 
 Repair after routing
 --------------------
@@ -1133,11 +1144,28 @@ The routed top is then repaired on extracted parasitics in rounds, each
 rerouted, extracted and judged by the layout tool, and a round that loses is
 undone: first hold alone in shift mode, whose constraints alone see the chains
 and ``rst_n`` past the bypassed reset synchronizer, then setup, hold, slew and
-load in functional mode, each mode in a session of its own. The functional
-session first evens out the routed clock tree (a round that loses slack is
-undone), and its rounds of repair are kept for any gain. Hold is mended to
-10 ps in both modes, which covers the 5 to 7 ps by which sign-off and the flat
-timing read the request inputs worse than the layout tool (2f10f36's flow).
+load in functional mode, each mode in a session of its own. Sign-off extracts
+the routed top with its own extractor, which read the worst setup 16.7 ps worse
+than the flow's on 9d86cc3's build, so setup is mended to 15 ps; hold is
+mended to 10 ps.
+
+The functional session goes in steps, each on the routes:
+
+1. Clock gates whose port registers come out more than 10 ps after those
+   registers' mean at SS are hung one tree level higher, where that brings them
+   nearer the mean.
+2. The layout tool evens out the routed clock tree (a round that loses slack is
+   undone) and repairs, keeping rounds for any gain.
+3. Nets still over the slew limit get a buffer halfway between driver and
+   loads; only the new buffers are legalized and only the changed nets routed
+   again. The tool's own rounds that buffered them lost setup and were undone.
+4. A clock gate whose enable from an input port misses setup is hung about
+   20 ps later, on a nearby tree net, straight or through a buffer of its own,
+   where its port registers stay within 26 ps of the mean (``fill_valid`` into
+   the fill writer's hold gate, whose clock stands 190 ps ahead of its
+   registers).
+5. The tool repairs once more.
+
 The top's record of closure runs gives the figures.
 
 Power

@@ -286,3 +286,99 @@ SRAMs 8 and 9 (-53.8 ps, 621.2 ps of launch clock against 532.6 at the SRAM), th
 data (-40.4 ps) and the setup unit's beat 1 (-39.5 ps). The SRAM address path crosses the die
 through some twenty cells, so it wants a register nearer the SRAM column, an RTL change that this
 build did not make.
+
+Upper SRAM rows late, small leaf clusters, and ECOs on the routes (9725587, b8f5ab9)
+-----------------------------------------------------------------------------------
+
+Every build in this section starts from the same synthesis and placement as 9d86cc3's flow and
+differs from the clock tree stage on. Thread count 8 throughout.
+
+What the sign-off run of 9d86cc3's build said, read against the flow's own timing:
+
+- The flow's timing read with sign-off's parasitics (``parasitics/SS.spef`` of that run) in place of
+  its own gave setup -70.5 ps at SS and TNS -5,700.6, as sign-off did; with its own, -53.8 and
+  -5,033.3. Hold at FF: sign-off -2.3 ps, the flow's repair +3.6 ps. Sign-off's extraction reads
+  the routed top worse, so the repair after routing now asks 15 ps of setup (was 3).
+- The addresses of SRAMs 4 to 9 (the upper three rows) missed setup by 31 to 54 ps at SS, while
+  those SRAMs' read data had 99 to 357 ps to spare and their inputs 76 to 107 ps of hold at FF. The
+  two lower rows' write data from the fill writer had only 10 to 28 ps of hold.
+- The request queue's gated branches sat 23.8 ps (entry 1) and 14.8 ps (entry 2) after the port
+  registers' mean at SS in the flow's timing, 41.0 ps at sign-off. Moving entry 1's and 2's gates
+  one tree level up on the routed database (a probe, rerouted and extracted) took the farthest port
+  register from 33.6 to 27.7 ps at SS and hold at FF from +10.0 to +2.1 ps.
+- The clock slew of 74 ps at TT was on a leaf of the dispatcher's first staging entry that reached
+  from (67, 79) to (107, 18) um.
+
+Build A (flow not committed): the upper rows' SRAM branch aimed 60 ps after the registers' mean,
+15 ps margins after routing, and the gate moves in the functional repair. The branch's second pass
+came out 24.4 ps short of its aim (its delay had changed with the feed), two gates moved (the
+farthest port register from 29.9 to 27.3 ps at SS), and the repair ended at -34.0 ps, TNS -1,011,
+hold +14.3 ps at FF. Its extraction read 48 pins over the slew limit.
+
+Build B (9725587): as A, with the SRAM branch fed from the best of up to four measured passes and
+the tree's leaf clusters held to 60 um. The tree builder's own skew fell from 33.5 to 16.1 ps (mean
+latency at placement 553 ps, was 517), setup after the clock tree stage's repair from -19.1 to
+-4.2 ps, and the routed port registers came within 17.8 ps of their mean at SS and 17.9 at FF, so
+no gate moved. The build in ``build/`` from the same commit gave a byte-identical ``final.def``.
+
+======================================  =================  =================  =================
+Routed top                              9d86cc3            build A            9725587 (B)
+======================================  =================  =================  =================
+Setup at SS, flow (ps)                  -53.8              -34.0 (repair)     -13.8
+TNS at SS, flow (ps)                    -5,033             -1,011 (repair)    -17.1
+Hold at FF, flow (ps)                   +3.6               +14.3              +15.0
+Port registers from the mean, SS        33.6               27.3               17.8
+Sign-off setup at SS (ps)               -70.5 (227 ends)   not run            -14.0 (2 ends)
+Sign-off hold (ps)                      -2.3               not run            +9.9
+Sign-off clocks                         fail               not run            pass (28.0 ps)
+Sign-off slew pins at SS                9                  not run            79
+======================================  =================  =================  =================
+
+Sign-off on B (``--only slack,clocks,electrical``): clocks passed every item (port skew 28.0,
+24.0 and 21.8 ps at SS, TT and FF against 37.0; clock slew 44.3 ps at TT), and the pending row for
+it failed as stale. Two setup ends missed: ``fill_valid`` into the fill writer's hold gate enable
+(-14.0 ps; the gate's clock stands 192 ps ahead of its registers and its setup was 77 ps at a 50 ps
+enable edge) and ``fill_data[52]`` into ``u_fill.sram_wdata[52]`` (-3.0 ps, behind five hold
+buffers). Slew failed on 79 pins (worst ``rebuffer7612/A`` 0.601 ns): the tool's repair on routes
+had undone the rounds that buffered them, as each lost setup against the 15 ps margin.
+
+Trials on B's routed database (probes, not kept as run):
+
+- A plain slew and setup repair on the extracted top re-planned the design from estimates: 9,180
+  buffers in 7,894 nets, 2,384 setup ends, 37,093 nets to route again and over 180,000 router
+  violations in the first passes. Stopped.
+- A buffer halfway between driver and loads on each net over the slew limit, only the new buffers
+  legalized and only the changed nets routed again: 130 pins over (both corners) down to 0, 97
+  nets buffered, setup -5.7 to -8.2 ps on the repair's extraction, no router violation. Kept as
+  ``routed_eco.tcl``.
+- Delaying the fill writer's hold gate with a buffer of its own in front: BUFx4 moved it 44 ps (its
+  registers to 40.6 ps after the port registers' mean), BUFx2 36 ps (34.6), BUFx12f 32 ps (29.4),
+  each too late for the 37.0 ps limit once sign-off's 10 ps more is counted. No tree net within
+  40 um had an edge near 20 ps later (the nearest were 16.4 ps before and 1.4 and 32.8 ps after).
+  A BUFx12f fed from the net 16.4 ps before the gate's own moved it 15.6 ps: enable slack -5.7 to
+  +9.8 ps, farthest port register 18.3 ps. Kept in ``gate_moves.tcl``.
+
+Build E (b8f5ab9): B with the slew ECO and the enable move after the first functional repair, a
+second functional repair after them, and hold mended to 10 ps (15 had padded the fill data inputs
+into their setup). The second repair ran 46 rounds, most of them on limits, and ended at +1.2 ps on
+its selective extraction; the finishing stage's full extraction read -5.2 ps.
+
+======================================  =================
+Routed top, b8f5ab9 (E)                 flow's extraction
+======================================  =================
+Setup at SS (ps)                        -5.2 (res_data outputs)
+TNS at SS (ps)                          -25.8
+Hold at SS / FF (ps)                    +12.0 / +9.2
+Setup at TT / FF (ps)                   +92.4 / +143.3
+Clock at SS, top registers (ps)         550.9 to 636.6, mean 574.6
+SRAM clock pins after the mean at SS    36.0 ps on average (lower rows near it, upper rows later)
+Tile registers before the mean at SS    15.7 ps
+Cells at the target check               93,792, SLVT 9.1%, 51.8% utilization
+======================================  =================
+
+A partial sign-off run on E (``--only slack,electrical``) read setup -5.1 ps at SS on 23 fill data
+inputs into ``u_fill.sram_wdata`` (-0.038 ns in all), hold +6.7 ps, and 4 slew pins at SS (worst
+``rebuffer6747/A`` 0.336 ns, and two relay SE pins on scan_en's tree, which the functional session
+holds constant and so does not see). The fill data path of the worst end carries two hold buffers
+(117 ps at SS) from before the final clock, while its hold at FF is now +49.2 ps; no step takes
+spare hold buffers out yet. The whole sign-off run of E is in runs/baringo-signoff.rst.

@@ -262,6 +262,33 @@ reached, without fill.
      - 0
      - 0
      - 13,820
+   * - (uncommitted)
+     - top
+     - routed, repaired
+     - -34.0
+     - -1,011
+     - +14.3
+     - 0
+     - 0
+     - 
+   * - 9725587
+     - top
+     - routed, repaired, GDS
+     - -13.8
+     - -17.1
+     - +15.0
+     - 0
+     - 0
+     - 
+   * - b8f5ab9
+     - top
+     - routed, repaired, GDS
+     - -5.2
+     - -25.8
+     - +9.2
+     - 0
+     - 0
+     - 14,232
 
 The c3b597e to 671d96b rows come from runs/baringo-route.rst: setup and hold after the clock tree
 stage for c3b597e, on the global routes for de2b088, and on the extraction of the routed top for
@@ -290,3 +317,10 @@ moves: the first and second builds on the way to 9d86cc3's flow (the first with 
 the SRAM branch 20 ps ahead at FF, the second with the new grid and a 10 ps lead), and the routed top
 of 9d86cc3's flow, each with setup at SS and hold at FF on the flow's extraction. The third build's
 area is the target check's 50.3% of the 27,475 um2 placement area; the first two were not measured.
+
+The last three top rows come from runs/baringo-closure.rst, the section on the upper SRAM rows and
+the ECOs on the routes, all from the placement of 9d86cc3's flow: build A (the upper rows' SRAM
+branch late, 15 ps margins and gate moves, not committed), whose figures are at the end of its
+repair after routing, and the routed tops of 9725587's and b8f5ab9's flows on the flow's full
+extraction after finishing. The b8f5ab9 area is the target check's 51.8% of the 27,475 um2
+placement area; the other two were not measured.
