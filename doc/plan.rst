@@ -1127,8 +1127,8 @@ skew fell from 33.5 to 16.1 ps, and on the routed top of b8f5ab9's flow the
 top's registers see the clock between 550.9 and 636.6 ps at SS (mean 574.6 ps),
 the tile registers 15.7 ps before the mean and the SRAMs 36.0 ps after it on
 average. The port registers came within 18.4 ps of their mean in the flow's
-timing, and sign-off read 28.0 ps at SS against 37.0 on 9725587's build, whose
-clock tree is the same. The top's record of closure runs gives the figures.
+timing, and sign-off read 29.0 ps at SS against 37.0. The top's record of
+closure runs gives the figures.
 
 Repair after routing
 --------------------

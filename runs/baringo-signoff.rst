@@ -267,3 +267,50 @@ stages come out late again (port skew 41.0 ps at SS against 37.0) and 12 staging
 74 ps clock slew at TT. The clocks row went into signoff/pending after this run. On the same routed
 netlists the scan shift passes (16,384 bits over 64 chains, 0 wrong), the four-state run passes (429
 clk and 127 hclk samples, 0 errors), and the flat timing is in runs/flat-timing.rst.
+
+Whole run of the routed top of b8f5ab9's flow
+---------------------------------------------
+
+``signoff run signoff/baringo.toml -j 12 --record`` on the build of b8f5ab9's flow, with the pending
+rows of 24b80e9, alone on the machine; 4,132 s. Excerpt::
+
+    PASS  lock, size, structure, design, bench, equiv, crossings, coverage, grid, rtl, gatesim,
+          placement, mutants, power, lvs, parasitics, corners, macros, ir, exceptions, constrained,
+          clocks, sdc, drc, routing, levels, goals (27 checks)
+    PASS  ir           2 of 2 items passed, 1810 s    (VDD 1.43%, VSS 1.56% in its logs)
+    PASS  clocks       16 of 16 items passed, 3465 s
+    OPEN  electrical   11 of 13 items passed, 1610 s
+        fail slew/func/SS: 4 pins over; worst rebuffer6747/A 0.3358 ns (at most 0.32),
+             rebuffer6630/A 0.3357 ns (at most 0.32)
+        fail slew/shift/SS: the same
+    OPEN  slack        44 of 45 items passed, 1615 s
+        fail setup/func/SS: -0.005137 ns (at least 0), fill_data[161] to
+             u_fill.sram_wdata[161]$_DFF_P_/D; 23 of 38849 endpoints miss, by 0.03834 ns in all
+    PASS  drc          3 of 3 items passed, 3989 s
+        note: the deck ran on 458 of the die's 2288 windows; --seed draws others
+    PASS  routing      6 of 6 items passed, 4132 s
+    figures: cell_area_um2=13821 power_mw=480.01 setup_slack_ns=-0.005137 hold_slack_ns=0.006686
+        timed_endpoints=78091 exceptions=16
+    SIGNOFF OPEN baringo (not signed off): 27 passed; open: slack, electrical
+
+Against the run of 9d86cc3's flow: clocks now passes (port skew 29.0, 25.1 and 22.9 ps at SS, TT
+and FF against 37.0, worst u_queue.g_entry[0].data[223]; clock slew 45.2 ps at TT), setup improves from -70.5 ps on 227 endpoints to
+-5.1 ps on 23 (-5.525 to -0.038 ns in all), hold passes (+6.7 ps, was -2.3), and the slew misses
+fall from 9 pins at three corners to 4 at SS alone. The static drop on VDD rose from 1.32 to 1.43%
+with the cells the repairs added; VSS stays at 1.56%. Both open items have rows in signoff/pending,
+so the verdict is OPEN. On the same routed netlists the scan shift passes (16,384 bits over 64
+chains, 0 wrong) and the four-state run passes (429 clk and 127 hclk samples, 0 errors), by
+``make scan-shift-top four-state VERIFY_LAYOUT=routed``.
+
+What remains, and what was tried:
+
+- The 23 setup misses are fill data inputs into the fill writer's SRAM write data registers, whose
+  paths carry hold buffers put in before the final clock (two BUFx4 on the worst, 117 ps at SS)
+  although their hold at FF is now +49.2 ps. A probe on the routed database that took out the 99
+  hold buffers on paths within 20 ps of setup, where hold kept 10 ps, routed clean but moved the
+  worst of these ends only from +5.2 to +8.2 ps in the flow's timing (sign-off reads them about
+  10 ps worse), so it was not put in the flow.
+- The 4 slew pins lie just over the limit (0.336 ns): the slew ECO after routing buffers what the
+  flow's own timing reads over 320 ps, with no margin for sign-off's extraction, and the two relay
+  SE pins hang on scan_en's tree, which the functional session holds constant. A margin and a pass
+  with the case analysis lifted are the next step.

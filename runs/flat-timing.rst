@@ -232,3 +232,23 @@ No path across a tile boundary misses, though the setup margin into and out of t
 misses are the top's own, the same as in its own timing (the SRAM addresses from the dispatcher, the
 dispatcher's bus data and the setup unit's beat 1), and the hold miss at FF is again on request
 data inputs into the request queue (req_data[222], -1.9 ps, TNS -63.9 in functional mode).
+
+The routed top of b8f5ab9's flow
+--------------------------------
+
+``make flat-timing`` (the open timer, eight threads a session, 36 minutes for the four sessions)
+on the routed top of the build of b8f5ab9's flow with the routed tile in every tile:
+
+=======  =========  ==========  ========  ========  ===============  ===============
+Mode     Corner     Setup       TNS       Hold      Setup, boundary  Hold, boundary
+=======  =========  ==========  ========  ========  ===============  ===============
+func     SS         +1.2        0         +11.9     +9.2             +46.2
+func     FF         +141.8      0         +9.6      +328.2           +10.8
+shift    SS         +2,383.3    0         +26.7     +2,383.3         +46.2
+shift    FF         +2,850.2    0         +10.0     +2,850.2         +10.8
+=======  =========  ==========  ========  ========  ===============  ===============
+
+Every check passes in both modes, across the tile boundaries too (setup +9.2 ps at SS, hold
++10.8 ps at FF). The flow's own timing of the top alone reads -5.2 ps at SS on the result outputs,
+and sign-off -5.1 ps on fill data inputs, where the flat timing reads +1.2 ps; why the flat timing
+reads these port paths better was not examined.
