@@ -75,6 +75,19 @@ if {$hold_only} {
     # their port registers stay within 26 ps of the mean in this session's timing (gate_moves.tcl).
     puts "enable moves: [delay_late_enables 20.0 26.0 $rules $route_args] gates moved"
     repair_all_gains_on_routes 15 10 $route_args $rules
+    # The repair ends short of its 15 ps on the fill data inputs, whose registers are as short of time
+    # on their outputs to the SRAMs, and sign-off reads those ports 10 to 13 ps later than this
+    # session: the cells of every path under 25 ps take their SLVT twins where hold keeps 10 ps
+    # (routed_eco.tcl). No wire moves for that.
+    extract_for_timing $rules
+    puts "threshold ECO: [faster_cells_on_late_paths 25.0 10.0] cells changed"
+    # Clock gates whose enable is still short take a faster threshold voltage, their branch's root
+    # buffer a slower one where that keeps their registers' inputs (routed_eco.tcl).
+    puts "gate ECO: [faster_late_gates 25.0 10.0] gates changed"
+    # Sign-off read 4 pins at up to 336 ps against the 320 ps limit where this session had read them
+    # under it, two of them on scan_en's nets, which the functional constraints hold constant. A last
+    # slew ECO buffers every net over 290 ps, with the test ports' case analysis lifted for the search.
+    puts "slew ECO: [buffer_slow_nets $rules $route_args 290.0 320.0 {scan_en 0 test_mode 0}] nets buffered"
 }
 corner_summary "repaired in $::env(REPAIR_MODE) mode:"
 
