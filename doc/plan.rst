@@ -1165,6 +1165,23 @@ The functional session goes in steps, each on the routes:
    the fill writer's hold gate, whose clock stands 190 ps ahead of its
    registers).
 5. The tool repairs once more.
+6. Every combinational cell on a path with less than 25 ps of setup slack at
+   SS takes its SLVT twin, which has the same outline and pins, so that no
+   wire moves; a cell goes back where the hold slack at its outputs would fall
+   under 10 ps. Registers, clock gates and the cells that the flow holds keep
+   their threshold voltage. The fill data inputs meet this way: their
+   registers stand between the south edge and the SRAM column and are as short
+   of time on their outputs, so a clock move gains nothing there.
+7. A clock gate whose enable has less than 25 ps of setup slack takes LVT or
+   SLVT, for a shorter setup time, and the root buffer of its branch may take
+   RVT to give its registers back the clock edge that the faster gate takes
+   from them; the gate keeps the choice that leaves the most of the least of
+   its enable's, its registers' input and output setup slacks, with neither
+   hold slack falling under 10 ps or under what it was.
+8. A last slew ECO, as in step 3, buffers every net over 290 ps against the
+   320 ps limit, with the case analysis of ``scan_en`` and ``test_mode``
+   lifted for the search: sign-off reads slews on the nets that the
+   constraints hold constant, and read up to 5% more than this session.
 
 The top's record of closure runs gives the figures.
 

@@ -382,3 +382,84 @@ inputs into ``u_fill.sram_wdata`` (-0.038 ns in all), hold +6.7 ps, and 4 slew p
 holds constant and so does not see). The fill data path of the worst end carries two hold buffers
 (117 ps at SS) from before the final clock, while its hold at FF is now +49.2 ps; no step takes
 spare hold buffers out yet. The whole sign-off run of E is in runs/baringo-signoff.rst.
+
+Threshold-voltage, clock-gate and slew ECOs after the repair (dfa5bb3)
+---------------------------------------------------------------------
+
+The flow of dfa5bb3 is E's with three steps after the second functional repair, on the same
+synthesis, placement, tree and routes. Thread count 8.
+
+What the partial sign-off run of E said, read against the flow's own timing of the same layout
+(``u_fill.sram_wdata[161]``, ``fill_data[161]`` in, at SS):
+
+======================================  ==============  ==============  ==============
+Part of the path (ps)                   flow, own RC    flow, SPEF      sign-off
+======================================  ==============  ==============  ==============
+Launch reference register's clock       610.9           619.1           622.9
+Data path from the port                 262.6           268.3           268.2
+Capture clock                           546.1           551.4           551.3
+Slack                                   +7.7            -1.3            -5.1
+======================================  ==============  ==============  ==============
+
+"flow, SPEF" is the flow's timing with sign-off's ``parasitics/SS.spef`` read in place of its own
+extraction. Sign-off's extraction reads the clock to the register that the port budget counts from
+8.2 ps later and the data path 5.6 ps longer; the rest (3.8 ps) is that the constraints' helper
+picks another reference register in each timing. The fill writer's write data registers
+(``u_fill.u_hold_gate``, 256 registers) are as short on their outputs to the SRAMs as on their
+inputs: the flow read their inputs at +5.2 ps, their outputs at +10.1 ps and their input hold at
++10.2 ps, so a later clock for them would gain nothing. Their gate's enable, from ``fill_valid``,
+read +5.9 ps.
+
+Trials on E's routed and repaired database (probes, each the steps as then written):
+
+- Every combinational cell on a path under 25 ps taking its SLVT twin (no wire moves; a cell goes
+  back where hold at its outputs falls under 10 ps): 968 ends, 2,987 cells on their paths, 2,942
+  changed and 45 kept back, SLVT from 9.1% to 12.3%. The fill write data inputs went from +5.2 to
+  +14.8 ps in the flow's timing. With the slew ECO at 290 ps and scan_en's and test_mode's case
+  analysis lifted (23 pins, 9 nets buffered, none left over 290 ps, no router violation), sign-off
+  (``--only slack,electrical``) read setup -3.7 ps on one end, ``fill_valid`` into the hold gate's
+  enable, and passed electrical.
+- Clock gates with enable slack under 25 ps in LVT and SLVT, with and without an RVT root buffer
+  (flow's timing; enable, register inputs (hold), outputs (hold), ps):
+
+  ==========================  ==============================  ==============================
+  Gate, as                    fill writer's hold gate         column 3's bus gate
+  ==========================  ==============================  ==============================
+  RVT (as built)              5.9, 14.8 (10.2), 29.5 (10.9)   13.0, 2.0 (38.2), 32.2 (11.2)
+  LVT                         20.8, 9.8 (12.2), 35.5 (9.3)    28.5, -5.5 (41.5), 41.5 (8.5)
+  LVT, root buffer RVT        20.8, 18.9 (8.9), 25.0 (11.2)   28.5, 2.7 (38.3), 31.4 (11.0)
+  SLVT                        27.8, 6.9 (13.4), 39.1 (8.3)    35.5, -10.1 (43.3), 47.0 (6.8)
+  SLVT, root buffer RVT       27.8, 15.9 (10.2), 28.7 (11.0)  35.5, -2.0 (40.2), 37.2 (9.3)
+  ==========================  ==============================  ==============================
+
+  The step keeps, for each gate, the choice with the most of the least setup slack where neither
+  hold slack falls under 10 ps or under what it was: SLVT with an RVT root buffer for the fill
+  writer's hold and spare gates, LVT with an RVT root buffer for column 3's bus gate; the request
+  queue's gate stays, as every faster choice took its registers' output hold under 10 ps. With the
+  three steps, a partial sign-off run on the probe's layout passed slack (setup +1.7 ps, hold
+  +6.7 ps) and electrical.
+
+Build F (dfa5bb3), the flow with the three steps, in ``build/``: its routed repair logged the same
+counts as the probe (2,942 cells to SLVT, 3 gates, 9 nets), but its ``final.def`` differs from the
+probe's (the probe started from the saved database, the flow from its session), so sign-off was run
+again on it.
+
+======================================  =================  =================
+Routed top (flow's extraction)          b8f5ab9 (E)        dfa5bb3 (F)
+======================================  =================  =================
+Setup at SS (ps)                        -5.2               -5.1 (res_data outputs)
+TNS at SS (ps)                          -25.8              -14.3
+Hold at SS / FF (ps)                    +12.0 / +9.2       +12.1 / +9.8
+Setup at TT / FF (ps)                   +92.4 / +143.3     +99.0 / +151.8
+Cells at the target check, SLVT         93,792, 9.1%       93,801, 12.3%
+Utilization at the target check         51.8%              51.8%
+======================================  =================  =================
+
+The flow's final timing still reads the result outputs at -5.1 ps: it picks
+``u_merge.u_divider_u.remainder[30]`` as the reference register, which sign-off does not, and one
+buffer of the worst path (``wire187817``, RVT, 66.1 ps) was left as it was by the threshold step,
+which read the repair session's timing. Scan shift (64 chains, 16,384
+bits) and the four-state run pass on F's routed netlists.
+
+The whole sign-off run of F passed every check (SIGNOFF PASS, 29 checks; setup +1.7 ps at SS,
+hold +6.7 ps, no slew pin over the limit, port skew 28.9 ps at SS), in runs/baringo-signoff.rst.

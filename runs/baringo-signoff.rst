@@ -314,3 +314,45 @@ What remains, and what was tried:
   flow's own timing reads over 320 ps, with no margin for sign-off's extraction, and the two relay
   SE pins hang on scan_en's tree, which the functional session holds constant. A margin and a pass
   with the case analysis lifted are the next step.
+
+Whole run of the routed top of dfa5bb3's flow
+---------------------------------------------
+
+``signoff run signoff/baringo.toml -j 12 --record`` on the build of dfa5bb3's flow in ``build/``,
+with the slack and electrical rows taken out of signoff/pending first, alone on the machine except
+for the project's target check and the scan shift and four-state runs in its first minutes;
+3,434 s. Excerpt::
+
+    PASS  lock, size, structure, design, bench, equiv, crossings, placement, coverage, rtl,
+          gatesim, mutants, grid, power, parasitics, corners, lvs, exceptions, constrained, sdc,
+          macros, levels, goals (23 checks)
+    PASS  electrical   13 of 13 items passed, 1298 s
+        pass slew/func/SS: 0 pins over; worst u_relay.relay_data[161]$_DFF_P_/D 0.272 ns (at most 0.32)
+    PASS  slack        45 of 45 items passed, 1305 s
+        pass setup/func/SS: 0.001682 ns (at least 0), u_dispatch.launch_d3$_DFF_P_/QN to
+             u_sram_9.read_pending$_DFF_P_/D
+        pass output_setup/func/SS: 0.047893 ns, u_merge.res_data[11]$_DFFE_PP_/QN to res_data[11]
+        pass hold/func/FF: 0.006707 ns, u_column_1.column_bus_data[210]$_DFF_P_/QN to
+             u_queue.g_entry[2].data[252]$_DFF_P_/SI
+    PASS  clocks       16 of 16 items passed, 2641 s
+        pass port_skew/func/SS/clk: 0.02889 ns (at most 0.037035), u_queue.g_entry[0].data[223]
+        pass slew/func/TT: 45.18 ps (at most 60)
+    PASS  ir           2 of 2 items passed, 2997 s
+        pass drop/VDD: 1.4286 % (at most 1.6); pass drop/VSS: 1.5567 % (at most 1.6)
+    PASS  drc          3 of 3 items passed, 3117 s
+        note: the deck ran on 458 of the die's 2288 windows; --seed draws others
+    PASS  routing      6 of 6 items passed, 3434 s
+    N/A   frozen, antenna, rebuilt, faults, record
+    figures: cell_area_um2=13822 power_mw=480.14 setup_slack_ns=0.001682 hold_slack_ns=0.006707
+        timed_endpoints=78091 exceptions=16
+    SIGNOFF PASS baringo: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against the run of b8f5ab9's flow: setup at SS goes from -5.1 ps on 23 fill data inputs to +1.7 ps
+(the worst end is now an SRAM read flag from the dispatcher; the fill write data inputs read
++6.2 ps and the hold gate's enable passes), hold stays at +6.7 ps, and the 4 slew pins are gone
+(worst 0.272 ns). Port skew, clock slew and the static drop are as before within 0.2 ps and
+0.01%. The margins are thin: the five functional clk ends that the setup report lists at SS lie
+between +1.7 and +7.0 ps, and hold is +6.7 ps at FF. The drc check runs the deck on a sample of
+458 of the die's 2,288 windows, as in every run of the top. On the same routed netlists the scan
+shift passes (16,384 bits over 64 chains, 0 wrong) and the four-state run passes (429 clk and 127 hclk samples, 0 errors), by
+``make scan-shift-top four-state VERIFY_LAYOUT=routed``.

@@ -289,6 +289,15 @@ reached, without fill.
      - 0
      - 0
      - 14,232
+   * - dfa5bb3
+     - top
+     - routed, repaired, GDS
+     - -5.1
+     - -14.3
+     - +9.8
+     - 0
+     - 0
+     - 14,242
 
 The c3b597e to 671d96b rows come from runs/baringo-route.rst: setup and hold after the clock tree
 stage for c3b597e, on the global routes for de2b088, and on the extraction of the routed top for
@@ -324,3 +333,8 @@ branch late, 15 ps margins and gate moves, not committed), whose figures are at 
 repair after routing, and the routed tops of 9725587's and b8f5ab9's flows on the flow's full
 extraction after finishing. The b8f5ab9 area is the target check's 51.8% of the 27,475 um2
 placement area; the other two were not measured.
+
+The dfa5bb3 row comes from runs/baringo-closure.rst, the section on the threshold-voltage,
+clock-gate and slew ECOs: the routed top of that flow on the flow's full extraction after
+finishing, from the same placement as b8f5ab9's; its area is the target check's 51.8% of the
+27,475 um2 placement area.
