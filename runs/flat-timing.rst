@@ -252,3 +252,22 @@ Every check passes in both modes, across the tile boundaries too (setup +9.2 ps 
 +10.8 ps at FF). The flow's own timing of the top alone reads -5.2 ps at SS on the result outputs,
 and sign-off -5.1 ps on fill data inputs, where the flat timing reads +1.2 ps; why the flat timing
 reads these port paths better was not examined.
+
+The routed top of dfa5bb3's flow
+--------------------------------
+
+``make flat-timing`` (the open timer, eight threads a session) on the routed top of the build of
+dfa5bb3's flow with the routed tile in every tile, run beside CI's clean build:
+
+=======  =========  ==========  ========  ========  ===============  ===============
+Mode     Corner     Setup       TNS       Hold      Setup, boundary  Hold, boundary
+=======  =========  ==========  ========  ========  ===============  ===============
+func     SS         +1.4        0         +12.0     +24.0            +46.0
+func     FF         +149.5      0         +9.6      +337.9           +10.8
+shift    SS         +2,380.8    0         +26.7     +2,380.8         +46.0
+shift    FF         +2,850.0    0         +10.0     +2,850.0         +10.8
+=======  =========  ==========  ========  ========  ===============  ===============
+
+Every check passes in both modes. Against b8f5ab9's build the setup margin across the tile
+boundaries rose from +9.2 to +24.0 ps at SS (the threshold-voltage ECO changed cells on those
+paths); hold across them is unchanged at +10.8 ps at FF.
