@@ -269,5 +269,6 @@ shift    FF         +2,850.0    0         +10.0     +2,850.0         +10.8
 =======  =========  ==========  ========  ========  ===============  ===============
 
 Every check passes in both modes. Against b8f5ab9's build the setup margin across the tile
-boundaries rose from +9.2 to +24.0 ps at SS (the threshold-voltage ECO changed cells on those
-paths); hold across them is unchanged at +10.8 ps at FF.
+boundaries rose from +9.2 to +24.0 ps at SS, the build's threshold-voltage, clock-gate and slew
+ECOs being the only change to the top (which of their cells made it was not examined); hold across
+them is unchanged at +10.8 ps at FF.
