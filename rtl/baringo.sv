@@ -45,11 +45,24 @@ module baringo (
     output logic [63:0]  scan_out
 );
 
-    // Reset synchronizer and reset pipeline. The second stage of the pipeline is kept in one copy
-    // for each unit, and one for the columns and tiles, so that no single flop drives the
-    // synchronous reset of the whole top.
+    // Reset synchronizer and reset pipeline. The first stage of the pipeline stays low for at least
+    // three cycles once it has taken a low from the synchronizer, however short the pulse on rst_n.
+    // The tiles take their reset two edges after the top's units (the column foot's tile reset
+    // register and the tile's own input register), so a top reset of three cycles is still in force
+    // at the edge after which the tiles' credit and result outputs show their reset values, and no
+    // column, dispatcher or merge register takes a tile output from before the tile's reset.
+    // The second stage of the pipeline is kept in one copy for each unit, and one for the columns
+    // and tiles, so that no single flop drives the synchronous reset of the whole top. Three more
+    // copies of the first stage clear the port handshake registers (req_ready, fill_ready and
+    // res_valid) one edge before the logic behind them takes its reset.
     logic rst_sync_n;
     logic reset_pipe;
+    logic reset_pipe_next;
+    logic reset_low_1;
+    logic reset_low_2;
+    logic rst_req_port_n;
+    logic rst_fill_port_n;
+    logic rst_res_port_n;
     logic core_rst_n;
     logic rst_status_n;
     logic rst_crossing_n;
@@ -69,8 +82,17 @@ module baringo (
         .rst_sync_n (rst_sync_n)
     );
 
+    // reset_low_2 says that the first stage has been low for the last two cycles, so it may rise
+    // only after its third low cycle.
+    assign reset_pipe_next = rst_sync_n & (reset_pipe | reset_low_2);
+
     always_ff @(posedge clk) begin
-        reset_pipe <= rst_sync_n;
+        reset_pipe <= reset_pipe_next;
+        reset_low_1 <= ~reset_pipe;
+        reset_low_2 <= ~reset_pipe & reset_low_1;
+        rst_req_port_n <= reset_pipe_next;
+        rst_fill_port_n <= reset_pipe_next;
+        rst_res_port_n <= reset_pipe_next;
         core_rst_n <= reset_pipe;
         rst_status_n <= reset_pipe;
         rst_crossing_n <= reset_pipe;
@@ -156,6 +178,7 @@ module baringo (
     baringo_request_queue u_queue (
         .clk                 (clk),
         .rst_n               (rst_queue_n),
+        .rst_port_n          (rst_req_port_n),
         .scan_en             (scan_en),
         .req_valid           (req_valid),
         .req_ready           (req_ready),
@@ -181,7 +204,6 @@ module baringo (
     logic         word_read_valid;
     logic [2:0]   word_read_index;
     logic [5:0]   word_read_slot;
-    logic [6:0]   word_read_possible;
     logic [9:0]   sram_ce;
     logic [9:0]   sram_we;
     logic [5:0]   sram_addr [10];
@@ -191,6 +213,7 @@ module baringo (
     baringo_fill_writer u_fill (
         .clk                 (clk),
         .rst_n               (rst_fill_n),
+        .rst_port_n          (rst_fill_port_n),
         .scan_en             (scan_en),
         .fill_valid          (fill_valid),
         .fill_ready          (fill_ready),
@@ -202,7 +225,6 @@ module baringo (
         .word_read_valid     (word_read_valid),
         .word_read_index     (word_read_index),
         .word_read_slot      (word_read_slot),
-        .word_read_possible  (word_read_possible),
         .sram_ce             (sram_ce),
         .sram_we             (sram_we),
         .sram_addr           (sram_addr),
@@ -396,7 +418,6 @@ module baringo (
         .word_read_valid     (word_read_valid),
         .word_read_index     (word_read_index),
         .word_read_slot      (word_read_slot),
-        .word_read_possible  (word_read_possible),
         .word_data           (word_data),
         .bus_valid           (bus_valid),
         .bus_tile            (bus_tile),
@@ -778,6 +799,7 @@ module baringo (
     baringo_merge u_merge (
         .clk            (clk),
         .rst_n          (rst_merge_n),
+        .rst_port_n     (rst_res_port_n),
         .order_push     (order_push),
         .order_tile     (order_tile),
         .order_ray_id   (order_ray_id),

@@ -35,7 +35,6 @@ module baringo_dispatch (
     output logic          word_read_valid,
     output logic [2:0]    word_read_index,
     output logic [5:0]    word_read_slot,
-    output logic [6:0]    word_read_possible,
     input  logic [252:0]  word_data,
 
     // tile bus register
@@ -274,15 +273,6 @@ module baringo_dispatch (
     assign stream_launch = queued_valid[0] & ~fast & ~fast_pending & ~(pair_want & ~slots_free);
 
     assign word_read_valid = fast | fast_pending | stream_launch;
-
-    // every word that may be launched this cycle, from registers alone
-    always_comb begin
-        for (int w = 0; w < 7; w++) begin
-            word_read_possible[w] = queued_valid[0] & (queued_word[0] == 3'(w));
-        end
-        word_read_possible[0] = word_read_possible[0] | (fast_armed & ~beat1_phase & (head_ready | head_setup));
-        word_read_possible[1] = word_read_possible[1] | fast_pending;
-    end
 
     always_comb begin
         if (fast) begin

@@ -6,6 +6,8 @@
 module baringo_fill_writer (
     input  logic          clk,
     input  logic          rst_n,
+    // one edge ahead of rst_n, for the ready register
+    input  logic          rst_port_n,
     input  logic          scan_en,
 
     // fill port
@@ -23,7 +25,6 @@ module baringo_fill_writer (
     input  logic          word_read_valid,
     input  logic [2:0]    word_read_index,
     input  logic [5:0]    word_read_slot,
-    input  logic [6:0]    word_read_possible,
 
     // SRAM ports
     output logic [9:0]    sram_ce,
@@ -65,7 +66,6 @@ module baringo_fill_writer (
     logic         ready_dropped;
     logic         drop_active;
     logic         hold_free;
-    logic [9:0]   read_possible;
     logic         hold_load;
     logic         hold_clock;
     logic         spare_clock;
@@ -184,18 +184,14 @@ module baringo_fill_writer (
     // A late flag is safe because no new old reader can appear once the fill is ordered.
     assign write_want = hold_valid & ((hold_beat != 4'd0) | ~pairs_present | (hold_age[2] & ~old_readers));
 
-    // A read has priority. The write goes only where no read can happen this cycle, taken from the
-    // dispatcher's registered launch candidates, so that the writer's state and the SRAM addresses do
-    // not wait for the launch decision. A write may then wait in a cycle where a candidate is not
-    // launched after all.
-    assign read_possible = {word_read_possible, {3{pair_read_valid}}};
-
+    // A read has priority: beat k is written only in a cycle in which SRAM k has no read, and a
+    // write that meets a read is retried in the next cycle.
     always_comb begin
         for (int k = 0; k < 10; k++) begin
-            sram_write[k] = write_want & (hold_beat == 4'(k)) & ~read_possible[k];
+            sram_write[k] = write_want & (hold_beat == 4'(k)) & ~sram_read[k];
             sram_ce[k] = sram_read[k] | sram_write[k];
             sram_we[k] = sram_write[k];
-            if (!read_possible[k]) begin
+            if (!sram_read[k]) begin
                 sram_addr[k] = fill_slot;
             end else if (k < 3) begin
                 sram_addr[k] = pair_read_slot;
@@ -207,6 +203,20 @@ module baringo_fill_writer (
 
     assign written = |sram_write;
     assign fill_done = written & (hold_beat == 4'd9);
+
+    // The ready register is cleared one edge before the writer takes its reset and stays clear until
+    // the writer leaves it, so no beat is accepted at an edge at which the writer is reset.
+    always_ff @(posedge clk) begin
+        if (!rst_port_n || !rst_n) begin
+            fill_ready <= 1'b0;
+        end else if (!fill_valid) begin
+            fill_ready <= ready_idle;
+        end else if (match_for_ready) begin
+            fill_ready <= ready_if_match;
+        end else begin
+            fill_ready <= ready_if_other;
+        end
+    end
 
     // writer state
     // A beat other than 0 is expected only while a fill is active, so a handshake leaves the fill
@@ -225,7 +235,6 @@ module baringo_fill_writer (
             fill_active <= 1'b0;
             fill_slot <= 6'd0;
             expect_zero <= 1'b1;
-            fill_ready <= 1'b0;
             fill_release <= 1'b0;
             old_readers <= 1'b0;
         end else begin
@@ -237,13 +246,6 @@ module baringo_fill_writer (
             hold_valid <= hold_valid_next;
             spare_valid <= spare_valid_next;
             expect_zero <= accept ? ~(match_for_state & (expect_beat != 4'd9)) : expect_zero;
-            if (!fill_valid) begin
-                fill_ready <= ready_idle;
-            end else if (match_for_ready) begin
-                fill_ready <= ready_if_match;
-            end else begin
-                fill_ready <= ready_if_other;
-            end
 
             if (hold_free) begin
                 hold_beat <= hold_from_port ? expect_beat : spare_beat;

@@ -7,6 +7,8 @@
 module baringo_merge (
   input  logic         clk,
   input  logic         rst_n,
+  // one edge ahead of rst_n, for the result valid register
+  input  logic         rst_port_n,
   input  logic         order_push,
   input  logic [3:0]   order_tile,
   input  logic [19:0]  order_ray_id,
@@ -353,9 +355,10 @@ module baringo_merge (
     end
   end
 
-  // Result register
+  // Result register. The valid register is cleared one edge before the unit takes its reset and
+  // stays clear until the unit leaves it, so no result transfers at an edge at which the unit is reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_port_n || !rst_n) begin
       res_valid <= 1'b0;
     end else if (finish) begin
       res_valid <= 1'b1;

@@ -6,6 +6,8 @@
 module baringo_request_queue (
     input  logic         clk,
     input  logic         rst_n,
+    // one edge ahead of rst_n, for the ready register
+    input  logic         rst_port_n,
     input  logic         scan_en,
 
     // pair request port
@@ -130,8 +132,10 @@ module baringo_request_queue (
     assign full_if_push = pop ? (count == 3'd4) : (count == 3'd3);
     assign full_if_idle = ~pop & (count == 3'd4);
 
+    // The ready register is cleared one edge before the queue takes its reset and stays clear until
+    // the queue leaves it, so no pair is accepted at an edge at which the queue is reset.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_port_n || !rst_n) begin
             req_ready <= 1'b0;
         end else begin
             req_ready <= accept_enable & ~(push ? full_if_push : full_if_idle);
