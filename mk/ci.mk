@@ -7,8 +7,8 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_CORES ?= 4
 
 .PHONY: ci ci-model ci-function ci-tile-function ci-baringo-function ci-layout ci-early \
-	ci-equivalence ci-targets ci-slack
-ci: ci-model ci-function ci-layout ci-early ci-equivalence ci-targets ci-slack
+	ci-equivalence ci-targets ci-slack gate-test
+ci: ci-model gate-test ci-function ci-layout ci-early ci-equivalence ci-targets ci-slack
 	@echo "ci: every step passed"
 
 ci-model: model-check
@@ -36,11 +36,12 @@ ci-early: ci-layout
 ci-equivalence: ci-early
 	$(MAKE) --no-print-directory tile-equivalence baringo-equivalence
 
-# floorplan and scan targets; a miss passes only where signoff/pending lists it
+# floorplan and scan targets; a miss passes only at a figure no worse than its row in signoff/pending
 ci-targets: ci-equivalence
 	-$(MAKE) --no-print-directory check-targets
 	tclsh scripts/target_gate.tcl signoff/pending $(BUILD)/checks/tile.log $(BUILD)/checks/baringo.log
 
+# negative slack of the flow's own reports, held to signoff/pending the same way
 ci-slack: ci-targets
 	tclsh scripts/slack_gate.tcl signoff/pending \
 	    tile_routed_ss $(BUILD)/tile/reports/final_timing_SS.rpt \
@@ -48,3 +49,57 @@ ci-slack: ci-targets
 	    baringo_placed_ss $(BUILD)/baringo/reports/placed_timing.rpt \
 	    baringo_routed_ss $(BUILD)/baringo/reports/final_timing_SS.rpt \
 	    baringo_routed_ff $(BUILD)/baringo/reports/final_timing_FF.rpt
+
+# the gates on small fixtures
+# A case that must fail passes only on exit 1 with the line in tests/gates/expected/CASE, so that a
+# crash of the gate is never taken for the failure sought. The gates run in tests/gates.
+GATE_FIXTURES = tests/gates
+GATE_TEST_DIR = $(abspath $(CI_DIR)/gate-test)
+SLACK_GATE = tclsh ../../scripts/slack_gate.tcl
+TARGET_GATE = tclsh ../../scripts/target_gate.tcl
+
+# $(call gate_passes,CASE,COMMAND) and $(call gate_fails,CASE,COMMAND)
+define gate_run
+@echo "gate-test $(1): $(2)"
+@cd $(GATE_FIXTURES) || exit 1; $(2) > $(GATE_TEST_DIR)/$(1).log 2>&1; echo $$? > $(GATE_TEST_DIR)/$(1).status; \
+	sed 's/^/    /' $(GATE_TEST_DIR)/$(1).log
+endef
+define gate_passes
+$(call gate_run,$(1),$(2))
+@test "$$(cat $(GATE_TEST_DIR)/$(1).status)" = 0 || \
+	{ echo "gate-test $(1): exit $$(cat $(GATE_TEST_DIR)/$(1).status), expected a pass"; exit 1; }
+endef
+define gate_fails
+$(call gate_run,$(1),$(2))
+@test "$$(cat $(GATE_TEST_DIR)/$(1).status)" = 1 && grep -q -x -F -f $(GATE_FIXTURES)/expected/$(1) $(GATE_TEST_DIR)/$(1).log || \
+	{ echo "gate-test $(1): exit $$(cat $(GATE_TEST_DIR)/$(1).status), expected 1 and this line:"; cat $(GATE_FIXTURES)/expected/$(1); exit 1; }
+endef
+
+gate-test:
+	@rm -rf $(GATE_TEST_DIR)
+	@mkdir -p $(GATE_TEST_DIR)
+	$(call gate_passes,slack_within,$(SLACK_GATE) pending tile_routed_ss tile_routed_ss.rpt baringo_placed_ss placed_within.rpt baringo_routed_ss routed_within.rpt)
+	$(call gate_fails,slack_worse_setup,$(SLACK_GATE) pending baringo_routed_ss routed_worse.rpt)
+	$(call gate_fails,slack_worse_hold,$(SLACK_GATE) pending baringo_placed_ss placed_worse.rpt)
+	$(call gate_fails,slack_unlisted,$(SLACK_GATE) pending tile_routed_ff tile_routed_ff_negative.rpt)
+	$(call gate_fails,slack_unreadable_row,$(SLACK_GATE) pending_unreadable baringo_routed_ss routed_within.rpt)
+	$(call gate_fails,slack_row_twice,$(SLACK_GATE) pending_twice baringo_routed_ss routed_within.rpt)
+	$(call gate_fails,slack_missing_report,$(SLACK_GATE) pending baringo_routed_ss absent.rpt)
+	$(call gate_fails,slack_truncated_report,$(SLACK_GATE) pending baringo_routed_ss routed_truncated.rpt)
+	$(call gate_fails,slack_missing_pending,$(SLACK_GATE) absent baringo_routed_ss routed_within.rpt)
+	$(call gate_passes,targets_within,$(TARGET_GATE) pending tile_within.log targets_within.log)
+	$(call gate_fails,targets_worse_cells,$(TARGET_GATE) pending targets_worse_cells.log)
+	$(call gate_fails,targets_worse_utilization,$(TARGET_GATE) pending targets_worse_utilization.log)
+	$(call gate_fails,targets_other_side,$(TARGET_GATE) pending targets_other_side.log)
+	$(call gate_fails,targets_halo,$(TARGET_GATE) pending targets_halo.log)
+	$(call gate_fails,targets_blockage,$(TARGET_GATE) pending targets_blockage.log)
+	$(call gate_fails,targets_old_format,$(TARGET_GATE) pending targets_old_format.log)
+	$(call gate_fails,targets_unfinished,$(TARGET_GATE) pending targets_unfinished.log)
+	$(call gate_fails,targets_miscount,$(TARGET_GATE) pending targets_miscount.log)
+	$(call gate_fails,targets_two_lines,$(TARGET_GATE) pending targets_two_lines.log)
+	$(call gate_fails,targets_unit,$(TARGET_GATE) pending targets_unit.log)
+	$(call gate_fails,targets_unreadable_row,$(TARGET_GATE) pending_unreadable targets_within.log)
+	$(call gate_fails,targets_row_twice,$(TARGET_GATE) pending_twice targets_within.log)
+	$(call gate_fails,targets_missing_log,$(TARGET_GATE) pending absent.log)
+	$(call gate_fails,targets_missing_pending,$(TARGET_GATE) absent targets_within.log)
+	@echo "gate-test: every case as expected"

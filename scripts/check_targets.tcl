@@ -3,9 +3,11 @@
 set level $::env(CHECK_LEVEL)
 set failures 0
 
-proc fail {item text} {
+# A FAIL line carries its figure after the item (a count, a share in % or a ratio), then the
+# target where the figure can miss on either side of it.
+proc fail {item figure text} {
     global level failures
-    puts "FAIL $level $item: $text"
+    puts "FAIL $level $item $figure: $text"
     incr failures
 }
 proc pass {item text} {
@@ -14,7 +16,7 @@ proc pass {item text} {
 }
 proc need_file {path} {
     if {![file exists $path]} {
-        fail inputs "$path is missing"
+        fail inputs 1 "$path is missing"
         finish
     }
 }
@@ -50,7 +52,7 @@ if {$level eq "baringo"} {
 }
 need_file $::env(CHECK_DEF)
 if {[catch {read_def $::env(CHECK_DEF)} message]} {
-    fail inputs "$::env(CHECK_DEF) cannot be read: $message"
+    fail inputs 1 "$::env(CHECK_DEF) cannot be read: $message"
     finish
 }
 
@@ -100,11 +102,11 @@ foreach inst [$block getInsts] {
 
 # Vt mix
 if {$cells == 0} {
-    fail slvt "no placed cells"
+    fail inputs 1 "no placed cells in $::env(CHECK_DEF)"
 } else {
     set share [expr {100.0 * $slvt / $cells}]
     if {$share > [dict get $target slvt]} {
-        fail slvt [format "%.1f%% of %d cells are SLVT, above %.0f%%" $share $cells [dict get $target slvt]]
+        fail slvt [format %.1f%% $share] [format "%.1f%% of %d cells are SLVT, above %.0f%%" $share $cells [dict get $target slvt]]
     } else {
         pass slvt [format "%.1f%% of %d cells" $share $cells]
     }
@@ -143,7 +145,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 if {[dict size $high]} {
-    fail layers "[dict size $high] nets or pins above [dict get $target top_layer], such as [lindex [dict keys $high] 0]"
+    fail layers [dict size $high] "[dict size $high] nets or pins above [dict get $target top_layer], such as [lindex [dict keys $high] 0]"
 } else {
     pass layers "no signal wire or pin above [dict get $target top_layer]"
 }
@@ -157,15 +159,15 @@ foreach script [glob -nocomplain $::env(FLOW_DIR)/*.tcl] {
         incr settings
         foreach {option range} $words {
             if {![regexp {^M(\d+)-M(\d+)$} $range -> low up]} {
-                fail layers "[file tail $script] sets $option $range, which this check cannot read"
+                fail inputs 1 "[file tail $script] sets $option $range, which this check cannot read"
             } elseif {$up > $top_layer} {
-                fail layers "[file tail $script] routes $option up to M$up"
+                fail layers 1 "[file tail $script] routes $option up to M$up"
             }
         }
     }
     close $file
 }
-if {!$settings} { fail layers "no set_routing_layers in $::env(FLOW_DIR)" }
+if {!$settings} { fail inputs 1 "no set_routing_layers in $::env(FLOW_DIR)" }
 
 # scan chains
 proc driver_of {net} {
@@ -273,18 +275,18 @@ proc check_chain {name port expected_end clock} {
     lassign [walk_chain $port] chain end
     if {$end ne $expected_end} {
         if {[regexp {^(\S+)/scan_in} $end -> tile]} {
-            fail chains "$name from $port enters $tile after [llength $chain] registers"
+            fail chains 1 "$name from $port enters $tile after [llength $chain] registers"
         } else {
-            fail chains "$name from $port ends at $end, not $expected_end"
+            fail chains 1 "$name from $port ends at $end, not $expected_end"
         }
         return -1
     }
     set clocks [lsort -unique [lmap inst $chain { dict get $domain $inst }]]
     if {[llength $clocks] > 1 || ([llength $clocks] && $clocks ne $clock)} {
-        fail chains "$name mixes or misplaces clocks: $clocks, expected $clock"
+        fail chains 1 "$name mixes or misplaces clocks: $clocks, expected $clock"
     }
     if {[llength $chain] && [first_stage [lindex $chain end]]} {
-        fail chains "$name ends on the synchronizer stage [[lindex $chain end] getName]"
+        fail chains 1 "$name ends on the synchronizer stage [[lindex $chain end] getName]"
     }
     return [llength $chain]
 }
@@ -297,29 +299,29 @@ if {$level eq "baringo"} {
     set record [string trim [read $file]]
     close $file
     if {![regexp {^longest_tile_chain (\d+)$} $record -> limit]} {
-        fail inputs "cannot read '$record' in $::env(CHAIN_RECORD)"
+        fail inputs 1 "cannot read '$record' in $::env(CHAIN_RECORD)"
         finish
     }
     set lengths {}
     for {set port 48} {$port < 64} {incr port} {
         set clock [expr {$port == 63 ? "hclk" : "clk"}]
         set length [check_chain "chain $port" "scan_in\[$port\]" "scan_out\[$port\]" $clock]
-        if {$length > $limit} { fail chains "chain $port holds $length registers, more than the longest tile chain ($limit)" }
+        if {$length > $limit} { fail chains $length "chain $port holds $length registers, more than the longest tile chain ($limit)" }
         lappend lengths $length
     }
     # Tile chain 4t + c enters tile t at scan_in[c] and leaves it at scan_out[c].
     for {set port 0} {$port < 48} {incr port} {
         set tile [$block findInst "u_tile_[expr {$port / 4}]"]
-        if {$tile eq "NULL"} { fail chains "no tile for chain $port"; continue }
+        if {$tile eq "NULL"} { fail chains 1 "no tile for chain $port"; continue }
         lassign [walk_chain "scan_in\[$port\]"] chain end
         if {$end ne "[$tile getName]/scan_in\[[expr {$port % 4}]\]" || [llength $chain]} {
-            fail chains "scan_in\[$port\] reaches $end after [llength $chain] registers"
+            fail chains 1 "scan_in\[$port\] reaches $end after [llength $chain] registers"
         }
         set pin [$tile findITerm "scan_out\[[expr {$port % 4}]\]"]
         set sinks [expr {[$pin getNet] eq "NULL" ? {} : [scan_sinks [$pin getNet]]}]
         set sink [lindex $sinks 0]
         if {[llength $sinks] != 1 || ![string match *dbBTerm $sink] || [$sink getName] ne "scan_out\[$port\]"} {
-            fail chains "[$tile getName]/scan_out\[[expr {$port % 4}]\] does not reach scan_out\[$port\] alone"
+            fail chains 1 "[$tile getName]/scan_out\[[expr {$port % 4}]\] does not reach scan_out\[$port\] alone"
         }
     }
 } else {
@@ -328,7 +330,7 @@ if {$level eq "baringo"} {
         $bterm getName
     }]]
     if {[llength $ports] != [dict get $target chains]} {
-        fail chains "[llength $ports] scan inputs, not [dict get $target chains]"
+        fail chains "[llength $ports] target [dict get $target chains]" "[llength $ports] scan inputs, not [dict get $target chains]"
     }
     set lengths {}
     for {set port 0} {$port < [dict get $target chains]} {incr port} {
@@ -337,7 +339,7 @@ if {$level eq "baringo"} {
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
     if {$shortest >= 0 && $longest - $shortest > [dict get $target chain_spread]} {
-        fail chains "chain lengths $lengths differ by [expr {$longest - $shortest}], more than [dict get $target chain_spread]"
+        fail chains [expr {$longest - $shortest}] "chain lengths $lengths differ by [expr {$longest - $shortest}], more than [dict get $target chain_spread]"
     }
     # The top's check reads the longest chain from here.
     set file [open $::env(CHAIN_RECORD) w]
@@ -345,7 +347,7 @@ if {$level eq "baringo"} {
     close $file
 }
 set loose [llength [lmap {inst used} $scan_flops { if {$used} continue; set inst }]]
-if {$loose} { fail chains "$loose scan registers are on no chain" }
+if {$loose} { fail chains $loose "$loose scan registers are on no chain" }
 if {$failures == $before} { pass chains "lengths [join $lengths { }]" }
 
 # utilization over the placement area
@@ -380,12 +382,12 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + ($x1 - $x0 - [clipped_length $x0 $x1 $soft $y0 $y1]) * ($y1 - $y0)}]
 }
 if {$row_area <= 0} {
-    fail utilization "no placement rows"
+    fail inputs 1 "no placement rows in $::env(CHECK_DEF)"
 } else {
     set utilization [expr {100.0 * $cell_area / $row_area}]
     set goal [dict get $target utilization]
     if {abs($utilization - $goal) > [dict get $target tolerance]} {
-        fail utilization [format "%.1f%% over %.0f um2 of placement area, target %.0f%%" $utilization $row_area $goal]
+        fail utilization [format "%.1f%% target %.1f%%" $utilization $goal] [format "%.1f%% over %.0f um2 of placement area, target %.0f%%" $utilization $row_area $goal]
     } else {
         pass utilization [format "%.1f%% (%.0f um2 of cells over %.0f um2)" $utilization $cell_area $row_area]
     }
@@ -408,7 +410,7 @@ if {$level eq "tile"} {
         if {$layer ne "M5" || abs($y0 - $die_y0) > 1e-3} { lappend misplaced [$bterm getName] }
     }
     if {[llength $misplaced]} {
-        fail pins "[llength $misplaced] signal pins off the south edge or off M5, such as [lindex $misplaced 0]"
+        fail pins [llength $misplaced] "[llength $misplaced] signal pins off the south edge or off M5, such as [lindex $misplaced 0]"
     } else {
         pass pins "every signal pin on the south edge on M5"
     }
@@ -429,16 +431,16 @@ if {$level eq "baringo"} {
     set listed [concat {*}[dict values $order]]
     foreach bterm [$block getBTerms] {
         if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-        if {[$bterm getName] ni $listed} { fail pins "[$bterm getName] is in no edge's order" }
+        if {[$bterm getName] ni $listed} { fail pins 1 "[$bterm getName] is in no edge's order" }
     }
     dict for {edge names} $order {
         set previous -1e9
         set wrong {}
         foreach name $names {
             set bterm [$block findBTerm $name]
-            if {$bterm eq "NULL"} { fail pins "$name is listed but is no port"; continue }
+            if {$bterm eq "NULL"} { fail pins 1 "$name is listed but is no port"; continue }
             lassign [pin_box $bterm] layer x0 y0 x1 y1
-            if {$layer eq ""} { fail pins "$name is not placed"; continue }
+            if {$layer eq ""} { fail pins 1 "$name is not placed"; continue }
             if {$edge eq "south"} {
                 set on_edge [expr {abs($y0 - $die_y0) < 1e-3 && [vertical $layer]}]
                 set position $x0
@@ -446,15 +448,15 @@ if {$level eq "baringo"} {
                 set on_edge [expr {abs($x0 - $die_x0) < 1e-3 && ![vertical $layer]}]
                 set position $y0
             } else {
-                fail pins "$edge is no edge of the order"
+                fail inputs 1 "$edge is no edge of the order"
                 break
             }
-            if {!$on_edge} { fail pins "$name is not on the $edge edge ($layer at $x0 $y0)" }
+            if {!$on_edge} { fail pins 1 "$name is not on the $edge edge ($layer at $x0 $y0)" }
             if {$position <= $previous} { lappend wrong $name }
             set previous $position
         }
         if {[llength $wrong]} {
-            fail pins "[llength $wrong] pins of the $edge edge are out of the committed order, such as [lrange $wrong 0 2]"
+            fail pins [llength $wrong] "[llength $wrong] pins of the $edge edge are out of the committed order, such as [lrange $wrong 0 2]"
         } else {
             pass pins "[llength $names] pins on the $edge edge in order"
         }
@@ -465,7 +467,7 @@ if {$level eq "baringo"} {
 if {$level eq "baringo"} {
     set ratio [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
     if {abs($ratio - [dict get $target ratio]) > [dict get $target ratio_tolerance]} {
-        fail outline [format "width to height %.3f, target %.1f" $ratio [dict get $target ratio]]
+        fail outline [format "%.3f target %.1f" $ratio [dict get $target ratio]] [format "width to height %.3f, target %.1f" $ratio [dict get $target ratio]]
     } else {
         pass outline [format "%.3f x %.3f um, ratio %.3f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $ratio]
     }
@@ -478,7 +480,7 @@ if {$level eq "baringo"} {
         if {$name eq "fakeram7_64x256"} { lappend srams $inst }
     }
     foreach tile $tiles {
-        if {[$tile getOrient] ne "R0"} { fail orientation "[$tile getName] is [$tile getOrient], not R0" }
+        if {[$tile getOrient] ne "R0"} { fail orientation 1 "[$tile getName] is [$tile getOrient], not R0" }
     }
 
     # Channels are the gaps between neighbouring tile columns and rows.
@@ -495,9 +497,11 @@ if {$level eq "baringo"} {
     }
     set widest [tcl::mathfunc::max {*}$widths]
     if {[llength $tiles] != [llength $columns] * [llength $tile_rows]} {
-        fail channels "[llength $tiles] tiles do not fill a grid of [llength $columns] columns and [llength $tile_rows] rows"
+        fail channels 1 "[llength $tiles] tiles do not fill a grid of [llength $columns] columns and [llength $tile_rows] rows"
     } elseif {$widest > [dict get $target channel] || [tcl::mathfunc::min {*}$widths] <= 0} {
-        fail channels [format "channel widths %s um, limit %.0f" [lmap w $widths { format %.2f $w }] [dict get $target channel]]
+        set channel_limit [dict get $target channel]
+        set wrong [llength [lmap width $widths { if {$width > $channel_limit || $width <= 0} { set width } else continue }]]
+        fail channels $wrong [format "channel widths %s um, limit %.0f" [lmap w $widths { format %.2f $w }] $channel_limit]
     } else {
         pass channels [format "%d x %d tiles, channels up to %.2f um" [llength $columns] [llength $tile_rows] $widest]
     }
@@ -520,7 +524,11 @@ if {$level eq "baringo"} {
         set free [expr {$x1 - $x0 - [clipped_length $x0 $x1 $soft [expr {($y0 + $y1) / 2 - 0.01}] [expr {($y0 + $y1) / 2 + 0.01}]]}]
         if {$free > 1e-3} { incr uncovered }
     }
-    if {$uncovered} { fail keepouts "$uncovered channels are not under a soft blockage" }
+    if {$uncovered} {
+        fail channel_blockage $uncovered "$uncovered channels are not under a soft blockage"
+    } else {
+        pass channel_blockage "every channel under a soft blockage"
+    }
 
     # SRAM column
     set halo 0.54
@@ -544,9 +552,16 @@ if {$level eq "baringo"} {
             }
         }
     }
-    if {$intruders} { fail keepouts "$intruders cells inside an SRAM's $halo um halo" }
-    if {[llength $in_channels]} { fail keepouts "[llength $in_channels] cells other than buffers in the channels, such as [lrange $in_channels 0 1]" }
-    if {!$uncovered && !$intruders && ![llength $in_channels]} { pass keepouts "channels blocked and holding buffers only, SRAM halos clear" }
+    if {$intruders} {
+        fail sram_halo $intruders "$intruders cells inside an SRAM's $halo um halo"
+    } else {
+        pass sram_halo "no cell inside an SRAM's $halo um halo"
+    }
+    if {[llength $in_channels]} {
+        fail channel_cells [llength $in_channels] "[llength $in_channels] cells other than buffers in the channels, such as [lrange $in_channels 0 1]"
+    } else {
+        pass channel_cells "buffers, inverters and taps only in the channels"
+    }
 
     set by_row {}
     foreach name [lsort -dictionary [lmap sram $srams { $sram getName }]] {
@@ -558,21 +573,21 @@ if {$level eq "baringo"} {
     set bad_pairs 0
     foreach y [lsort -real [dict keys $by_row]] {
         set pair [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} [dict get $by_row $y]]
-        if {[llength $pair] != 2} { fail orientation "SRAM row at $y um holds [llength $pair] SRAMs"; incr bad_pairs; continue }
+        if {[llength $pair] != 2} { fail orientation 1 "SRAM row at $y um holds [llength $pair] SRAMs"; incr bad_pairs; continue }
         lassign $pair west east
         set gap [expr {[um [[$east getBBox] xMin]] - [um [[$west getBBox] xMax]]}]
         if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
-            fail orientation "SRAMs [$west getName] and [$east getName] are [$west getOrient] and [$east getOrient], not MY and R0"
+            fail orientation 1 "SRAMs [$west getName] and [$east getName] are [$west getOrient] and [$east getOrient], not MY and R0"
             incr bad_pairs
         }
         lassign [dict get $target sram_gap] low up
-        if {$gap < $low || $gap > $up} { fail orientation [format "pin channel of %.2f um at %s um" $gap $y]; incr bad_pairs }
+        if {$gap < $low || $gap > $up} { fail orientation 1 [format "pin channel of %.2f um at %s um" $gap $y]; incr bad_pairs }
         foreach sram $pair {
             if {![regexp {(\d+)} [$sram getName] -> number] || $number / 2 != $row_index} {
-                fail orientation "[$sram getName] stands in SRAM row $row_index"
+                fail orientation 1 "[$sram getName] stands in SRAM row $row_index"
                 incr bad_pairs
             }
-            if {[um [[$sram getBBox] xMax]] > $grid_x0} { fail orientation "[$sram getName] is not west of the tiles"; incr bad_pairs }
+            if {[um [[$sram getBBox] xMax]] > $grid_x0} { fail orientation 1 "[$sram getName] is not west of the tiles"; incr bad_pairs }
         }
         incr row_index
     }
@@ -588,7 +603,7 @@ if {$level eq "baringo"} {
     set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
     set share [expr {100.0 * $leftover / $core_area}]
     if {$share > [dict get $target leftover]} {
-        fail leftover [format "%.0f um2 (%.2f%% of the core) belongs to no tile, SRAM halo, channel or row" $leftover $share]
+        fail leftover [format %.2f%% $share] [format "%.0f um2 (%.2f%% of the core) belongs to no tile, SRAM halo, channel or row" $leftover $share]
     } else {
         pass leftover [format "%.0f um2 (%.2f%% of the core) outside tiles, SRAM halos, channels and rows" $leftover $share]
     }
@@ -600,7 +615,7 @@ if {$level eq "baringo"} {
     close $file
     foreach net_name {VDD VSS} {
         if {![regexp "sources\\.$net_name = \\\[(\[^\\n\]*)\\\]" $text -> points]} {
-            fail power "no sources for $net_name in $::env(SIGNOFF_CONFIG)"
+            fail inputs 1 "no sources for $net_name in $::env(SIGNOFF_CONFIG)"
             continue
         }
         set straps {}
@@ -620,8 +635,10 @@ if {$level eq "baringo"} {
             }
             if {!$on} { incr off }
         }
-        if {$count == 0 || $off} {
-            fail power "$off of $count $net_name sources are off its M9 straps"
+        if {$count == 0} {
+            fail inputs 1 "no $net_name source point read in $::env(SIGNOFF_CONFIG)"
+        } elseif {$off} {
+            fail power $off "$off of $count $net_name sources are off its M9 straps"
         } else {
             pass power "$count $net_name sources on its M9 straps"
         }
@@ -642,7 +659,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $unconnected]} {
-    fail supply "[llength $unconnected] supply pins on no supply net of their kind, such as [lrange $unconnected 0 2]"
+    fail supply [llength $unconnected] "[llength $unconnected] supply pins on no supply net of their kind, such as [lrange $unconnected 0 2]"
 } else {
     pass supply "every supply pin on its supply net"
 }
@@ -667,7 +684,7 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [$inst getName] $box
 }
 if {[llength $illegal]} {
-    fail macros "[llength $illegal] illegal macro placements: [lrange $illegal 0 2]"
+    fail macros [llength $illegal] "[llength $illegal] illegal macro placements: [lrange $illegal 0 2]"
 } else {
     pass macros "[expr {[llength $macro_boxes] / 2}] macros fixed, on grid, inside the core and apart"
 }
@@ -683,13 +700,13 @@ if {$level eq "tile"} {
     foreach line [split [read $file] "\n"] {
         if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} continue
         if {[llength $line] != 3 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]]} {
-            fail slices "cannot read '$line' in $::env(SLICE_FILE)"
+            fail inputs 1 "cannot read '$line' in $::env(SLICE_FILE)"
             continue
         }
         lassign $line name x y
         incr count
         set inst [$block findInst $name]
-        if {$inst eq "NULL"} { fail slices "$name is gone"; incr moved; continue }
+        if {$inst eq "NULL"} { fail slices 1 "$name is gone"; incr moved; continue }
         lassign [$inst getLocation] ix iy
         set dx [expr {abs([um $ix] - $x)}]
         set dy [expr {abs([um $iy] - $y)}]
@@ -698,9 +715,9 @@ if {$level eq "tile"} {
     }
     close $file
     if {$count == 0} {
-        fail slices "$::env(SLICE_FILE) lists no registers"
+        fail inputs 1 "$::env(SLICE_FILE) lists no registers"
     } elseif {$moved} {
-        fail slices "$moved of $count slice registers moved by more than one site or off their row"
+        fail slices $moved "$moved of $count slice registers moved by more than one site or off their row"
     } else {
         pass slices [format "%d slice registers, largest move %.3f um" $count $worst]
     }
