@@ -191,7 +191,8 @@ Pair request
      - ray ID
 
 kx, ky and kz must be a permutation of 0, 1 and 2. The value 3, infinities
-and NaNs in the origin or the shears give unspecified results.
+and NaNs in the origin or the shears give one result with the request's ray ID
+and unspecified other fields.
 
 Subtriangle fill
 ================
@@ -324,7 +325,8 @@ compute domain.
      - STATUS
      - RO
      - bit 0 idle, bits 13:8 pairs in flight (saturating at 63), bit 16 fill
-       in progress (0 after ``hresetn`` until the first copy)
+       in progress, from the cycle a beat 0 is taken until beat 9 is written or
+       the fill is abandoned (0 after ``hresetn`` until the first copy)
    * - 0x0C
      - PAIRS
      - RO
@@ -349,11 +351,19 @@ STATUS, PAIRS and FILLS are hclk shadows of the compute side's counters and
 show the last copy that crossed. A pair is in flight from its acceptance to
 the transfer of its result, and the block is idle when no pair is in flight
 and no fill is in progress. A copy is made on every round of the status
-handshake (a few hclk and clk cycles), so a value can be that much old.
+handshake, and a read shows the compute side as it stood at most 7 ``hclk``
+cycles plus 7 ``clk`` cycles (22.7 ns) before its data phase, counted from the
+``clk`` edge of each transfer or SRAM write. A copy also waits while PAIRS or
+FILLS carries from one byte into the next, which can add up to 6 ``clk``
+cycles.
 
 CTRL crosses to the compute domain as one word on a handshake that repeats
-without pause. A write therefore reaches the compute side within one or two
-rounds of the handshake, and all 13 bits change together.
+without pause, and all 13 bits change together. The compute side takes a
+written value at most 4 ``hclk`` cycles plus 8 ``clk`` cycles (15.9 ns) after
+the end of the write's data phase, and ``req_ready`` follows at the next
+``clk`` edge. If ``hclk`` stops, the compute side keeps the last CTRL word it
+took. After a compute reset, ``req_ready`` stays low until ``hclk`` runs and a
+word has arrived.
 
 Order and shared resources
 ==========================
@@ -396,11 +406,17 @@ pair is not visible at the ports.
 Fills
 -----
 
-The beats of one fill arrive in order 0 to 9 with one ``fill_slot``, and a
-fill without conflicts takes one beat a cycle. The fill writer takes a beat
-into its holding register and writes it to its SRAM. While the writer holds a
-beat that it cannot write yet, ``fill_ready`` is low. A fill is ordered in the
-cycle its beat 0 is accepted.
+The beats of one fill arrive in order 0 to 9 with one ``fill_slot``. The fill
+writer takes each beat into its holding register and writes it to its SRAM. A
+beat taken while the holding register still waits for its write goes into a
+spare register, and ``fill_ready`` is low while that register is full. Beats 1
+to 9 of a fill without conflicts are taken one a cycle. ``fill_ready`` is low
+for at least one cycle after beat 9. If a pair is accepted with beat 0, or an
+earlier pair that does not wait for a fill still has words to read,
+``fill_ready`` is low after beat 0 until beat 0 is written. That write waits at
+least three cycles while any pair still has words to read, so ``fill_ready``
+is then low for at least four cycles. A fill is ordered in the cycle its beat 0
+is accepted.
 
 .. list-table::
    :header-rows: 1
@@ -417,10 +433,12 @@ cycle its beat 0 is accepted.
      - The beat is accepted and dropped, and the writer drops beats until a
        beat 0 arrives. A beat 0 that arrives in the middle of a fill is dropped
        too. The slot is torn and must be filled again. Pairs that wait for the
-       abandoned fill keep waiting until beat 9 of a later fill to that slot is
-       written.
+       abandoned fill are released when it is abandoned. Every pair that reads
+       the slot before a later fill's beat 9 is written returns one result in
+       its place, with the request's ray ID and unspecified other fields.
    * - A pair on a slot that has never been filled or is torn
-     - One result returns in its place, with unspecified contents.
+     - One result returns in its place, with the request's ray ID and
+       unspecified other fields.
 
 Fills and pairs on one slot
 ---------------------------
@@ -484,10 +502,10 @@ several hundred cycles when the older pairs wait for a tile.
 Reads and fill writes on one SRAM
 ---------------------------------
 
-Each SRAM is single-port. When a read and a fill write meet on one SRAM in
-the same cycle, the read goes first and the write is retried in the next
-cycle. This changes only timing, because the slot rules already decide which
-contents each pair reads.
+Each SRAM is single-port. A fill write waits only for a read of the same SRAM
+in the same cycle. The read then goes first, and the write is retried in the
+next cycle. This changes only timing, because the slot rules already decide
+which contents each pair reads.
 
 Rules the traversal unit keeps
 ------------------------------
@@ -501,8 +519,9 @@ The block is free of deadlock as long as the traversal unit keeps two rules:
 A fill held off by older pairs on its slot waits for those pairs to reach a
 tile, and that can need results to leave the block. With these two rules the
 results always drain, the older pairs read their words, and the fill
-completes. ``fill_ready`` may stay low for as long as ``res_ready`` is held
-low.
+completes. Only such a fill, held off by older pairs of its own slot, can
+keep ``fill_ready`` low for as long as ``res_ready`` is held low. Any other
+fill completes while results are held.
 
 Resets
 ======
@@ -511,17 +530,26 @@ Compute reset
 -------------
 
 ``rst_n`` goes through a two-flop synchronizer, which asserts at once and
-releases after two ``clk`` edges, and then through two more ``clk`` flops,
-the reset pipeline. The pipeline's output resets every compute register of
-the top synchronously, including the registers behind ``req_ready``,
-``fill_ready`` and ``res_valid``. The tiles take it through one more register
-at the foot of their column, so a tile enters and leaves reset one edge after
-the top; no pair can reach a tile that early after a release, since a pair
-first waits for a CTRL word and takes the request queue, the SRAM reads and
-the 12-cycle setup. With ``test_mode`` high the synchronizer is bypassed and
-the pipeline remains.
+releases after two ``clk`` edges, and then through the two stages of the reset
+pipeline. The first stage stays low for at least three cycles once it has
+sampled a low. The second stage resets every compute register of the top
+synchronously. Three copies of the first stage clear ``req_ready``,
+``fill_ready`` and ``res_valid`` one edge earlier, and these stay clear until
+their unit leaves reset. The tiles take the reset through the register at the
+foot of their column and then their own input register, so a tile enters and
+leaves reset exactly two edges after the top's units. No pair can reach a tile
+that early after a release, since a pair first waits for a CTRL word and takes
+the request queue, the SRAM reads and the 12-cycle setup. With ``test_mode``
+high the synchronizer is bypassed, and the first stage samples ``rst_n``
+directly.
 
-When ``rst_n`` falls between edges 0 and 1:
+With ``test_mode`` low, any low pulse on ``rst_n``, however short, clears the
+synchronizer and gives a full reset. With ``test_mode`` high, ``rst_n`` must be
+low at one ``clk`` edge at least, and a pulse that covers no edge is not seen.
+In the tables below, edges are rising edges of ``clk`` and edge 1 is the first
+edge after ``rst_n`` changes.
+
+When ``rst_n`` falls between edges 0 and 1, with ``test_mode`` low or high:
 
 .. list-table::
    :header-rows: 1
@@ -531,52 +559,78 @@ When ``rst_n`` falls between edges 0 and 1:
      - Reset logic
      - Ports
    * - 1
-     - first pipeline flop low
+     - first stage and its three port copies low after this edge
      - a transfer can still happen, and is dropped
    * - 2
-     - pipeline output low (reset asserted)
-     - the same
-   * - 3
-     - every compute register takes its reset value
+     - second stage low after this edge
      - the same, and after this edge ``req_ready``, ``fill_ready`` and
        ``res_valid`` are 0
-   * - 4 on
-     - held in reset
+   * - 3
+     - every compute register of the top takes its reset value
+     - no transfer
+   * - 5
+     - the tiles' registers take their reset values
      - no transfer
 
-A result transferred at edges 1 to 3 is a valid result. A pair or a fill
-beat accepted at edges 1 to 3 is dropped with all other work in flight.
+A result transferred at edge 1 or 2 is a valid result. A pair or a fill beat
+accepted at edge 1 or 2 is dropped with all other work in flight, although such
+a beat can still reach its SRAM. The top's units are reset at every edge from
+edge 3 until the release, and the tiles at every edge from edge 5.
 
 When ``rst_n`` rises between edges 0 and 1 (one edge later if the rise is too
-close to edge 1 for the synchronizer):
+close to edge 1 to be sampled there), after a reset that has already lasted
+its minimum:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 46
+   :widths: 14 14 32 40
 
-   * - Edge
+   * - Edge, ``test_mode`` 0
+     - Edge, ``test_mode`` 1
      - Reset logic
      - Ports
    * - 1, 2
-     - synchronizer releases
-     - all ready and valid outputs 0
-   * - 3, 4
-     - pipeline releases, output high after edge 4
+     - none
+     - synchronizer releases, high after edge 2
+     - every ready and valid output 0
+   * - 3
+     - 1
+     - first stage high after this edge
+     - the same
+   * - 4
+     - 2
+     - second stage high after this edge
      - the same
    * - 5
-     - first edge out of reset
+     - 3
+     - first edge out of reset of the top's units
      - ``fill_ready`` rises after this edge
    * - 6
+     - 4
      - running
      - the first fill beat can transfer
+   * - 7
+     - 5
+     - first edge out of reset of the tiles
+     -
    * - later
+     - later
      - first CTRL word arrives from ``hclk``
      - ``req_ready`` rises at the following edge
 
-No port accepts a transfer from edge 4 after ``rst_n`` falls until edge 6
-after it rises. The CTRL handshake repeats without pause, so the first word
-arrives within one or two rounds of it (a few ``hclk`` and ``clk`` cycles).
-The testbench waits for ``req_ready`` rather than counting cycles.
+Because of the minimum in the first stage, the top's units are reset at least
+at edges 3, 4 and 5 after the fall, and the tiles at least at edges 5, 6 and 7.
+The first edge out of reset of the top's units is never earlier than edge 6
+after the fall, so ``fill_ready`` rises after edge 6 at the earliest. The
+minimum lengthens only a pulse that covers no ``clk`` edge (``test_mode`` low)
+or exactly one or two edges (``test_mode`` high).
+
+No port accepts a transfer from edge 3 after ``rst_n`` falls until edge 6
+after it rises (edge 4 with ``test_mode`` high), and none before edge 7 after
+the fall. The first CTRL word is taken at most 4 ``hclk`` cycles plus 3
+``clk`` cycles after the first edge out of reset, so ``req_ready`` rises at
+most 4 ``hclk`` cycles plus 4 ``clk`` cycles (13.0 ns) after it. The testbench
+waits for ``req_ready`` rather than counting cycles.
 
 A compute reset alone does the following:
 
@@ -588,7 +642,9 @@ A compute reset alone does the following:
 - SRAM contents survive.
 - The PAIRS and FILLS counters and the compute side of STATUS clear. The AHB
   side keeps working, and its shadows show the last copy until copies resume
-  after the release.
+  after the release. The first copy is taken at the 15th ``clk`` edge after
+  the first edge out of reset and reaches the shadows at most 4 ``hclk``
+  cycles later (21.1 ns in all).
 - CTRL is taken again from the handshake, and ``req_ready`` stays low until
   it has arrived.
 
@@ -604,10 +660,15 @@ read back.
 A fabric reset alone does the following:
 
 - CTRL returns to 0x0FFF_0001 (enabled, all twelve tiles on), and the compute
-  side sees that word through the crossing.
+  side sees that word through the crossing. The first word is sent at the
+  fourth ``hclk`` edge at which ``hresetn`` is high, and the compute side takes
+  it at most 3 ``hclk`` cycles plus 4 ``clk`` cycles (10.5 ns) after the first
+  such edge.
 - Pairs in flight complete and return their results. Fills go on.
 - STATUS, PAIRS and FILLS read 0 until the next copy from the compute side
-  refills them.
+  refills them, at most 3 ``hclk`` cycles plus 5 ``clk`` cycles (11.2 ns) after
+  the first ``hclk`` edge at which ``hresetn`` is high, and up to 6 ``clk``
+  cycles more while a counter carries.
 
 Tile ports
 ==========
@@ -632,7 +693,8 @@ own link, with credits in both directions.
      - in
      - 1
      - synchronous reset from the register at the foot of the tile's column,
-       one cycle behind the top's reset pipeline, active low
+       one cycle behind the top's reset pipeline and registered once more in
+       the tile, active low
    * - ``tile_id``
      - in
      - 4

@@ -85,11 +85,13 @@ setup unit and in the final t.
 Setup in FP32
 -------------
 
-Every FP32 operation of the setup rounds to nearest even, treats denormal
-inputs as zero and flushes denormal results to zero with their sign. Overflow
-gives infinity. There is no fused multiply-add, so a product is rounded before
-it is subtracted. Infinities or NaNs in positions, directions or shears give
-unspecified results and are not tested.
+Every FP32 operation of the setup rounds to nearest even and treats denormal
+inputs as zero. A result whose magnitude, rounded to 24 significant bits with
+an unbounded exponent, is below 2^-126 becomes a zero with its sign. Overflow
+gives infinity, and a pair whose setup overflows returns one result with its
+ray ID and unspecified other fields. There is no fused multiply-add, so a
+product is rounded before it is subtracted. Infinities or NaNs in positions,
+directions or shears give unspecified results and are not tested.
 
 The traversal unit computes the shears and the axis order of the watertight
 ray/triangle test (Woop, Benthin and Wald, 2013) and sends them with the ray:
@@ -293,7 +295,8 @@ When T = 0, t is +0. Otherwise, with n the position of the leading one of
    t = sign(T) * RNE_FP32((T28 / D28) * 2^(n - m + E - 145))
 
 where RNE_FP32 rounds the exact rational to a 24-bit significand, to nearest
-even. A magnitude below 2^-126 gives a zero with the sign of T, and one above
+even. A result whose magnitude, rounded to 24 significant bits with an
+unbounded exponent, is below 2^-126 becomes a zero with its sign, and one above
 the largest finite FP32 value gives an infinity with the sign of T. The result
 carries hit, back face, t, index, u and v. A pair without a hit returns only
 its ray ID, with every other field 0.
@@ -443,8 +446,8 @@ Fill writer and SRAMs
 
 The fill writer takes one beat at a time into its holding register and writes
 beat k to SRAM k at address ``fill_slot``. The write data reaches all ten SRAMs
-from that one register. A read and a write to the same SRAM in one cycle give
-the read priority, and the write is retried in the next cycle.
+from that one register. A write waits only for a read of the same SRAM in the
+same cycle, which has priority, and is then retried in the next cycle.
 
 Each SRAM's wrapper registers its read data. The registers of SRAMs 0 to 2 hold
 their words for the setup unit. Those of SRAMs 3 to 9 hold a word only in the
@@ -597,9 +600,10 @@ wrapper.
 Latency and throughput
 ======================
 
-Latency from a request to its result, without contention, is budgeted as
-follows. Every row is a budget that the RTL meets, and the testbench measures
-the total.
+Latency is counted from the ``clk`` edge that accepts the request to the edge
+that transfers its result, with ``res_ready`` high. Without contention it is
+budgeted as follows. Every row is a budget that the RTL meets, and the
+testbench measures the total.
 
 .. list-table::
    :header-rows: 1
@@ -958,18 +962,30 @@ Compute reset
 
 ``rst_n`` enters the ``reset_sync`` wrapper, two ``DFFASRHQNx1`` cells that
 assert asynchronously and release two clk cycles after ``rst_n`` rises, and
-``test_mode`` bypasses them. Two plain clk flops follow, the reset pipeline.
-Its output is the synchronous reset of every compute register, including the
-ready and valid output registers. Each column register stage has one more
-register for its three tiles' ``rst_n``, so that the reset reaches a tile from
-its column's foot: from the pipeline register itself the far tiles were
-274 ps late at the slow corner on the top's global routes (about 600 ps of
-wire and buffers). The tiles therefore enter and leave reset one cycle after
-the top, before any pair can reach them. The tile's ``rst_n`` budget (450 ps
-outside the tile) was derived for the longer route from the pipeline register
-and is kept as a bound that the column register meets with room. The
-pipeline lets the reset fan out over the die in a full cycle, and it is the
-reason a transfer can still happen in the first three cycles after ``rst_n``
+``test_mode`` bypasses them. A reset pipeline of two plain clk stages follows.
+Its second stage, one copy per unit, is the synchronous reset of every compute
+register. The ready and valid output registers also take a copy of the first
+stage, so they are cleared one edge before the logic behind them and no port
+takes a transfer at an edge at which that logic is reset. Each column register
+stage has one more register for its three tiles' ``rst_n``, so that the reset
+reaches a tile from its column's foot: from the pipeline register itself the
+far tiles were 274 ps late at the slow corner on the top's global routes
+(about 600 ps of wire and buffers). The tile registers the reset once more
+before it fans out, so the tiles enter and leave reset two cycles after the
+top's units, before any pair can reach them. The tile's ``rst_n`` budget
+(450 ps outside the tile) was derived for the longer route from the pipeline
+register and is kept as a bound that the column register meets with room.
+
+Once the first stage has sampled a low it stays low for at least three cycles,
+however short the pulse on ``rst_n``. The top's units are then still in reset
+at the edge after which the tiles' credit and result outputs show their reset
+values, so no column, dispatcher or merge register keeps a tile output from
+before the tile's reset. A shorter reset would let a credit pulse sent before
+the reset reach a cleared credit count, and the dispatcher would then hold
+five credits for a four-word buffer.
+
+The pipeline lets the reset fan out over the die in a full cycle, and it is the
+reason a transfer can still happen at the first two edges after ``rst_n``
 falls. Such a transfer is dropped with all other work in flight, and no port
 accepts one later while the logic behind it is in reset. The interface
 specification gives the cycle-by-cycle timing.
