@@ -44,6 +44,38 @@ if {$violations} {
     puts "detailed route: $violations violations before mending"
     set violations [mend_route $drc_report]
 }
+# Where violations are still left, the nets that the report names lose their wires and are routed
+# again from new global routes. On the build of f40ed59's RTL the calls and the mending stalled at 42
+# violations at the SRAM pin edges beside SRAMs 2 and 3 (read data nets into their wrappers' gates),
+# where the global route had overflowed on two gcell edges; one such round closed the route.
+proc reroute_reported_nets {report} {
+    set in [open $report]
+    set text [read $in]
+    close $in
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]] {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        lappend nets $net
+    }
+    global_route -start_incremental
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    return [llength $nets]
+}
+for {set round 1} {$violations && $round <= 2} {incr round} {
+    puts "detailed route: $violations violations, [reroute_reported_nets $drc_report] nets routed again"
+    detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
+        -droute_time_limit 1200 -verbose 1
+    set violations [route_violations $drc_report]
+    if {$violations} {
+        set violations [mend_route $drc_report]
+    }
+}
+
 set unrouted {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
