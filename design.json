@@ -76,11 +76,11 @@
       "+test=normal",
       "+test=backpressure",
       "+test=race",
-      "+test=reset",
+      "+test=reset +then=reset_ports,fill_held_results,short_reset",
       "+test=fabric_reset",
       "+test=registers",
       "+test=ties",
-      "+test=neighbours +test_mode",
+      "+test=neighbours +test_mode +then=short_reset",
       "+test=latency",
       "+test=workload",
       "+test=sweep",

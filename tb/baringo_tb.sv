@@ -19,6 +19,10 @@ module baringo_tb;
   localparam int SETTLE_CYCLES = 100;
   localparam int STATUS_READS = 60;
 
+  // A fill whose beats meet only read conflicts takes well under this many cycles, also with
+  // results held back.
+  localparam int FILL_HELD_LIMIT = 30;
+
   // A compute reset tears a slot whose fill may not be written yet. A fill counts as written
   // this many cycles after its beat 9, or the longer time when pairs on the slot were still
   // reading the old contents at its beat 0, because its writes wait for them.
@@ -305,6 +309,7 @@ module baringo_tb;
   longint slot_earlier_pair_edge [64];
   longint slot_written_edge [64];
   bit slot_old_readers [64];
+  int slot_source [64];
   longint result_edges [$];
   realtime result_times [$];
 
@@ -314,10 +319,12 @@ module baringo_tb;
   int req_index = -1;
   bit req_cut = 1'b0;
   int fill_tag = STATE_A;
+  int fill_source = 0;
 
   int fall_edges = 1000000;
   longint reset_edge_transfers = 0;
   int rise_edges = 1000000;
+  bit reset_drop = 1'b0;
   int compute_resets = 0;
   int fabric_resets = 0;
   bit fabric_started = 1'b0;
@@ -360,6 +367,7 @@ module baringo_tb;
       slot_earlier_pair_edge[s] = -1000000;
       slot_written_edge[s] = -1000000;
       slot_old_readers[s] = 1'b0;
+      slot_source[s] = s;
     end
   end
 
@@ -372,8 +380,8 @@ module baringo_tb;
     pairs_accepted++;
     last_accept_edge = cycle;
 
-    // a pair taken while the reset pipeline fills is dropped without a result
-    if (!rst_n) begin
+    // a pair taken at the first two edges of a compute reset is dropped without a result
+    if (reset_drop) begin
       pairs_dropped++;
       return;
     end
@@ -381,6 +389,11 @@ module baringo_tb;
     state = slot_state[slot];
     if (state != STATE_A && state != STATE_B && !unspecified_allowed) begin
       report_error($sformatf("stimulus: pair %0d taken on slot %0d whose contents are unknown (state %0d)", req_index, slot, state));
+      return;
+    end
+    if ((state == STATE_A || state == STATE_B) && int'(pair_table[req_index][267:262]) != slot_source[slot]) begin
+      report_error($sformatf("stimulus: pair %0d of case slot %0d taken on slot %0d, which holds the contents of case slot %0d",
+                             req_index, pair_table[req_index][267:262], slot, slot_source[slot]));
       return;
     end
     offset = cycle - slot_beat0_edge[slot];
@@ -407,7 +420,7 @@ module baringo_tb;
     slot = int'(fill_slot);
     beat = int'(fill_beat);
     beats_taken++;
-    if (!rst_n) begin
+    if (reset_drop) begin
       slot_state[slot] = STATE_TORN;
       writer_next = 0;
       beats_dropped++;
@@ -433,6 +446,7 @@ module baringo_tb;
       if (offset >= 0 && offset <= 2)
         race_offsets[2 - int'(offset)]++;
       slot_state[slot] = fill_tag;
+      slot_source[slot] = fill_source;
       slot_beat0_edge[slot] = cycle;
       slot_written_edge[slot] = 64'h7FFF_FFFF_FFFF_FFFF;
       slot_old_readers[slot] = 1'b0;
@@ -492,7 +506,7 @@ module baringo_tb;
       slot_state[writer_slot] = STATE_TORN;
     writer_next = 0;
     for (int s = 0; s < 64; s++)
-      if ((slot_state[s] == STATE_A || slot_state[s] == STATE_B) && slot_written_edge[s] > cycle - 4)
+      if ((slot_state[s] == STATE_A || slot_state[s] == STATE_B) && slot_written_edge[s] > cycle - 3)
         slot_state[s] = STATE_TORN;
     results_since_reset = 0;
     fills_since_reset = 0;
@@ -501,6 +515,7 @@ module baringo_tb;
   // transfers, resets and watchdogs at every clk edge
   always @(posedge clk) begin
     bit quiet;
+    int first_beat_rise;
     cycle++;
     fall_edges++;
     if (rst_n)
@@ -509,27 +524,36 @@ module baringo_tb;
     fill_fire = fill_valid && seen_fill_ready;
     res_fire = seen_res_valid && res_ready;
 
-    // No port may take a transfer from the fourth edge after rst_n falls until the sixth after it
-    // rises, or the fourth in test mode, where the synchronizer is bypassed. A reset of one cycle
-    // still reaches the reset pipeline, so the fourth edge counts from the fall in every case.
-    quiet = fall_edges >= 4 && (!rst_n || rise_edges <= (test_mode ? 3 : 5));
+    // Ports may still transfer at the first two edges after rst_n falls, and a pair or beat taken
+    // there is dropped. From the third edge no port may transfer until the sixth edge after the
+    // rise, or the fourth in test mode, where the synchronizer is bypassed. The reset pipeline
+    // holds a reset for at least three cycles, so no transfer comes before the seventh edge after
+    // the fall either, however short the pulse.
+    quiet = fall_edges >= 3 && (fall_edges <= 6 || !rst_n || rise_edges <= (test_mode ? 3 : 5));
+    reset_drop = fall_edges <= 2 || quiet;
     if (quiet && (seen_req_ready || seen_fill_ready || seen_res_valid))
-      report_error($sformatf("req_ready %0d fill_ready %0d res_valid %0d at edge %0d after rst_n %s, while the compute reset is in effect",
-                             seen_req_ready, seen_fill_ready, seen_res_valid, rst_n ? rise_edges : fall_edges, rst_n ? "rose" : "fell"));
-    if (fall_edges == 4)
+      report_error($sformatf("req_ready %0d fill_ready %0d res_valid %0d at edge %0d after rst_n fell (%0s), while the compute reset is in effect",
+                             seen_req_ready, seen_fill_ready, seen_res_valid, fall_edges,
+                             rst_n ? $sformatf("edge %0d after it rose", rise_edges) : "still low"));
+    if (fall_edges == 3)
       flush_for_reset();
 
-    // The writer is idle after a reset, so fill_ready rises after the first edge out of reset.
-    if (rst_n && rise_edges == (test_mode ? 4 : 6) && !seen_fill_ready)
-      report_error($sformatf("fill_ready still 0 at edge %0d after rst_n rose, the first edge a beat can transfer", rise_edges));
+    // The writer is idle after a reset, so fill_ready rises after the first edge out of reset: the
+    // fifth after the rise, the third in test mode, and never before the sixth after the fall.
+    first_beat_rise = test_mode ? 4 : 6;
+    if (rst_n && fall_edges >= 7 && rise_edges >= first_beat_rise && (fall_edges == 7 || rise_edges == first_beat_rise)
+        && !seen_fill_ready)
+      report_error($sformatf("fill_ready still 0 at edge %0d after rst_n fell and %0d after it rose, the first edge a beat can transfer",
+                             fall_edges, rise_edges));
 
     if (started) begin
-      if (res_fire)
+      // a result at a quiet edge is reported above, and the pairs it could stand for are gone
+      if (res_fire && !quiet)
         take_result();
       else if (res_was_stalled && rst_n && rise_edges > 8 && (!seen_res_valid || seen_res_data !== res_stalled_data))
         report_error($sformatf("res_valid or res_data changed before the transfer: held %024h, now valid %0d data %024h",
                                res_stalled_data, seen_res_valid, seen_res_data));
-      if (fall_edges <= 3 && (req_fire || fill_fire))
+      if (fall_edges <= 2 && (req_fire || fill_fire))
         reset_edge_transfers++;
       if (req_fire)
         take_pair();
@@ -581,6 +605,8 @@ module baringo_tb;
     logic [19:0] ray_id;
     logic [63:0] not_before;
     logic cut;
+    logic moved;
+    logic [5:0] slot;
   } pair_job_t;
 
   pair_job_t pair_jobs [$];
@@ -614,6 +640,8 @@ module baringo_tb;
           job = pair_jobs.pop_front();
           req_data = pair_table[job.index][287:0];
           req_data[287:268] = job.ray_id;
+          if (job.moved)
+            req_data[267:262] = job.slot;
           if (job.cut)
             req_data[255:192] = '0;
           req_index = int'(job.index);
@@ -625,13 +653,19 @@ module baringo_tb;
   end
 
   // A cut pair goes out with tmin and tmax both +0, so that it can only miss. A pair may take the
-  // ray ID of another pair of the case.
-  function automatic void queue_pair(int index, longint not_before = 0, bit cut = 1'b0, int ray_of = -1);
+  // ray ID of another pair of the case. A pair sent to another slot than its own must find a copy
+  // of its own slot's contents there, and its ray ID takes the slot in its upper bits, so that
+  // copies of one pair on several slots stay apart.
+  function automatic void queue_pair(int index, longint not_before = 0, bit cut = 1'b0, int ray_of = -1, int slot = -1);
     pair_job_t job;
     job.index = index;
     job.ray_id = pair_table[ray_of < 0 ? index : ray_of][287:268] ^ ray_salt;
     job.not_before = not_before;
     job.cut = cut;
+    job.moved = slot >= 0;
+    job.slot = 6'(slot);
+    if (slot >= 0)
+      job.ray_id = job.ray_id ^ {slot[5:0], 14'h0};
     pair_jobs.push_back(job);
   endfunction
 
@@ -695,6 +729,7 @@ module baringo_tb;
           fill_slot = job.slot;
           fill_beat = 4'(beat);
           fill_tag = int'(job.tag);
+          fill_source = int'(fill_table[job.index][2565:2560]);
           fill_valid = 1'b1;
         end
       end
@@ -1310,8 +1345,8 @@ module baringo_tb;
                              picks.size(), closest));
     check_counters("after compute resets with tile 5 alone");
 
-    // Transfers at the first three edges of a reset are taken and dropped, and none may return.
-    $display("reset: %0d pairs and beats taken at the first three edges of a compute reset", reset_edge_transfers);
+    // Transfers at the first two edges of a reset are taken and dropped, and none may return.
+    $display("reset: %0d pairs and beats taken at the first two edges of a compute reset", reset_edge_transfers);
   endtask
 
   // Fabric resets alone with pairs in flight, and AHB transfers in the first hclk cycle after each.
@@ -1718,6 +1753,306 @@ module baringo_tb;
     check_counters("after the workload");
   endtask
 
+  // A pulse on rst_n that falls fall_ps after a clk edge, stays low across the given number of
+  // edges and rises rise_ps after the last of them. With no edge inside the pulse, rise_ps also
+  // counts from the edge before the fall.
+  task automatic reset_pulse(int fall_ps, int edges, int rise_ps);
+    if (test_mode && edges == 0)
+      fail("bench: a pulse on rst_n that covers no clk edge is not seen in test mode");
+    if (edges == 0 && rise_ps <= fall_ps)
+      fail($sformatf("bench: a pulse that falls %0d ps after the edge cannot rise %0d ps after it", fall_ps, rise_ps));
+    @(posedge clk);
+    #(fall_ps * 0.001);
+    $display("compute reset at cycle %0d, low from %0d ps after the edge across %0d edges to %0d ps after the last, %0d pairs outstanding",
+             cycle, fall_ps, edges, rise_ps, pending.size());
+    rst_n = 1'b0;
+    fall_edges = 0;
+    if (edges == 0) begin
+      #((rise_ps - fall_ps) * 0.001);
+    end else begin
+      repeat (edges)
+        @(posedge clk);
+      #(rise_ps * 0.001);
+    end
+    rst_n = 1'b1;
+    rise_edges = 0;
+    compute_resets++;
+    ray_salt = 20'(compute_resets * 20'h3A5C7);
+  endtask
+
+  // The ports may still be ready at the first two edges of a reset, so req_ready counts only once
+  // the reset has run its course.
+  task automatic wait_release(string what);
+    int waited;
+    waited = 0;
+    while (!rst_n || fall_edges < 7 || rise_edges < (test_mode ? 4 : 6) || !seen_req_ready) begin
+      if (waited++ > 2000)
+        fail($sformatf("req_ready still low 2000 cycles after %s", what));
+      @(posedge clk);
+    end
+  endtask
+
+  // the n-th pair on a case slot, wrapping round
+  function automatic int source_pair(int source, int n);
+    int picks [$];
+    for (int i = 0; i < pair_count; i++)
+      if (int'(pair_table[i][267:262]) == source)
+        picks.push_back(i);
+    if (picks.size() == 0)
+      fail($sformatf("bench: case %s has no pair on slot %0d", case_name, source));
+    return picks[n % picks.size()];
+  endfunction
+
+  function automatic bit source_has_hit(int source);
+    for (int i = 0; i < pair_count; i++)
+      if (int'(pair_table[i][267:262]) == source && pair_table[i][308])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Every slot gets contents that the case has pairs for: its own version-A fill, or else a copy
+  // of another slot's. Torn slots are loaded again the same way.
+  task automatic fill_every_slot();
+    int sources [$];
+    int source;
+    int loaded;
+    for (int s = 0; s < 64; s++)
+      if (slot_fill_a[s] >= 0 && slot_pairs[s] > 0)
+        sources.push_back(s);
+    if (sources.size() == 0)
+      fail($sformatf("bench: case %s has no slot with both a fill and pairs", case_name));
+    loaded = 0;
+    for (int s = 0; s < 64; s++) begin
+      if ((slot_state[s] == STATE_A || slot_state[s] == STATE_B) && slot_pairs[slot_source[s]] > 0)
+        continue;
+      source = slot_fill_a[s] >= 0 && slot_pairs[s] > 0 ? s : sources[s % sources.size()];
+      queue_fill(slot_fill_a[source], s, STATE_A);
+      loaded++;
+    end
+    wait_fills_sent();
+    $display("%s: %0d slots loaded, every slot holds the contents of one of %0d case slots with pairs", test_name, loaded, sources.size());
+  endtask
+
+  // two pairs on every slot
+  task automatic queue_slot_pairs(int round);
+    for (int j = 0; j < 2; j++)
+      for (int s = 0; s < 64; s++)
+        queue_pair(source_pair(slot_source[s], 2 * round + j + s), 0, 1'b0, -1, s);
+  endtask
+
+  // Compute resets shorter than the reset pipeline's minimum of three cycles, in mid-traffic with
+  // every tile walking. The pulses cover no clk edge in functional mode, and exactly one or two in
+  // test mode. Every result after each release must be exact.
+  task automatic run_short_reset();
+    int fall_ps [$];
+    int edges [$];
+    int rise_ps [$];
+    longint dropped;
+    int waited;
+    if (test_mode) begin
+      fall_ps = '{100, 300, 500, 600, 20, 400};
+      edges = '{1, 2, 1, 2, 1, 2};
+      rise_ps = '{300, 100, 600, 20, 500, 600};
+    end else begin
+      fall_ps = '{100, 300, 500, 100, 300, 500, 200, 400};
+      edges = '{0, 0, 0, 0, 0, 0, 0, 0};
+      rise_ps = '{200, 450, 700, 300, 400, 650, 320, 580};
+    end
+    fill_every_slot();
+    wait_ready();
+    queue_slot_pairs(0);
+
+    foreach (fall_ps[k]) begin
+      // 24 pairs in flight fill every tile and its next-pair register
+      waited = 0;
+      while (pending.size() < 2 * TILES) begin
+        if (waited++ > PORT_TIMEOUT)
+          fail($sformatf("bench: fewer than %0d pairs in flight %0d cycles into the traffic", 2 * TILES, PORT_TIMEOUT));
+        @(posedge clk);
+      end
+      wait_cycles(random_below(WALK_CYCLES));
+
+      // The rest of the batch is not sent, so that every later pair has the new ray IDs, apart
+      // from the one on the port, which stays offered through the reset.
+      pair_jobs.delete();
+      dropped = pairs_dropped;
+      reset_pulse(fall_ps[k], edges[k], rise_ps[k]);
+      wait_release($sformatf("short reset %0d", k));
+      $display("short_reset: reset %0d dropped %0d pairs", k, pairs_dropped - dropped);
+      queue_slot_pairs(k + 1);
+    end
+    drain();
+
+    // a late result of a dropped pair would still show here
+    wait_cycles(2 * LATENCY_LIMIT);
+    check_counters("after the short resets");
+  endtask
+
+  // Every port busy as rst_n falls between edges 0 and 1: a pair and a fill beat offered to ready
+  // ports, and results waiting. res_ready is high from edge 1 in some rounds and only from edge 3
+  // in others. Transfers at edges 1 and 2 are allowed, and the quiet rule checks that none comes
+  // at edge 3 or later.
+  task automatic run_reset_ports();
+    int fall_ps [4] = '{100, 300, 500, 200};
+    int edges [4] = '{12, 12, 0, 0};
+    int rise_ps [4] = '{20, 20, 700, 350};
+    bit early_ready [4] = '{1'b1, 1'b0, 1'b0, 1'b1};
+    bit fires [3][3];
+    bit offered [3];
+    int port_slot;
+    int waited;
+    longint accepted;
+    longint base;
+    for (int k = 0; k < 4; k++) begin
+      if (test_mode && edges[k] == 0)
+        edges[k] = 1;
+      fill_every_slot();
+      wait_ready();
+      port_slot = 48 + k;
+
+      // twelve walks, and their results held back
+      res_mode = RES_LOW;
+      accepted = pairs_accepted;
+      for (int t = 0; t < TILES; t++)
+        queue_pair(source_pair(slot_source[t], k), 0, 1'b0, -1, t);
+      waited = 0;
+      while (pairs_accepted < accepted + TILES || !seen_res_valid) begin
+        if (waited++ > RESULT_TIMEOUT)
+          fail("bench: no result held back after twelve pairs");
+        @(posedge clk);
+      end
+
+      // a fill paused after beat 3, on a slot that no pair reads
+      fill_hold = 1'b1;
+      queue_fill(slot_fill_a[slot_source[port_slot]], port_slot, STATE_A, 0, 0, 15, 3);
+      while (!fill_paused)
+        @(posedge clk);
+      wait_cycles(8);
+      if (!seen_req_ready || !seen_fill_ready || !seen_res_valid)
+        report_error($sformatf("bench: req_ready %0d fill_ready %0d res_valid %0d before the reset, not all 1",
+                               seen_req_ready, seen_fill_ready, seen_res_valid));
+
+      // From edge 0 a pair, beat 4 and, in some rounds, res_ready are offered, and rst_n falls
+      // after edge 0.
+      @(posedge clk);
+      #(DRIVE_DELAY * 2);
+      base = cycle + 1;
+      for (int j = 0; j < 4; j++)
+        queue_pair(source_pair(slot_source[TILES + j], k), base + 1, 1'b0, -1, TILES + j);
+      fill_hold = 1'b0;
+      if (early_ready[k])
+        res_mode = RES_HIGH;
+      fork
+        reset_pulse(fall_ps[k], edges[k], rise_ps[k]);
+        begin
+          @(posedge clk);
+          for (int e = 1; e <= 3; e++) begin
+            @(posedge clk);
+            #(DRIVE_DELAY / 5);
+            fires[e - 1] = '{req_fire, fill_fire, res_fire};
+            if (e == 2)
+              res_mode = RES_HIGH;
+          end
+          offered = '{req_valid, fill_valid, res_ready};
+        end
+      join
+      res_mode = RES_HIGH;
+      $display("reset_ports: round %0d, transfers of pair, beat and result at edge 1: %0d %0d %0d, edge 2: %0d %0d %0d, edge 3: %0d %0d %0d",
+               k, fires[0][0], fires[0][1], fires[0][2], fires[1][0], fires[1][1], fires[1][2], fires[2][0], fires[2][1], fires[2][2]);
+      if (!fires[0][0] || !fires[0][1] || fires[0][2] != early_ready[k])
+        report_error($sformatf("bench: round %0d did not transfer the pair, the beat and %0s at edge 1 after the fall", k,
+                               early_ready[k] ? "a result" : "no result"));
+      if (!offered[0] || !offered[1] || !offered[2])
+        report_error($sformatf("bench: round %0d offered req_valid %0d fill_valid %0d res_ready %0d at edge 3 after the fall, not all 1",
+                               k, offered[0], offered[1], offered[2]));
+
+      // the held pair and the remaining beats go in after the release
+      wait_release($sformatf("reset_ports round %0d", k));
+      wait_fills_sent();
+      drain();
+    end
+
+    fill_every_slot();
+    queue_slot_pairs(1);
+    drain();
+    check_counters("after the resets with every port busy");
+  endtask
+
+  // Results held back and the request queue full, then a fill of slot 60, which no waiting pair
+  // reads. Only a read of its SRAM may hold a beat off, so the fill completes while res_ready is
+  // still low.
+  task automatic run_fill_held_results();
+    int target;
+    int old_source;
+    int new_source;
+    int sent;
+    longint accepted;
+    longint fills_before;
+    longint beats_before;
+    longint start;
+    target = 60;
+    fill_every_slot();
+    wait_ready();
+    old_source = slot_source[target];
+    new_source = -1;
+    for (int s = 0; s < 64 && new_source < 0; s++)
+      if (slot_fill_a[s] >= 0 && slot_pairs[s] > 0 && s != old_source && source_has_hit(s))
+        new_source = s;
+    if (new_source < 0)
+      fail($sformatf("bench: case %s has no second slot with a hit for slot %0d to take", case_name, target));
+
+    // the old contents
+    queue_pair(source_pair(old_source, 0), 0, 1'b0, -1, target);
+    queue_pair(source_pair(old_source, 1), 0, 1'b0, -1, target);
+    drain();
+
+    res_mode = RES_LOW;
+    req_may_wait = 1'b1;
+    accepted = pairs_accepted;
+    for (int i = 0; i < 60; i++)
+      queue_pair(source_pair(slot_source[i % 48], i / 48 + 2), 0, 1'b0, -1, i % 48);
+    wait_cycles(2500);
+    $display("fill_held_results: %0d of 60 pairs taken after 2500 cycles with results held", pairs_accepted - accepted);
+    if (pair_jobs.size() == 0 && !req_valid)
+      report_error("bench: all 60 pairs were taken, so the request queue was not full when the fill came");
+
+    fills_before = fills_total;
+    beats_before = beats_taken;
+    start = cycle;
+    queue_fill(slot_fill_a[new_source], target, STATE_A);
+    while (fills_total == fills_before && cycle - start < FILL_HELD_LIMIT)
+      @(posedge clk);
+    if (fills_total == fills_before) begin
+      report_error($sformatf("fill of slot %0d with results held: %0d of its ten beats taken within %0d cycles",
+                             target, beats_taken - beats_before, FILL_HELD_LIMIT));
+    end else begin
+      $display("fill_held_results: beats 0 to 9 of slot %0d taken at edges %s, the last %0d cycles after the fill was queued",
+               target, beat_edges, cycle - start);
+      poll_register("FILLS with results held back", ADDR_FILLS, 32'(fills_since_reset));
+    end
+    if (res_ready)
+      report_error("bench: res_ready rose before the fill was checked");
+
+    res_mode = RES_HIGH;
+    drain();
+    req_may_wait = 1'b0;
+
+    // the new contents, hits first
+    sent = 0;
+    for (int i = 0; i < pair_count && sent < 6; i++)
+      if (int'(pair_table[i][267:262]) == new_source && pair_table[i][308]) begin
+        queue_pair(i, 0, 1'b0, -1, target);
+        sent++;
+      end
+    for (int i = 0; i < pair_count && sent < 6; i++)
+      if (int'(pair_table[i][267:262]) == new_source && !pair_table[i][308]) begin
+        queue_pair(i, 0, 1'b0, -1, target);
+        sent++;
+      end
+    drain();
+    check_counters("after the fill with results held back");
+  endtask
+
   // watchdog
   initial begin
     longint limit;
@@ -1728,9 +2063,28 @@ module baringo_tb;
     fail($sformatf("watchdog: the run did not end within %0d cycles", limit));
   end
 
+  task automatic run_test(string name);
+    case (name)
+      "backpressure": run_backpressure();
+      "race": run_race();
+      "reset": run_compute_reset();
+      "fabric_reset": run_fabric_reset();
+      "registers": run_registers();
+      "latency": run_latency();
+      "workload": run_workload();
+      "short_reset": run_short_reset();
+      "reset_ports": run_reset_ports();
+      "fill_held_results": run_fill_held_results();
+      default: run_plain();
+    endcase
+  endtask
+
   // main
   initial begin
     int seed;
+    string then_text;
+    string name;
+    string later_tests [$];
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ 32'(seed);
@@ -1739,7 +2093,7 @@ module baringo_tb;
       test_mode = 1'b1;
     case (test_name)
       "normal", "backpressure", "registers", "fabric_reset": case_name = "normal";
-      "reset": case_name = "reset";
+      "reset", "short_reset", "reset_ports", "fill_held_results": case_name = "reset";
       "race": case_name = "race";
       "ties": case_name = "ties";
       "neighbours": case_name = "neighbours";
@@ -1749,18 +2103,32 @@ module baringo_tb;
       "extremes": case_name = "extremes";
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // +then=NAME,NAME runs more tests after the first one, on its case. Only tests that load
+    // what they need and leave the block idle may follow another.
+    if ($value$plusargs("then=%s", then_text)) begin
+      name = "";
+      for (int i = 0; i <= then_text.len(); i++) begin
+        if (i == then_text.len() || then_text.getc(i) == 8'h2C) begin
+          later_tests.push_back(name);
+          name = "";
+        end else begin
+          name = {name, then_text.substr(i, i)};
+        end
+      end
+    end
+    foreach (later_tests[k])
+      if (later_tests[k] != "short_reset" && later_tests[k] != "reset_ports" && later_tests[k] != "fill_held_results")
+        fail($sformatf("test '%s' cannot follow another in one run", later_tests[k]));
+
     load_case(case_name);
     start_up();
-    case (test_name)
-      "backpressure": run_backpressure();
-      "race": run_race();
-      "reset": run_compute_reset();
-      "fabric_reset": run_fabric_reset();
-      "registers": run_registers();
-      "latency": run_latency();
-      "workload": run_workload();
-      default: run_plain();
-    endcase
+    run_test(test_name);
+    foreach (later_tests[k]) begin
+      test_name = later_tests[k];
+      $display("then %s on case %s", test_name, case_name);
+      run_test(test_name);
+    end
     finish_run();
   end
 
