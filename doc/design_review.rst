@@ -158,14 +158,16 @@ Findings
      - medium
      - A ready output from a synchronously reset register accepted a transfer
        at the first edge after ``rst_n`` fell.
-     - Superseded by SR-2. A transfer at the first three edges is accepted
-       and dropped with the work in flight, and the ready outputs are 0 from
-       the third edge on.
+     - Superseded by SR-2. A transfer at the first two edges is accepted
+       and dropped with the work in flight, and the ready and valid outputs
+       are 0 after the second edge.
      - ``+test=reset`` passes with requests held valid through its resets in
        mid-traffic and a fill beat through the reset inside a fill. Over its
-       seven compute resets no port takes a transfer from the fourth edge after
-       ``rst_n`` falls until the sixth after it rises, and the 2 transfers
-       taken at the first three edges are dropped without a result.
+       compute resets no port takes a transfer from the third edge after
+       ``rst_n`` falls until the sixth after it rises, nor before the seventh
+       after the fall, and the transfers taken at the first two edges are
+       dropped without a result (bench at ebfc336). The ``reset_ports`` part
+       of the same run is described under R-2.
 
 Lesser points
 =============
@@ -341,3 +343,69 @@ Second review
        one part in 2^24, four of them won by the higher index, and five pairs
        with tmin or tmax at t or an ulp or two from it. Tile setup timing on
        the loop is as for DR-2.
+
+Faults found after the RTL freeze
+=================================
+
+R-1 to R-3 are faults of the frozen RTL that failing testbench cases showed.
+Each is mended in f40ed59, and each test fails on the RTL before it (263ce44)
+and passes after it (bench at ebfc336).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 30 30 25
+
+   * - Id
+     - Severity
+     - Finding
+     - Resolution
+     - Test
+   * - R-1
+     - high
+     - A compute reset shorter than three cycles let the column feet, the
+       dispatcher's credit counts and the merge unit's link registers leave
+       reset before the tiles, which lag the top's units by two edges, had
+       taken theirs. A stale credit then gave the dispatcher five credits for
+       a four-word buffer, and one tile's results stayed wrong.
+     - The reset pipeline's first stage stays low for at least three cycles
+       once it has sampled a low, so every register that samples a tile
+       output is still in reset when the tile's outputs show their reset
+       values.
+     - ``short_reset`` (after ``+test=reset``) applies eight pulses that fall
+       and rise between two ``clk`` edges, 100 to 500 ps after an edge and 100
+       to 200 ps wide, in mid-traffic with all 64 slots loaded and at least 24
+       pairs in flight. Every result sent after each release matches the
+       model. ``+test=neighbours +test_mode`` then applies six pulses low
+       across exactly one or two edges, with the same checks. On 263ce44 the
+       ports were ready at edge 6 after the fall, and a result came back with
+       the wrong t.
+   * - R-2
+     - medium
+     - ``req_ready``, ``fill_ready`` and ``res_valid`` were cleared at the
+       edge at which the request queue, the fill writer and the merge unit took
+       their reset, so a transfer at that edge (edge 3) was lost.
+     - Copies of the pipeline's first stage clear the three registers one
+       edge earlier, and they stay clear until their unit leaves reset.
+     - ``reset_ports`` (after ``+test=reset``) applies four resets falling
+       between edges 0 and 1, two of 12 cycles and two inside one cycle, with
+       a pair, a fill beat and twelve results offered to ready ports. The three
+       outputs are 0 after edge 2, and the pairs after the release return
+       exact results. On 263ce44 all three were still 1 at edge 3.
+   * - R-3
+     - medium
+     - The fill writer held off the write of beat k whenever the dispatcher's
+       registered launch candidates named SRAM k, also where the candidate
+       could not launch. Under result back-pressure a fill of a slot that no
+       pair reads then stopped for as long as ``res_ready`` was low.
+     - A write waits only for a read of the same SRAM in the same cycle.
+     - ``fill_held_results`` (after ``+test=reset``) holds ``res_ready`` low
+       with the request queue full of pairs on slots 0 to 47 and then fills
+       slot 60. All ten beats are taken within 15 cycles while results are
+       held, and six later pairs on slot 60 return the new contents. On
+       263ce44 only 5 of the 10 beats were taken within 30 cycles.
+
+The wrong result of R-1 shows only where a tile credit is in flight at the
+reset, which happened at one pulse in eight (two in six in test mode) on
+263ce44. The test fails there every time on the minimum reset length, which
+the quiet window checks.
+
