@@ -272,3 +272,24 @@ proc faster_late_gates {setup_target hold_margin} {
     }
     return $changed
 }
+
+# Route the nets that a violation report names again, from new global routes, and return their
+# count. The detailed route stage does the same where its calls stall.
+proc reroute_reported_nets {report} {
+    set in [open $report]
+    set text [read $in]
+    close $in
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]] {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        lappend nets $net
+    }
+    global_route -start_incremental
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    return [llength $nets]
+}

@@ -56,6 +56,7 @@ set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limi
 # asked, sign-off read +9.9 ps of hold, and the fill writer's data inputs, whose hold padding (five
 # buffers, 142 ps at SS) sets their setup too, missed setup by 3.0 ps.
 source $::env(PNR_REPAIR)
+source $::env(FLOW_DIR)/routed_eco.tcl
 if {$hold_only} {
     repair_hold_on_routes 10 $route_args $rules
 } else {
@@ -69,7 +70,6 @@ if {$hold_only} {
     repair_all_gains_on_routes 15 10 $route_args $rules
     # Nets that the repair left over the slew limit get a buffer halfway (routed_eco.tcl), and the
     # repair runs once more on what that leaves; its rounds are undone where they break a limit again.
-    source $::env(FLOW_DIR)/routed_eco.tcl
     puts "slew ECO: [buffer_slow_nets $rules $route_args] nets buffered"
     # Gates whose enable, from an input port, still misses setup are hung some 20 ps later, where
     # their port registers stay within 26 ps of the mean in this session's timing (gate_moves.tcl).
@@ -94,6 +94,13 @@ corner_summary "repaired in $::env(REPAIR_MODE) mode:"
 # violations and open nets, as after the detailed route
 set drc_report $reports/${to}_drc.rpt
 set violations [mend_route $drc_report]
+# On the build of f9db886's flow the reroutes of the functional repair left 46 violations at the
+# SRAM pin edges beside SRAMs 2 and 3, as the first detailed-route calls had.
+for {set round 1} {$violations && $round <= 2} {incr round} {
+    puts "routed repair: $violations violations, [reroute_reported_nets $drc_report] nets routed again"
+    detailed_route -output_drc $drc_report {*}$route_args -verbose 1
+    set violations [mend_route $drc_report]
+}
 set unrouted {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
