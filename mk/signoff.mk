@@ -1,10 +1,11 @@
-# Sign-off: both levels rebuilt to GDS, the sign-off command whole at each level, and the project's
-# own checks on the routed layouts. It runs outside CI, and what fails is the next work.
+# Sign-off: both levels rebuilt to GDS, the sign-off command whole at each level, the project's own
+# checks on the routed layouts and the hand-off views of the top. It runs outside CI, and what fails
+# is the next work.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT = $(BUILD)/signoff
 
 .PHONY: signoff signoff-tile signoff-baringo signoff-checks
-signoff: signoff-tile signoff-baringo signoff-checks
+signoff: signoff-tile signoff-baringo signoff-checks baringo-handoff
 
 signoff-tile: tile-final
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tile
