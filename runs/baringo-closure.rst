@@ -463,3 +463,73 @@ bits) and the four-state run pass on F's routed netlists.
 
 The whole sign-off run of F passed every check (SIGNOFF PASS, 29 checks; setup +1.7 ps at SS,
 hold +6.7 ps, no slew pin over the limit, port skew 28.9 ps at SS), in runs/baringo-signoff.rst.
+
+The reset and fill mends, rebuilt (f40ed59 to e016b62)
+=======================================================
+
+The RTL of f40ed59 stretches the compute reset to at least three cycles, clears the three port
+handshake registers one edge early, and lets a fill write wait only for a read of its own SRAM in
+the same cycle. None of this touches the tile, whose netlist and layout are unchanged. The top was
+laid out again from synthesis on a new machine, with the tile rebuilt first (its routed SS setup
+again +5.9 ps, identical to the signed-off tile).
+
+Placement and global route came out much as before: placed setup +13.7 ps and hold -26.0 ps at SS
+(the AHB scan-in pins, as in every build), and on the global routes setup -135.7 ps at SS, hold
+-27.2 ps. The global route overflowed by 2 tracks on 2 gcell edges at SRAM 3's pin edge, its
+tightest area (45.6, 238.3) at 141% of what the detailed router can fill. To tell the RTL from the
+machine, the RTL before the mend (263ce44) was rebuilt here in another folder up to the detailed
+route: it overflowed by 1 track at the same edge (130%), read -132.7 ps on the global routes, and
+its detailed route closed, as on the old machine. The new placement holds more of the SRAM
+wrappers' read registers in the SRAM pin channel (cells of each wrapper between x 35.9 and 45.7 um):
+
+======================  ===========  ===========
+SRAM                    263ce44      f40ed59
+======================  ===========  ===========
+3                       67           162
+4                       140          180
+5                       125          215
+6                       165          218
+======================  ===========  ===========
+
+The detailed route's three calls and its mending pass stalled at 42 violations on the pin edges
+beside SRAMs 2 and 3 (x 35.9 and 45.5 um, y 200 to 255 um), on the read data nets from the SRAMs
+into their wrappers' gates. Two probes on the saved database: a further call with wires allowed off
+the tracks changed nothing (42 left, since it only spreads wires where nothing is left to route),
+while taking the wires off the 68 nets that the report named and routing them again from
+incremental global routes closed the route. f9db886 puts that into the detailed route stage for up
+to two rounds, and it closed there in one.
+
+The repair after routing then started from -95.6 ps at SS (TNS -2,480) and reached -46.8 ps after
+its first functional rounds and -42.6 ps (TNS -793.9) after the second and the threshold, gate
+and slew ECOs (264 cells to SLVT, the fill writer's hold gate, 12 nets buffered). Many of its
+rounds were undone because their reroutes would not close in the crowded channel (one round put
+22,156 cells back). Its last reroutes left 46 violations at the same pin edges, and e016b62 gives
+the repair stage the same rounds: 64 nets were routed again and the route closed.
+
+Final timing of the routed top of e016b62's flow (flow's full extraction after finishing):
+
+======================================  =================  =================
+Routed top (flow's extraction)          dfa5bb3            e016b62
+======================================  =================  =================
+Setup at SS (ps)                        -5.1               -62.1
+TNS at SS (ps)                          -14.3              -946.7
+Hold at SS / FF (ps)                    +12.1 / +9.8       +20.6 / +9.9
+Setup at TT / FF (ps)                   +99.0 / +151.8     +89.1 / +137.9
+Cells at the target check, SLVT         93,801, 12.3%      86,681, 17.8%
+Utilization at the target check         51.8%              49.9%
+Router violations, unrouted nets        0, 0               0, 0
+======================================  =================  =================
+
+The worst ends, from the final SS report and a probe on the repair's database:
+
+- ``u_sram_7.rdata[224]`` to ``word_data[224]``, -62.1 ps: the join of the SRAM words runs through
+  an AND5x1 that drives 29.9 fF at 348 ps of slew and a BUFx5 wire buffer of 208 ps. These nets
+  were routed again after the slew ECO, so their longer wires were never repaired, and the slew is
+  over the 320 ps limit.
+- ``u_setup.exponent_copy[3][3]`` to ``u_setup.out_beat0[225]``, -42.6 ps: the launch register is
+  clocked at 628 ps and the capture register at 506 ps, so 122 ps of the path's time goes to the
+  tree, and the exponent fans out over three BUFx12f wire buffers (41.7, 13.0 and 28.9 fF).
+
+The next work is the placement in the SRAM pin channel, so that the route closes without rounds of
+rerouting and the repair's rounds stand, and then the setup unit's clock branch. These were not
+tried in this session.

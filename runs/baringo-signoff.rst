@@ -356,3 +356,51 @@ between +1.7 and +7.0 ps, and hold is +6.7 ps at FF. The drc check runs the deck
 458 of the die's 2,288 windows, as in every run of the top. On the same routed netlists the scan
 shift passes (16,384 bits over 64 chains, 0 wrong) and the four-state run passes (429 clk and 127 hclk samples, 0 errors), by
 ``make scan-shift-top four-state VERIFY_LAYOUT=routed``.
+
+Whole run of the routed top of e016b62's flow (the reset and fill mends)
+------------------------------------------------------------------------
+
+``signoff run signoff/baringo.toml -j 8 --record`` on the build of e016b62's flow in ``build/`` (the
+RTL of f40ed59 and the testbench of ebfc336), with the baringo:slack row in signoff/pending, beside
+the hand-off views, the scan shift and four-state runs and, in its first 20 minutes, a CI run on a
+clean clone; 4,354 s. Excerpt::
+
+    PASS  lock, size, structure, design, bench, equiv, crossings, coverage, grid, rtl, placement,
+          gatesim, mutants, macros, lvs, power, parasitics, corners, exceptions, constrained, sdc,
+          ir, routing, drc, goals (25 checks)
+    FAIL  electrical   7 of 13 items passed, 1478 s
+        fail slew/func/SS: 4 pins over; worst word_data[140]$_DFF_P_/D 0.4459 ns (at most 0.32),
+             wire139691/A 0.3867 ns (at most 0.32)
+    OPEN  slack        44 of 45 items passed, 1482 s
+        fail setup/func/SS: -0.040451 ns (at least 0), u_sram_7.rdata[224]$_DFF_P_/QN to
+             word_data[224]$_DFF_P_/D; 33 of 38860 endpoints miss, by 0.7649 ns in all
+        pass output_setup/func/SS: 0.1031 ns, u_merge.res_data[8]$_DFFE_PP_/QN to res_data[8]
+        pass hold/func/FF: 0.000982 ns, u_setup.out_beat0[225]$_DFFE_PP_/QN to
+             u_dispatch.g_stage[0].beat0[225]$_DFF_P_/D
+    FAIL  clocks       15 of 16 items passed, 2749 s
+        fail port_skew/func/SS/clk: 0.03749 ns (at most 0.037035),
+             u_queue.g_entry[1].data[253]$_DFF_P_/CLK at 0.5992, mean 0.5617; 3 of 1801 over
+        pass slew/func/TT: 43.546 ps (at most 60)
+    PASS  ir           pass drop/VDD: 0.97757 %; pass drop/VSS: 1.5326 % (at most 1.6)
+    PASS  drc          3 of 3 items passed, 4354 s
+        note: the deck ran on 458 of the die's 2288 windows; --seed draws others
+    FAIL  levels       fail baringo_tile: no run of its own has judged this GDS
+    SIGNOFF FAIL baringo (not signed off): 25 passed; failed: clocks, electrical, levels;
+        open: slack
+
+Against the run of dfa5bb3's flow on the RTL before the mend: setup at SS goes from +1.7 ps to
+-40.5 ps on 33 ends (the SRAM word join into ``word_data`` and the setup unit's ``out_beat0``, the
+causes in runs/baringo-closure.rst), hold at FF from +6.7 to +1.0 ps, port skew at SS from 28.9 to
+37.5 ps against 37.0 (the request queue's entry 1 branch), and 4 slew pins are over the limit on
+the word join, whose nets the last reroute round of the repair routed again after its slew ECO.
+The static drop is 0.98% (VDD) and 1.53% (VSS). The electrical and clocks rows were added to
+signoff/pending after this run, so the run counts them as failures. The levels check failed
+because the tile's own whole run had not been made on this machine, which it needs on the same GDS.
+
+Also on this build, with the same routed netlists: the scan shift passes (16,384 bits over
+64 chains, 0 wrong) and the four-state run passes (429 clk and 127 hclk samples, 0 errors), by
+``make scan-shift four-state VERIFY_LAYOUT=routed``. ``make baringo-handoff`` wrote the hand-off
+views (abstract 898 pins, timing models and plain-number constraints for func and shift at SS, TT
+and FF) and read every constraint file back in the open timer alone: func setup -61.8 ps at SS,
++89.0 at TT and +137.9 at FF, hold +20.5, +15.2 and +10.0 ps; shift setup over 2.2 ns, hold +20.5,
++15.2 and +10.0 ps.

@@ -298,6 +298,33 @@ reached, without fill.
      - 0
      - 0
      - 14,242
+   * - 263ce44
+     - top
+     - detailed route (comparison)
+     - -132.7
+     - -12,572
+     - -17.1
+     - 1
+     - 0
+     - 
+   * - f9db886
+     - top
+     - routed, repair stopped
+     - -42.6
+     - -793.9
+     - +10.0
+     - 2
+     - 46
+     - 
+   * - e016b62
+     - top
+     - routed, repaired, GDS
+     - -62.1
+     - -946.7
+     - +9.9
+     - 2
+     - 0
+     - 13,710
 
 The c3b597e to 671d96b rows come from runs/baringo-route.rst: setup and hold after the clock tree
 stage for c3b597e, on the global routes for de2b088, and on the extraction of the routed top for
@@ -338,3 +365,12 @@ The dfa5bb3 row comes from runs/baringo-closure.rst, the section on the threshol
 clock-gate and slew ECOs: the routed top of that flow on the flow's full extraction after
 finishing, from the same placement as b8f5ab9's; its area is the target check's 51.8% of the
 27,475 um2 placement area.
+
+The last three top rows come from runs/baringo-closure.rst, the section on the reset and fill
+mends: the RTL before the mend rebuilt on the new machine as far as the detailed route, whose setup
+and hold (at FF) are on its global routes; the build of f9db886's flow, whose repair after routing
+stopped on 46 router violations left by its reroutes (figures at the end of that repair, hold at
+FF); and the routed top of e016b62's flow on the flow's full extraction after finishing, whose
+area is the target check's 49.9% of the 27,475 um2 placement area. Overflow is that of each
+build's global route.
+
