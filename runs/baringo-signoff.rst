@@ -404,3 +404,7 @@ views (abstract 898 pins, timing models and plain-number constraints for func an
 and FF) and read every constraint file back in the open timer alone: func setup -61.8 ps at SS,
 +89.0 at TT and +137.9 at FF, hold +20.5, +15.2 and +10.0 ps; shift setup over 2.2 ns, hold +20.5,
 +15.2 and +10.0 ps.
+
+After the tile's whole run on this machine (SIGNOFF PASS, runs/tile-signoff.rst), ``signoff run
+signoff/baringo.toml --only levels`` on the same build passed (``PASS levels 1 of 1 items``).
+Flat timing of the same build is in runs/flat-timing.rst.

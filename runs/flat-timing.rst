@@ -272,3 +272,20 @@ Every check passes in both modes. Against b8f5ab9's build the setup margin acros
 boundaries rose from +9.2 to +24.0 ps at SS, the build's threshold-voltage, clock-gate and slew
 ECOs being the only change to the top (which of their cells made it was not examined); hold across
 them is unchanged at +10.8 ps at FF.
+
+Routed top of e016b62's flow (the reset and fill mends)
+-------------------------------------------------------
+
+``make flat-timing`` on the build of e016b62's flow, with every routed tile (``build/flat/``):
+
+==========================  ===============  ===============  ==================  ==================
+Mode, corner                Setup            Hold             Setup across tiles  Hold across tiles
+==========================  ===============  ===============  ==================  ==================
+func, SS                    -61.8            +20.5            +27.1               +45.2
+func, FF                    +129.9           +9.6             +346.6              +10.0
+shift, SS                   +2,278.5         +20.5            (in the report)     (in the report)
+shift, FF                   +2,770.3         +10.0            +2,770.3            +14.9
+==========================  ===============  ===============  ==================  ==================
+
+Setup at SS misses inside the top, on the ends that runs/baringo-closure.rst gives for this build.
+No path across a tile boundary misses, and hold passes everywhere.

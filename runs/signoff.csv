@@ -27,7 +27,7 @@ tile,excepted_endpoints,0
 tile,exceptions,2
 tile,hold_slack_ns,0.009545
 tile,period_ns,0.7407
-tile,power_mw,30.9933
+tile,power_mw,30.9957
 tile,setup_slack_ns,0.009426
 tile,synth_cells,50291
 tile,timed_endpoints,26818

@@ -48,3 +48,12 @@ The static IR drop is 0.33% on each rail (2.31 mV on VDD, 2.29 mV on VSS) agains
 share, with the supplies ideal at the tile's M6 pins; the top's grid and bumps add their own share
 once the top is routed. The drc check ran the deck on a sample of the die's
 windows, as the command does by default.
+
+Whole run on the new machine
+----------------------------
+
+The tile was rebuilt from committed files on a new machine for the build of e016b62's flow; its
+routed layout reads as before (+5.9 ps setup at SS in the flow's timing). ``signoff run
+signoff/tile.toml -j 8 --record --out build/signoff/tile`` on it gave SIGNOFF PASS, 26 checks,
+which the top's levels check needs on the same GDS: a partial run of the top, ``--only levels``,
+then passed.
