@@ -201,9 +201,8 @@ module baringo (
     );
 
     // fill writer and SRAM ports
-    logic         word_read_valid;
-    logic [2:0]   word_read_index;
-    logic [5:0]   word_read_slot;
+    logic [6:0]   sram_word_read;
+    logic [5:0]   sram_word_slot [7];
     logic [9:0]   sram_ce;
     logic [9:0]   sram_we;
     logic [5:0]   sram_addr [10];
@@ -222,9 +221,8 @@ module baringo (
         .fill_data           (fill_data),
         .pair_read_valid     (pair_read_valid),
         .pair_read_slot      (pair_read_slot),
-        .word_read_valid     (word_read_valid),
-        .word_read_index     (word_read_index),
-        .word_read_slot      (word_read_slot),
+        .sram_word_read      (sram_word_read),
+        .sram_word_slot      (sram_word_slot),
         .sram_ce             (sram_ce),
         .sram_we             (sram_we),
         .sram_addr           (sram_addr),
@@ -345,6 +343,7 @@ module baringo (
 
     // setup
     logic         setup_out_valid;
+    logic         setup_out_valid_copy;
     logic [255:0] setup_beat0;
     logic [255:0] setup_beat1;
     logic [19:0]  setup_ray_id;
@@ -360,6 +359,7 @@ module baringo (
         .in_corner2   (sram_rdata[2][191:0]),
         .in_ready     (setup_ready),
         .out_valid    (setup_out_valid),
+        .out_valid_copy (setup_out_valid_copy),
         .out_beat0    (setup_beat0),
         .out_beat1    (setup_beat1),
         .out_ray_id   (setup_ray_id),
@@ -410,14 +410,14 @@ module baringo (
         .setup_start_slot    (setup_start_slot),
         .setup_room          (setup_room),
         .setup_out_valid     (setup_out_valid),
+        .setup_out_valid_copy (setup_out_valid_copy),
         .setup_beat0         (setup_beat0),
         .setup_beat1         (setup_beat1),
         .setup_ray_id        (setup_ray_id),
         .setup_exponent      (setup_exponent),
         .tile_mask           (tile_mask),
-        .word_read_valid     (word_read_valid),
-        .word_read_index     (word_read_index),
-        .word_read_slot      (word_read_slot),
+        .sram_word_read      (sram_word_read),
+        .sram_word_slot      (sram_word_slot),
         .word_data           (word_data),
         .bus_valid           (bus_valid),
         .bus_tile            (bus_tile),

@@ -20,6 +20,8 @@ module baringo_dispatch (
 
     // setup result
     input  logic          setup_out_valid,
+    // a register copy of setup_out_valid for the SRAM port decision
+    input  logic          setup_out_valid_copy,
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [255:0]  setup_beat0,
     input  logic [255:0]  setup_beat1,
@@ -32,9 +34,9 @@ module baringo_dispatch (
 
     // reads of SRAMs 3 to 9, whose word arrives three cycles after its read: joined in the SRAM column and
     // registered at its foot
-    output logic          word_read_valid,
-    output logic [2:0]    word_read_index,
-    output logic [5:0]    word_read_slot,
+    // the word SRAMs read in this cycle, word k from SRAM 3 + k, and the slot each of them reads
+    output logic [6:0]    sram_word_read,
+    output logic [5:0]    sram_word_slot [7],
     input  logic [252:0]  word_data,
 
     // tile bus register
@@ -190,6 +192,18 @@ module baringo_dispatch (
     logic         launch_d3_bus;
     logic         fast;
     logic         stream_launch;
+    logic         word_read_valid;
+    logic         beat1_sram;
+    logic         head_ready_sram;
+    logic         head_setup_sram;
+    logic         next_valid_sram;
+    logic         order_full_sram;
+    logic         launch_d2_sram;
+    logic         launch_d3_sram;
+    logic         fast_armed_sram;
+    logic         fast_pending_sram;
+    logic         queued_valid_sram;
+    logic [2:0]   queued_word_sram;
     logic [5:0]   new_slot;
     logic [11:0]  eligible;
     logic [11:0]  word_grant;
@@ -239,9 +253,11 @@ module baringo_dispatch (
         if (!rst_n) begin
             order_full_held <= 1'b1;
             order_full_bus <= 1'b1;
+            order_full_sram <= 1'b1;
         end else begin
             order_full_held <= order_full;
             order_full_bus <= order_full;
+            order_full_sram <= order_full;
         end
     end
 
@@ -276,17 +292,41 @@ module baringo_dispatch (
 
     always_comb begin
         if (fast) begin
-            word_read_index = 3'd0;
-            word_read_slot = new_slot;
             launch_tile = next_tile;
         end else if (fast_pending) begin
-            word_read_index = 3'd1;
-            word_read_slot = fast_slot;
             launch_tile = fast_tile;
         end else begin
-            word_read_index = queued_word[0];
-            word_read_slot = queued_slot[0];
             launch_tile = queued_tile[0];
+        end
+    end
+
+    // The launch decision is formed a third time from register copies for the SRAM ports, so that
+    // the word SRAMs' enables and addresses and the fill writer's state take it from registers beside
+    // them, not from the decision net that steers the streams and the queue. The copies load what
+    // their originals load, so the flags name exactly the SRAMs read in this cycle: a word that does
+    // not launch marks no read.
+    logic pair_want_sram;
+    logic fast_sram;
+    logic stream_sram;
+
+    assign pair_want_sram = ~beat1_sram & (head_ready_sram | (head_setup_sram & setup_out_valid_copy))
+                          & next_valid_sram & ~order_full_sram;
+    assign fast_sram = pair_want_sram & ~launch_d2_sram & ~launch_d3_sram & fast_armed_sram;
+    assign stream_sram = queued_valid_sram & ~fast_sram & ~fast_pending_sram
+                       & ~(pair_want_sram & (launch_d2_sram | launch_d3_sram));
+
+    always_comb begin
+        for (int w = 0; w < 7; w++) begin
+            sram_word_read[w] = stream_sram & (queued_word_sram == 3'(w));
+            sram_word_slot[w] = queued_slot[0];
+        end
+        sram_word_read[0] = sram_word_read[0] | fast_sram;
+        sram_word_read[1] = sram_word_read[1] | fast_pending_sram;
+        if (fast_sram) begin
+            sram_word_slot[0] = new_slot;
+        end
+        if (fast_pending_sram) begin
+            sram_word_slot[1] = fast_slot;
         end
     end
 
@@ -392,6 +432,8 @@ module baringo_dispatch (
             head_setup <= 1'b0;
             head_ready_bus <= 1'b0;
             head_setup_bus <= 1'b0;
+            head_ready_sram <= 1'b0;
+            head_setup_sram <= 1'b0;
         end else begin
             entry_state[0] <= state_next[0];
             entry_state[1] <= state_next[1];
@@ -400,6 +442,8 @@ module baringo_dispatch (
             head_setup <= (state_next[head_next] == SETUP);
             head_ready_bus <= (state_next[head_next] == READY);
             head_setup_bus <= (state_next[head_next] == SETUP);
+            head_ready_sram <= (state_next[head_next] == READY);
+            head_setup_sram <= (state_next[head_next] == SETUP);
             if (setup_start) begin
                 alloc_ptr <= ~alloc_ptr;
             end
@@ -443,7 +487,9 @@ module baringo_dispatch (
             order_tile <= 4'd0;
             next_valid <= 1'b0;
             next_valid_bus <= 1'b0;
+            next_valid_sram <= 1'b0;
             fast_armed <= 1'b0;
+            fast_armed_sram <= 1'b0;
         end else begin
             for (int t = 0; t < 12; t++) begin
                 if (dispatch && next_grant[t]) begin
@@ -461,7 +507,9 @@ module baringo_dispatch (
             order_tile <= tile_index(next_grant_ahead);
             next_valid <= |next_grant_ahead;
             next_valid_bus <= |next_grant_ahead;
+            next_valid_sram <= |next_grant_ahead;
             fast_armed <= |(next_grant_ahead & quiet);
+            fast_armed_sram <= |(next_grant_ahead & quiet);
         end
     end
 
@@ -534,12 +582,15 @@ module baringo_dispatch (
         if (!rst_n) begin
             queued_valid[0] <= 1'b0;
             queued_valid[1] <= 1'b0;
+            queued_valid_sram <= 1'b0;
         end else begin
             if (stream_launch) begin
                 queued_valid[0] <= queued_valid[1] | pick_held;
+                queued_valid_sram <= queued_valid[1] | pick_held;
                 queued_valid[1] <= 1'b0;
             end else if (pick_held) begin
                 queued_valid[0] <= 1'b1;
+                queued_valid_sram <= 1'b1;
                 queued_valid[1] <= queued_valid[0];
             end
         end
@@ -549,10 +600,12 @@ module baringo_dispatch (
         if (stream_launch && queued_valid[1]) begin
             queued_tile[0] <= queued_tile[1];
             queued_word[0] <= queued_word[1];
+            queued_word_sram <= queued_word[1];
             queued_slot[0] <= queued_slot[1];
         end else if (pick_held && (stream_launch || !queued_valid[0])) begin
             queued_tile[0] <= pick_tile;
             queued_word[0] <= pick_word;
+            queued_word_sram <= pick_word;
             queued_slot[0] <= pick_slot;
         end
         if (pick_held && queued_valid[0] && !stream_launch) begin
@@ -574,6 +627,10 @@ module baringo_dispatch (
             launch_d1_bus <= 1'b0;
             launch_d2_bus <= 1'b0;
             launch_d3_bus <= 1'b0;
+            beat1_sram <= 1'b0;
+            launch_d2_sram <= 1'b0;
+            launch_d3_sram <= 1'b0;
+            fast_pending_sram <= 1'b0;
         end else begin
             fast_pending <= fast;
             beat1_phase <= dispatch;
@@ -584,6 +641,10 @@ module baringo_dispatch (
             launch_d1_bus <= word_read_valid;
             launch_d2_bus <= launch_d1;
             launch_d3_bus <= launch_d2;
+            beat1_sram <= dispatch;
+            launch_d2_sram <= launch_d1;
+            launch_d3_sram <= launch_d2;
+            fast_pending_sram <= fast;
         end
     end
 

@@ -21,10 +21,9 @@ module baringo_fill_writer (
     input  logic          pair_read_valid,
     input  logic [5:0]    pair_read_slot,
 
-    // read of SRAM 3 + word_read_index for the dispatcher
-    input  logic          word_read_valid,
-    input  logic [2:0]    word_read_index,
-    input  logic [5:0]    word_read_slot,
+    // reads of the word SRAMs for the dispatcher, word k from SRAM 3 + k, with the slot of each
+    input  logic [6:0]    sram_word_read,
+    input  logic [5:0]    sram_word_slot [7],
 
     // SRAM ports
     output logic [9:0]    sram_ce,
@@ -121,8 +120,12 @@ module baringo_fill_writer (
     assign spare_valid_next = spare_load | (spare_valid & ~hold_free);
 
     // The data registers load on any handshake, a dropped beat included, which keeps the beat compare
-    // out of their clock enables. A dropped beat is never marked valid.
-    assign hold_clock = hold_free & (accept | spare_valid);
+    // out of their clock enables. A dropped beat is never marked valid. The holding register also
+    // loads the port's data in any cycle in which it is free and the port is ready, whether or not a
+    // beat comes, so that the late fill_valid stays out of its gate's enable: that gate leads the
+    // register's 256 bits, which stand along the SRAM column, by the depth of their branch. Data so
+    // loaded without a beat is never marked valid and never written.
+    assign hold_clock = hold_free & (fill_ready | spare_valid);
     assign spare_clock = accept & ~hold_free;
 
     // The port stays low after a fill's last beat is taken until all its beats are written, so that
@@ -172,7 +175,7 @@ module baringo_fill_writer (
             if (k < 3) begin
                 sram_read[k] = pair_read_valid;
             end else begin
-                sram_read[k] = word_read_valid & (word_read_index == 3'(k - 3));
+                sram_read[k] = sram_word_read[k - 3];
             end
         end
     end
@@ -196,7 +199,7 @@ module baringo_fill_writer (
             end else if (k < 3) begin
                 sram_addr[k] = pair_read_slot;
             end else begin
-                sram_addr[k] = word_read_slot;
+                sram_addr[k] = sram_word_slot[k - 3];
             end
         end
     end

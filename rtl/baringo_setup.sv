@@ -16,6 +16,8 @@ module baringo_setup (
   input  logic [191:0] in_corner1,
   input  logic [191:0] in_corner2,
   output logic         out_valid,
+  // a copy of out_valid that serves only the SRAM port decision
+  output logic         out_valid_copy,
   output logic [255:0] out_beat0,
   output logic [255:0] out_beat1,
   output logic [19:0]  out_ray_id,
@@ -112,6 +114,7 @@ module baringo_setup (
     if (!rst_n) begin
       phase <= '0;
       out_valid <= 1'b0;
+      out_valid_copy <= 1'b0;
       in_ready <= 1'b1;
       operand_select_a <= '0;
       operand_select_b <= '0;
@@ -123,6 +126,7 @@ module baringo_setup (
     end else begin
       phase <= {phase[10:1], start};
       out_valid <= phase[11];
+      out_valid_copy <= phase[11];
       in_ready <= ready_next;
       operand_select_a <= {3{~ready_next}};
       operand_select_b <= {3{~ready_next}};
@@ -427,14 +431,16 @@ module baringo_setup (
     end
   end
 
-  // Shared exponent: the exponents of the values written in one cycle are folded in the next
+  // Shared exponent: the exponents of the values written in one cycle are folded in the next. Six
+  // copies serve the truncations: four the quantized corners and directions, one each the t
+  // conversions, whose shift, saturation and negation make the longest paths of cycle 11.
   logic [7:0] written_add [3];
   logic [7:0] written_mul [3];
   logic [2:0] written_add_final;
   logic [2:0] written_mul_final;
   logic       first_fold;
   logic [7:0] shared_exp;
-  logic [7:0] exponent_copy [4];
+  logic [7:0] exponent_copy [6];
   logic [55:0] fold_inputs;
 
   always_ff @(posedge clk) begin
@@ -458,7 +464,7 @@ module baringo_setup (
   always_ff @(posedge clk) begin
     if (|bank_phase[2][10:7]) begin
       shared_exp <= largest(fold_inputs);
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 6; i++) begin
         exponent_copy[i] <= largest(fold_inputs);
       end
     end
@@ -495,8 +501,8 @@ module baringo_setup (
       out_beat0[179:160] <= quantize(ray_base_z[2], exponent_copy[1]);
     end
     if (out_load[2]) begin
-      out_beat0[205:180] <= convert_t(late_tmin, exponent_copy[3]);
-      out_beat0[231:206] <= convert_t(late_tmax, exponent_copy[3]);
+      out_beat0[205:180] <= convert_t(late_tmin, exponent_copy[4]);
+      out_beat0[231:206] <= convert_t(late_tmax, exponent_copy[5]);
       out_ray_id <= late_ray_id;
     end
     if (out_load[3]) begin
