@@ -7,11 +7,18 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_CORES ?= 4
 
 .PHONY: ci ci-model ci-function ci-tile-function ci-baringo-function ci-layout ci-early \
-	ci-equivalence ci-targets ci-slack gate-test
-ci: ci-model gate-test ci-function ci-layout ci-early ci-equivalence ci-targets ci-slack
+	ci-equivalence ci-targets ci-slack gate-test sram-port-proof
+ci: ci-model gate-test sram-port-proof ci-function ci-layout ci-early ci-equivalence ci-targets ci-slack
 	@echo "ci: every step passed"
 
 ci-model: model-check
+
+# The SRAM ports take the dispatcher's launch decision from register copies of its own, and the
+# holding register's gate leaves out fill_valid; the proof shows that the dispatcher and fill writer
+# still act at their ports, cycle for cycle, as those of f40ed59.
+SRAM_PORT_REFERENCE ?= f40ed59
+sram-port-proof:
+	scripts/sram_port_proof.sh $(SRAM_PORT_REFERENCE) $(CI_DIR)/sram-port-proof
 
 # bench, coverage of the design entry and mutants at both levels
 # The two levels run side by side with a few cores each, beside the layout.
