@@ -256,3 +256,47 @@ proc delay_late_enables {shift late_limit rules route_args} {
     }
     return [llength $moves]
 }
+
+# Leaves of late port registers on SLVT
+#
+# The gate moves above reach only registers behind a clock gate. On the routed top of the SRAM port
+# copies' RTL, sign-off read five of the merge unit's result registers on plain leaves of the tree at
+# up to 38.0 ps after the port registers' mean at SS (u_merge.res_data[8], against 37.0), where this
+# session read them at up to 42.2 ps, behind leaf buffers of some 57 ps. Hanging those registers one
+# level higher moved them 57 ps earlier and loaded the upper nets, which took other registers to
+# 53.9 ps from the mean (a probe on that build). Instead, the leaf buffer of every port register that
+# stands more than LATE_LIMIT ps after the mean at SS, with no gate above it, takes its SLVT twin,
+# which has the same outline and pins, so that no wire moves: its registers come some 10 ps earlier.
+# Returns the number of leaf buffers changed.
+proc speed_late_leaves {late_limit rules} {
+    extract_for_timing $rules
+    set db [ord::get_db]
+    set registers [port_registers]
+    if {![llength $registers]} { error "leaf ECO: no port registers found" }
+    set means [port_spread "before the leaf ECO" $registers]
+    set leaves {}
+    foreach inst $registers {
+        if {[gate_above $inst] ne ""} continue
+        set late [expr {[register_arrival $inst slow] - [dict get $means slow]}]
+        if {$late <= $late_limit} continue
+        set driver [clock_driver [$inst findITerm CLK]]
+        if {$driver eq ""} continue
+        set buffer [$driver getInst]
+        set master [$buffer getMaster]
+        if {![regexp {^((BUF|HB).*)_ASAP7_75t_(R|L)$} [$master getName] -> base]} continue
+        set twin [$db findMaster ${base}_ASAP7_75t_SL]
+        if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} continue
+        if {[dict exists $leaves [$buffer getName]]} continue
+        dict set leaves [$buffer getName] [list $buffer $twin $late]
+    }
+    dict for {name leaf} $leaves {
+        lassign $leaf buffer twin late
+        puts [format "leaf ECO: %s, a port register %.1f ps after the mean at SS, now %s" $name $late [$twin getName]]
+        $buffer swapMaster $twin
+    }
+    if {[dict size $leaves]} {
+        extract_for_timing $rules
+        port_spread "after the leaf ECO" $registers
+    }
+    return [dict size $leaves]
+}

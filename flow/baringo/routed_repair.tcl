@@ -88,6 +88,17 @@ if {$hold_only} {
     # under it, two of them on scan_en's nets, which the functional constraints hold constant. A last
     # slew ECO buffers every net over 290 ps, with the test ports' case analysis lifted for the search.
     puts "slew ECO: [buffer_slow_nets $rules $route_args 290.0 320.0 {scan_en 0 test_mode 0}] nets buffered"
+    # The leaf buffers of port registers on plain leaves that still stand more than 30 ps after the
+    # mean at SS take SLVT (gate_moves.tcl); sign-off allows 37.0 ps.
+    puts "leaf ECO: [speed_late_leaves 30.0 $rules] leaf buffers changed"
+    # The port budgets count from the mean clock arrival as it stood when the constraints were read,
+    # at the start of this session. On the routed top of the SRAM port copies' RTL this session ended
+    # at +8.4 ps of hold at FF, where the final timing, which reads the constraints on the finished
+    # tree, read -17.3 ps on the fill inputs into the fill writer's spare and beat registers. The
+    # constraints are read once more on the tree as it now stands, and hold is mended on the routes
+    # again.
+    read_sdc $sdc
+    repair_hold_on_routes 10 $route_args $rules
 }
 corner_summary "repaired in $::env(REPAIR_MODE) mode:"
 
