@@ -257,46 +257,126 @@ proc delay_late_enables {shift late_limit rules route_args} {
     return [llength $moves]
 }
 
-# Leaves of late port registers on SLVT
+# Leaves of late and early port registers
 #
 # The gate moves above reach only registers behind a clock gate. On the routed top of the SRAM port
 # copies' RTL, sign-off read five of the merge unit's result registers on plain leaves of the tree at
 # up to 38.0 ps after the port registers' mean at SS (u_merge.res_data[8], against 37.0), where this
 # session read them at up to 42.2 ps, behind leaf buffers of some 57 ps. Hanging those registers one
 # level higher moved them 57 ps earlier and loaded the upper nets, which took other registers to
-# 53.9 ps from the mean (a probe on that build). Instead, the leaf buffer of every port register that
-# stands more than LATE_LIMIT ps after the mean at SS, with no gate above it, takes its SLVT twin,
-# which has the same outline and pins, so that no wire moves: its registers come some 10 ps earlier.
-# Returns the number of leaf buffers changed.
-proc speed_late_leaves {late_limit rules} {
+# 53.9 ps from the mean (a probe on that build). On the next build the same registers came out early
+# instead: 23 of them more than 28 ps before the mean at FF, up to 44.1 ps, and 36.4 ps at SS.
+#
+# So the leaf buffer of every port register that stands more than LIMIT ps after the mean at SS or
+# FF, with no gate above it, takes its SLVT twin, which has the same outline and pins, so that no
+# wire moves: its registers come some 10 ps earlier. The leaf buffer of every such register that
+# stands more than LIMIT ps before the mean gets a buffer of its own in front
+# (leaf_delay_buffer, some 25 ps at SS and 15 at FF). Each change is made only where the paths it
+# takes time from keep MARGIN ps of setup: the data inputs of a late leaf's registers, the outputs of
+# an early one's. The changed nets are routed again, and hold is left to the repair after. Returns the number of leaf
+# buffers changed.
+set leaf_delay_buffer BUFx2_ASAP7_75t_R
+set leaf_delay_at_ss 25.0
+proc setup_slack_at {pin} {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} { return 1e9 }
+    return $slack
+}
+
+proc output_pin {inst} {
+    foreach name {QN Q} {
+        if {[$inst findITerm $name] ne "NULL"} { return [get_pins [$inst getName]/$name] }
+    }
+    error "leaf ECO: [$inst getName] has no Q or QN"
+}
+
+proc balance_port_leaves {limit margin rules route_args} {
     extract_for_timing $rules
     set db [ord::get_db]
+    set block [ord::get_db_block]
     set registers [port_registers]
     if {![llength $registers]} { error "leaf ECO: no port registers found" }
     set means [port_spread "before the leaf ECO" $registers]
-    set leaves {}
+    set late {}
+    set early {}
     foreach inst $registers {
         if {[gate_above $inst] ne ""} continue
-        set late [expr {[register_arrival $inst slow] - [dict get $means slow]}]
-        if {$late <= $late_limit} continue
+        set offsets [lmap scene {slow fast} { expr {[register_arrival $inst $scene] - [dict get $means $scene]} }]
         set driver [clock_driver [$inst findITerm CLK]]
         if {$driver eq ""} continue
         set buffer [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} continue
+        set name [$buffer getName]
+        if {[tcl::mathfunc::max {*}$offsets] > $limit} {
+            # an earlier clock takes time from the data inputs
+            if {[setup_slack_at [get_pins [$inst getName]/D]] - 10.0 >= $margin} { dict set late $name $buffer }
+        } elseif {[tcl::mathfunc::min {*}$offsets] < -$limit} {
+            # a later clock takes time from the outputs
+            set slack [setup_slack_at [output_pin $inst]]
+            if {![dict exists $early $name]} { dict set early $name [list $buffer $slack [lindex $offsets 0] [lindex $offsets 1]] }
+            lassign [dict get $early $name] buffer worst ss ff
+            dict set early $name [list $buffer [expr {min($worst, $slack)}] [expr {min($ss, [lindex $offsets 0])}] \
+                [expr {min($ff, [lindex $offsets 1])}]]
+        }
+    }
+    set changed 0
+    dict for {name buffer} $late {
         set master [$buffer getMaster]
-        if {![regexp {^((BUF|HB).*)_ASAP7_75t_(R|L)$} [$master getName] -> base]} continue
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> base]} continue
         set twin [$db findMaster ${base}_ASAP7_75t_SL]
         if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} continue
-        if {[dict exists $leaves [$buffer getName]]} continue
-        dict set leaves [$buffer getName] [list $buffer $twin $late]
-    }
-    dict for {name leaf} $leaves {
-        lassign $leaf buffer twin late
-        puts [format "leaf ECO: %s, a port register %.1f ps after the mean at SS, now %s" $name $late [$twin getName]]
+        puts "leaf ECO: $name, a late port register, now [$twin getName]"
         $buffer swapMaster $twin
+        incr changed
     }
-    if {[dict size $leaves]} {
+    set added {}
+    dict for {name entry} $early {
+        lassign $entry buffer slack ss ff
+        set text [format "leaf ECO: %s, port registers %.1f ps at SS and %.1f at FF before the mean, outputs %.1f ps of setup" \
+            $name [expr {-$ss}] [expr {-$ff}] $slack]
+        if {$slack - $::leaf_delay_at_ss < $margin} {
+            puts "$text; left as it is"
+            continue
+        }
+        puts "$text; a buffer in front"
+        lappend added $buffer
+    }
+    if {[llength $added]} {
+        global_route -start_incremental
+        set new {}
+        set touched {}
+        foreach buffer $added {
+            set input [$buffer findITerm A]
+            dict set touched [[$input getNet] getName] [$input getNet]
+            lassign [$buffer getLocation] x y
+            set delay [insert_buffer -buffer_cell $::leaf_delay_buffer -load_pins [get_pins [$buffer getName]/A] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name leaf_delay -net_name leaf_delay]
+            set inst [$block findInst [get_full_name $delay]]
+            dict set new $inst 1
+            set input [$buffer findITerm A]
+            dict set touched [[$input getNet] getName] [$input getNet]
+            incr changed
+        }
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new $inst]} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        detailed_placement
+        foreach inst $held { $inst setPlacementStatus PLACED }
+        global_connect
+        dict for {name net} $touched {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        detailed_route {*}$route_args
+    }
+    if {$changed} {
         extract_for_timing $rules
         port_spread "after the leaf ECO" $registers
     }
-    return [dict size $leaves]
+    return $changed
 }

@@ -74,6 +74,10 @@ if {$hold_only} {
     # Gates whose enable, from an input port, still misses setup are hung some 20 ps later, where
     # their port registers stay within 26 ps of the mean in this session's timing (gate_moves.tcl).
     puts "enable moves: [delay_late_enables 20.0 26.0 $rules $route_args] gates moved"
+    # Port registers on plain leaves that stand more than 28 ps from the mean at SS or FF: a late
+    # one's leaf buffer takes SLVT, an early one's gets a buffer in front (gate_moves.tcl), ahead of
+    # the repair that follows; sign-off allows 37.0 ps.
+    puts "leaf ECO: [balance_port_leaves 28.0 0.0 $rules $route_args] leaf buffers changed"
     repair_all_gains_on_routes 15 10 $route_args $rules
     # The repair ends short of its 15 ps on the fill data inputs, whose registers are as short of time
     # on their outputs to the SRAMs, and sign-off reads those ports 10 to 13 ps later than this
@@ -88,9 +92,6 @@ if {$hold_only} {
     # under it, two of them on scan_en's nets, which the functional constraints hold constant. A last
     # slew ECO buffers every net over 290 ps, with the test ports' case analysis lifted for the search.
     puts "slew ECO: [buffer_slow_nets $rules $route_args 290.0 320.0 {scan_en 0 test_mode 0}] nets buffered"
-    # The leaf buffers of port registers on plain leaves that still stand more than 30 ps after the
-    # mean at SS take SLVT (gate_moves.tcl); sign-off allows 37.0 ps.
-    puts "leaf ECO: [speed_late_leaves 30.0 $rules] leaf buffers changed"
     # The port budgets count from the mean clock arrival as it stood when the constraints were read,
     # at the start of this session. On the routed top of the SRAM port copies' RTL this session ended
     # at +8.4 ps of hold at FF, where the final timing, which reads the constraints on the finished
