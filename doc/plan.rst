@@ -447,7 +447,21 @@ Fill writer and SRAMs
 The fill writer takes one beat at a time into its holding register and writes
 beat k to SRAM k at address ``fill_slot``. The write data reaches all ten SRAMs
 from that one register. A write waits only for a read of the same SRAM in the
-same cycle, which has priority, and is then retried in the next cycle.
+same cycle, which has priority, and is then retried in the next cycle. The
+dispatcher forms its launch decision a second time for the SRAM ports, from
+register copies of the decision's inputs, and hands the writer the word SRAMs
+read in the cycle with their slots. The copies load what their originals load,
+so these flags name exactly the SRAMs read in that cycle, while the SRAM
+enables, addresses and the writer's state take them from registers beside
+them. The holding register's clock gate opens in every cycle in which the
+register is free and the port is ready, whether or not a beat comes, so that
+``fill_valid``, which arrives 370 ps into the cycle, stays out of the gate's
+enable: the gate leads the register's 256 bits, which stand along the SRAM
+column, by the depth of their branch. Data loaded without a beat is never
+marked valid and never written. A sequential proof (``make sram-port-proof``,
+in CI) shows that the dispatcher and the writer act at every port, cycle for
+cycle, as those of f40ed59, with the write data compared in every cycle with
+a write; the proof takes each clock gate as the enable of its registers.
 
 Each SRAM's wrapper registers its read data. The registers of SRAMs 0 to 2 hold
 their words for the setup unit. Those of SRAMs 3 to 9 hold a word only in the
