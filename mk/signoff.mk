@@ -3,17 +3,19 @@
 # is the next work.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT = $(BUILD)/signoff
+# SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-tile signoff-baringo signoff-checks
 signoff: signoff-tile signoff-baringo signoff-checks baringo-handoff
 
 signoff-tile: tile-final
-	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tile
+	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/tile
 
 # The top's run counts each tile at the power of the tile's own run on the same GDS and RTL, and its
 # levels check reads that run, so under make signoff it waits for the tile's run.
 signoff-baringo: baringo-final $(if $(filter signoff,$(MAKECMDGOALS)),signoff-tile)
-	$(SIGNOFF) run signoff/baringo.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/baringo
+	$(SIGNOFF) run signoff/baringo.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/baringo
 
 # The target check reads the routed top once there is one; the scan shift and four-state runs take
 # the routed netlists.
