@@ -5,7 +5,7 @@ BARINGO_ROUTED_TILE = $(BUILD)/tile/final
 BARINGO_ROUTED_TILE_LEF = $(BARINGO_ROUTED_TILE)/baringo_tile.lef
 BARINGO_ROUTED_TILE_LIBS = $(foreach view,slow typical fast,$(BARINGO_ROUTED_TILE)/baringo_tile_$(view).lib)
 
-BARINGO_ROUTE_STAGES = cts global_route detail_route routed_repair finish
+BARINGO_ROUTE_STAGES = cts global_route detail_route routed_repair routed_slew finish
 # settings of the layout tool's own that only the repair after routing reads
 PNR_REPAIR = tools/pnr_repair.tcl
 BARINGO_ROUTE_COMMON = $(BARINGO_FLOW)/libraries.tcl $(BARINGO_FLOW)/corners.tcl $(PNR_SETTINGS) $(BARINGO_SDC) \
@@ -16,7 +16,9 @@ BARINGO_ROUTE_detail_route_INPUTS = $(BARINGO_DIR)/9_global_route.odb $(BARINGO_
 BARINGO_ROUTE_routed_repair_INPUTS = $(BARINGO_DIR)/10_detail_route.odb $(BARINGO_FLOW)/routed_repair.tcl \
 	$(BARINGO_FLOW)/gate_moves.tcl $(BARINGO_FLOW)/routed_eco.tcl $(BARINGO_SHIFT_SDC) \
 	$(PNR_REPAIR)
-BARINGO_ROUTE_finish_INPUTS = $(BARINGO_DIR)/11_routed_repair.odb $(BARINGO_FLOW)/finish.tcl
+BARINGO_ROUTE_routed_slew_INPUTS = $(BARINGO_DIR)/11_routed_repair.odb $(BARINGO_FLOW)/routed_slew.tcl \
+	$(BARINGO_FLOW)/routed_eco.tcl $(PNR_REPAIR)
+BARINGO_ROUTE_finish_INPUTS = $(BARINGO_DIR)/12_routed_slew.odb $(BARINGO_FLOW)/finish.tcl
 
 # content stamps, as for the stages up to placement
 $(BARINGO_DIR)/stamps/%.md5: FORCE
@@ -48,6 +50,10 @@ $(BARINGO_DIR)/11_routed_repair.odb: $(BARINGO_DIR)/stamps/routed_repair.md5
 	@rm -f $@ $(BARINGO_DIR)/11_shift_repair.odb
 	$(call baringo_route_session,routed_repair,routed_repair_shift,REPAIR_MODE=shift)
 	$(call baringo_route_session,routed_repair,routed_repair_func,REPAIR_MODE=func)
+
+$(BARINGO_DIR)/12_routed_slew.odb: $(BARINGO_DIR)/stamps/routed_slew.md5
+	@rm -f $@
+	$(call baringo_route_session,routed_slew,routed_slew)
 
 # final database, DEF, netlist and parasitics
 $(BARINGO_DIR)/final.odb $(BARINGO_DIR)/final.def $(BARINGO_DIR)/final.v $(BARINGO_DIR)/final.spef &: \
@@ -86,11 +92,13 @@ $(BARINGO_DIR)/baringo_routed.png: $(BARINGO_DIR)/final.def $(BARINGO_FLOW)/pict
 	PICTURE_DEF=$(BARINGO_DIR)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	$(PICTURE) -exit $(BARINGO_FLOW)/picture.tcl > $(BARINGO_DIR)/logs/routed_picture.log 2>&1
 
-.PHONY: baringo-cts baringo-global-route baringo-route baringo-routed-repair baringo-final baringo-routed-picture
+.PHONY: baringo-cts baringo-global-route baringo-route baringo-routed-repair baringo-routed-slew baringo-final \
+	baringo-routed-picture
 baringo-cts: $(BARINGO_DIR)/8_cts.odb
 baringo-global-route: $(BARINGO_DIR)/9_global_route.odb
 baringo-route: $(BARINGO_DIR)/10_detail_route.odb
 baringo-routed-repair: $(BARINGO_DIR)/11_routed_repair.odb
+baringo-routed-slew: $(BARINGO_DIR)/12_routed_slew.odb
 baringo-final: $(BARINGO_DIR)/final.def $(BARINGO_GDS) \
 	$(foreach corner,SS TT FF,$(BARINGO_DIR)/reports/final_timing_$(corner).rpt)
 baringo-routed-picture: $(BARINGO_DIR)/baringo_routed.png

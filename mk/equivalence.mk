@@ -24,7 +24,7 @@ $(TILE_LEC_DIR)/result.txt: $(TILE_LEC_NETLIST) $(TILE_LEC_BUILD)/synth.v $(TILE
 # top
 # The routed database is written out as a netlist. The tiles and SRAMs are compared at
 # their pins, by their timing views as in synthesis; the tile itself is proved at its own level.
-BARINGO_LEC_STAGE = 11_routed_repair
+BARINGO_LEC_STAGE = 12_routed_slew
 BARINGO_LEC_NETLIST = $(BARINGO_DIR)/$(BARINGO_LEC_STAGE).v
 BARINGO_LEC_DIR = $(BARINGO_DIR)/equivalence
 
@@ -41,4 +41,4 @@ $(BARINGO_LEC_DIR)/result.txt: $(BARINGO_LEC_NETLIST) $(BARINGO_DIR)/synth.v $(B
 
 .PHONY: tile-equivalence baringo-equivalence
 tile-equivalence: tile-eco $(TILE_LEC_DIR)/result.txt
-baringo-equivalence: baringo-routed-repair $(BARINGO_LEC_DIR)/result.txt
+baringo-equivalence: baringo-routed-slew $(BARINGO_LEC_DIR)/result.txt

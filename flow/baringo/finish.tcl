@@ -1,7 +1,7 @@
 # Fill, final database and netlist of the routed top, and its extracted parasitics
 
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(BUILD_DIR)/11_routed_repair.odb
+read_db $::env(BUILD_DIR)/12_routed_slew.odb
 
 # dangling constants
 # Synthesis drives the top's own scan outputs low through a tie cell and a buffer each, and the
