@@ -17,9 +17,11 @@ signoff-tile: tile-final
 signoff-baringo: baringo-final $(if $(filter signoff,$(MAKECMDGOALS)),signoff-tile)
 	$(SIGNOFF) run signoff/baringo.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/baringo
 
-# The target check reads the routed top once there is one; the scan shift and four-state runs take
-# the routed netlists.
+# The target check reads the routed top once there is one, and its misses pass, as in CI, only at a
+# figure no worse than their rows in signoff/pending; the scan shift and four-state runs take the
+# routed netlists.
 signoff-checks: tile-final baringo-final
-	$(MAKE) --no-print-directory check-targets BARINGO_CHECK_DEF=$(BARINGO_DIR)/final.def
+	-$(MAKE) --no-print-directory check-targets BARINGO_CHECK_DEF=$(BARINGO_DIR)/final.def
+	tclsh scripts/target_gate.tcl signoff/pending $(BUILD)/checks/tile.log $(BUILD)/checks/baringo.log
 	$(MAKE) --no-print-directory scan-shift four-state VERIFY_LAYOUT=routed
 	$(MAKE) --no-print-directory flat-timing
