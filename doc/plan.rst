@@ -1194,26 +1194,40 @@ The functional session goes in steps, each on the routes:
    where its port registers stay within 26 ps of the mean (``fill_valid`` into
    the fill writer's hold gate, whose clock stands 190 ps ahead of its
    registers).
-5. The tool repairs once more.
-6. Every combinational cell on a path with less than 25 ps of setup slack at
+5. Port registers on plain leaves of the tree, with no clock gate above them,
+   that stand more than 28 ps from the port registers' mean at SS or FF are
+   brought back: a late register's leaf buffer takes its SLVT twin, where the
+   data inputs keep their setup, and an early register's leaf buffer gets a
+   BUFx2 of its own in front (some 25 ps at SS and 15 at FF), where the outputs
+   keep theirs. The merge unit's result registers have come out on either side
+   of the 37.0 ps that sign-off allows.
+6. The tool repairs once more.
+7. Every combinational cell on a path with less than 25 ps of setup slack at
    SS takes its SLVT twin, which has the same outline and pins, so that no
    wire moves; a cell goes back where the hold slack at its outputs would fall
    under 10 ps. Registers, clock gates and the cells that the flow holds keep
    their threshold voltage. The fill data inputs meet this way: their
    registers stand between the south edge and the SRAM column and are as short
    of time on their outputs, so a clock move gains nothing there.
-7. A clock gate whose enable has less than 25 ps of setup slack takes LVT or
+8. A clock gate whose enable has less than 25 ps of setup slack takes LVT or
    SLVT, for a shorter setup time, and the root buffer of its branch may take
    RVT to give its registers back the clock edge that the faster gate takes
    from them; the gate keeps the choice that leaves the most of the least of
    its enable's, its registers' input and output setup slacks, with neither
    hold slack falling under 10 ps or under what it was.
-8. A last slew ECO, as in step 3, buffers every net over 290 ps against the
+9. A last slew ECO, as in step 3, buffers every net over 290 ps against the
    320 ps limit, with the case analysis of ``scan_en`` and ``test_mode``
    lifted for the search: sign-off reads slews on the nets that the
    constraints hold constant, and read up to 5% more than this session.
+10. The constraints are read once more, so that the port budgets count from
+    the mean clock arrival of the tree as it now stands, and hold is repaired
+    on the routes again.
 
-The top's record of closure runs gives the figures.
+A stage of its own (``12_routed_slew``) then runs the slew ECO of step 9 once
+more, since the reroutes of step 10 can leave a net over the limit, checks the
+route, and runs the threshold step 7 again on what its extraction reads; a
+change there redoes only that stage and the finish. The top's record of
+closure runs gives the figures.
 
 Power
 =====

@@ -43,7 +43,9 @@ corner_summary "after the threshold ECO:"
 # extraction, so that the port budgets count from the finished tree as the final timing's do, and
 # every register input under MARGIN ps of hold at FF whose setup at SS is at least SETUP_KEEP ps gets
 # a BUFx2 of its own in front, for at most two rounds. Only the new buffers are legalized, and the
-# nets that changed are routed again.
+# nets that changed are routed again. With 30 ps of setup asked, 302 inputs were padded on that build
+# and two beat registers were left at +2.6 and +4.5 ps, with 27.9 and 28.2 ps of setup; 20 ps is
+# asked.
 proc pad_short_holds {margin setup_keep rules route_args} {
     set block [ord::get_db_block]
     set padded 0
@@ -101,7 +103,7 @@ proc pad_short_holds {margin setup_keep rules route_args} {
     }
     return $padded
 }
-puts "hold pads: [pad_short_holds 10.0 30.0 $rules $route_args] buffers added"
+puts "hold pads: [pad_short_holds 10.0 20.0 $rules $route_args] buffers added"
 extract_for_timing $rules
 read_sdc $::env(SDC)
 corner_summary "after the hold pads:"
