@@ -1224,9 +1224,11 @@ The functional session goes in steps, each on the routes:
     on the routes again.
 
 A stage of its own (``12_routed_slew``) then runs the slew ECO of step 9 once
-more, since the reroutes of step 10 can leave a net over the limit, checks the
-route, and runs the threshold step 7 again on what its extraction reads; a
-change there redoes only that stage and the finish. The top's record of
+more, since the reroutes of step 10 can leave a net over the limit, runs the
+threshold step 7 again on what its extraction reads, and gives every register
+input still under 10 ps of hold at FF a BUFx2 in front where its setup at SS is
+at least 20 ps, on constraints read again after extraction; it then checks the
+route. A change there redoes only that stage and the finish. The top's record of
 closure runs gives the figures.
 
 Power

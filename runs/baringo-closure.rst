@@ -533,3 +533,84 @@ The worst ends, from the final SS report and a probe on the repair's database:
 The next work is the placement in the SRAM pin channel, so that the route closes without rounds of
 rerouting and the repair's rounds stand, and then the setup unit's clock branch. These were not
 tried in this session.
+
+The SRAM port copies and the last misses of the mended RTL
+----------------------------------------------------------
+
+What the records above read as the setup unit's clock branch was the timing derates. The launch
+register ``exponent_copy[3]`` and the capture register ``out_beat0[225]`` share the tree only to
+about 230 ps (reconvergence pessimism 19.7 to 29.7 ps at 10% of the shared part); the rest of each
+branch is timed late (x1.05) for the launch and early (x0.95) for the capture, which took about
+120 ps between the two arrivals, while the registers' own late arrivals differ by a few ps. The path
+itself was long: on the first build below its data took 729 ps from the clock, 175 ps of it in
+three buffers that carry ``exponent_copy[3]`` to its 132 loads across the setup unit.
+
+All builds below use the flow at each build's commit, at 8 threads or 7 where two ran side by side,
+on the same machine. Timing is the flow's full extraction after finishing unless the row says
+otherwise; sign-off figures are from ``signoff run --only slack,electrical,clocks``.
+
+==================================  ==========  ===========  ==============  ==============  =========
+Build (RTL; flow)                   Route       GR TNS (ps)  Setup SS (ps)   TNS SS (ps)     Hold FF
+==================================  ==========  ===========  ==============  ==============  =========
+A: copies only; e016b62             closed      -44,228      -76.0           -2,567.9        -17.3
+B: f40ed59, exponent copies; new    stalled 46  -1,156       stopped         stopped         stopped
+C: copies, exponent copies; new     closed      -5,827       -49.8           -49.8           +10.1
+D: b640822; e4f8254                 2 rounds    -10,654      stopped         stopped         stopped
+E: b640822; cbb7d42 (CI clone)      2 rounds    -10,654      +3.0            0               +2.4
+F: b640822; a2b48ff (make signoff)  2 rounds    -10,654      -1.6            -2.2            +8.6
+==================================  ==========  ===========  ==============  ==============  =========
+
+"new" is e016b62's flow with the last hold repair on constraints read again (e4f8254's first part).
+Route gives the detailed route: closed in its own calls, stalled at that many violations, or closed
+after that many rounds of routing the reported nets again. B and D were stopped in their repairs
+for the next change; E and F are clean checkouts built side by side with other runs.
+
+- The first build of the SRAM port copies (the dispatcher forms the launch decision a third time
+  from register copies, for the SRAM ports and the fill writer) closed its detailed route in its
+  first call, where f40ed59's had stalled at the pin edges beside SRAMs 2 and 3. Its clock tree came
+  out 50 ps deeper than that of e016b62's build (registers' mean 644.5 ps against 593.9 at SS), its
+  global route read TNS -44,228 ps against -6,857, and after the repair it read -76.0 ps at SS on
+  the t conversions behind ``exponent_copy[3]``, with 87 ends failing across the setup unit, the
+  merge unit's head, the dispatcher's order_tile and the tile bus. Hold read -17.3 ps at FF on the
+  fill inputs, where the repair session had ended at +8.4: the session's port budgets had been set
+  when the constraints were read, at its start.
+- The same flow with the RTL of f40ed59 and exponent copies of their own for the t conversions
+  (built side by side with the next) stalled again at 46 router violations at x 36 um, y 191 to
+  194 um, beside SRAMs 2 and 3, and needed the reroute rounds; it was stopped in its repair.
+- With the copies and the exponent copies, the detailed route closed in its second call (102, then
+  0) and the repair ended with one end failing: ``fill_valid`` into the fill writer's hold gate,
+  -49.8 ps in the flow and -55.3 ps in sign-off, 1 of 38,914 ends. Sign-off passed electrical
+  (the slew pins are gone) and failed port skew at 38.0 ps against 37.0 at SS: five of the merge
+  unit's result registers, late on plain leaves. Hold at FF read +2.2 ps in sign-off.
+- The hold gate stands at the root of the holding register's 256 bits, which spread 180 um along
+  the SRAM column (x 24 to 47 um, y 47 to 229 um), so its clock leads theirs by the depth of that
+  branch, and ``fill_valid`` arrives 370 ps into the cycle. The gate now opens whenever the register
+  is free and the port is ready (b640822). The build with that RTL stalled once more at the other
+  pin edge of the channel (38 violations at x 46 um, y 199 to 255 um), closed in two reroute rounds
+  before the repair, and its first repair reached +0.7 ps in the repair's own extraction; it was
+  stopped for the flow changes below. On that build the merge unit's result registers came out
+  early instead: 23 of them more than 28 ps before the mean at FF, up to 44.1 ps.
+- The flow now balances port registers on plain leaves from both sides before the second repair
+  (cbb7d42): a late register's leaf buffer takes SLVT, an early one's gets a buffer in front. Run
+  last on the first of these databases, the SLVT form took the farthest port register from 42.2 to
+  31.0 ps at SS. A last hold repair runs on the constraints read again (e4f8254).
+
+- E, CI's own build of cbb7d42, read +3.0 ps at SS and +2.4 ps of hold at FF, with two pins over the
+  slew limit (``u_sram_6.rdata[74]`` D at 366 ps behind a BUFx2 repair buffer), which the last hold
+  repair's reroutes had left. CI passed on it. F, built by ``make signoff`` from a clean checkout of
+  the same flow side by side with E, diverged from E in its first routed repair (the repair's
+  rounds differ with the machine's load), and then took the last ECO stage (3427481 to a2b48ff):
+  the slew ECO once more (5 nets), the threshold ECO (837 cells), and 304 hold pads on register
+  inputs under 10 ps at FF with 20 ps of setup or more. Its final timing reads -1.6 ps at SS (TNS
+  -2.2 ps on ``fill_data[108]`` and ``[35]`` into the holding register, the two pads that had 28 ps
+  of setup), +8.6 ps of hold at FF, no pin over the slew limit, utilization 50.5% and 32 tie cells
+  in the channels. Its netlist after the last ECO stage is proved equal to the RTL (15 s).
+
+The whole sign-off run of F (runs/baringo-signoff.rst), after the tile's own run on the same build:
+SIGNOFF FAIL, 26 checks passed. Setup at SS is met at +0.7 ps, port skew is 35.3 ps against 37.0,
+clock slew 43.9 ps, and the static drop 1.32% on VDD and 1.56% on VSS with every tile at its own
+run's power. Hold at FF misses by 3.2 ps on two scan-in pins of the holding register
+(``u_sram_6.rdata[80]`` to ``u_fill.sram_wdata[14]`` SI), and one pin, ``load_slew27831/A``, is at
+0.336 ns against 0.32: the flow read both inside its margins. Flat timing of F: func SS setup
++6.0 ps, func FF hold -8.5 ps. These stay open with pending rows; the next work is the flow's hold
+and slew margins against sign-off's extraction at the fill writer.

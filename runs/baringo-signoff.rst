@@ -408,3 +408,27 @@ and FF) and read every constraint file back in the open timer alone: func setup 
 After the tile's whole run on this machine (SIGNOFF PASS, runs/tile-signoff.rst), ``signoff run
 signoff/baringo.toml --only levels`` on the same build passed (``PASS levels 1 of 1 items``).
 Flat timing of the same build is in runs/flat-timing.rst.
+
+The routed top of a2b48ff's flow, built by make signoff from a clean checkout
+-----------------------------------------------------------------------------
+
+``make signoff`` in a clean checkout: the tile's whole run first (SIGNOFF PASS, 25 checks, the
+same figures as before), then, after a mend of the target gate in signoff-checks (711a492) and
+of the last ECO stage (a2b48ff, pulled into the same checkout), ``make signoff-baringo
+signoff-checks baringo-handoff`` with ``SIGNOFF_ARGS=--record``; that call stopped on the top's
+verdict before the hand-off views, which were not built from this layout. Excerpt::
+
+    FAIL  electrical   11 of 13 items passed
+          fail slew/func/SS: 1 pins over; worst load_slew27831/A 0.3364 ns (at most 0.32)
+    FAIL  slack        43 of 45 items passed
+          fail hold/func/FF: -0.003214 ns (at least 0), u_sram_6.rdata[80]$_DFF_P_/QN to
+          u_fill.sram_wdata[14]$_DFF_P_/SI; 2 of 38908 endpoints miss, by 0.005014 ns in all
+    PASS  power        4 of 4 items passed    (each baringo_tile counts with the 31 mW of its own run)
+    PASS  ir           drop/VDD 1.3154 % (at most 1.6); drop/VSS 1.557 % (at most 1.6)
+    PASS  clocks       16 of 16 items passed  (port skew 35.3 ps, clock slew 43.9 ps)
+    PASS  drc, lvs, routing, equiv, levels, goals, mutants, coverage, bench, gatesim, sdc ...
+    SIGNOFF FAIL baringo (not signed off): 26 passed; failed: slack, electrical
+
+Figures (runs/signoff.csv): setup +0.672 ps at SS, hold -3.214 ps at FF, power 479.6 mW. The
+scan shift and four-state runs on the routed netlists passed; flat timing read func SS +6.0 ps and
+func FF hold -8.5 ps.

@@ -325,6 +325,24 @@ reached, without fill.
      - 2
      - 0
      - 13,710
+   * - cbb7d42
+     - top
+     - routed, repaired, GDS (CI)
+     - +3.0
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 14,095
+   * - a2b48ff
+     - top
+     - routed, repaired, last ECO, GDS, sign-off
+     - -1.6
+     - -2.2
+     - +8.6
+     - 0
+     - 0
+     - 13,875
 
 The c3b597e to 671d96b rows come from runs/baringo-route.rst: setup and hold after the clock tree
 stage for c3b597e, on the global routes for de2b088, and on the extraction of the routed top for
@@ -374,3 +392,7 @@ FF); and the routed top of e016b62's flow on the flow's full extraction after fi
 area is the target check's 49.9% of the 27,475 um2 placement area. Overflow is that of each
 build's global route.
 
+The last two top rows come from runs/baringo-closure.rst, the section on the SRAM port copies: CI's
+own build of cbb7d42 and the build of a2b48ff's flow by make signoff from a clean checkout, both on
+the RTL of b640822, on the flow's full extraction after finishing; their areas are the target check's
+51.3% and 50.5% of the 27,475 um2 placement area. The trial builds of that section are not rows here.
