@@ -6,6 +6,7 @@ SIM = poppy
 LEC = eqcheck
 SIGNOFF = signoff
 PICTURE = openroad
+EXTRACTOR = openroad
 
 THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
