@@ -1223,13 +1223,23 @@ The functional session goes in steps, each on the routes:
     the mean clock arrival of the tree as it now stands, and hold is repaired
     on the routes again.
 
-A stage of its own (``12_routed_slew``) then runs the slew ECO of step 9 once
-more, since the reroutes of step 10 can leave a net over the limit, runs the
-threshold step 7 again on what its extraction reads, and gives every register
-input still under 10 ps of hold at FF a BUFx2 in front where its setup at SS is
-at least 20 ps, on constraints read again after extraction; it then checks the
-route. A change there redoes only that stage and the finish. The top's record of
-closure runs gives the figures.
+A stage of its own (``12_routed_slew``) then judges the repaired top on the
+open extractor's parasitics, the extractor that sign-off runs, and finds its
+slews with the open timer: the layout tool's own extraction and timer read some
+nets well short of them (a slew of 237 ps in the layout tool's timer against
+336 ps in the open timer, and a hold slack at FF 15 ps better, on the
+clean-checkout build of a2b48ff's flow). The stage writes the layout as a DEF,
+has it extracted and searched for slews over 290 ps at SS with the test ports'
+case analysis lifted, and reads the parasitics back before each judgement. It
+runs the slew ECO of step 9 on those slews, then the threshold step 7, then
+gives every register input under 8 ps of hold at FF a BUFx2 in front where its
+setup at SS is at least 20 ps, on constraints read again after extraction. It
+checks the route, extracts once more, and ends with the threshold step again
+with 3 ps of hold kept, since no wire moves after it: a pad takes some 30 ps
+of setup at SS for 15 ps of hold at FF, and this gives a padded end setup back
+from its excess of hold. The finish takes the final parasitics from the open
+extractor too. A change there redoes only that stage and the finish. The top's
+record of closure runs gives the figures.
 
 Power
 =====

@@ -16,9 +16,11 @@ BARINGO_ROUTE_detail_route_INPUTS = $(BARINGO_DIR)/9_global_route.odb $(BARINGO_
 BARINGO_ROUTE_routed_repair_INPUTS = $(BARINGO_DIR)/10_detail_route.odb $(BARINGO_FLOW)/routed_repair.tcl \
 	$(BARINGO_FLOW)/gate_moves.tcl $(BARINGO_FLOW)/routed_eco.tcl $(BARINGO_SHIFT_SDC) \
 	$(PNR_REPAIR)
+# The last ECO stage and the finish take their parasitics from the open extractor (open_extraction.tcl).
+BARINGO_OPEN_EXTRACTION = $(BARINGO_FLOW)/open_extraction.tcl $(BARINGO_FLOW)/extract.tcl
 BARINGO_ROUTE_routed_slew_INPUTS = $(BARINGO_DIR)/11_routed_repair.odb $(BARINGO_FLOW)/routed_slew.tcl \
-	$(BARINGO_FLOW)/routed_eco.tcl $(PNR_REPAIR)
-BARINGO_ROUTE_finish_INPUTS = $(BARINGO_DIR)/12_routed_slew.odb $(BARINGO_FLOW)/finish.tcl
+	$(BARINGO_FLOW)/routed_eco.tcl $(PNR_REPAIR) $(BARINGO_OPEN_EXTRACTION)
+BARINGO_ROUTE_finish_INPUTS = $(BARINGO_DIR)/12_routed_slew.odb $(BARINGO_FLOW)/finish.tcl $(BARINGO_OPEN_EXTRACTION)
 
 # content stamps, as for the stages up to placement
 $(BARINGO_DIR)/stamps/%.md5: FORCE
@@ -33,7 +35,8 @@ define baringo_route_session
 	@mkdir -p $(BARINGO_DIR)/logs $(BARINGO_DIR)/reports
 	FLOW_DIR=$(BARINGO_FLOW) BUILD_DIR=$(BARINGO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TILE_LEF=$(BARINGO_ROUTED_TILE_LEF) TILE_LIB=$(BARINGO_ROUTED_TILE)/baringo_tile_slow.lib \
-	SDC=$(BARINGO_SDC) SHIFT_SDC=$(BARINGO_SHIFT_SDC) PNR_REPAIR=$(PNR_REPAIR) THREADS=$(THREADS) $(3) \
+	SDC=$(BARINGO_SDC) SHIFT_SDC=$(BARINGO_SHIFT_SDC) PNR_REPAIR=$(PNR_REPAIR) THREADS=$(THREADS) \
+	EXTRACTOR=$(EXTRACTOR) $(3) \
 	$(call place_and_route,$(BARINGO_FLOW)/$(1).tcl,$(BARINGO_DIR)/logs/$(2).log)
 endef
 

@@ -42,11 +42,10 @@ filler_placement [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLER
 global_connect
 check_placement -verbose
 
-# The database and DEF are written before extraction, which drops the router's patches.
 save_stage final
 set build $::env(BUILD_DIR)
 write_verilog -remove_cells {TAPCELL* FILLER*} $build/final.v
 
-# parasitics for the per-corner timing sessions
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/final.spef
+# parasitics for the per-corner timing sessions, from the open extractor as in the last ECO stage
+source $::env(FLOW_DIR)/open_extraction.tcl
+run_open_extractor $build/final.def $build/final.spef

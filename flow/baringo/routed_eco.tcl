@@ -11,7 +11,10 @@
 # rest (global_route -start_incremental and -end_incremental around the edits).
 #
 # The caller has read the database and constraints, set wire values and layout settings, and gives
-# the extraction rules and the router's options. Returns the number of nets buffered.
+# the extraction rules and the router's options. MEASURE, if given, is the command that brings the
+# parasitics into the session in place of the layout tool's own extraction with those rules, and
+# reads the constraints again; SEARCH, if given, the command that returns the pins over the detection
+# limit in place of this session's own search. Returns the number of nets buffered.
 
 proc slew_violators {} {
     with_output_to_variable text { report_check_types -max_slew -violators }
@@ -36,10 +39,12 @@ proc slow_pins {detect_limit kit_limit free_ports} {
     return $pins
 }
 
-proc buffer_slow_nets {rules route_args {detect_limit ""} {kit_limit ""} {free_ports {}}} {
-    extract_for_timing $rules
+proc buffer_slow_nets {rules route_args {detect_limit ""} {kit_limit ""} {free_ports {}} {measure {}} {search {}}} {
+    if {![llength $measure]} { set measure [list extract_for_timing $rules] }
+    if {![llength $search]} { set search [list slow_pins $detect_limit $kit_limit $free_ports] }
+    {*}$measure
     set block [ord::get_db_block]
-    set pins [slow_pins $detect_limit $kit_limit $free_ports]
+    set pins [{*}$search]
     puts "slew ECO: [llength $pins] pins over [expr {$detect_limit eq "" ? "the slew limit" : "$detect_limit ps"}] before"
     set nets {}
     foreach pin $pins {
@@ -105,8 +110,8 @@ proc buffer_slow_nets {rules route_args {detect_limit ""} {kit_limit ""} {free_p
     }
     global_route -end_incremental
     detailed_route {*}$route_args
-    extract_for_timing $rules
-    puts "slew ECO: [llength $added] nets buffered, [llength [slow_pins $detect_limit $kit_limit $free_ports]] pins over\
+    {*}$measure
+    puts "slew ECO: [llength $added] nets buffered, [llength [{*}$search]] pins over\
         [expr {$detect_limit eq "" ? "the slew limit" : "$detect_limit ps"}] after, [llength [slew_violators]] over the limit"
     return [llength $added]
 }

@@ -6,7 +6,9 @@
 # repair's own slew ECO had left none. This stage runs that slew ECO once more, on the repaired
 # database, with the test ports' case analysis lifted for the search, runs the repair's threshold ECO
 # once more, pads the register inputs still short of hold at FF, and checks the route as the repair
-# does. It is a stage of its own so that a change here redoes only this stage and the finish.
+# does. Every judgement here rests on the open extractor's parasitics, as sign-off's do (see the
+# open extraction's file). It is a stage of its own so that a change here redoes only this stage and
+# the finish.
 
 source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(BUILD_DIR)/11_routed_repair.odb
@@ -21,11 +23,12 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set route_args {-bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 1800}
 source $::env(PNR_REPAIR)
 source $::env(FLOW_DIR)/routed_eco.tcl
+source $::env(FLOW_DIR)/open_extraction.tcl
 
-extract_for_timing $rules
+open_extraction repaired
 corner_summary "before the last slew ECO:"
-puts "slew ECO: [buffer_slow_nets $rules $route_args 290.0 320.0 {scan_en 0 test_mode 0}] nets buffered"
-extract_for_timing $rules
+puts "slew ECO: [buffer_slow_nets $rules $route_args 290.0 320.0 {scan_en 0 test_mode 0} {open_extraction slew_eco} \
+    open_slow_pins] nets buffered"
 corner_summary "after the last slew ECO:"
 
 # Setup is thin here: on the routed top of b193bb5's flow this session read the repaired database at
@@ -39,19 +42,18 @@ corner_summary "after the threshold ECO:"
 # Hold pads
 # On the routed top of aa87e11's flow the final timing read the fill data inputs into the fill
 # writer's spare and beat registers at +1.1 ps of hold at FF, with 69 to 103 ps of setup at SS on the
-# same ends; the repair's last hold round had ended at +2.6. The constraints are read again after
-# extraction, so that the port budgets count from the finished tree as the final timing's do, and
-# every register input under MARGIN ps of hold at FF whose setup at SS is at least SETUP_KEEP ps gets
-# a BUFx2 of its own in front, for at most two rounds. Only the new buffers are legalized, and the
-# nets that changed are routed again. With 30 ps of setup asked, 302 inputs were padded on that build
-# and two beat registers were left at +2.6 and +4.5 ps, with 27.9 and 28.2 ps of setup; 20 ps is
-# asked.
-proc pad_short_holds {margin setup_keep rules route_args} {
+# same ends; the repair's last hold round had ended at +2.6. After each extraction the constraints
+# are read again, so that the port budgets count from the finished tree as sign-off's do, and every
+# register input under MARGIN ps of hold at FF whose setup at SS is at least SETUP_KEEP ps gets a
+# BUFx2 of its own in front, for at most two rounds. Only the new buffers are legalized, and the nets
+# that changed are routed again. On the open extractor's parasitics of the clean-checkout build of
+# a2b48ff's flow, 13 register inputs were under 0 ps of hold at FF, 446 under 8 and 782 under 10,
+# all but one of them with 20 ps of setup or more; the pads ask 8 ps, with 20 ps of setup kept.
+proc pad_short_holds {margin setup_keep route_args} {
     set block [ord::get_db_block]
     set padded 0
     for {set round 1} {$round <= 2} {incr round} {
-        extract_for_timing $rules
-        read_sdc $::env(SDC)
+        if {$round > 1} { open_extraction hold_pads_$round }
         set pins {}
         foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 5000 \
                 -endpoint_path_count 1] {
@@ -103,10 +105,7 @@ proc pad_short_holds {margin setup_keep rules route_args} {
     }
     return $padded
 }
-puts "hold pads: [pad_short_holds 10.0 20.0 $rules $route_args] buffers added"
-extract_for_timing $rules
-read_sdc $::env(SDC)
-corner_summary "after the hold pads:"
+puts "hold pads: [pad_short_holds 8.0 20.0 $route_args] buffers added"
 
 set drc_report $reports/12_routed_slew_drc.rpt
 set violations [mend_route $drc_report]
@@ -126,5 +125,18 @@ if {$violations || [llength $unrouted]} {
     write_db $build/12_routed_slew_violations.odb
     error "the last slew ECO left $violations violations, listed in $drc_report, and [llength $unrouted] unrouted nets ([lrange $unrouted 0 9])"
 }
+set ::open_slew_detect 320.0
+open_extraction routed_slew
+corner_summary "after the hold pads and the route check:"
+
+# A pad and its wires take some 30 ps at SS for some 15 at FF, and the reroutes move other nets a
+# little, so a padded end can come out short of setup. On the clean-checkout build of a2b48ff's flow
+# three padded fill data inputs into the holding register did (u_fill.sram_wdata[108] at +0.6 ps,
+# with +12.1 ps of hold at FF). No wire moves after this point and the parasitics are sign-off's, so
+# the threshold ECO runs once more with 3 ps of hold kept, to give such ends back setup from their
+# excess of hold.
+puts "threshold ECO after the pads: [faster_cells_on_late_paths 25.0 3.0] cells changed"
+corner_summary "at the end of the stage:"
+puts "routed slew ECO: [llength [open_slow_pins]] pins over the slew limit at the end of the stage in the open timer"
 
 save_stage 12_routed_slew
