@@ -558,6 +558,7 @@ C: copies, exponent copies; new     closed      -5,827       -49.8           -49
 D: b640822; e4f8254                 2 rounds    -10,654      stopped         stopped         stopped
 E: b640822; cbb7d42 (CI clone)      2 rounds    -10,654      +3.0            0               +2.4
 F: b640822; a2b48ff (make signoff)  2 rounds    -10,654      -1.6            -2.2            +8.6
+G: b640822; 9149f65 (make signoff)  closed      -10,654      +16.7           0               +4.3
 ==================================  ==========  ===========  ==============  ==============  =========
 
 "new" is e016b62's flow with the last hold repair on constraints read again (e4f8254's first part).
@@ -614,3 +615,48 @@ run's power. Hold at FF misses by 3.2 ps on two scan-in pins of the holding regi
 0.336 ns against 0.32: the flow read both inside its margins. Flat timing of F: func SS setup
 +6.0 ps, func FF hold -8.5 ps. These stay open with pending rows; the next work is the flow's hold
 and slew margins against sign-off's extraction at the fill writer.
+
+The last ECO stage on the open extractor's parasitics
+------------------------------------------------------
+
+The two misses of F's sign-off run came from the extraction and the timer, not from margins. A probe
+session on F's final database read sign-off's own parasitics (its FF.spef) in place of the flow's
+and reproduced sign-off's hold miss: ``u_sram_6.rdata[80]`` to ``u_fill.sram_wdata[14]`` SI read
++12.2 ps on the flow's parasitics and -3.3 ps on sign-off's. The data arrived 3 ps earlier there;
+the rest is the capture clock, whose branch through the holding register's gate reached the
+register 12 ps later on sign-off's parasitics (``clkbuf_4_1_0_clk`` 172.0 against 179.4 ps, and so
+on down the branch). Sign-off extracts the layout with the open extractor, from the same rules and
+with the kit's cut resistances, which the flow's database already held, so the difference is the
+extractors' own. On the same parasitics the layout tool's timer then read the slew at
+``load_slew27831/A`` at 237 ps, where sign-off reads 336 ps: the pin is at the end of a 123 um net
+of 33 fF driven by a BUFx3. On the open extractor's parasitics of F the layout tool's timer read 13
+register inputs under 0 ps of hold at FF, 446 under 8 ps and 782 under 10 ps.
+
+The last ECO stage (8b8c18f) now writes the layout as a DEF before each judgement, has the open
+layout tool extract it and search the slews with its own timer, and reads the parasitics back; the
+finish takes the final parasitics from the open extractor too. Tried first on F's repaired database
+(its 11_routed_repair.odb) with hold pads at 8 ps and no last threshold step, the stage ended at
++0.6 ps of setup at SS and +8.0 ps of hold at FF, and sign-off's slack and electrical checks then
+read -1.5 ps of setup on ``fill_data[108]`` (a padded end, +12.1 ps of hold), +6.6 ps of hold, and
+the slew pin still at 336 ps, which the layout tool's timer had not flagged. With the open timer's
+slew search and the last threshold step (3 ps of hold kept), the same database ended at +4.0 ps of
+setup and +3.0 ps of hold at FF in the stage, and sign-off's slack and electrical checks passed
+(setup +4.1 ps at SS, hold +4.7 ps, no slew pin over the limit). The layout tool's timer read the
+port paths some 2 ps better than the open timer on the same parasitics: the port budgets count from
+the mean clock arrival, which the two timers find 2 ps apart.
+
+G is ``make signoff`` from a clean checkout of 9149f65, beside CI's own clean build of the same
+commit, which reached the same figures at the last ECO stage's start. The detailed route closed in
+its own call and the routed repair after one round of rerouting. On the open extractor's
+parasitics the last ECO stage read +4.9 ps of setup at SS and -1.7 ps of hold at FF, with 5 pins
+over 290 ps; it buffered 4 nets, changed 136 cells to SLVT (+8.4 ps), padded 242 register inputs,
+and after the route check read -0.0 ps of setup and +8.0 ps of hold; the last threshold step
+changed 87 cells and ended the stage at +10.4 ps of setup, +3.0 ps of hold at FF and no pin over
+the slew limit in the open timer. The final timing, one corner a session on the open extractor's
+parasitics, reads +16.7 ps of setup and +20.2 ps of hold at SS, and +4.3 ps of hold at FF;
+utilization is 51.3%, 32 tie cells stand in the channels, and the scan shift and four-state runs on
+the routed netlists pass.
+
+Its whole sign-off run, after the tile's own run on the same build, gives SIGNOFF PASS with 28
+checks passed: setup +17.9 ps at SS, hold +4.6 ps at FF, port skew 35.1 ps, static drop 1.32% and
+1.56% (runs/baringo-signoff.rst).

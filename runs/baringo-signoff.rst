@@ -432,3 +432,42 @@ verdict before the hand-off views, which were not built from this layout. Excerp
 Figures (runs/signoff.csv): setup +0.672 ps at SS, hold -3.214 ps at FF, power 479.6 mW. The
 scan shift and four-state runs on the routed netlists passed; flat timing read func SS +6.0 ps and
 func FF hold -8.5 ps.
+
+The routed top of 9149f65, built by make signoff from a clean checkout
+----------------------------------------------------------------------
+
+``make -j 2 signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=8`` in a clean checkout of 9149f65, as one
+call: the tile's whole run first (SIGNOFF PASS, 25 checks), then the top's whole run on the same
+build, the project's own checks on the routed layouts and the hand-off views; the call ended with
+exit status 0. The top's run, cut to its verdicts and figures::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  power        4 of 4 items passed    (each baringo_tile counts with the 31 mW of its own run)
+    PASS  ir           2 of 2 items passed    (1.32% on VDD, 1.56% on VSS, at most 1.6)
+    PASS  clocks       16 of 16 items passed  (port skew 35.1 ps, clock slew 44.2 ps)
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    figures: power_mw=479.91 period_ns=0.7407 setup_slack_ns=0.01794 hold_slack_ns=0.004573
+    SIGNOFF PASS baringo: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The lock check is not applicable in a checkout outside the project's workspace, where no lock is
+present. The worst setup end at SS is ``u_column_3.column_bus_data[157]`` into ``u_tile_11``'s bus
+input (+17.9 ps), and the worst hold ends at FF are fill data inputs into the fill writer's spare
+and holding registers (``fill_data[192]`` to ``u_fill.spare_data[192]``, +4.6 ps). Figures in
+runs/signoff.csv. The project's checks in the same call: the target gate passed with the two listed
+target misses (utilization 51.3%, 32 channel cells), the scan shift (16,384 bits over 64 chains,
+0 wrong) and the four-state run passed on the routed netlists, and the flat timing read func SS
+setup +6.0 ps and func FF hold -14.0 ps. The flat figure is a port path, ``fill_data[192]`` to
+``u_fill.spare_data[192]``, whose input delay there counts from 341.3 ps where sign-off's counts
+from 359.9 ps (the clock arrival that the constraints' helper finds for the port budget); those 18.6 ps
+are the whole gap between the two readings. CI (.ci/run) passed on a second clean clone of 9149f65, built side by
+side, whose final timing read the same slacks.

@@ -343,6 +343,15 @@ reached, without fill.
      - 0
      - 0
      - 13,875
+   * - 9149f65
+     - top
+     - routed, repaired, last ECO, GDS, sign-off
+     - +16.7
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 14,095
 
 The c3b597e to 671d96b rows come from runs/baringo-route.rst: setup and hold after the clock tree
 stage for c3b597e, on the global routes for de2b088, and on the extraction of the routed top for
@@ -396,3 +405,8 @@ The last two top rows come from runs/baringo-closure.rst, the section on the SRA
 own build of cbb7d42 and the build of a2b48ff's flow by make signoff from a clean checkout, both on
 the RTL of b640822, on the flow's full extraction after finishing; their areas are the target check's
 51.3% and 50.5% of the 27,475 um2 placement area. The trial builds of that section are not rows here.
+
+The 9149f65 row comes from runs/baringo-closure.rst, the section on the last ECO stage on the open
+extractor's parasitics: the build of that commit by make signoff from a clean checkout, on the RTL
+of b640822, with its final timing on the open extractor's parasitics; its area is the target
+check's 51.3% of the 27,475 um2 placement area.
